@@ -228,8 +228,8 @@ package esch_model_pkg;
     return word;
   endfunction
 
-  // returns a bit mask of the statuses the specification allows. A packet with
-  // several faults may be answered with any one of them, since no order is given.
+  // returns a bit mask of the statuses the specification allows, which is one
+  // status: 0x04 for three words or more, else the lowest code of the faults
   function automatic int cfg_status_mask(int opcode, int target, int table_id, longint index,
                                          int words);
     int mask;
@@ -280,6 +280,10 @@ package esch_model_pkg;
     end
     if (mask == 0) begin
       mask = 1 << STATUS_DONE;
+    end else if (words >= 3) begin
+      mask = 1 << STATUS_LENGTH;
+    end else begin
+      mask = mask & -mask;
     end
     return mask;
   endfunction
@@ -678,6 +682,7 @@ package esch_model_pkg;
     longint exact_sum[ECIDS];
 
     longint true_sum[ECIDS];
+    bit charges_exact[ECIDS];
     int runs_since_enq[ECIDS];
     int quantum_at_enq[ECIDS];
     bit deficit_known[ECIDS];
@@ -757,6 +762,7 @@ package esch_model_pkg;
         exact[e] = 1'b0;
         exact_sum[e] = 0;
         true_sum[e] = 0;
+        charges_exact[e] = 1'b1;
         runs_since_enq[e] = 0;
         quantum_at_enq[e] = 0;
         deficit_known[e] = 1'b1;
@@ -1010,6 +1016,9 @@ package esch_model_pkg;
         void'(loss_cycle[e].pop_front());
       end
       true_sum[e] += length;
+      if (command.charge != length) begin
+        charges_exact[e] = 1'b0;
+      end
       bytes[e] += length;
       count[e] = answer_count;
       if (answer_count > 0) begin
@@ -1040,6 +1049,7 @@ package esch_model_pkg;
       head_value[e].push_back(head);
       head_cycle[e].push_back(cycle);
       true_sum[e] = 0;
+      charges_exact[e] = 1'b1;
       runs_since_enq[e] = 0;
       quantum_at_enq[e] = param_quantum(params[e]);
       deficit_known[e] = params_known[e];
@@ -1109,11 +1119,16 @@ package esch_model_pkg;
                          link, e, state.deficit, state.head));
         end
       end else if (deficit_check[e] && deficit_known[e] && quantum_at_enq[e] > 0) begin
+        // the deficit and the bytes sent add up to whole quanta, unless the
+        // deficit was cut at saturation, which leaves the sum at or above it
         total = longint'(state.deficit) + true_sum[e];
-        if (total % quantum_at_enq[e] != 0) begin
+        if (charges_exact[e] && state.deficit < 0) begin
+          fail($sformatf("link %0d: idle E-CID %0d reads deficit %0d, though every charge since its enqueue was the true length",
+                         link, e, state.deficit));
+        end else if (total < ACC_MAX && total % quantum_at_enq[e] != 0) begin
           fail($sformatf("link %0d: idle E-CID %0d reads deficit %0d, not a whole number of quanta %0d less the %0d bytes sent",
                          link, e, state.deficit, quantum_at_enq[e], true_sum[e]));
-        end else if (total < longint'(runs_since_enq[e]) * quantum_at_enq[e]) begin
+        end else if (total < ACC_MAX && total < longint'(runs_since_enq[e]) * quantum_at_enq[e]) begin
           fail($sformatf("link %0d: idle E-CID %0d reads deficit %0d after %0d turns of quantum %0d and %0d bytes",
                          link, e, state.deficit, runs_since_enq[e], quantum_at_enq[e], true_sum[e]));
         end

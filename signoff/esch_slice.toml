@@ -62,3 +62,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+[[coverage.exclude]]
+module = "esch_config"
+text = ["default: begin"]
+reason = "the slice's configuration port has seven states in a three-bit register, and no input leads to the eighth code"

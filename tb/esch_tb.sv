@@ -150,6 +150,8 @@ module esch_tb;
   bit pause_offer [LINKS] = '{default: 1'b0};
   int pause_offer_cycle [LINKS] = '{default: 0};
   int pause_accepted [LINKS] = '{default: 0};
+  int pause_high = 0;
+  int pauses_of_active = 0;
   longint expiry_low [LINKS][ECIDS];
   longint expiry_high [LINKS][ECIDS];
   bit expiry_known [LINKS][ECIDS];
@@ -162,6 +164,8 @@ module esch_tb;
   int cfg_offer_cycle = 0;
   bit cfg_in_data_phase = 1'b0;
   int cfg_gap_percent = 0;
+  int cfg_word_gap_percent = 0;
+  int cfg_word_gap_until = 0;
   int cfg_out_ready_percent = 100;
   int cfg_out_low_until = 0;
   bit cfg_out_was_valid = 1'b0;
@@ -171,9 +175,14 @@ module esch_tb;
   int cfg_answers = 0;
   int cfg_status_seen = 0;
 
-  // pass-through bus
-  bit meta_valid_history [3] = '{default: 1'b0};
-  logic [META_BITS-1:0] meta_data_history [3] = '{default: '0};
+  // pass-through bus, newest first
+  localparam int META_DEPTH = 8;
+  bit meta_valid_history [META_DEPTH] = '{default: 1'b0};
+  logic [META_BITS-1:0] meta_data_history [META_DEPTH] = '{default: '0};
+  int pass_low = 1000000;
+  int pass_high = -1;
+  longint pass_beats = 0;
+  longint pass_unmatched = 0;
   int meta_check_from = 1000000000;
   int meta_idle_until = 0;
   int meta_valid_percent = 50;
@@ -657,6 +666,10 @@ module esch_tb;
         end
         length = qms[l].on_command(e);
         if (!in_reset) begin
+          if (slices[l].pause_state[e] == PAUSE_ARMED && ticks < slices[l].pause_free_tick[e]
+              && cycle - slices[l].pause_cycle[e] > pause_high) begin
+            pause_high = cycle - slices[l].pause_cycle[e];
+          end
           slices[l].on_command(e, deq_length(deq_data[l]), offer_cycle[l], length, ticks);
           served_mark[l][e] = deq_ready_cycles[l];
         end
@@ -677,6 +690,9 @@ module esch_tb;
           $display("%0d: link %0d pause E-CID %0d quanta %0d", cycle, l, e, quanta);
         end
         if (!in_reset) begin
+          if (quanta > 0 && slices[l].active[e]) begin
+            pauses_of_active++;
+          end
           slices[l].on_pause(e, quanta, ticks);
           served_mark[l][e] = deq_ready_cycles[l];
           if (quanta > 0 && now_known) begin
@@ -738,6 +754,8 @@ module esch_tb;
         if (!in_reset) begin
           cfg_sent(cfg_current);
         end
+      end else if (random.chance(cfg_word_gap_percent)) begin
+        cfg_word_gap_until = cycle + random.range(1, 6);
       end
     end
     if (!in_reset && cfg_out_was_valid && !cfg_out_was_taken
@@ -756,17 +774,23 @@ module esch_tb;
     end
 
     // pass-through bus
-    if (cycle >= meta_check_from && !in_reset) begin
-      if (meta_out_valid != meta_valid_history[1] || meta_out_data != meta_data_history[1]) begin
-        fail($sformatf("meta_out differs from meta_in two cycles earlier (valid %b, expected %b)",
-                       meta_out_valid, meta_valid_history[1]));
-      end
-      meta_checked++;
+    for (int k = META_DEPTH - 1; k > 0; k--) begin
+      meta_valid_history[k] = meta_valid_history[k - 1];
+      meta_data_history[k] = meta_data_history[k - 1];
     end
-    meta_valid_history[1] = meta_valid_history[0];
-    meta_data_history[1] = meta_data_history[0];
     meta_valid_history[0] = meta_in_valid;
     meta_data_history[0] = meta_in_data;
+    if (cycle >= meta_check_from && !in_reset) begin
+      if (meta_out_valid != meta_valid_history[PASS_LATENCY]
+          || meta_out_data != meta_data_history[PASS_LATENCY]) begin
+        fail($sformatf("meta_out differs from meta_in two cycles earlier (valid %b, expected %b)",
+                       meta_out_valid, meta_valid_history[PASS_LATENCY]));
+      end
+      meta_checked++;
+      if (meta_out_valid) begin
+        measure_pass_through();
+      end
+    end
 
     // liveness
     if (cycle % 64 == 0 && !in_reset) begin
@@ -801,7 +825,7 @@ module esch_tb;
       cfg_word = 0;
       cfg_offer_cycle = cycle;
     end
-    next_cfg_in_valid = cfg_offer;
+    next_cfg_in_valid = cfg_offer && cycle >= cfg_word_gap_until;
     if (cfg_offer) begin
       next_cfg_in_data = cfg_current.words[cfg_word];
       next_cfg_in_last = cfg_word == cfg_current.words.size() - 1;
@@ -825,6 +849,24 @@ module esch_tb;
     end
     -> stepped;
   endtask
+
+  // latency of one beat: the edge whose meta_in matches meta_out
+  function automatic void measure_pass_through();
+    int latency;
+    latency = -1;
+    for (int k = META_DEPTH - 1; k >= 0; k--) begin
+      if (meta_valid_history[k] && meta_data_history[k] == meta_out_data) begin
+        latency = k;
+      end
+    end
+    pass_beats++;
+    if (latency < 0) begin
+      pass_unmatched++;
+    end else begin
+      pass_low = latency < pass_low ? latency : pass_low;
+      pass_high = latency > pass_high ? latency : pass_high;
+    end
+  endfunction
 
   function automatic void check_starvation();
     int e;
@@ -1144,7 +1186,19 @@ module esch_tb;
              test_name, cycle, deq_count[0], deq_count[1], deq_count[2], deq_count[3],
              withdrawals[0] + withdrawals[1] + withdrawals[2] + withdrawals[3],
              first_cycle_accesses, cfg_answers, meta_checked, exact_checked);
+    if (idle_checked > 0) begin
+      $display("run %s: idle token checks %0d", test_name, idle_checked);
+    end
     $display("FIGURE cycles %0d", cycle);
+    if (test_name == "pause" && pauses_of_active > 0) begin
+      $display("FIGURE pause_bound_cycles %0d", pause_high);
+    end
+    if (pass_beats > 0 && pass_unmatched == 0 && pass_low == pass_high) begin
+      $display("FIGURE pass_through_cycles %0d", pass_low);
+    end else begin
+      fail($sformatf("pass-through latency over %0d beats ranges from %0d to %0d cycles, %0d beats unmatched",
+                     pass_beats, pass_low, pass_high, pass_unmatched));
+    end
     if (failures == 0) begin
       $display("BENCH PASS");
     end
@@ -1221,6 +1275,83 @@ module esch_tb;
 
   int exact_checked = 0;
 
+  // idle E-CIDs, never enqueued, whose tokens follow the refill rule exactly
+  // between two state reads: the earnings over the two stamps, capped at the
+  // burst. Tokens above the burst from older parameters may stay or drop to it.
+  int idle_ids [LINKS][$];
+  cfg_request idle_reads [LINKS][$];
+  int idle_checked = 0;
+
+  function automatic void idle_choose(int l, int bank, int number);
+    int e;
+    for (int k = 0; k < number; k++) begin
+      do begin
+        e = 16 * random.below(ECIDS / 16) + bank;
+      end while (watching[l][e]);
+      setup_link_params(l, e, 16'h0080 + 16'h0111 * random.below(16), random.chance(25) ? 8 : 255,
+                        0);
+      idle_ids[l].push_back(e);
+    end
+  endfunction
+
+  function automatic void idle_round();
+    cfg_request r;
+    for (int l = 0; l < LINKS; l++) begin
+      foreach (idle_ids[l][k]) begin
+        r = cfg.request(OP_READ, l, TABLE_STATE, idle_ids[l][k], 0, 0);
+        r.check = CHECK_STATE;
+        send_cfg(r);
+        idle_reads[l].push_back(r);
+      end
+    end
+  endfunction
+
+  function automatic void idle_compare(int l, int e, cfg_request first, cfg_request last);
+    state_t a;
+    state_t b;
+    longint elapsed;
+    longint delta;
+    longint expected;
+    int rate;
+    int burst;
+    bit matched;
+    if (!first.answered || !last.answered) begin
+      fail($sformatf("link %0d: state reads of idle E-CID %0d not answered", l, e));
+      return;
+    end
+    a = state_decode(first.answer_data);
+    b = state_decode(last.answer_data);
+    rate = param_rate(slices[l].params[e]);
+    burst = param_burst(slices[l].params[e]);
+    elapsed = last.sent_ticks - first.sent_ticks;
+    matched = 1'b0;
+    expected = 0;
+    for (delta = (b.stamp - a.stamp) & (STAMP_MOD - 1); delta <= elapsed + REFILL_INTERVAL + 64;
+         delta += STAMP_MOD) begin
+      if (delta + REFILL_INTERVAL + 64 >= elapsed) begin
+        expected = longint'(a.tokens) + refill_bytes(rate, a.stamp, a.stamp + delta);
+        expected = expected > burst ? burst : expected;
+        matched |= b.tokens == expected || (a.tokens > burst && b.tokens == a.tokens);
+      end
+    end
+    if (!matched) begin
+      fail($sformatf("link %0d: idle E-CID %0d went from %0d tokens at stamp %0d to %0d at stamp %0d with rate field %0d and burst %0d, expected %0d",
+                     l, e, a.tokens, a.stamp, b.tokens, b.stamp, rate, burst, expected));
+    end
+    idle_checked++;
+  endfunction
+
+  task automatic idle_finish();
+    int number;
+    wait_cfg(20000);
+    for (int l = 0; l < LINKS; l++) begin
+      number = idle_ids[l].size();
+      for (int k = number; k < idle_reads[l].size(); k++) begin
+        idle_compare(l, idle_ids[l][k % number], idle_reads[l][k - number], idle_reads[l][k]);
+      end
+    end
+  endtask
+
   function automatic int median(int values [$]);
     values.sort();
     return values.size() > 0 ? values[values.size() / 2] : 0;
@@ -1229,6 +1360,7 @@ module esch_tb;
   // sustained workload
 
   bit background_on = 1'b0;
+  int running = 0;
 
   task automatic workload_background(int l, int chosen [$]);
     int e;
@@ -1308,6 +1440,8 @@ module esch_tb;
   task automatic run_one_busy();
     int x [LINKS];
     int gaps [LINKS];
+    int quanta [LINKS];
+    int longest [LINKS];
     real lowest;
     real rates [LINKS];
     watchdog_cycles = 20000;
@@ -1326,11 +1460,36 @@ module esch_tb;
     qms[2].latency_high = 1;
     qms[3].latency_low = ANSWER_LATENCY - 1;
     qms[3].latency_high = ANSWER_LATENCY;
+
+    // messages with neither flag fill the gaps between answers, with the
+    // ignored fields set at random
+    for (int l = 1; l < LINKS; l += 2) begin
+      qms[l].empty_percent = 50;
+      qms[l].garbage = 1'b1;
+    end
     for (int l = 0; l < LINKS; l++) begin
       traffic(l, x[l], PROFILE_DEEP, 12, MIX_FIXED, 64, 64);
       starve_bound[l] = 200;
     end
     cycles(300);
+
+    // a few pauses and resumes before the measured window, some of them
+    // meeting a command that waits on a low pb_deq_ready
+    for (int l = 0; l < LINKS; l++) begin
+      automatic int link = l;
+      automatic int ecid = x[l];
+      running++;
+      fork
+        begin
+          pause_rounds(link, ecid, 4, 40);
+          running--;
+        end
+      join_none
+    end
+    while (running > 0) begin
+      cycles(1);
+    end
+    cycles(100);
     for (int k = 0; k < 3000; k++) begin
       cycles(1);
       for (int l = 0; l < LINKS; l++) begin
@@ -1349,6 +1508,26 @@ module esch_tb;
       lowest = rates[l] < lowest ? rates[l] : lowest;
     end
     print_figure("one_busy_decisions_per_cycle", lowest);
+    drain(4000);
+
+    // one frame at a time, enqueued again with the answer that empties the
+    // queue or a few cycles after it, and frames longer than the quantum
+    quanta = '{3, 0, 31, 255};
+    longest = '{1024, 512, 2048, LENGTH_MAX};
+    for (int l = 0; l < LINKS; l++) begin
+      write_params(l, x[l], 16'hFFFF, 255, quanta[l]);
+    end
+    wait_cfg(4000);
+    for (int l = 0; l < LINKS; l++) begin
+      qms[l].fixed_latency_ecid = -1;
+      qms[l].latency_low = 1;
+      qms[l].latency_high = ANSWER_LATENCY;
+      qms[l].readd_low = 0;
+      qms[l].readd_high = l;
+      traffic(l, x[l], PROFILE_ONE, 1, MIX_UNIFORM, 64, longest[l]);
+      starve_bound[l] = 2000;
+    end
+    cycles(1500);
     drain(4000);
     read_quiet_states(16);
   endtask
@@ -1393,7 +1572,7 @@ module esch_tb;
   // every backlogged E-CID in one state bank
 
   task automatic run_one_bank();
-    int bank;
+    int bank [LINKS];
     int number;
     int e;
     real lowest;
@@ -1401,10 +1580,10 @@ module esch_tb;
     watchdog_cycles = 24000;
     bring_up();
     for (int l = 0; l < LINKS; l++) begin
-      bank = random.below(16);
+      bank[l] = random.below(16);
       number = (l % 2 == 0) ? 128 : 64;
       for (int k = 0; k < number; k++) begin
-        setup_link_params(l, bank + 16 * k, 16'hFFFF, 255,
+        setup_link_params(l, bank[l] + 16 * k, 16'hFFFF, 255,
                           l == 1 ? random.range(23, 255) : random.below(8));
       end
     end
@@ -1424,12 +1603,29 @@ module esch_tb;
       end
       starve_bound[l] = 6000;
     end
+
+    // idle E-CIDs in the busy bank where it has room, and in another bank,
+    // read again after more than the background refill interval of traffic
+    for (int l = 0; l < LINKS; l++) begin
+      if (l % 2 == 1) begin
+        idle_choose(l, bank[l], 3);
+      end
+      idle_choose(l, (bank[l] + random.range(1, 15)) % 16, 2);
+    end
+    wait_cfg(2000);
+    idle_round();
     cycles(400);
     measure(3000, lowest, rates);
     $display("decisions per cycle in one bank by link: %0.3f %0.3f %0.3f %0.3f", rates[0],
              rates[1], rates[2], rates[3]);
     print_figure("one_bank_decisions_per_cycle", lowest);
+    while (eff_ticks < idle_reads[0][0].sent_ticks + REFILL_INTERVAL + 128) begin
+      cycles(16);
+    end
+    idle_round();
+    wait_cfg(4000);
     drain(8000);
+    idle_finish();
   endtask
 
   // long and short frames with the longest answer latency
@@ -1456,7 +1652,11 @@ module esch_tb;
     int n;
     int e;
     int pattern_length;
-    watchdog_cycles = 30000;
+    int stalled [LINKS][$];
+    cfg_request stalled_first [LINKS][$];
+    cfg_request stalled_last [LINKS][$];
+    longint stall_from;
+    watchdog_cycles = 50000;
     bring_up();
     for (int k = 0; k < 4; k++) begin
       e = pick_ecid(0, 0, ECIDS - 1);
@@ -1497,6 +1697,15 @@ module esch_tb;
         end
       end
     end
+    for (int l = 2; l < LINKS; l++) begin
+      for (int k = 0; k < 2; k++) begin
+        do begin
+          e = pick_ecid(l, 0, ECIDS - 1);
+        end while (e inside {shaped[l]} || e inside {stalled[l]});
+        stalled[l].push_back(e);
+        write_params(l, e, k == 0 ? 16'h0800 : 16'h0A3D, 255, 0);
+      end
+    end
     foreach (watch_list[1][k]) begin
       for (int j = 0; j < 2; j++) begin
         n = watch_list[1][k] ^ (16 * random.range(1, ECIDS / 16 - 1));
@@ -1519,6 +1728,9 @@ module esch_tb;
     for (int l = 1; l < LINKS; l++) begin
       foreach (shaped[l][k]) begin
         shaped_first[l].push_back(exact_begin(l, shaped[l][k]));
+      end
+      foreach (stalled[l][k]) begin
+        stalled_first[l].push_back(exact_begin(l, stalled[l][k]));
       end
     end
     wait_cfg(2000);
@@ -1567,6 +1779,7 @@ module esch_tb;
     background_on = 1'b0;
     cycles(1000);
     drain(20000);
+
     cycles(QUIET_CYCLES + 8);
     foreach (exact_ids[k]) begin
       last.push_back(capture_state(0, exact_ids[k]));
@@ -1583,6 +1796,33 @@ module esch_tb;
     for (int l = 1; l < LINKS; l++) begin
       foreach (shaped[l][k]) begin
         exact_end(l, shaped[l][k], shaped_first[l][k], shaped_last[l][k]);
+      end
+    end
+
+    // answers held on link 2 and commands refused on link 3 for longer than
+    // the wrap of the last refill time, while only the stalled E-CIDs are busy
+    qms[2].hold_answers = 1'b1;
+    deq_low_until[3] = 1000000000;
+    for (int l = 2; l < LINKS; l++) begin
+      foreach (stalled[l][k]) begin
+        traffic(l, stalled[l][k], PROFILE_DEEP, 4, MIX_FIXED, 64, 64);
+      end
+    end
+    stall_from = eff_ticks;
+    while (eff_ticks < stall_from + STAMP_MOD + 64) begin
+      cycles(16);
+    end
+    drain(20000);
+    cycles(QUIET_CYCLES + 8);
+    for (int l = 2; l < LINKS; l++) begin
+      foreach (stalled[l][k]) begin
+        stalled_last[l].push_back(capture_state(l, stalled[l][k]));
+      end
+    end
+    wait_cfg(2000);
+    for (int l = 2; l < LINKS; l++) begin
+      foreach (stalled[l][k]) begin
+        exact_end(l, stalled[l][k], stalled_first[l][k], stalled_last[l][k]);
       end
     end
     read_quiet_states(40);
@@ -1656,8 +1896,6 @@ module esch_tb;
   endtask
 
   // pauses
-
-  int running = 0;
 
   task automatic pause_round(int l, int e, int resume_bound);
     int accepted;
@@ -1835,12 +2073,16 @@ module esch_tb;
         y[l] = pick_ecid(l, 0, ECIDS - 1);
         setup_link_params(l, y[l], 16'h0400, 255, 3);
       end
+      for (int bank = 0; bank < 16; bank++) begin
+        idle_choose(l, bank, 1);
+      end
     end
     clean_reset();
     for (int l = 0; l < 2; l++) begin
       first.push_back(exact_begin(l, y[l]));
     end
-    wait_cfg(2000);
+    idle_round();
+    wait_cfg(6000);
     for (int l = 0; l < LINKS; l++) begin
       traffic(l, x[l], PROFILE_DEEP, 12, MIX_FIXED, 64, 64);
       starve_bound[l] = 400;
@@ -1864,6 +2106,7 @@ module esch_tb;
     end
 
     // the same E-CID among many
+    idle_round();
     for (int l = 0; l < LINKS; l++) begin
       for (int k = 0; k < 15; k++) begin
         e = pick_ecid(l, 0, ECIDS - 1);
@@ -1871,7 +2114,7 @@ module esch_tb;
         setup_link_params(l, e, 16'hFFFF, 255, random.below(4));
       end
     end
-    wait_cfg(4000);
+    wait_cfg(8000);
     for (int l = 0; l < LINKS; l++) begin
       foreach (many[l][k]) begin
         traffic(l, many[l][k], PROFILE_DEEP, 8, MIX_FIXED, 64, 64);
@@ -1902,6 +2145,7 @@ module esch_tb;
     end
 
     // expiry, refresh near the tracker's visit, and two links at one index
+    idle_round();
     for (int l = 0; l < LINKS; l++) begin
       for (int k = 0; k < 12; k++) begin
         word = k * 5 + random.below(3);
@@ -1917,7 +2161,9 @@ module esch_tb;
         setup_link_params(l, e, 16'hFFFF, 255, 0);
       end
     end
-    z = pick_ecid(0, 0, ECIDS - 1);
+    do begin
+      z = pick_ecid(0, 0, ECIDS - 1);
+    end while (z inside {idle_ids[1]} || z inside {idle_ids[2]} || z inside {idle_ids[3]});
     for (int l = 0; l < LINKS; l++) begin
       if (!watching[l][z]) begin
         setup_link_params(l, z, 16'hFFFF, 255, 0);
@@ -1991,6 +2237,7 @@ module esch_tb;
     end
     $display("refreshes accepted before the tracker's release %0d, after it %0d, period estimate %0d",
              refresh_before, refresh_after, visit_period());
+    idle_round();
 
     // a shaped E-CID alone on its link, paused while its command waits on a
     // low pb_deq_ready, so that withdrawals show in the exact tokens
@@ -2027,6 +2274,8 @@ module esch_tb;
     for (int l = 0; l < 2; l++) begin
       exact_end(l, y[l], first[l], last[l]);
     end
+    idle_round();
+    idle_finish();
     read_quiet_states(8);
   endtask
 
@@ -2318,6 +2567,7 @@ module esch_tb;
       starve_bound[link] = 3000;
     end
     cfg_out_ready_percent = 70;
+    cfg_word_gap_percent = 30;
     meta_valid_percent = 50;
     cycles(300);
 
@@ -2368,11 +2618,15 @@ module esch_tb;
     send_raw(OP_WRITE, TARGET_TOP, TABLE_PAUSE, 17, 1, 32'h5);
     send_raw(OP_WRITE, TARGET_TOP, TABLE_TIME, 0, 1, 32'h5);
 
-    // several faults, any of their codes
+    // several faults, the lowest of their codes
     send_raw(OP_WRITE, 2, TABLE_STATE, 5000, 1, 32'h5);
     send_raw(OP_WRITE, 3, TABLE_LEAF, 1, 0, 0);
     send_raw(8'h44, 7, 9, 64'hFFFF_FFFF, 3, 0);
     send_raw(OP_READ, 12, 12, 12, 1, 0);
+    send_raw(8'h09, 6, TABLE_PARAMS, 0, 0, 0);
+    send_raw(8'h02, TARGET_TOP, TABLE_PAUSE, PAUSE_ENTRIES, 1, 0);
+    send_raw(OP_WRITE, TARGET_TOP, TABLE_PAUSE, PAUSE_ENTRIES, 1, 32'h5);
+    send_raw(OP_WRITE, 0, TABLE_LEAF, LEAF_WORDS, 0, 0);
 
     // a packet with a fault changes nothing
     read_params(0, busy[0][0]);
@@ -2488,7 +2742,27 @@ module esch_tb;
     cycles(1500);
     drain(10000);
     read_quiet_states(32);
+    scan_mode_reset();
     frozen_time_reset();
+  endtask
+
+  // a core reset that passes through scan mode, where test_mode takes every
+  // reset from its pin, and ends in functional mode
+  task automatic scan_mode_reset();
+    wait_cfg(20000);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    cycles(2);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    cycles(CORE_RESET_CYCLES);
+    @(negedge core_clk);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    cycles(CORE_RESET_CYCLES);
+    core_rst_n = 1'b1;
+    wait_ready(SWEEP_BOUND + 200);
   endtask
 
   // a core reset while ts_clk's counter is held in reset, so that no tick can

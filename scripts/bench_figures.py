@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+
+import argparse
+import sys
+from pathlib import Path
+
+PAUSE_BOUND = 10
+PASS_THROUGH = 2
+TOOL_LOGS = {"build.log", "compile.log"}
+
+
+def read_figures(log, problems):
+    figures = {}
+    for number, line in enumerate(log.read_text(errors="replace").splitlines(), 1):
+        if not line.startswith("FIGURE"):
+            continue
+        fields = line.split()
+        value = None
+        if len(fields) == 3 and fields[0] == "FIGURE":
+            try:
+                value = float(fields[2])
+            except ValueError:
+                pass
+        if value is None:
+            problems.append(f"{log.name}:{number}: cannot parse '{line.strip()}'")
+            continue
+        figures.setdefault(fields[1], []).append(value)
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="checks the pause bound and the pass-through latency that the bench measured")
+    parser.add_argument("folder", nargs="?", type=Path,
+                        help="folder of the bench's run logs (default build/signoff/esch/bench)")
+    parser.add_argument("--out", type=Path, help="sign-off output folder, whose bench/ holds the run logs")
+    args = parser.parse_args()
+
+    if args.folder is not None:
+        folder = args.folder
+    elif args.out is not None:
+        folder = args.out / "bench"
+    else:
+        folder = Path("build/signoff/esch/bench")
+
+    # run logs, or edited copies of them kept as text in a test case
+    logs = sorted(p for p in folder.glob("*") if p.suffix in {".log", ".txt"} and p.name not in TOOL_LOGS)
+    problems = []
+    if not logs:
+        problems.append(f"no run logs in {folder}")
+
+    pause = []
+    for log in logs:
+        figures = read_figures(log, problems)
+        latencies = figures.get("pass_through_cycles", [])
+        if not latencies:
+            problems.append(f"{log.name}: no pass_through_cycles figure")
+        for value in latencies:
+            print(f"{log.name}: pass_through_cycles {value:g}")
+            if value != PASS_THROUGH:
+                problems.append(f"{log.name}: pass-through latency {value:g} cycles, not exactly {PASS_THROUGH}")
+        for value in figures.get("pause_bound_cycles", []):
+            print(f"{log.name}: pause_bound_cycles {value:g}")
+            pause.append(value)
+            if value > PAUSE_BOUND or value < 0:
+                problems.append(f"{log.name}: pause took {value:g} cycles to stop dequeues, over {PAUSE_BOUND}")
+    if logs and not pause:
+        problems.append("no run gives the pause_bound_cycles figure")
+
+    for problem in problems:
+        print(f"FAIL {problem}")
+    if problems:
+        return 1
+    print(f"PASS pause bound {max(pause):g} cycles (at most {PAUSE_BOUND}), "
+          f"pass-through {PASS_THROUGH} cycles in {len(logs)} runs")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
