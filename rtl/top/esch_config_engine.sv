@@ -132,7 +132,6 @@ module esch_config_engine
 
   // packet and answer sequence
   logic has_data;
-  logic sending_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -140,7 +139,6 @@ module esch_config_engine
       cfg_in_ready <= 1'b0;
       cfg_out_valid <= 1'b0;
       cfg_out_last <= 1'b0;
-      sending_data <= 1'b0;
       request_issue <= '0;
       pause_read_valid <= 1'b0;
       word_count <= '0;
@@ -197,7 +195,6 @@ module esch_config_engine
           if (out_transfer) begin
             if (has_data) begin
               cfg_out_last <= 1'b1;
-              sending_data <= 1'b1;
               state <= STATE_DATA;
             end else begin
               cfg_out_valid <= 1'b0;
@@ -209,7 +206,6 @@ module esch_config_engine
         default: begin
           if (out_transfer) begin
             cfg_out_valid <= 1'b0;
-            sending_data <= 1'b0;
             cfg_in_ready <= enable;
             state <= STATE_HEADER;
           end
@@ -219,13 +215,11 @@ module esch_config_engine
   end
 
   // answer words, held so that cfg_out_ready only steers the sequence
-  logic [7:0]  answer_status;
   logic [63:0] read_data;
 
   always_ff @(posedge clk) begin
     if (state == STATE_CHECK) begin
       has_data <= is_read && status == CFG_OK;
-      answer_status <= status;
       read_data <= 64'(now);
     end else if (state == STATE_WAIT) begin
       if (to_slice) begin
@@ -236,7 +230,15 @@ module esch_config_engine
     end
   end
 
-  assign cfg_out_data = sending_data ? read_data : {opcode + CFG_OP_ANSWER, tag, target, table_id, answer_status, index};
+  // The answer word leaves its own register, loaded one cycle ahead, so that
+  // the port is not fed through the multiplexer from the whole engine.
+  always_ff @(posedge clk) begin
+    if (state == STATE_CHECK) begin
+      cfg_out_data <= {opcode + CFG_OP_ANSWER, tag, target, table_id, status, index};
+    end else if (state == STATE_ANSWER && out_transfer && has_data) begin
+      cfg_out_data <= read_data;
+    end
+  end
 
   assign request_write = is_write;
   assign request_table = table_id[1:0];
