@@ -4,3 +4,8 @@ source constraints/esch.sdc
 # registers and has no single launching clock, so it is bounded from the pin to one core_clk period.
 unset_case_analysis [get_ports scan_en]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports scan_en]
+
+# test_mode is static, but held by case analysis its net gets neither a port buffer nor slew repair, so the flow
+# frees it with the same bound as scan_en.
+unset_case_analysis [get_ports test_mode]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports test_mode]

@@ -3,7 +3,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
 endif
 
 TOP_THREADS ?= 4
-TOP_BUILD = $(PROJECT_ROOT)/build/esch
+TOP_BUILD ?= $(PROJECT_ROOT)/build/esch
 TOP_ORFS_WORK = $(TOP_BUILD)/orfs
 TOP_ORFS_RESULTS = $(TOP_ORFS_WORK)/results/asap7/esch/base
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -14,9 +14,11 @@ TOP_RTL ?= $(PROJECT_ROOT)/rtl/common/esch_pkg.sv \
            $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
 TOP_SLICE_STUB = $(TOP_BUILD)/esch_slice_stub.sv
 
-# slice abstract
+# slice abstract and layout
 TOP_SLICE_LEF ?= $(SLICE_BUILD)/abstract/esch_slice.lef
 TOP_SLICE_LIB ?= $(SLICE_BUILD)/abstract/esch_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(SLICE_BUILD)/abstract/esch_slice_fast.lib
+TOP_SLICE_GDS ?= $(SLICE_BUILD)/6_final.gds
 
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
@@ -33,8 +35,9 @@ TOP_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_VARS = $(TOP_ORFS_WORK)/objects/asap7/esch/base/vars.tcl
 TOP_COMMON_TCL = $(PROJECT_ROOT)/flow/common/stage.tcl $(PROJECT_ROOT)/flow/common/scan.tcl
 TOP_SDC = $(PROJECT_ROOT)/constraints/esch.flow.sdc $(PROJECT_ROOT)/constraints/esch.sdc
-TOP_OPENROAD = cd $(PROJECT_ROOT) && ESCH_BUILD=$(TOP_BUILD) ESCH_VARS=$(TOP_VARS) FLOW_HOME=$(FLOW_HOME) \
-  $(OPENROAD) -threads $(TOP_THREADS) -no_init -no_splash -exit
+TOP_ENV = ESCH_BUILD=$(TOP_BUILD) ESCH_VARS=$(TOP_VARS) FLOW_HOME=$(FLOW_HOME) \
+  ESCH_SLICE_LIB_SLOW=$(abspath $(TOP_SLICE_LIB)) ESCH_SLICE_LIB_FAST=$(abspath $(TOP_SLICE_FAST_LIB))
+TOP_OPENROAD = cd $(PROJECT_ROOT) && $(TOP_ENV) $(OPENROAD) -threads $(TOP_THREADS) -no_init -no_splash -exit
 
 # synthesis
 $(TOP_SLICE_STUB): $(PROJECT_ROOT)/rtl/slice/esch_slice.sv
@@ -80,12 +83,59 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/stamps/place
 .PHONY: top-place
 top-place: $(TOP_BUILD)/place.odb
 
-# global route estimate
-$(TOP_BUILD)/stamps/groute: FORCE | $(TOP_BUILD)/place.odb
-	$(call stamp,$@,$(TOP_BUILD)/place.odb $(TOP_VARS) $(TOP_COMMON_TCL) $(TOP_SDC) $(PROJECT_ROOT)/flow/top/groute.tcl,$(TOP_THREADS))
+# clock tree, repair, routing and fill
+# Each stage reads the database of the one before it and writes its own, and reruns when the content of its inputs
+# changes. The later stages time both corners, so they also depend on the slice's fast view.
+TOP_STAGE_TCL = $(TOP_COMMON_TCL) $(PROJECT_ROOT)/flow/top/corners.tcl
 
-$(TOP_BUILD)/reports/groute.txt: $(TOP_BUILD)/stamps/groute
-	$(TOP_OPENROAD) flow/top/groute.tcl > $(TOP_BUILD)/logs/groute.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/groute.log; exit 1; }
+define top_stage
+$(TOP_BUILD)/stamps/$(1): FORCE | $(TOP_BUILD)/$(2).odb
+	$$(call stamp,$$@,$(TOP_BUILD)/$(2).odb $(TOP_VARS) $(TOP_STAGE_TCL) $(TOP_SDC) $(PROJECT_ROOT)/flow/top/$(1).tcl $(TOP_SLICE_FAST_LIB),$(TOP_THREADS))
 
-.PHONY: top-groute
-top-groute: $(TOP_BUILD)/reports/groute.txt
+$(TOP_BUILD)/$(3).odb: $(TOP_BUILD)/stamps/$(1)
+	@echo "top $(1)"
+	@cd $(PROJECT_ROOT) && $(TOP_ENV) /usr/bin/time -f "$(1): %e s, %M kB" -o $(TOP_BUILD)/logs/$(1).time \
+	  $(OPENROAD) -threads $(TOP_THREADS) -no_init -no_splash -exit flow/top/$(1).tcl \
+	  > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+	@cat $(TOP_BUILD)/logs/$(1).time
+endef
+
+$(eval $(call top_stage,cts,place,cts))
+$(eval $(call top_stage,postcts,cts,postcts))
+$(eval $(call top_stage,groute,postcts,groute))
+$(eval $(call top_stage,droute,groute,droute))
+$(eval $(call top_stage,final,droute,6_final))
+
+# The router prints its overflow only to the log.
+$(TOP_BUILD)/reports/groute_overflow.txt: $(TOP_BUILD)/groute.odb
+	sed -n '/Final congestion report/,/^Total/p' $(TOP_BUILD)/logs/groute.log > $@
+$(TOP_BUILD)/stamps/droute: | $(TOP_BUILD)/reports/groute_overflow.txt
+
+.PHONY: top-cts top-route top-final
+top-cts: $(TOP_BUILD)/postcts.odb
+top-route: $(TOP_BUILD)/droute.odb
+top-final: $(TOP_BUILD)/6_final.odb
+
+# GDS
+# The slice's layout is merged from TOP_SLICE_GDS. The tracker memory has no layout, like every fakeram.
+TOP_GDS_DIR = $(TOP_BUILD)/gds
+TOP_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(abspath $(TOP_SLICE_LEF))
+TOP_GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(abspath $(TOP_SLICE_GDS))
+
+$(TOP_BUILD)/stamps/gds: FORCE | $(TOP_BUILD)/6_final.odb
+	$(call stamp,$@,$(TOP_BUILD)/6_final.def $(TOP_GDS_FILES) $(TOP_GDS_LEFS),)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds
+	@echo "top gds"
+	@mkdir -p $(TOP_GDS_DIR)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_GDS_DIR)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_BUILD) \
+	  > $(TOP_BUILD)/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=esch -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_GDS_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+
+.PHONY: top-gds
+top-gds: $(TOP_BUILD)/6_final.gds

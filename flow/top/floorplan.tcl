@@ -27,10 +27,10 @@ set tracker_width [expr {[$tracker_master getWidth] / double($dbu)}]
 set tracker_height [expr {[$tracker_master getHeight] / double($dbu)}]
 set spine_height 75.0
 set column_width 60.0
-# place_macro moves a macro's origin onto its own grid, so the east and north
-# slices start on 2.16 um, a multiple of that grid, the rows and the sites.
-# Without it a north slice rose 0.054 um past the die.
-set macro_grid 2.16
+# place_macro moves a slice's origin onto a 0.192 um grid, so the east and
+# north slices start on 8.64 um, a multiple of that grid, the rows and the
+# sites. On a 2.16 um grid the north slices rose 0.048 um past the die.
+set macro_grid 8.64
 set east_x [snap [expr {$slice_width + $column_width}] $macro_grid]
 set north_y [snap [expr {$slice_height + $spine_height}] $macro_grid]
 set die_width [expr {$east_x + $slice_width}]
@@ -103,9 +103,68 @@ source flow/top/pdn.tcl
 # scan flops, except the reset synchronizers' stages
 esch_scan_replace {*meta_n* *align_n*} scan_en
 
+# registers placed by the floorplan
+# The pass-through stages and the configuration port registers are put on sites here and fixed, instead of being
+# fenced for the global placer. With fences, the placer ran on after the last fence had converged and the rest of the
+# top then diverged, doubling the wire length and spreading the top's logic along the spine (run r08).
+proc place_in_strip {insts x_min x_max y_min y_max} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y_min && [$box yMax] <= $y_max && [$box xMin] <= $x_min && [$box xMax] >= $x_max} {
+      lappend rows [list [$box yMin] $row]
+    }
+  }
+  set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+  set blocked [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max} {
+      dict lappend blocked [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set cursors [dict create]
+  set index 0
+  foreach inst $insts {
+    set row_index [expr {$index * [llength $rows] / [llength $insts]}]
+    incr index
+    set width [[$inst getMaster] getWidth]
+    while {1} {
+      if {$row_index >= [llength $rows]} {
+        error "[$inst getName] does not fit between x = $x_min and $x_max"
+      }
+      set row [lindex $rows $row_index]
+      set site [$row getSpacing]
+      set origin_x [lindex [$row getOrigin] 0]
+      set origin_y [lindex [$row getOrigin] 1]
+      set x [expr {[dict exists $cursors $row_index] ? [dict get $cursors $row_index] : $x_min}]
+      set x [expr {$origin_x + (($x - $origin_x + $site - 1) / $site) * $site}]
+      if {[dict exists $blocked $origin_y]} {
+        foreach span [lsort -integer -index 0 [dict get $blocked $origin_y]] {
+          lassign $span left right
+          if {$x < $right && $x + $width > $left} {
+            set x [expr {$origin_x + (($right - $origin_x + $site - 1) / $site) * $site}]
+          }
+        }
+      }
+      if {$x + $width <= $x_max} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $origin_y
+        $inst setPlacementStatus FIRM
+        dict set cursors $row_index [expr {$x + $width}]
+        break
+      }
+      incr row_index
+    }
+  }
+}
+
 # pass-through stages
-# Each stage is fenced into the spine at one third and two thirds of the width, which splits the bus into three
-# segments of about 175 um. The stages are found as the first and second register levels behind meta_in.
+# Each stage stands in the spine at one third and two thirds of the width, which splits the bus into three segments
+# of about 175 um. The stages are found as the first and second register levels behind meta_in, and each register
+# is placed at the height of its bit's pin on the west or east edge.
 proc registers_behind {nets} {
   set found [dict create]
   set visited [dict create]
@@ -132,6 +191,11 @@ proc registers_behind {nets} {
   }
   return [dict values $found]
 }
+proc pin_height {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  lassign [$bterm getFirstPinLocation] found x y
+  return $y
+}
 set meta_nets {}
 foreach bterm [$block getBTerms] {
   if {[string match meta_in* [$bterm getName]]} {
@@ -149,17 +213,86 @@ foreach inst $first_stage {
 }
 set second_stage [registers_behind $first_outputs]
 set stage_width 12.0
-foreach stage {1 2} insts [list $first_stage $second_stage] {
-  set centre [expr {$die_width * $stage / 3.0}]
-  set region [odb::dbRegion_create $block pass_stage$stage]
-  odb::dbBox_create $region [expr {round(($centre - $stage_width / 2) * $dbu)}] [expr {round(($spine_south + 1) * $dbu)}] \
-    [expr {round(($centre + $stage_width / 2) * $dbu)}] [expr {round(($spine_north - 1) * $dbu)}]
-  set group [odb::dbGroup_create $region pass_stage$stage]
+foreach stage {1 2} insts [list $first_stage $second_stage] side {in out} {
+  set by_pin {}
   foreach inst $insts {
-    $group addInst $inst
+    set pin "meta_${side}_valid"
+    if {[regexp {\[(\d+)\]} [$inst getName] -> bit]} {
+      set pin "meta_${side}_data\[$bit\]"
+    }
+    lappend by_pin [list [pin_height $pin] $inst]
   }
+  set centre [expr {$die_width * $stage / 3.0}]
+  place_in_strip [lmap entry [lsort -integer -index 0 $by_pin] {lindex $entry 1}] \
+    [expr {round(($centre - $stage_width / 2) * $dbu)}] [expr {round(($centre + $stage_width / 2) * $dbu)}] \
+    [expr {round(($spine_south + 1) * $dbu)}] [expr {round(($spine_north - 1) * $dbu)}]
   puts "pass-through stage $stage: [llength $insts] registers near x = [format %.1f $centre]"
 }
+
+# configuration port registers
+# The registers behind the configuration inputs and ahead of its outputs stand at the west end of the spine, beside
+# their pins, because the answer leaves through a multiplexer after its registers and both sides have only half a
+# period outside. The answer words taken from the slices are left to the placer, since their path from a slice and
+# their path to cfg_out_data must share the width of the spine.
+proc registers_ahead {nets} {
+  set found [dict create]
+  set visited [dict create]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $visited [$net getName]]} continue
+      dict set visited [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $found]
+}
+set config_inputs {}
+set config_outputs {}
+foreach bterm [$block getBTerms] {
+  if {![string match cfg_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend config_inputs [$bterm getNet]
+  } else {
+    lappend config_outputs [$bterm getNet]
+  }
+}
+set answer_nets {}
+foreach slice $slices {
+  foreach iterm [$slice getITerms] {
+    if {[string match cfg_rsp_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend answer_nets [$iterm getNet]
+    }
+  }
+}
+set answer_registers [dict create]
+foreach inst [registers_behind $answer_nets] {
+  dict set answer_registers [$inst getName] 1
+}
+set config_registers [dict create]
+foreach inst [concat [registers_behind $config_inputs] [registers_ahead $config_outputs]] {
+  if {![dict exists $answer_registers [$inst getName]]} {
+    dict set config_registers [$inst getName] $inst
+  }
+}
+set config_width 20.0
+place_in_strip [lmap name [lsort -dictionary [dict keys $config_registers]] {dict get $config_registers $name}] \
+  [expr {round(1.0 * $dbu)}] [expr {round($config_width * $dbu)}] \
+  [expr {round(($spine_south + 1) * $dbu)}] [expr {round(($spine_north - 1) * $dbu)}]
+puts "configuration ports: [dict size $config_registers] registers within [format %.0f $config_width] um of the west edge"
 
 esch_save floorplan
 

@@ -1,7 +1,7 @@
 source flow/common/stage.tcl
 read_db $build/place.odb
 
-# placement picture: slices, memories, fences, cells and the pass-through registers
+# placement picture: slices, memories, cells and the registers placed by the floorplan
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set scale [expr {800.0 / [$die dx]}]
@@ -24,17 +24,6 @@ proc fill {box color} {
   }
 }
 
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    fill $box 3
-  }
-}
-set pass {}
-foreach group [$block getGroups] {
-  foreach inst [$group getInsts] {
-    dict set pass [$inst getName] 1
-  }
-}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq "esch_slice"} {
@@ -42,7 +31,7 @@ foreach inst [$block getInsts] {
   } elseif {[$master isBlock]} {
     fill [$inst getBBox] 2
   } elseif {![string match TAPCELL* [$master getName]]} {
-    fill [$inst getBBox] [expr {[dict exists $pass [$inst getName]] ? 5 : 4}]
+    fill [$inst getBBox] [expr {[$inst getPlacementStatus] eq "FIRM" ? 5 : 4}]
   }
 }
 foreach bterm [$block getBTerms] {

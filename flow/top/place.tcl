@@ -8,9 +8,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # global placement
 # The top's cells fill only a few percent of the free rows, so a low target density keeps each unit compact near
-# its own pins instead of spreading it over the spine.
+# its own pins instead of spreading it over the spine. The placer stops at 30% overflow, which the legalizer clears
+# with short moves, because its last spreading steps pushed the units apart (wire length up 12% in 20 iterations,
+# doubled in run r08). It runs without timing-driven buffering, whose buffers in half-spread nets became chains along
+# the spine, and repair follows below.
 remove_buffers
-global_placement -density 0.45 -pad_left 1 -pad_right 1 -timing_driven
+global_placement -density 0.45 -pad_left 1 -pad_right 1 -overflow 0.3
 
 # scan chains
 # Chains stay within one clock. The core_clk registers take the block's chains after the slices' own, split into
@@ -62,6 +65,8 @@ foreach members $strips {
   set out [$block findBTerm "scan_out\[$chain\]"]
   set old [$out getNet]
   $out connect $previous
+  # The old net can keep other constant loads, and under the port's name the netlist writer would tie the port to it.
+  $old rename "scan_out_${chain}_released"
   esch_remove_dead_driver $old
   puts "scan: chain $chain has [llength $order] flops, ends on [[lindex $order end] getName]"
   incr chain
