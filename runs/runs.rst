@@ -108,3 +108,14 @@ taps, without macros.
      - not run
      - not read
      - r08_top_place.rst
+   * - r09
+     - top, views of r07
+     - af60461
+     - placement
+     - -37.6
+     - -186.5
+     - 55.1
+     -
+     - not run
+     - not read
+     - r09_top_place.rst
