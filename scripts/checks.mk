@@ -1,0 +1,98 @@
+CHECKS_BUILD ?= $(PROJECT_ROOT)/build/checks
+CHECKS_THREADS ?= 2
+STA ?= sta
+
+# routed databases
+LAYOUT_SLICE_DB ?= $(SLICE_BUILD)/6_final.odb
+LAYOUT_TOP_DB ?= $(TOP_BUILD)/6_final.odb
+
+# sign-off output folders of both levels, with layout/final.v and parasitics/CORNER.spef
+FLAT_TOP_OUT ?= $(PROJECT_ROOT)/build/signoff/esch
+FLAT_SLICE_OUT ?= $(PROJECT_ROOT)/build/signoff/esch_slice
+FLAT_CORNERS ?= slow fast
+FLAT_MODES ?= func shift
+FLAT_IDEAL_CLOCKS ?= 0
+
+# The spread limit is 10% of the core_clk period, the band of 5% either side
+# of the mean in which sign-off holds each level's port registers, applied
+# here across the levels.
+CLOCK_SKEW_LIMIT ?= 111
+
+CHECKS_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
+CHECKS_STA = ESCH_VARS=$(SLICE_VARS) ESCH_TOP_VARS=$(TOP_VARS) FLOW_HOME=$(FLOW_HOME) \
+  ESCH_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) $(STA) -no_init -threads $(CHECKS_THREADS) -exit
+CHECKS_LINES = grep -E '^(ok |FAIL |level |top |u_slice|all |[a-z_]+: )'
+
+# A bad case must fail its check with the expected message.
+# $(1) is the check's command, $(2) its log and $(3) the expected line.
+define expect_failure
+	@cd $(PROJECT_ROOT) && if $(1) > $(2) 2>&1; then \
+	  echo "the check passed the bad case, see $(2)"; exit 1; \
+	elif grep -E '$(3)' $(2); then \
+	  echo "the check rejected the bad case as expected"; \
+	else \
+	  tail -20 $(2); echo "the check failed, but not on the bad case"; exit 1; \
+	fi
+endef
+
+.PHONY: check-layout-slice check-layout-top check-layout-slice-bad check-layout-top-bad
+.PHONY: clock-tree clock-tree-bad flat-timing flat-timing-bad
+
+# layout
+check-layout-slice:
+	cd $(PROJECT_ROOT) && ESCH_DB=$(LAYOUT_SLICE_DB) $(CHECKS_OPENROAD) scripts/check_floorplan.tcl
+	cd $(PROJECT_ROOT) && ESCH_DB=$(LAYOUT_SLICE_DB) $(CHECKS_OPENROAD) scripts/check_layout.tcl
+
+check-layout-top:
+	cd $(PROJECT_ROOT) && ESCH_DB=$(LAYOUT_TOP_DB) $(CHECKS_OPENROAD) scripts/check_layout.tcl
+
+LAYOUT_SLICE_BAD = $(CHECKS_BUILD)/layout_slice_channel.odb
+LAYOUT_TOP_BAD = $(CHECKS_BUILD)/layout_top_pin_west.odb
+
+check-layout-slice-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	cd $(PROJECT_ROOT) && ESCH_DB=$(LAYOUT_SLICE_DB) ESCH_BAD_DB=$(LAYOUT_SLICE_BAD) \
+	  $(CHECKS_OPENROAD) tests/cases/layout_slice_channel.tcl > $(CHECKS_BUILD)/layout_slice_channel.log 2>&1
+	$(call expect_failure,ESCH_DB=$(LAYOUT_SLICE_BAD) $(CHECKS_OPENROAD) scripts/check_layout.tcl,$(CHECKS_BUILD)/check_layout_slice_bad.log,^FAIL channels: u_state_banks)
+
+check-layout-top-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	cd $(PROJECT_ROOT) && ESCH_DB=$(LAYOUT_TOP_DB) ESCH_BAD_DB=$(LAYOUT_TOP_BAD) \
+	  $(CHECKS_OPENROAD) tests/cases/layout_top_pin_west.tcl > $(CHECKS_BUILD)/layout_top_pin_west.log 2>&1
+	$(call expect_failure,ESCH_DB=$(LAYOUT_TOP_BAD) $(CHECKS_OPENROAD) scripts/check_layout.tcl,$(CHECKS_BUILD)/check_layout_top_bad.log,^FAIL block pins: pb0_deq_valid)
+
+# clock tree across the levels
+FLAT_INPUTS = ESCH_TOP_OUT=$(FLAT_TOP_OUT) ESCH_SLICE_OUT=$(FLAT_SLICE_OUT)
+
+clock-tree:
+	@mkdir -p $(CHECKS_BUILD)
+	@cd $(PROJECT_ROOT) && status=0; for corner in $(FLAT_CORNERS); do \
+	  $(FLAT_INPUTS) ESCH_CORNER=$$corner ESCH_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) ESCH_REPORTS=$(CHECKS_BUILD)/clock_tree \
+	    $(CHECKS_STA) scripts/clock_tree.tcl > $(CHECKS_BUILD)/clock_tree_$$corner.log 2>&1 || status=1; \
+	  $(CHECKS_LINES) $(CHECKS_BUILD)/clock_tree_$$corner.log; \
+	done; exit $$status
+
+CLOCK_TREE_BAD = ESCH_TOP_OUT=$(FLAT_TOP_OUT) ESCH_SLICE_OUT=$(CHECKS_BUILD)/flat_clock_cut ESCH_CORNER=$(firstword $(FLAT_CORNERS)) \
+  ESCH_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) ESCH_REPORTS=$(CHECKS_BUILD)/flat_clock_cut $(CHECKS_STA) scripts/clock_tree.tcl
+
+clock-tree-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	cd $(PROJECT_ROOT) && ESCH_SLICE_OUT=$(FLAT_SLICE_OUT) ESCH_BAD_OUT=$(CHECKS_BUILD)/flat_clock_cut tclsh tests/cases/flat_clock_cut.tcl
+	$(call expect_failure,$(CLOCK_TREE_BAD),$(CHECKS_BUILD)/clock_tree_bad.log,^FAIL u_slice0/now.9.* has no propagated clock arrival)
+
+# flat timing
+flat-timing:
+	@mkdir -p $(CHECKS_BUILD)
+	@cd $(PROJECT_ROOT) && status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  $(FLAT_INPUTS) ESCH_CORNER=$$corner ESCH_MODE=$$mode ESCH_REPORTS=$(CHECKS_BUILD)/flat_timing \
+	    $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	  $(CHECKS_LINES) $(CHECKS_BUILD)/flat_timing_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+FLAT_TIMING_BAD = ESCH_TOP_OUT=$(FLAT_TOP_OUT) ESCH_SLICE_OUT=$(CHECKS_BUILD)/flat_slice_spef_hole ESCH_CORNER=$(firstword $(FLAT_CORNERS)) \
+  ESCH_MODE=func ESCH_REPORTS=$(CHECKS_BUILD)/flat_slice_spef_hole $(CHECKS_STA) scripts/flat_timing.tcl
+
+flat-timing-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	cd $(PROJECT_ROOT) && ESCH_SLICE_OUT=$(FLAT_SLICE_OUT) ESCH_BAD_OUT=$(CHECKS_BUILD)/flat_slice_spef_hole tclsh tests/cases/flat_slice_spef_hole.tcl
+	$(call expect_failure,$(FLAT_TIMING_BAD),$(CHECKS_BUILD)/flat_timing_bad.log,^FAIL parasitics: [1-9][0-9]* loaded drivers unannotated)
