@@ -6,25 +6,36 @@ export NUM_CORES
 
 include flow/flow.mk
 include flow/top.mk
+include scripts/checks.mk
+include tests/scan/scan.mk
 
-.PHONY: help ci lock function function-slice early early-slice early-top fourstate signoff
+.PHONY: help ci lock function function-slice early early-slice early-top fourstate bench-figures-bad signoff
 
 help:
 	@echo "make ci         checks that run on every landing"
 	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
 
-# function: design rules, the bench and its mutants at both levels
+# function: design rules, the bench, its coverage and its mutants at both levels
 function:
-	$(SIGNOFF) run signoff/esch.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/ci/esch.function
+	$(SIGNOFF) run signoff/esch.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/esch.function
+	python3 scripts/bench_figures.py --out build/ci/esch.function
 
 function-slice:
-	$(SIGNOFF) run signoff/esch_slice.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/ci/esch_slice.function
+	$(SIGNOFF) run signoff/esch_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/esch_slice.function
+
+# The pause bound and pass-through check must reject an edited log.
+bench-figures-bad:
+	@if python3 scripts/bench_figures.py tests/cases/bench_figures_bad; then \
+	  echo "bench_figures passed the bad case"; exit 1; else echo "bench_figures rejected the bad case as expected"; fi
 
 # constraints and taps before routing
 early-slice: build/esch_slice/dplace.odb
 	$(SIGNOFF) run signoff/esch_slice.toml --early build/esch_slice/dplace.odb -j $(NUM_CORES) --out build/ci/esch_slice.early
 
-early-top: top-synth slice-abstract
+# The top's early run takes the slice's views from its placed database, so that
+# CI need not route the slice.
+early-top:
+	$(MAKE) top-synth SLICE_ABSTRACT_SOURCE=dplace
 	$(SIGNOFF) run signoff/esch.toml --early build/esch/synth.v -j $(NUM_CORES) --out build/ci/esch.early
 
 early: early-slice early-top
@@ -32,4 +43,4 @@ early: early-slice early-top
 fourstate:
 	bash tests/fourstate/run.sh
 
-ci: function function-slice slice-ci early check-floorplan-bad fourstate
+ci: function function-slice slice-ci early check-floorplan-bad bench-figures-bad fourstate

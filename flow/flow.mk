@@ -60,14 +60,14 @@ SLICE_SDC = $(wildcard $(PROJECT_ROOT)/constraints/esch_slice*)
 
 define slice_stage
 $(SLICE_BUILD)/stamps/$(1): $(2) FORCE
-	$$(call stamp,$$@,$(2) $(PROJECT_ROOT)/flow/slice/$(1).tcl $(SLICE_COMMON_TCL) $(SLICE_SDC),$(NUM_CORES))
+	$$(call stamp,$$@,$(2) $(PROJECT_ROOT)/flow/slice/$(1).tcl $(SLICE_COMMON_TCL) $(3) $(SLICE_SDC),$(or $(SLICE_CORES_$(1)),$(NUM_CORES)))
 
 $(SLICE_BUILD)/$(1).odb: $(SLICE_BUILD)/stamps/$(1)
 	@echo "slice $(1)"
 	@mkdir -p $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports
 	@cd $(PROJECT_ROOT) && ESCH_BUILD=$(SLICE_BUILD) ESCH_VARS=$(SLICE_VARS) FLOW_HOME=$(FLOW_HOME) \
 	  /usr/bin/time -f "$(1): %e s, %M kB" -o $(SLICE_BUILD)/logs/$(1).time \
-	  $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit flow/slice/$(1).tcl \
+	  $(OPENROAD) -threads $(or $(SLICE_CORES_$(1)),$(NUM_CORES)) -no_init -no_splash -exit flow/slice/$(1).tcl \
 	  > $(SLICE_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/$(1).log; exit 1; }
 	@cat $(SLICE_BUILD)/logs/$(1).time
 endef
@@ -82,6 +82,53 @@ $(eval $(call slice_stage,gplace,$(SLICE_BUILD)/scan.odb))
 $(eval $(call slice_stage,stitch,$(SLICE_BUILD)/gplace.odb))
 $(eval $(call slice_stage,repair,$(SLICE_BUILD)/stitch.odb))
 $(eval $(call slice_stage,dplace,$(SLICE_BUILD)/repair.odb))
+
+# clock tree and routing
+# Detailed routing may take more threads than the other stages.
+SLICE_CORES_droute ?= $(NUM_CORES)
+SLICE_ROUTE_TCL = $(PROJECT_ROOT)/flow/slice/route_settings.tcl
+SLICE_REPORT_TCL = $(SLICE_ROUTE_TCL) $(PROJECT_ROOT)/flow/common/report.tcl
+$(eval $(call slice_stage,cts,$(SLICE_BUILD)/dplace.odb,$(SLICE_ROUTE_TCL)))
+$(eval $(call slice_stage,postcts,$(SLICE_BUILD)/cts.odb,$(SLICE_ROUTE_TCL)))
+$(eval $(call slice_stage,hold,$(SLICE_BUILD)/postcts.odb,$(SLICE_REPORT_TCL)))
+$(eval $(call slice_stage,groute,$(SLICE_BUILD)/hold.odb,$(SLICE_REPORT_TCL)))
+$(eval $(call slice_stage,droute,$(SLICE_BUILD)/groute.odb,$(SLICE_ROUTE_TCL)))
+
+# final database, netlist, parasitics and reports
+$(SLICE_BUILD)/stamps/final: $(SLICE_BUILD)/droute.odb FORCE
+	$(call stamp,$@,$(SLICE_BUILD)/droute.odb $(PROJECT_ROOT)/flow/slice/final.tcl $(SLICE_COMMON_TCL) $(SLICE_REPORT_TCL) $(SLICE_SDC),$(NUM_CORES))
+
+$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/stamps/final
+	@echo "slice final"
+	@cd $(PROJECT_ROOT) && ESCH_BUILD=$(SLICE_BUILD) ESCH_VARS=$(SLICE_VARS) FLOW_HOME=$(FLOW_HOME) \
+	  /usr/bin/time -f "final: %e s, %M kB" -o $(SLICE_BUILD)/logs/final.time \
+	  $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit flow/slice/final.tcl \
+	  > $(SLICE_BUILD)/logs/final.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/final.log; exit 1; }
+	@cat $(SLICE_BUILD)/logs/final.time
+
+# GDS
+# The technology file's LEF paths count from the DEF's folder, so it is
+# written there, and the memories, which have no GDS, stay empty cells.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+SLICE_GDS_LEFS = $(foreach lef,$(SLICE_LEFS),$(PLATFORM_DIR)/lef/$(lef))
+SLICE_CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(SLICE_BUILD)/klayout.lyt --reference-dir $(SLICE_BUILD) \
+	  --lef-files $(SLICE_GDS_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=esch_slice -rd in_def=$(SLICE_BUILD)/6_final.def \
+	  -rd in_files="$(SLICE_CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(SLICE_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/gds.log; exit 1; }
+
+.PHONY: slice-cts slice-route slice-final slice-gds
+slice-cts: $(SLICE_BUILD)/hold.odb
+slice-route: $(SLICE_BUILD)/droute.odb
+slice-final: $(SLICE_BUILD)/6_final.odb
+slice-gds: $(SLICE_BUILD)/6_final.gds
 
 .PHONY: slice-floorplan slice-place
 slice-floorplan: $(SLICE_BUILD)/taps.odb
@@ -106,8 +153,8 @@ $(SLICE_BUILD)/reports/place_timing.rpt: $(SLICE_BUILD)/dplace.odb $(PROJECT_ROO
 slice-place: $(SLICE_BUILD)/reports/place_timing.rpt
 
 # abstract
-# The views come from the placed slice until the routed one exists.
-SLICE_ABSTRACT_SOURCE ?= dplace
+# The views come from the routed slice; CI takes them from the placed one.
+SLICE_ABSTRACT_SOURCE ?= 6_final
 SLICE_CORNERS = slow typical fast
 
 $(SLICE_BUILD)/abstract/esch_slice_%.lib: $(SLICE_BUILD)/$(SLICE_ABSTRACT_SOURCE).odb $(PROJECT_ROOT)/flow/slice/abstract.tcl $(SLICE_SDC)

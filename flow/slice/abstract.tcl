@@ -7,9 +7,17 @@ set source_stage $::env(ESCH_ABSTRACT_SOURCE)
 # would otherwise count twice.
 esch_open $source_stage $corner
 set ::esch_abstract 1
+if {$source_stage eq "6_final"} {
+  set ::clock_tree_built 1
+}
 esch_read_sdc constraints/esch_slice.sdc
 esch_set_rc
-estimate_parasitics -placement
+if {$source_stage eq "6_final"} {
+  set_propagated_clock [all_clocks]
+  read_spef $build/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name esch_slice_$corner $build/abstract/esch_slice_$corner.lib
 if {$corner eq "slow"} {

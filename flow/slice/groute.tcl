@@ -1,0 +1,38 @@
+source flow/common/stage.tcl
+source flow/slice/route_settings.tcl
+source flow/common/report.tcl
+esch_open hold {slow fast}
+set ::clock_tree_built 1
+esch_read_sdc constraints/esch_slice.flow.sdc
+esch_set_rc
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_propagated_clock [all_clocks]
+
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/groute_congestion.rpt -verbose
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# The platform has no antenna rules, so this finds nothing unless that changes.
+repair_antennas
+check_antennas -report_file $build/reports/groute_antennas.rpt
+
+estimate_parasitics -global_routing
+esch_corner_report $build/reports/groute_timing.rpt {slow fast}
+
+global_connect
+esch_save groute

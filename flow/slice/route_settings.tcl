@@ -1,0 +1,25 @@
+source flow/slice/settings.tcl
+
+# clock tree
+# Clock wires are estimated on M5, where the tree is routed, because the
+# platform's default resistance is that of the lower layers.
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_pins {clk wclk rclk}
+set memory_clock_advance 1
+# With obstruction handling on, the tree builder put every level of the
+# register tree on the core's south edge, 80 um from some leaves.
+set clock_cluster_size 25
+set clock_cluster_diameter 50
+
+# repair after the tree
+set setup_margin 5
+set hold_margin 10
+# Repair works on the worst half of the failing endpoints, because all of
+# them took over ten minutes a pass after the tree.
+set repair_tns 50
+
+# routing
+set routing_adjustment 0.25
+set detailed_route_iterations 64
