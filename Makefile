@@ -44,3 +44,18 @@ fourstate:
 	bash tests/fourstate/run.sh
 
 ci: function function-slice slice-ci early check-floorplan-bad bench-figures-bad fourstate
+
+# sign-off
+# Every level is built from its sources to GDS, then judged. A level that
+# fails does not stop the next, so that every report is written.
+SIGNOFF_SLICE_DB = build/esch_slice/6_final.odb
+SIGNOFF_TOP_DB = build/esch/6_final.odb
+
+signoff:
+	$(MAKE) slice-gds slice-abstract
+	-$(SIGNOFF) run signoff/esch_slice.toml -j $(NUM_CORES)
+	$(MAKE) top-gds
+	-$(SIGNOFF) run signoff/esch.toml -j $(NUM_CORES)
+	-python3 scripts/bench_figures.py --out build/signoff/esch
+	-$(MAKE) check-layout-slice check-layout-top clock-tree flat-timing
+	-$(MAKE) scan-slice scan-top SCAN_SLICE_DB=$(SIGNOFF_SLICE_DB) SCAN_TOP_DB=$(SIGNOFF_TOP_DB)

@@ -1,4 +1,4 @@
-include = "signoff/esch.limits.toml"
+include = ["signoff/esch.limits.toml", "signoff/esch.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -55,3 +55,8 @@ reason = "scan chains are stitched by the flow after placement"
 module = "esch_config"
 text = ["default: begin"]
 reason = "the slice's configuration port has seven states in a three-bit register, and no input leads to the eighth code"
+
+# the bump positions, generated from the floorplan
+[[rebuilt]]
+committed = "signoff/esch.bumps.toml"
+built = "build/esch/bumps.toml"
