@@ -35,7 +35,7 @@ early-slice: build/esch_slice/dplace.odb
 # The top's early run takes the slice's views from its placed database, so that
 # CI need not route the slice.
 early-top:
-	$(MAKE) top-synth SLICE_ABSTRACT_SOURCE=dplace
+	$(MAKE) slice-abstract top-synth SLICE_ABSTRACT_SOURCE=dplace
 	$(SIGNOFF) run signoff/esch.toml --early build/esch/synth.v -j $(NUM_CORES) --out build/ci/esch.early
 
 early: early-slice early-top

@@ -181,8 +181,11 @@ keeps it from being built, and a major case misses a stated target.
        cycle.
      - major
      - Open. An enqueue for a word that the write-back queue is writing is
-       merged into that write, which gives 0.97 decisions per cycle on the
-       one-frame link of the run. The planned fix stores the head length and
-       packet count of E-CID e in the bank of e with bit 3 inverted, so the
-       two writes go to different banks.
+       merged into that write, which gives 0.969 decisions per cycle on the
+       one-frame link of the run. The remaining loss is the background
+       re-stamp, which waits 4 cycles on the busy bank and then takes its port
+       once in 32 cycles, so the prefetch loses exactly 1 slot in 32. A
+       re-stamp that visits the banks in turn and passes over a busy one
+       reached 1.000 in the bench but is not taken, because its longest visit
+       interval is not yet bounded.
      - bench run one_bank
