@@ -153,20 +153,22 @@ $(SLICE_BUILD)/reports/place_timing.rpt: $(SLICE_BUILD)/dplace.odb $(PROJECT_ROO
 slice-place: $(SLICE_BUILD)/reports/place_timing.rpt
 
 # abstract
-# The views come from the routed slice; CI takes them from the placed one.
+# The views come from the routed slice; CI takes them from the placed one,
+# and the top can start from the globally routed one in a folder of its own.
 SLICE_ABSTRACT_SOURCE ?= 6_final
+SLICE_ABSTRACT_DIR ?= $(SLICE_BUILD)/abstract
 SLICE_CORNERS = slow typical fast
 
-$(SLICE_BUILD)/abstract/esch_slice_%.lib: $(SLICE_BUILD)/$(SLICE_ABSTRACT_SOURCE).odb $(PROJECT_ROOT)/flow/slice/abstract.tcl $(SLICE_SDC)
+$(SLICE_ABSTRACT_DIR)/esch_slice_%.lib: $(SLICE_BUILD)/$(SLICE_ABSTRACT_SOURCE).odb $(PROJECT_ROOT)/flow/slice/abstract.tcl $(SLICE_SDC)
 	@mkdir -p $(dir $@)
-	$(SLICE_RUN) ESCH_CORNER=$* ESCH_ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) \
+	$(SLICE_RUN) ESCH_CORNER=$* ESCH_ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) ESCH_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) \
 	  $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit flow/slice/abstract.tcl \
 	  > $(SLICE_BUILD)/logs/abstract_$*.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/abstract_$*.log; exit 1; }
 
-$(SLICE_BUILD)/abstract/esch_slice.lef: $(SLICE_BUILD)/abstract/esch_slice_slow.lib
+$(SLICE_ABSTRACT_DIR)/esch_slice.lef: $(SLICE_ABSTRACT_DIR)/esch_slice_slow.lib
 
 .PHONY: slice-abstract
-slice-abstract: $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/abstract/esch_slice_$(corner).lib) $(SLICE_BUILD)/abstract/esch_slice.lef
+slice-abstract: $(foreach corner,$(SLICE_CORNERS),$(SLICE_ABSTRACT_DIR)/esch_slice_$(corner).lib) $(SLICE_ABSTRACT_DIR)/esch_slice.lef
 
 # checks
 # CI runs the flow through repair and detailed placement, then holds the

@@ -15,9 +15,9 @@ TOP_RTL ?= $(PROJECT_ROOT)/rtl/common/esch_pkg.sv \
 TOP_SLICE_STUB = $(TOP_BUILD)/esch_slice_stub.sv
 
 # slice abstract and layout
-TOP_SLICE_LEF ?= $(SLICE_BUILD)/abstract/esch_slice.lef
-TOP_SLICE_LIB ?= $(SLICE_BUILD)/abstract/esch_slice_slow.lib
-TOP_SLICE_FAST_LIB ?= $(SLICE_BUILD)/abstract/esch_slice_fast.lib
+TOP_SLICE_LEF ?= $(SLICE_ABSTRACT_DIR)/esch_slice.lef
+TOP_SLICE_LIB ?= $(SLICE_ABSTRACT_DIR)/esch_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(SLICE_ABSTRACT_DIR)/esch_slice_fast.lib
 TOP_SLICE_GDS ?= $(SLICE_BUILD)/6_final.gds
 
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*

@@ -1,25 +1,31 @@
 source flow/common/stage.tcl
 set corner $::env(ESCH_CORNER)
 set source_stage $::env(ESCH_ABSTRACT_SOURCE)
+set abstract_dir $::env(ESCH_ABSTRACT_DIR)
 
 # One corner a session, since with several loaded every view gets the slow
 # clock-to-output. The SDC is read without its driving cells, which the top
 # would otherwise count twice.
 esch_open $source_stage $corner
 set ::esch_abstract 1
-if {$source_stage eq "6_final"} {
+set tree_built [expr {$source_stage ni {dplace repair}}]
+if {$tree_built} {
   set ::clock_tree_built 1
 }
 esch_read_sdc constraints/esch_slice.sdc
 esch_set_rc
-if {$source_stage eq "6_final"} {
+if {$tree_built} {
   set_propagated_clock [all_clocks]
+}
+if {$source_stage eq "6_final"} {
   read_spef $build/6_final.spef
+} elseif {$source_stage eq "groute"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name esch_slice_$corner $build/abstract/esch_slice_$corner.lib
+write_timing_model -library_name esch_slice_$corner $abstract_dir/esch_slice_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build/abstract/esch_slice.lef
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/esch_slice.lef
 }

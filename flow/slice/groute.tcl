@@ -1,7 +1,7 @@
 source flow/common/stage.tcl
 source flow/slice/route_settings.tcl
 source flow/common/report.tcl
-esch_open hold {slow fast}
+esch_open hold
 set ::clock_tree_built 1
 esch_read_sdc constraints/esch_slice.flow.sdc
 esch_set_rc
@@ -14,6 +14,8 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/groute_congestion.rpt -verbose
 
 # repair on global-route parasitics
+# Setup is repaired at the slow corner alone, as after the tree. Hold keeps
+# the margin that the hold stage gave it and is read again after routing.
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -21,8 +23,7 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -32,7 +33,7 @@ repair_antennas
 check_antennas -report_file $build/reports/groute_antennas.rpt
 
 estimate_parasitics -global_routing
-esch_corner_report $build/reports/groute_timing.rpt {slow fast}
+esch_corner_report $build/reports/groute_timing.rpt {slow}
 
 global_connect
 esch_save groute
