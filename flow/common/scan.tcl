@@ -156,6 +156,8 @@ proc esch_scan_stitch {chain_count chain_limit first_stage_pattern {in_port scan
     set out [$block findBTerm "$out_port\[$chain\]"]
     set old [$out getNet]
     $out connect $previous
+    # The old net can keep other constant loads, and under the port's name the netlist writer would tie the port to it.
+    $old rename "${out_port}_${chain}_released"
     esch_remove_dead_driver $old
     puts "scan: chain $chain has [llength $order] flops, ends on [[lindex $order end] getName]"
   }
@@ -168,8 +170,10 @@ proc esch_buffer_port {name buffer_master} {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
   set master [[ord::get_db] findMaster $buffer_master]
-  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
-  set inner [odb::dbNet_create $block "${name}_buffered"]
+  # brackets stay out of the new names, which parasitics files would escape
+  set base [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $master "${base}_buffer"]
+  set inner [odb::dbNet_create $block "${base}_buffered"]
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm [$net getITerms] {
       $iterm disconnect

@@ -3,15 +3,15 @@ source flow/top/corners.tcl
 esch_top_open groute
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# M8 and M9 carry only the supply mesh
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 \
+# M8 and M9 carry only the supply mesh, as set_routing_layers above says
+detailed_route -droute_end_iter 64 \
   -output_drc $build/reports/droute_drc.rpt -verbose 1
 
 # antennas
 # The technology has no antenna rules, so both commands are expected to find nothing. A repair is routed again.
 if {[check_antennas -report_file $build/reports/droute_antennas.txt] > 0} {
   repair_antennas
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 \
+  detailed_route -droute_end_iter 64 \
     -output_drc $build/reports/droute_drc.rpt -verbose 1
   check_antennas -report_file $build/reports/droute_antennas.txt
 }
