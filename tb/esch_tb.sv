@@ -2746,8 +2746,10 @@ module esch_tb;
     frozen_time_reset();
   endtask
 
-  // a core reset that passes through scan mode, where test_mode takes every
-  // reset from its pin, and ends in functional mode
+  // a core reset that passes through test mode, where test_mode takes every
+  // reset from its pin, and ends in functional mode. scan_en stays low,
+  // because in the scan netlist it shifts the chains, which the port checks
+  // would read as a fault.
   task automatic scan_mode_reset();
     wait_cfg(20000);
     @(negedge core_clk);
@@ -2755,10 +2757,8 @@ module esch_tb;
     cycles(2);
     @(negedge core_clk);
     test_mode = 1'b1;
-    scan_en = 1'b1;
     cycles(CORE_RESET_CYCLES);
     @(negedge core_clk);
-    scan_en = 1'b0;
     test_mode = 1'b0;
     cycles(CORE_RESET_CYCLES);
     core_rst_n = 1'b1;
