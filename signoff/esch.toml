@@ -60,3 +60,11 @@ reason = "the slice's configuration port has seven states in a three-bit registe
 [[rebuilt]]
 committed = "signoff/esch.bumps.toml"
 built = "build/esch/bumps.toml"
+
+[[allow]]
+what = "constant_output"
+names = ["pb0_deq_data[25]", "pb0_deq_data[26]", "pb0_deq_data[27]", "pb0_deq_data[28]", "pb0_deq_data[29]", "pb0_deq_data[30]", "pb0_deq_data[31]",
+         "pb1_deq_data[25]", "pb1_deq_data[26]", "pb1_deq_data[27]", "pb1_deq_data[28]", "pb1_deq_data[29]", "pb1_deq_data[30]", "pb1_deq_data[31]",
+         "pb2_deq_data[25]", "pb2_deq_data[26]", "pb2_deq_data[27]", "pb2_deq_data[28]", "pb2_deq_data[29]", "pb2_deq_data[30]", "pb2_deq_data[31]",
+         "pb3_deq_data[25]", "pb3_deq_data[26]", "pb3_deq_data[27]", "pb3_deq_data[28]", "pb3_deq_data[29]", "pb3_deq_data[30]", "pb3_deq_data[31]"]
+reason = "the dequeue command's bits 31 to 25 are reserved and sent as zero"

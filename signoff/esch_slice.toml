@@ -67,3 +67,20 @@ reason = "scan chains are stitched by the flow after placement"
 module = "esch_config"
 text = ["default: begin"]
 reason = "the slice's configuration port has seven states in a three-bit register, and no input leads to the eighth code"
+
+[[allow]]
+what = "constant_output"
+names = ["pb_deq_data[25]", "pb_deq_data[26]", "pb_deq_data[27]", "pb_deq_data[28]", "pb_deq_data[29]", "pb_deq_data[30]", "pb_deq_data[31]"]
+reason = "the dequeue command's bits 31 to 25 are reserved and sent as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["pb_enq_data[0]", "pb_enq_data[1]", "pb_enq_data[2]", "time_now[11]", "time_now[12]", "time_now[13]", "time_now[14]", "time_now[15]", "time_now[16]", "time_now[17]"]
+reason = "bits 2 to 0 of the enqueue and answer message are reserved, and the slice stamps with the low 11 bits of the 18-bit time"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.meta_n"]
+modes = ["func"]
+reason = "core_rst_n asserts asynchronously and is released through a two-stage synchronizer with two plain stages after it"
