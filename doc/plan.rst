@@ -686,9 +686,10 @@ spine and the centre column. Both hold logic, so neither is a plain channel.
      - 2 x 20.33 um of tracker macros and 19.3 um of tracker logic
      - 60 um
    * - block
-     - 2 x 267.84 + 60 wide, 2 x 111.51 + 75 high, each slice with its
-       2.16 um margin
-     - 595.7 x 298.0 um
+     - the east and north slices start on an 8.64 um grid, the multiple of
+       the 0.192 um grid on which a slice is placed, the rows and the sites:
+       328.32 + 267.84 wide, 190.08 + 111.51 high
+     - 596.16 x 301.59 um
 
 The nets that cross the tracker macros are the pass-through (641), the
 configuration (about 134) and the packet-buffer nets (100). The macros block
@@ -918,11 +919,19 @@ records the length, and so the parity, of every chain with the run.
 Status of this document
 -----------------------
 
-The cell counts and the slice outline come from the first syntheses and
-placements (runs r01 and r03). The other sizes, flop counts and powers are
-planned values, taken from the estimates of the statement of work and from
-the macro data. The outline is fixed again from measured areas at RTL
-freeze. Figures that rest on the typical-only macro timing views are estimates.
-Measured figures are recorded in ``runs/``, with a record of each run that
-decided something. The open cases above remain part of the design review
-until they are fixed.
+The RTL is frozen at commit 3df7338. From that commit on, a change to the RTL
+needs a reason from a report, a review finding or a failing test, which its
+commit message gives. The slice's RTL has not changed since commit 0008a0a,
+and the first full pass (runs r10 and r11) was built from it.
+
+The slice outline is fixed from the measured areas of the routed slice (run
+r10): 7,035 um2 of standard cells with taps, clock tree and repair buffers,
+and 7,537 um2 of macros, over a core of 28,247 um2, is 51.6% utilization,
+within the target of 52% and 2 points. The slice die is 267.84 x 111.51 um,
+and the block outline is 596.16 x 301.59 um, a die area of 179,796 um2.
+
+The other sizes, flop counts and powers are planned values, taken from the
+estimates of the statement of work and from the macro data. Figures that rest
+on the typical-only macro timing views are estimates. Measured figures are
+recorded in ``runs/``, with a record of each run that decided something. The
+open cases above remain part of the design review until they are fixed.

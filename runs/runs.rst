@@ -119,3 +119,25 @@ taps, without macros.
      - not run
      - not read
      - r09_top_place.rst
+   * - r10
+     - slice, clock tree to GDS
+     - 0008a0a (flow 0c71baa)
+     - GDS
+     - -67.5
+     - -4,672
+     - -30.8 (FF)
+     - 0
+     - 0 router markers
+     - 7,035 with fill excluded
+     - r10_slice_route.rst
+   * - r11
+     - slice, whole sign-off run
+     - 0008a0a (flow 0c71baa)
+     - sign-off
+     - -67.5
+     - -4,680
+     - -30.8 (FF)
+     - 0
+     - DRC and LVS pass
+     - 6,982 (sign-off's cell area)
+     - r11_slice_signoff.rst
