@@ -77,10 +77,13 @@ if {!$outline_fault} {
 }
 
 # utilization
+# Fillers and decaps are left out, so that the routed slice is judged by the
+# same cells as the placed one.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 foreach inst $macros {
