@@ -114,7 +114,8 @@ keeps it from being built, and a major case misses a stated target.
      - The spine is sized from every crossing net at 75% track use, and the
        outline is derived again at 52% and 2:1 from measured areas.
      - global route of the top, which reports overflow and M6 use over the
-       tracker macros (runs r04 and r06)
+       tracker macros (runs r04 and r06, and run r12 after the clock tree:
+       no overflow, at most 584 nets or 47.6% of the spine's M6 tracks)
    * - R12
      - The south edges of the south slices are the block edge, so their
        packet-buffer pins there can be reached only from outside the die or

@@ -141,3 +141,14 @@ taps, without macros.
      - DRC and LVS pass
      - 6,982 (sign-off's cell area)
      - r11_slice_signoff.rst
+   * - r12
+     - top, views of r10
+     - 3df7338 (flow 0c71baa)
+     - global route
+     - -163.0
+     - -3,172
+     - 13.4 (FF)
+     - 0
+     - not run
+     - not read
+     - r12_top_route.rst
