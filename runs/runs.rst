@@ -152,3 +152,14 @@ taps, without macros.
      - not run
      - not read
      - r12_top_route.rst
+   * - r13
+     - slice, structure, crossings and gate simulation
+     - 0008a0a (flow 0c71baa)
+     - sign-off, three checks
+     - -67.5
+     - -4,680
+     - -30.8 (FF)
+     - 0
+     - not run
+     - not read
+     - r13_slice_recheck.rst

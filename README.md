@@ -63,7 +63,8 @@ Closed:
 - Constraints for the functional and scan shift modes at both levels.
 - The slice's flow from synthesis to GDS (run r10), with scan chains
   stitched by location, its views written one corner a session from the
-  routed database, and a whole sign-off run (run r11).
+  routed database, and a whole sign-off run (run r11). Structure, crossings
+  and gate simulation of the final netlist pass since (run r13).
 - The top's placement within 5% (run r09), and its clock tree balanced
   against the slices' own tree delay, with global routing at no overflow
   (run r12).
