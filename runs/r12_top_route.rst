@@ -6,9 +6,10 @@ of run r10 gave (written from its final database and parasitics, one corner a
 session), through synthesis, placement, the clock tree, repair at both
 corners and global routing, at 6 threads, with ``make top-final
 TOP_THREADS=6`` and the views copied beside the top's build. Detailed routing
-was started after the layer options were mended (commit 0851491) and had not
-ended when this record was written, so the top has no final database, GDS or
-sign-off run yet.
+(commit 0851491, 6 threads) ran for 1 hour 50 minutes and 10 passes, from
+6,336 markers after the first to 65 to 78 in the last three, and was stopped
+as not converging. The top therefore has no final database, GDS or sign-off
+run yet.
 
 The slice's view gives its own tree delay as 268 ps. The tree builder reads
 it and starts each slice's branch that much earlier, which puts the slices'
@@ -63,3 +64,14 @@ tracker memories carry these nets on M6 (review finding R11)::
    u_pause.u_bank0.u_ram.u_ram: 890 signal nets cross on M6, 2603 tracks over the memory's 166.6 um, 34.2% use, 32 supply straps
    u_pause.u_bank1.u_ram.u_ram: 523 signal nets cross on M6, 1227 tracks over the spine's 78.6 um, 42.6% use, 14 supply straps
    u_pause.u_bank1.u_ram.u_ram: 713 signal nets cross on M6, 2603 tracks over the memory's 166.6 um, 27.4% use, 32 supply straps
+
+The markers left in detailed routing were shorts and spacing on M6 and M5::
+
+   Viol/Layer          M3     V4     M5     M6
+   CutSpcTbl            0      1      0      0
+   Metal Spacing        1      0      8     13
+   Short                0      0     10     29
+   eolKeepOut           0      0      3      0
+
+Where they lie has not been read, since the router writes its marker file
+only at the end.

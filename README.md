@@ -17,8 +17,9 @@ slice has been taken through its clock tree, routing, fill and GDS (run r10)
 and judged by a whole sign-off run (run r11), which fails on the misses
 listed in `signoff/pending`. The top has been placed within its timing
 target (run r09) and taken through its clock tree and global route with the
-routed slice's views (run r12). It has no detailed route, GDS or sign-off run
-yet.
+routed slice's views (run r12). Its detailed route stopped at 65 to 78
+router markers on M5 and M6 without converging, so it has no GDS or sign-off
+run yet.
 
 ## Targets and measured results
 
@@ -76,7 +77,8 @@ Open (each with its figure in `signoff/pending` or in the table above):
 - The slice's routed timing (setup -67.5 ps, hold -30.8 ps at FF), slew on
   64 pins, 32 nets without full parasitics and the reset removal check in
   shift mode. No ECO has been run on the routed slice.
-- The top's detailed route, GDS and whole sign-off run, the flat timing
+- The top's detailed route (stopped at 65 to 78 markers on M5 and M6, run
+  r12), GDS and whole sign-off run, the flat timing
   across both levels, the clock arrival check across them, and the scan
   shift simulation of the routed top. The top's routed stages and `make
   signoff` have not yet run to their end.
