@@ -20,3 +20,9 @@ set_input_delay {*}$outside -max [expr {0.5 * $period}] $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max [expr {0.5 * $period}] $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
+
+# The reset synchronizer's two stages take core_rst_n on their reset pins in
+# every mode, and their release is resynchronized before any other register
+# sees it, so their removal check is skipped here as in functional mode. The
+# registers that test_mode puts directly on core_rst_n keep their check.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins {*reset_sync*meta_n*/RESETN}]

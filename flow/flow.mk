@@ -95,8 +95,11 @@ $(eval $(call slice_stage,groute,$(SLICE_BUILD)/hold.odb,$(SLICE_REPORT_TCL)))
 $(eval $(call slice_stage,droute,$(SLICE_BUILD)/groute.odb,$(SLICE_ROUTE_TCL)))
 
 # final database, netlist, parasitics and reports
-$(SLICE_BUILD)/stamps/final: $(SLICE_BUILD)/droute.odb FORCE
-	$(call stamp,$@,$(SLICE_BUILD)/droute.odb $(PROJECT_ROOT)/flow/slice/final.tcl $(SLICE_COMMON_TCL) $(SLICE_REPORT_TCL) $(SLICE_SDC),$(NUM_CORES))
+SLICE_CORES_eco ?= $(SLICE_CORES_droute)
+$(eval $(call slice_stage,eco,$(SLICE_BUILD)/droute.odb,$(SLICE_REPORT_TCL) $(PROJECT_ROOT)/flow/common/eco.tcl))
+
+$(SLICE_BUILD)/stamps/final: $(SLICE_BUILD)/eco.odb FORCE
+	$(call stamp,$@,$(SLICE_BUILD)/eco.odb $(PROJECT_ROOT)/flow/slice/final.tcl $(SLICE_COMMON_TCL) $(SLICE_REPORT_TCL) $(SLICE_SDC),$(NUM_CORES))
 
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/stamps/final
 	@echo "slice final"

@@ -23,3 +23,9 @@ set repair_tns 50
 # routing
 set routing_adjustment 0.25
 set detailed_route_iterations 64
+
+# ECO on the routed slice, with extracted wires at both corners
+set eco_setup_margin 10
+set eco_hold_margin 10
+set eco_slew_margin 10
+set eco_cap_margin 10
