@@ -41,9 +41,9 @@ set_output_delay {*}$ts_outside -min 0 [get_ports {scan_out[38]}]
 # resets
 set_input_delay {*}$core_outside 0 [get_ports {core_rst_n ts_rst_n}]
 
-# the resets assert asynchronously and are released through reset synchronizers here and in each slice, so they
-# are bounded to one functional core_clk period from the pin
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n ts_rst_n}]
+# In test mode the reset bypass takes the resets from the pins straight to the registers, and the tester changes them
+# at the shift rate, so they are bounded to half the shift period like the other inputs.
+set_max_delay [expr {0.50 * $shift_period}] -ignore_clock_latency -from [get_ports {core_rst_n ts_rst_n}]
 # an asynchronous assertion has no hold relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n ts_rst_n}]
 

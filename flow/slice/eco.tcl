@@ -14,6 +14,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # The stages before routing repair on estimated wires. Here every corner reads
 # the extracted wires of the routed database, the misses that remain are
 # repaired, and only the nets whose pins changed are routed again.
+# Placement estimates come first, so that the nets that repair changes get estimated wires where the extracted
+# ones no longer apply. Without a source, buffering failed on every net (RSZ-0075).
+estimate_parasitics -placement
 esch_eco_extract $build/eco_before.spef {slow fast}
 esch_corner_report $build/reports/eco_before.rpt {slow fast}
 

@@ -29,4 +29,74 @@ add_pdn_stripe -grid trackers -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -
 add_pdn_connect -grid trackers -layers {M4 M5}
 add_pdn_connect -grid trackers -layers {M5 M6}
 
+# M6 keep-outs at the slices' pins
+# Each slice has signal pins on M6 along its edge that faces the column, reached
+# by M6 wires from the column. The core grid's M6 straps ended 0.3 um from the
+# east slices' edge, beside pins 36 nm above them, and the detailed router left
+# shorts and spacing markers on M6 there that no pass removed (run r12). Routing
+# obstructions over the pin bands, from each slice's edge 6 um into the column,
+# cut the straps back while the grid is built, and are removed after it.
+set m6 [[ord::get_db_tech] findLayer M6]
+set pin_keepout_depth 6.0
+set pin_keepout_margin 1.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set keepouts {}
+foreach slice [esch_macros esch_slice] {
+  set transform [$slice getTransform]
+  set spans {}
+  set edge_x {}
+  foreach iterm [$slice getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $m6} continue
+        set low [odb::Point]
+        $low setX [$shape xMin]
+        $low setY [$shape yMin]
+        $transform apply $low
+        set high [odb::Point]
+        $high setX [$shape xMax]
+        $high setY [$shape yMax]
+        $transform apply $high
+        lappend spans [list [expr {min([$low getY], [$high getY])}] [expr {max([$low getY], [$high getY])}]]
+        lappend edge_x [expr {([$low getX] + [$high getX]) / 2}]
+      }
+    }
+  }
+  if {![llength $spans]} continue
+  set box [$slice getBBox]
+  set margin [expr {round($pin_keepout_margin * $dbu)}]
+  set depth [expr {round($pin_keepout_depth * $dbu)}]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set mean_x [expr {[tcl::mathop::+ {*}$edge_x] / [llength $edge_x]}]
+  if {$mean_x > $centre_x} {
+    set x0 [$box xMax]
+    set x1 [expr {[$box xMax] + $depth}]
+  } else {
+    set x0 [expr {[$box xMin] - $depth}]
+    set x1 [$box xMin]
+  }
+  # pin spans closer than twice the margin form one band
+  set bands {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    set low [expr {$low - $margin}]
+    set high [expr {$high + $margin}]
+    if {[llength $bands] && $low <= [lindex $bands end 1]} {
+      lset bands end 1 [expr {max($high, [lindex $bands end 1])}]
+    } else {
+      lappend bands [list $low $high]
+    }
+  }
+  foreach band $bands {
+    lappend keepouts [odb::dbObstruction_create [ord::get_db_block] $m6 $x0 [lindex $band 0] $x1 [lindex $band 1]]
+  }
+}
+puts "pdn: [llength $keepouts] M6 keep-outs at slice pins"
+
 pdngen
+
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
