@@ -30,14 +30,14 @@ proc esch_eco_net_pins {net} {
 
 proc esch_eco_begin {fill_cells} {
   set block [ord::get_db_block]
-  set removed 0
+  set ::esch_eco_fills {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $fill_cells} {
+      lappend ::esch_eco_fills [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
       odb::dbInst_destroy $inst
-      incr removed
     }
   }
-  puts "eco: $removed fill and decap cells removed"
+  puts "eco: [llength $::esch_eco_fills] fill and decap cells removed"
   set ::esch_eco_insts [dict create]
   foreach inst [$block getInsts] {
     dict set ::esch_eco_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -76,6 +76,7 @@ proc esch_eco_end {report} {
     $inst setPlacementStatus PLACED
   }
   check_placement
+  set ::esch_eco_changed {}
 
   # Nets whose pins changed, or whose cells moved, lose their wires.
   set moved {}
@@ -88,8 +89,16 @@ proc esch_eco_end {report} {
     }
     if {[lindex $record 1] ne [$inst getLocation] || [lindex $record 2] ne [$inst getOrient]} {
       lappend moved $inst
+    } elseif {[lindex $record 0] ne [[$inst getMaster] getName]} {
+      lappend ::esch_eco_changed $inst
     }
   }
+  foreach inst [$block getInsts] {
+    if {![dict exists $::esch_eco_insts [$inst getName]]} {
+      lappend ::esch_eco_changed $inst
+    }
+  }
+  lappend ::esch_eco_changed {*}$moved
   set touched [dict create]
   foreach inst $moved {
     foreach iterm [$inst getITerms] {
@@ -122,4 +131,42 @@ proc esch_eco_end {report} {
   set out [open $report w]
   puts $out $summary
   close $out
+}
+
+# The fill goes back where it was, except where a new, resized or moved cell now
+# stands, and the gaps left are filled with plain fillers. Decaps placed anew
+# clashed with the wires that stay: a full refill gave 6,439 router markers.
+proc esch_eco_refill {gap_fillers} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set rows [dict create]
+  foreach fill $::esch_eco_fills {
+    lassign $fill name master x y orient
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict lappend rows $y $inst
+  }
+  set removed 0
+  foreach cell $::esch_eco_changed {
+    set box [$cell getBBox]
+    foreach y [dict keys $rows] {
+      if {$y < [$box yMin] - 1 || $y >= [$box yMax]} continue
+      set kept {}
+      foreach inst [dict get $rows $y] {
+        set fill_box [$inst getBBox]
+        if {[$fill_box xMax] > [$box xMin] && [$fill_box xMin] < [$box xMax] && [$fill_box yMax] > [$box yMin]} {
+          odb::dbInst_destroy $inst
+          incr removed
+        } else {
+          lappend kept $inst
+        }
+      }
+      dict set rows $y $kept
+    }
+  }
+  puts "eco: [expr {[llength $::esch_eco_fills] - $removed}] fill and decap cells put back, $removed left out"
+  filler_placement $gap_fillers
+  check_placement
 }

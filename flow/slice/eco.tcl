@@ -14,9 +14,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # The stages before routing repair on estimated wires. Here every corner reads
 # the extracted wires of the routed database, the misses that remain are
 # repaired, and only the nets whose pins changed are routed again.
-# Placement estimates come first, so that the nets that repair changes get estimated wires where the extracted
-# ones no longer apply. Without a source, buffering failed on every net (RSZ-0075).
-estimate_parasitics -placement
 esch_eco_extract $build/eco_before.spef {slow fast}
 esch_corner_report $build/reports/eco_before.rpt {slow fast}
 
@@ -26,7 +23,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 esch_eco_end $build/reports/eco_changes.rpt
 
-filler_placement $::env(FILL_CELLS)
+esch_eco_refill [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 check_placement
 global_connect
 

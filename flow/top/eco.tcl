@@ -14,9 +14,6 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # timing repair on the routed top, with extracted wires at both corners
-# Placement estimates come first, so that the nets that repair changes get estimated wires where the extracted
-# ones no longer apply. Without a source, buffering failed on every net (RSZ-0075).
-estimate_parasitics -placement
 esch_eco_extract $build/eco_before.spef {slow fast}
 esch_top_timing $build/reports/eco_before.txt {slow fast}
 
@@ -26,7 +23,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
 esch_eco_end $build/reports/eco_changes.txt
 
-filler_placement $::env(FILL_CELLS)
+esch_eco_refill [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
 check_placement
 global_connect
 

@@ -95,6 +95,47 @@ foreach slice [esch_macros esch_slice] {
 }
 puts "pdn: [llength $keepouts] M6 keep-outs at slice pins"
 
+# keep-outs at the block pins
+# The block pins on M5, M6 and M7 lie on the die edge, where the core grid's straps on the same layers ran over them
+# and shorted them to the supplies (run r14's first passes). Each pin gets a keep-out on its layer from the edge
+# inward, 1 um wider than the pin on either side. On the north and south edges it is 2 um deep, since deeper ones left
+# rows in the column's north strip without an M5 strap (PDN-0179).
+set edge_keepout_depth 2.0
+set die [[ord::get_db_block] getDieArea]
+set strap_layers {}
+foreach name {M5 M6 M7} {
+  lappend strap_layers [[ord::get_db_tech] findLayer $name]
+}
+set block_keepouts 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      set layer [$pin_box getTechLayer]
+      if {$layer ni $strap_layers} continue
+      set x0 [expr {[$pin_box xMin] - $margin}]
+      set y0 [expr {[$pin_box yMin] - $margin}]
+      set x1 [expr {[$pin_box xMax] + $margin}]
+      set y1 [expr {[$pin_box yMax] + $margin}]
+      if {[$pin_box xMin] <= [$die xMin]} {
+        set x1 [expr {[$die xMin] + $depth}]
+      } elseif {[$pin_box xMax] >= [$die xMax]} {
+        set x0 [expr {[$die xMax] - $depth}]
+      } elseif {[$pin_box yMin] <= [$die yMin]} {
+        set y1 [expr {[$die yMin] + round($edge_keepout_depth * $dbu)}]
+      } else {
+        set y0 [expr {[$die yMax] - round($edge_keepout_depth * $dbu)}]
+      }
+      set x0 [expr {max($x0, [$die xMin])}]
+      set y0 [expr {max($y0, [$die yMin])}]
+      set x1 [expr {min($x1, [$die xMax])}]
+      set y1 [expr {min($y1, [$die yMax])}]
+      lappend keepouts [odb::dbObstruction_create [ord::get_db_block] $layer $x0 $y0 $x1 $y1]
+      incr block_keepouts
+    }
+  }
+}
+puts "pdn: $block_keepouts keep-outs at block pins"
+
 pdngen
 
 foreach keepout $keepouts {
