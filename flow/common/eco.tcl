@@ -134,8 +134,10 @@ proc esch_eco_end {report} {
 }
 
 # The fill goes back where it was, except where a new, resized or moved cell now
-# stands, and the gaps left are filled with plain fillers. Decaps placed anew
-# clashed with the wires that stay: a full refill gave 6,439 router markers.
+# stands, and the gaps left in those rows are closed with plain fillers.
+# Decaps placed anew clashed with the wires that stay (6,439 router markers),
+# and filler_placement does not see fill that is put back, so the gaps are
+# filled here.
 proc esch_eco_refill {gap_fillers} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -149,6 +151,7 @@ proc esch_eco_refill {gap_fillers} {
     dict lappend rows $y $inst
   }
   set removed 0
+  set touched [dict create]
   foreach cell $::esch_eco_changed {
     set box [$cell getBBox]
     foreach y [dict keys $rows] {
@@ -156,9 +159,10 @@ proc esch_eco_refill {gap_fillers} {
       set kept {}
       foreach inst [dict get $rows $y] {
         set fill_box [$inst getBBox]
-        if {[$fill_box xMax] > [$box xMin] && [$fill_box xMin] < [$box xMax] && [$fill_box yMax] > [$box yMin]} {
+        if {[$fill_box xMax] > [$box xMin] && [$fill_box xMin] < [$box xMax]} {
           odb::dbInst_destroy $inst
           incr removed
+          dict set touched $y 1
         } else {
           lappend kept $inst
         }
@@ -167,6 +171,64 @@ proc esch_eco_refill {gap_fillers} {
     }
   }
   puts "eco: [expr {[llength $::esch_eco_fills] - $removed}] fill and decap cells put back, $removed left out"
-  filler_placement $gap_fillers
+
+  # cells by row, and the ones that span rows
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set single [dict create]
+  set tall {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {![dict exists $touched [$box yMin]] && [$box getDY] <= $row_height} continue
+    if {[$box getDY] > $row_height} {
+      lappend tall [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      dict lappend single [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set masters [lsort -integer -decreasing -index 1 [lmap name $gap_fillers {
+    set master [$db findMaster $name]
+    list $master [$master getWidth]
+  }]]
+  set added 0
+  set ::esch_eco_fill_count 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set y [$row_box yMin]
+    if {![dict exists $touched $y]} continue
+    set spans [expr {[dict exists $single $y] ? [dict get $single $y] : {}}]
+    foreach box $tall {
+      lassign $box x0 y0 x1 y1
+      if {$y0 < [$row_box yMax] && $y1 > $y} {
+        lappend spans [list $x0 $x1]
+      }
+    }
+    set site [$row getSpacing]
+    set origin [lindex [$row getOrigin] 0]
+    set cursor [$row_box xMin]
+    foreach span [concat [lsort -integer -index 0 $spans] [list [list [$row_box xMax] [$row_box xMax]]]] {
+      lassign $span left right
+      set left [expr {min($left, [$row_box xMax])}]
+      set x [expr {$origin + (($cursor - $origin + $site - 1) / $site) * $site}]
+      while {$x < $left} {
+        foreach entry $masters {
+          lassign $entry master width
+          if {$x + $width <= $left} break
+        }
+        if {$x + $width > $left} break
+        while {[$block findInst "eco_fill_$::esch_eco_fill_count"] ne "NULL"} {
+          incr ::esch_eco_fill_count
+        }
+        set inst [odb::dbInst_create $block $master "eco_fill_$::esch_eco_fill_count"]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr added
+        set x [expr {$x + $width}]
+      }
+      set cursor [expr {max($cursor, $right)}]
+    }
+  }
+  puts "eco: $added fillers close the gaps in [dict size $touched] rows"
   check_placement
 }
