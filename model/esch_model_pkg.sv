@@ -805,6 +805,38 @@ package esch_model_pkg;
       end
     endfunction
 
+    // the bound with the earnings since its last refill, for a check. The
+    // refill is not applied, because a design may apply it after the charges
+    // and losses that follow, where the burst cuts less of it.
+    function longint refilled(int e, longint now_ticks);
+      longint cap;
+      longint value;
+      cap = longint'(bound_burst[e]) * 128;
+      value = bound[e];
+      if (now_ticks > bound_tick[e] && value < cap) begin
+        value += longint'(bound_rate[e]) * (now_ticks - bound_tick[e]);
+        value = value > cap ? cap : value;
+      end
+      if (value >= cap) begin
+        exact[e] = 1'b0;
+      end
+      return value;
+    endfunction
+
+    // the earnings are added at once while they stay below the burst, as
+    // any later order gives the same sum, and are kept back otherwise
+    function void refill_below_burst(int e, longint now_ticks);
+      longint earned;
+      if (now_ticks <= bound_tick[e]) begin
+        return;
+      end
+      earned = longint'(bound_rate[e]) * (now_ticks - bound_tick[e]);
+      if (bound[e] + earned < longint'(bound_burst[e]) * 128) begin
+        bound[e] += earned;
+        bound_tick[e] = now_ticks;
+      end
+    endfunction
+
     // what a decision may see beyond the bound: the earnings since a time
     // 8 cycles and the synchronizer before the edge, and the floor of each refill
     function longint slack(int e);
@@ -923,6 +955,7 @@ package esch_model_pkg;
     // answers of the same edge are applied after the command
     function void on_command(int e, int charge, int offer_cycle, int length, longint now_ticks);
       command_t command;
+      longint allowed;
       if (!active[e]) begin
         fail($sformatf("link %0d: command for E-CID %0d, which has no enqueue since its last empty answer",
                        link, e));
@@ -950,14 +983,14 @@ package esch_model_pkg;
           && (last_ecid == e ? run_start[e] : cycle) > params_cycle[e] + HEAD_STALE) begin
         fail($sformatf("link %0d: command for E-CID %0d, whose burst is 0", link, e));
       end
-      // the decision may have used an older time, and the earnings after it
-      // stay banked for a later refill that the cap need not cut
-      refill(e, now_ticks - DECISION_TICKS);
-      if (longint'(charge) * 128 > bound[e] + slack(e) + unseen_losses(e, offer_cycle) * 128) begin
+      // the decision may have used an older time
+      allowed = refilled(e, now_ticks - DECISION_TICKS);
+      if (longint'(charge) * 128 > allowed + slack(e) + unseen_losses(e, offer_cycle) * 128) begin
         fail($sformatf("link %0d: E-CID %0d charged %0d with at most %0d tokens",
                        link, e, charge,
-                       (bound[e] + slack(e)) / 128 + unseen_losses(e, offer_cycle)));
+                       (allowed + slack(e)) / 128 + unseen_losses(e, offer_cycle)));
       end
+      refill_below_burst(e, now_ticks - DECISION_TICKS);
       bound[e] -= longint'(charge) * 128;
       if (bound[e] < longint'(ACC_MIN) * 128) begin
         bound[e] = longint'(ACC_MIN) * 128;
@@ -996,10 +1029,13 @@ package esch_model_pkg;
       e = command.ecid;
       outstanding[e]--;
       in_flight--;
-      // a refill is assumed just before a gain and deferred past a loss,
-      // whichever leaves the most tokens, so the bound holds for any order
-      if (command.charge >= length) begin
+      // a refill is assumed just before a gain and deferred past a loss or a
+      // charge, whichever leaves the most tokens, so the bound holds for any order
+      if (command.charge > length) begin
         refill(e, now_ticks + 1);
+      end else begin
+        void'(refilled(e, now_ticks + 1));
+        refill_below_burst(e, now_ticks + 1);
       end
       bound[e] += longint'(command.charge - length) * 128;
       if (bound[e] > longint'(ACC_MAX) * 128) begin
@@ -1102,16 +1138,17 @@ package esch_model_pkg;
     function void check_state(int e, logic [63:0] word, longint now_ticks, bit now_known,
                               longint now_low, longint now_high);
       state_t state;
+      longint allowed;
       longint total;
       longint age;
       state = state_decode(word);
-      refill(e, now_ticks + 1);
+      allowed = refilled(e, now_ticks + 1);
       if (state.count != 0) begin
         fail($sformatf("link %0d: idle E-CID %0d reads packet count %0d", link, e, state.count));
       end
-      if (longint'(state.tokens) * 128 > bound[e] + slack(e)) begin
+      if (longint'(state.tokens) * 128 > allowed + slack(e)) begin
         fail($sformatf("link %0d: idle E-CID %0d reads %0d tokens, above the bound %0d",
-                       link, e, state.tokens, (bound[e] + slack(e)) / 128));
+                       link, e, state.tokens, (allowed + slack(e)) / 128));
       end
       if (!enqueued_since_reset[e]) begin
         if (state.deficit != 0 || state.head != 0) begin

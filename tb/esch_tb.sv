@@ -1249,7 +1249,7 @@ module esch_tb;
     longint elapsed;
     longint expected;
     int rate;
-    slices[l].refill(e, ticks);
+    void'(slices[l].refilled(e, ticks));
     rate = param_rate(slices[l].params[e]);
     first_state = state_decode(first.answer_data);
     last_state = state_decode(last.answer_data);
@@ -1508,6 +1508,39 @@ module esch_tb;
       lowest = rates[l] < lowest ? rates[l] : lowest;
     end
     print_figure("one_busy_decisions_per_cycle", lowest);
+
+    // pb_deq_ready low at random on the links whose empty messages carry
+    // random fields, after withdrawals there. The lone E-CID must still
+    // take every cycle in which pb_deq_ready is high.
+    for (int l = 1; l < LINKS; l += 2) begin
+      automatic int link = l;
+      automatic int ecid = x[l];
+      running++;
+      fork
+        begin
+          withdraw_rounds(link, ecid, 3);
+          running--;
+        end
+      join_none
+    end
+    while (running > 0) begin
+      cycles(1);
+    end
+    cycles(100);
+    deq_ready_percent[1] = 60;
+    deq_ready_percent[3] = 60;
+    cycles(2);
+    for (int k = 0; k < 1500; k++) begin
+      cycles(1);
+      for (int l = 1; l < LINKS; l += 2) begin
+        if (deq_ready[l] && last_transfer[l] != cycle) begin
+          fail($sformatf("link %0d: E-CID %0d alone and backlogged had no command in cycle %0d, with pb_deq_ready high",
+                         l, x[l], cycle));
+        end
+      end
+    end
+    deq_ready_percent[1] = 100;
+    deq_ready_percent[3] = 100;
     drain(4000);
 
     // one frame at a time, enqueued again with the answer that empties the
@@ -1566,7 +1599,43 @@ module esch_tb;
     $display("frames per cycle by link: %0.3f %0.3f %0.3f %0.3f", rates[0], rates[1], rates[2],
              rates[3]);
     print_figure("frames_per_cycle", lowest);
+
+    // enqueues sent some cycles after the answer that empties the queue, so
+    // that most messages carry an activation and a clear for different words.
+    // Some E-CIDs get no more frames while the others go on, and their leaf
+    // bits are read back with the traffic still running.
+    for (int l = 0; l < LINKS; l++) begin
+      qms[l].readd_low = 1;
+      qms[l].readd_high = 40;
+    end
+    cycles(500);
+    for (int round = 0; round < 6; round++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        foreach (watch_list[l][k]) begin
+          if (random.chance(10)) begin
+            qms[l].profile[watch_list[l][k]] = PROFILE_NONE;
+          end
+        end
+      end
+      cycles(250);
+    end
+    cycles(QUIET_CYCLES + 8);
+    for (int l = 0; l < LINKS; l++) begin
+      for (int w = 0; w < LEAF_WORDS; w++) begin
+        read_leaf(l, w);
+      end
+    end
+    wait_cfg(8000);
     drain(4000);
+
+    // every queue is empty now, so every leaf word reads zero
+    cycles(QUIET_CYCLES + 8);
+    for (int l = 0; l < LINKS; l++) begin
+      for (int w = 0; w < LEAF_WORDS; w++) begin
+        read_leaf(l, w);
+      end
+    end
+    wait_cfg(8000);
   endtask
 
   // every backlogged E-CID in one state bank
@@ -1655,6 +1724,9 @@ module esch_tb;
     int stalled [LINKS][$];
     cfg_request stalled_first [LINKS][$];
     cfg_request stalled_last [LINKS][$];
+    int held [LINKS][$];
+    cfg_request held_first [LINKS][$];
+    cfg_request held_last [LINKS][$];
     longint stall_from;
     watchdog_cycles = 50000;
     bring_up();
@@ -1705,6 +1777,19 @@ module esch_tb;
         stalled[l].push_back(e);
         write_params(l, e, k == 0 ? 16'h0800 : 16'h0A3D, 255, 0);
       end
+    end
+
+    // more E-CIDs behind the refused commands of link 3, at a quarter byte
+    // per tick and a burst of 2,560 bytes, enough of them to fill the
+    // prefetch entries. Their tokens stay below the burst, so that an
+    // earning lost to a wrapped refill time or a wrong burst shows in the
+    // exact count.
+    for (int k = 0; k < 8; k++) begin
+      do begin
+        e = pick_ecid(3, 0, ECIDS - 1);
+      end while (e inside {shaped[3]} || e inside {stalled[3]} || e inside {held[3]});
+      held[3].push_back(e);
+      write_params(3, e, 16'h0020, 5, 0);
     end
     foreach (watch_list[1][k]) begin
       for (int j = 0; j < 2; j++) begin
@@ -1801,11 +1886,21 @@ module esch_tb;
 
     // answers held on link 2 and commands refused on link 3 for longer than
     // the wrap of the last refill time, while only the stalled E-CIDs are busy
+    for (int l = 2; l < LINKS; l++) begin
+      foreach (held[l][k]) begin
+        read_params(l, held[l][k]);
+        held_first[l].push_back(exact_begin(l, held[l][k]));
+      end
+    end
+    wait_cfg(2000);
     qms[2].hold_answers = 1'b1;
     deq_low_until[3] = 1000000000;
     for (int l = 2; l < LINKS; l++) begin
       foreach (stalled[l][k]) begin
         traffic(l, stalled[l][k], PROFILE_DEEP, 4, MIX_FIXED, 64, 64);
+      end
+      foreach (held[l][k]) begin
+        qms[l].add_frames(held[l][k], 6);
       end
     end
     stall_from = eff_ticks;
@@ -1818,11 +1913,17 @@ module esch_tb;
       foreach (stalled[l][k]) begin
         stalled_last[l].push_back(capture_state(l, stalled[l][k]));
       end
+      foreach (held[l][k]) begin
+        held_last[l].push_back(capture_state(l, held[l][k]));
+      end
     end
     wait_cfg(2000);
     for (int l = 2; l < LINKS; l++) begin
       foreach (stalled[l][k]) begin
         exact_end(l, stalled[l][k], stalled_first[l][k], stalled_last[l][k]);
+      end
+      foreach (held[l][k]) begin
+        exact_end(l, held[l][k], held_first[l][k], held_last[l][k]);
       end
     end
     read_quiet_states(40);
