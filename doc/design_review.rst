@@ -3,7 +3,8 @@ Design review
 
 Each row below is a concrete case, worked step by step through the plan, that
 showed a fault. Rows R1 to R12 come from the first review of the plan and S1
-to S6 from the second. A critical case makes the block behave wrongly or
+to S6 from the second. Rows B1 to B3 are faults that bench probes found in the
+frozen RTL. A critical case makes the block behave wrongly or
 keeps it from being built, and a major case misses a stated target.
 
 .. list-table::
@@ -190,3 +191,33 @@ keeps it from being built, and a major case misses a stated target.
        reached 1.000 in the bench but is not taken, because its longest visit
        interval is not yet bounded.
      - bench run one_bank
+   * - B1
+     - A configuration state read of E-CID 233 and the background re-stamp of
+       E-CID 1225 use state bank 9 in the same cycle. The configuration grant
+       does not wait for the state grant, so the re-stamp receives the word of
+       E-CID 233 and writes its 130,498 tokens into E-CID 1225, whose burst is
+       2,560 bytes.
+     - critical
+     - Open. The configuration access must yield the bank to the re-stamp, or
+       the re-stamp must drop a word that it did not read.
+     - bench run long_frames at seed 27 with a 1.0667 ns period (fails)
+   * - B2
+     - The answers of link 2 are held while the candidate of E-CID 1331 waits
+       at the head of the candidate queue. Its write-back entry refuses every
+       refill while the candidate waits, because the refill is blocked by a
+       pending lookup that is not being taken, and one wrap of earnings is
+       lost when the stamp wraps (345 tokens against 857).
+     - major
+     - Open. The refill must be blocked only by a lookup taken in the same
+       cycle.
+     - a bench probe, not among the twelve runs because it fails on the frozen
+       RTL
+   * - B3
+     - One E-CID alone on link 1, with head lengths of 64 to 256 bytes and
+       ``pb1_deq_ready`` high 60% of the time. The tail command is withdrawn as
+       stale, and a cycle with ready high carries no command, although a lone
+       E-CID must get every cycle while ready is high.
+     - major
+     - Open.
+     - a bench probe, not among the twelve runs because it fails on the frozen
+       RTL
