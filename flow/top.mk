@@ -90,7 +90,7 @@ TOP_STAGE_TCL = $(TOP_COMMON_TCL) $(PROJECT_ROOT)/flow/top/corners.tcl
 
 define top_stage
 $(TOP_BUILD)/stamps/$(1): FORCE | $(TOP_BUILD)/$(2).odb
-	$$(call stamp,$$@,$(TOP_BUILD)/$(2).odb $(TOP_VARS) $(TOP_STAGE_TCL) $(TOP_SDC) $(PROJECT_ROOT)/flow/top/$(1).tcl $(TOP_SLICE_FAST_LIB) $(4),$(TOP_THREADS))
+	$$(call stamp,$$@,$(TOP_BUILD)/$(2).odb $(TOP_VARS) $(TOP_STAGE_TCL) $(TOP_SDC) $(PROJECT_ROOT)/flow/top/$(1).tcl $(TOP_SLICE_FAST_LIB),$(TOP_THREADS))
 
 $(TOP_BUILD)/$(3).odb: $(TOP_BUILD)/stamps/$(1)
 	@echo "top $(1)"
@@ -104,8 +104,7 @@ $(eval $(call top_stage,cts,place,cts))
 $(eval $(call top_stage,postcts,cts,postcts))
 $(eval $(call top_stage,groute,postcts,groute))
 $(eval $(call top_stage,droute,groute,droute))
-$(eval $(call top_stage,eco,droute,eco,$(PROJECT_ROOT)/flow/common/eco.tcl))
-$(eval $(call top_stage,final,eco,6_final))
+$(eval $(call top_stage,final,droute,6_final))
 
 # The router prints its overflow only to the log.
 $(TOP_BUILD)/reports/groute_overflow.txt: $(TOP_BUILD)/groute.odb

@@ -1,6 +1,6 @@
 source flow/common/stage.tcl
 source flow/top/corners.tcl
-esch_top_open eco {slow fast}
+esch_top_open droute {slow fast}
 
 esch_save 6_final
 write_def $build/6_final.def
