@@ -117,7 +117,7 @@ top-route: $(TOP_BUILD)/droute.odb
 top-final: $(TOP_BUILD)/6_final.odb
 
 # GDS
-# The slice's layout is merged from TOP_SLICE_GDS. The tracker memory has no layout, like every fakeram.
+# The slice's layout is merged from TOP_SLICE_GDS. The memories have no layout, neither the tracker memory nor the slice's.
 TOP_GDS_DIR = $(TOP_BUILD)/gds
 TOP_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(abspath $(TOP_SLICE_LEF))
@@ -133,9 +133,20 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(TOP_GDS_DIR)/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_BUILD) \
 	  > $(TOP_BUILD)/logs/gds.log 2>&1
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=esch -rd in_def=$(TOP_BUILD)/6_final.def \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=esch -rd in_def=$(TOP_BUILD)/6_final.def \
 	  -rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_GDS_DIR)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
 
 .PHONY: top-gds
 top-gds: $(TOP_BUILD)/6_final.gds
+
+# picture of the routed top, from its DEF with the slice's abstract
+TOP_PICTURE_LEFS = asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeram7_2048x39.lef
+
+$(TOP_BUILD)/reports/esch_final.png: $(TOP_BUILD)/6_final.odb $(PROJECT_ROOT)/flow/common/picture.py
+	PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(TOP_PICTURE_LEFS) $(abspath $(TOP_SLICE_LEF))" \
+	  DEF=$(TOP_BUILD)/6_final.def PNG=$@ WIDTH=800 HEIGHT=410 klayout -zz -r $(PROJECT_ROOT)/flow/common/picture.py \
+	  > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
+
+.PHONY: top-picture
+top-picture: $(TOP_BUILD)/reports/esch_final.png

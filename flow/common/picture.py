@@ -5,7 +5,7 @@ import klayout.lay as lay
 platform = os.environ["PLATFORM_DIR"] + "/lef/"
 options = db.LoadLayoutOptions()
 lefdef = options.lefdef_config
-lefdef.lef_files = [platform + name for name in os.environ["LEFS"].split()]
+lefdef.lef_files = [name if name.startswith("/") else platform + name for name in os.environ["LEFS"].split()]
 lefdef.macro_resolution_mode = 1
 lefdef.produce_cell_outlines = True
 lefdef.cell_outline_layer = "OUTLINE"
@@ -24,6 +24,9 @@ styles = {
     "RVTN.OBS": (0x30a030, 0),
     "M4.PIN": (0xd02020, 0),
     "M6.PIN": (0xe0c070, 5),
+    "M5": (0xc8c8e8, 5),
+    "M6": (0xe8d8a0, 5),
+    "M7": (0xd0a0d0, 5),
 }
 iterator = view.begin_layers()
 while not iterator.at_end():
