@@ -95,11 +95,16 @@ $(eval $(call slice_stage,groute,$(SLICE_BUILD)/hold.odb,$(SLICE_REPORT_TCL)))
 $(eval $(call slice_stage,droute,$(SLICE_BUILD)/groute.odb,$(SLICE_ROUTE_TCL)))
 
 # final database, netlist, parasitics and reports
+# The ECO stage repairs the routed slice and routes the changed nets again. It stays out of the chain to the final
+# database until its detailed route fits the machine: twice it grew past 28 GB and was stopped by the kernel.
 SLICE_CORES_eco ?= $(SLICE_CORES_droute)
 $(eval $(call slice_stage,eco,$(SLICE_BUILD)/droute.odb,$(SLICE_REPORT_TCL) $(PROJECT_ROOT)/flow/common/eco.tcl))
 
-$(SLICE_BUILD)/stamps/final: $(SLICE_BUILD)/eco.odb FORCE
-	$(call stamp,$@,$(SLICE_BUILD)/eco.odb $(PROJECT_ROOT)/flow/slice/final.tcl $(SLICE_COMMON_TCL) $(SLICE_REPORT_TCL) $(SLICE_SDC),$(NUM_CORES))
+.PHONY: slice-eco
+slice-eco: $(SLICE_BUILD)/eco.odb
+
+$(SLICE_BUILD)/stamps/final: $(SLICE_BUILD)/droute.odb FORCE
+	$(call stamp,$@,$(SLICE_BUILD)/droute.odb $(PROJECT_ROOT)/flow/slice/final.tcl $(SLICE_COMMON_TCL) $(SLICE_REPORT_TCL) $(SLICE_SDC),$(NUM_CORES))
 
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/stamps/final
 	@echo "slice final"
