@@ -163,3 +163,36 @@ taps, without macros.
      - not run
      - not read
      - r13_slice_recheck.rst
+   * - r14
+     - slice, clean rebuild to GDS, ECO trials
+     - 0008a0a (flow c937f5e)
+     - GDS
+     - -67.5
+     - -4,672
+     - -30.8 (FF)
+     - 0
+     - 0 router markers
+     - 7,035 with fill excluded
+     - r14_slice_rebuild.rst
+   * - r15
+     - top, views of r10
+     - 3df7338 (flow 8889cbd)
+     - GDS
+     - -238.3
+     - -3,154
+     - 1.0 (FF)
+     - 0
+     - 0 router markers
+     - not read
+     - r15_top_route.rst
+   * - r16
+     - slice of r14, whole sign-off run
+     - 0008a0a (configuration 35aa0ab)
+     - sign-off
+     - -67.5
+     - -4,680
+     - -30.8 (FF)
+     - 0
+     - DRC and LVS pass
+     - not read
+     - r16_slice_signoff.rst
