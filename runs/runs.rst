@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run that decided something, at the slow corner in functional mode with
-ideal clocks, 5% OCV and 30 ps of setup uncertainty. Hold is read at the slow
-corner only, since no run has a clock tree yet. Areas are standard cells with
-taps, without macros.
+5% OCV and 30 ps of setup uncertainty, with ideal clocks up to placement and
+the built tree after it. Hold is read at the slow corner up to placement and
+at the fast corner (FF) once a run has a clock tree. Areas are standard cells
+with taps, without macros.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +197,14 @@ taps, without macros.
      - DRC and LVS pass
      - not read
      - r16_slice_signoff.rst
+   * - r18
+     - both levels, flat timing, clock arrival, scan shift
+     - layouts of r14 and r15
+     - own checks
+     - -169.7 (flat)
+     - -27,340 (flat)
+     - -50.4 (FF, flat)
+     -
+     - not run
+     - not read
+     - r18_flat_timing.rst
