@@ -74,6 +74,8 @@ Clock arrival
    u_slice3  registers  core_clk     4476     455.5     535.2     528.6     614.5      85.9
    FAIL core_clk arrivals at the registers spread over 294.3 ps at slow, over 111 ps
 
+At FF the spread is 201.8 ps.
+
 The top's registers arrive 576 to 743 ps after the clock pin, and the
 slices' registers 448 to 615 ps. The top's tree was balanced against the
 slices with placement estimates of its wires, on which the two means lay

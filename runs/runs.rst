@@ -197,6 +197,17 @@ with taps, without macros.
      - DRC and LVS pass
      - not read
      - r16_slice_signoff.rst
+   * - r17
+     - top of r15, whole sign-off run
+     - 3df7338 (configuration 2f47f90)
+     - sign-off
+     - -212.5
+     - -2,563
+     - -13.5 (FF)
+     - 0
+     - DRC passes, LVS fails
+     - 2,436 (sign-off's cell area)
+     - r17_top_signoff.rst
    * - r18
      - both levels, flat timing, clock arrival, scan shift
      - layouts of r14 and r15
