@@ -68,3 +68,39 @@ names = ["pb0_deq_data[25]", "pb0_deq_data[26]", "pb0_deq_data[27]", "pb0_deq_da
          "pb2_deq_data[25]", "pb2_deq_data[26]", "pb2_deq_data[27]", "pb2_deq_data[28]", "pb2_deq_data[29]", "pb2_deq_data[30]", "pb2_deq_data[31]",
          "pb3_deq_data[25]", "pb3_deq_data[26]", "pb3_deq_data[27]", "pb3_deq_data[28]", "pb3_deq_data[29]", "pb3_deq_data[30]", "pb3_deq_data[31]"]
 reason = "the dequeue command's bits 31 to 25 are reserved and sent as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_in_data[32]", "cfg_in_data[33]", "cfg_in_data[34]", "cfg_in_data[35]", "cfg_in_data[36]", "cfg_in_data[37]", "cfg_in_data[38]", "cfg_in_data[39]",
+         "pause0_data[27]", "pause0_data[28]", "pause0_data[29]", "pause0_data[30]", "pause0_data[31]",
+         "pause1_data[27]", "pause1_data[28]", "pause1_data[29]", "pause1_data[30]", "pause1_data[31]",
+         "pause2_data[27]", "pause2_data[28]", "pause2_data[29]", "pause2_data[30]", "pause2_data[31]",
+         "pause3_data[27]", "pause3_data[28]", "pause3_data[29]", "pause3_data[30]", "pause3_data[31]"]
+reason = "bits 39 to 32 of a configuration request header and bits 31 to 27 of a pause message are reserved"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.meta_n"]
+modes = ["func"]
+reason = "core_rst_n asserts asynchronously and is released through a two-stage synchronizer with two plain stages after it"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_slice*.core_rst_n"]
+modes = ["func"]
+reason = "each slice releases core_rst_n through a reset synchronizer of its own, which the slice's crossing check lists"
+
+[[crossing]]
+scheme = "reset"
+from = ["ts_rst_n"]
+to = ["u_time.u_ts_reset.meta_n", "u_time.u_ts_hold_reset.meta_n"]
+modes = ["func"]
+reason = "ts_rst_n is released through a two-stage synchronizer in ts_clk for the counter and another in core_clk for the hold of now"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time.tick_gray", "u_time.tick_count[3]"]
+to = ["u_time.u_gray_sync.stage1"]
+reason = "the ts_clk count crosses in Gray code through two stages, and synthesis shares its top bit with the binary counter's"
