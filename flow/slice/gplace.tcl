@@ -12,6 +12,29 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 remove_buffers
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
+# one tie cell per constant output
+# The reserved output bits are left on one tie cell's net once the synthesis buffers go, and the top, which connects
+# each port to a net of its own, found them shorted in LVS (run r17). Every port after the first gets its own tie cell.
+set block [ord::get_db_block]
+set ties {}
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    lappend ties $inst
+  }
+}
+foreach inst $ties {
+  set output [$inst findITerm [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "H" : "L"}]]
+  set ports [lsort -dictionary [lmap bterm [[$output getNet] getBTerms] {$bterm getName}]]
+  foreach name [lrange $ports 1 end] {
+    set base [string map {[ _ ] {}} $name]
+    set port_net [odb::dbNet_create $block "${base}_tie"]
+    [$block findBTerm $name] connect $port_net
+    set tie [odb::dbInst_create $block [$inst getMaster] "${base}_tie"]
+    [$tie findITerm [[$output getMTerm] getName]] connect $port_net
+  }
+  puts "gplace: [$inst getName] drives [llength $ports] ports, each now on a tie cell of its own"
+}
+
 # The first pass places cells without pins, the pins then move to the cells
 # they serve within their regions, and the second pass places for timing.
 global_placement -skip_io -density $place_density -pad_left 1 -pad_right 1

@@ -1,7 +1,7 @@
 source flow/common/stage.tcl
 source flow/slice/route_settings.tcl
 source flow/common/report.tcl
-esch_open hold
+esch_open hold {slow fast}
 set ::clock_tree_built 1
 esch_read_sdc constraints/esch_slice.flow.sdc
 esch_set_rc
@@ -14,8 +14,8 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/groute_congestion.rpt -verbose
 
 # repair on global-route parasitics
-# Setup is repaired at the slow corner alone, as after the tree. Hold keeps
-# the margin that the hold stage gave it and is read again after routing.
+# Hold is repaired again here, because the margin that the hold stage gave on
+# placement estimates left 30 endpoints failing at FF after routing (run r16).
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
@@ -24,6 +24,12 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns -verbose
+repair_timing -hold -hold_margin $groute_hold_margin -verbose
+
+# Setup repair leaves slews over the limit, so the design rules are repaired
+# last, with a margin for the routed wires (64 pins over after routing, run r16).
+estimate_parasitics -global_routing
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -33,7 +39,7 @@ repair_antennas
 check_antennas -report_file $build/reports/groute_antennas.rpt
 
 estimate_parasitics -global_routing
-esch_corner_report $build/reports/groute_timing.rpt {slow}
+esch_corner_report $build/reports/groute_timing.rpt {slow fast}
 
 global_connect
 esch_save groute

@@ -22,8 +22,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # macros
 set masters [list $state_master $param_master $leaf_master]
+# The core grid keeps out of the halo at the pin edges only. A full halo also took the vias of the rail below each
+# macro row, and a clock buffer 24 um from the nearest via on that rail had a VSS drop of 3.39% (run r16).
+set grid_halo_rail 0.27
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $masters \
-  -halo [lrepeat 4 $macro_halo]
+  -halo [list $macro_halo $grid_halo_rail $macro_halo $grid_halo_rail]
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

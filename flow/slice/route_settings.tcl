@@ -20,6 +20,10 @@ set hold_margin 10
 # them took over ten minutes a pass after the tree.
 set repair_tns 50
 
+# repair after global routing
+set groute_hold_margin 20
+set groute_slew_margin 10
+
 # routing
 set routing_adjustment 0.25
 set detailed_route_iterations 64
