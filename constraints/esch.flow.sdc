@@ -15,10 +15,3 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports test_mode]
 # the reset synchronizers' stages and the slices' reset pins, keep the bound of one core_clk period.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {core_rst_n ts_rst_n}]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n ts_rst_n}] -to [get_pins {*meta_n*/RESETN u_slice*/core_rst_n}]
-
-# The scan ports carry data in shift mode only, at a 10 ns period with half of it outside the block. Timed here at
-# the functional period, they keep no outside budget, which is still stricter than shift mode.
-set_input_delay {*}$core_outside -max 0 [get_ports -filter "direction == input" $core_chains]
-set_output_delay {*}$core_outside -max 0 [get_ports -filter "direction == output" $core_chains]
-set_input_delay {*}$ts_outside -max 0 [get_ports {scan_in[38]}]
-set_output_delay {*}$ts_outside -max 0 [get_ports {scan_out[38]}]

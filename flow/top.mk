@@ -102,7 +102,8 @@ endef
 
 $(eval $(call top_stage,cts,place,cts))
 $(eval $(call top_stage,postcts,cts,postcts))
-$(eval $(call top_stage,groute,postcts,groute))
+$(eval $(call top_stage,balance,postcts,balance))
+$(eval $(call top_stage,groute,balance,groute))
 $(eval $(call top_stage,droute,groute,droute))
 $(eval $(call top_stage,final,droute,6_final))
 

@@ -33,3 +33,27 @@ proc esch_top_timing {file corners} {
     }
   }
 }
+
+proc esch_clock_arrival {name} {
+  set latest 0.0
+  set paths [[lindex [[get_pins $name] vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[string match "*(clock prop)*" [$path tag]]} {
+      set latest [expr {max($latest, [$path arrival] * 1e12)}]
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# the slice's own tree delay, from its slow view
+proc esch_slice_tree {} {
+  set view [open $::env(ESCH_SLICE_LIB_SLOW)]
+  set found [regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} [read $view] -> tree]
+  close $view
+  if {!$found} {
+    error "no max_clock_tree_path for core_clk in $::env(ESCH_SLICE_LIB_SLOW)"
+  }
+  return $tree
+}

@@ -43,6 +43,16 @@ set spine_north $north_y
 initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
+# The rails of a row on the die's south or north edge lie half outside the die, where the grid puts no vias, and the
+# south row's VSS rail was left open (run r17). Those rows are removed.
+set die_top [expr {round($die_height * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= 0 || [$box yMax] >= $die_top} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # slices
 # Link n takes u_slice<n>. The west slices stand R0 and the east ones MY, so every slice's pin edge faces the centre column.
 set slice_places {

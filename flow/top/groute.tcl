@@ -1,6 +1,6 @@
 source flow/common/stage.tcl
 source flow/top/corners.tcl
-esch_top_open postcts {slow fast}
+esch_top_open balance {slow fast}
 set ::clock_tree_built 1
 esch_read_sdc constraints/esch.flow.sdc
 esch_set_rc
@@ -67,18 +67,28 @@ foreach memory [esch_macros fakeram7_2048x39] {
 close $report
 
 # repair on global-route parasitics
+# Without a length bound, a 35 fF net from a scan port's buffer ran unbuffered to a south slice's pin, with a slew
+# of 330 ps even at the fast corner (run r19), because the slice view gives its pins no transition limit.
 estimate_parasitics -global_routing
-repair_design
+repair_design -max_wire_length 120
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 15
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+repair_timing -hold -hold_margin 30
+
+# Setup repair removes buffers and left 140 pins over the slew limit here (run r15), so the design rules are repaired
+# once more, with a margin for the routed wires.
+# Legalizing the hold buffers moved cells and left 29 pins over the limit again (run r19), so the repair runs twice.
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 120
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+}
 check_placement
 global_connect
 esch_save groute
