@@ -4,7 +4,7 @@ Design review
 Each row below is a concrete case, worked step by step through the plan, that
 showed a fault. Rows R1 to R12 come from the first review of the plan and S1
 to S6 from the second. Rows B1 to B3 are faults that bench probes found in the
-frozen RTL. A critical case makes the block behave wrongly or
+RTL of the first freeze (commit 3df7338). A critical case makes the block behave wrongly or
 keeps it from being built, and a major case misses a stated target.
 
 .. list-table::
@@ -198,9 +198,11 @@ keeps it from being built, and a major case misses a stated target.
        E-CID 233 and writes its 130,498 tokens into E-CID 1225, whose burst is
        2,560 bytes.
      - critical
-     - Open. The configuration access must yield the bank to the re-stamp, or
-       the re-stamp must drop a word that it did not read.
-     - bench run long_frames at seed 27 with a 1.0667 ns period (fails)
+     - Fixed. The re-stamp is not granted a bank whose read port a
+       configuration state read takes in that cycle, and waits for the next.
+     - bench run config (state reads aimed at the bank that the re-stamp is
+       visiting, with idle E-CIDs at rate 0 read back), and long_frames at
+       seed 27 with a 1.0667 ns period
    * - B2
      - The answers of link 2 are held while the candidate of E-CID 1331 waits
        at the head of the candidate queue. Its write-back entry refuses every
@@ -208,16 +210,23 @@ keeps it from being built, and a major case misses a stated target.
        pending lookup that is not being taken, and one wrap of earnings is
        lost when the stamp wraps (345 tokens against 857).
      - major
-     - Open. The refill must be blocked only by a lookup taken in the same
-       cycle.
-     - a bench probe, not among the twelve runs because it fails on the frozen
-       RTL
+     - Fixed. A refill is refused only by an answer to the same entry, and a
+       lookup taken in the same cycle leaves with the entry's old stamp, so
+       the prefetch refills it from there.
+     - bench run long_frames (low-rate E-CIDs behind held answers for more
+       than one wrap of the refill time, with the exact token check)
    * - B3
      - One E-CID alone on link 1, with head lengths of 64 to 256 bytes and
        ``pb1_deq_ready`` high 60% of the time. The tail command is withdrawn as
        stale, and a cycle with ready high carries no command, although a lone
        E-CID must get every cycle while ready is high.
      - major
-     - Open.
-     - a bench probe, not among the twelve runs because it fails on the frozen
-       RTL
+     - Fixed in part. The tail is kept when the head leaves in the same cycle,
+       and a self-advance adds two quanta when one leaves the deficit below
+       the charge. Two cases remain, which the specification now states as
+       exceptions: the packet count reports at most 7 while a command waits up
+       to 7 cycles for its answer at the longest latency, and a deficit that
+       stale charges leave below the head length even with two quanta.
+     - bench run one_busy (head lengths of 64 to 256 bytes in the back-pressure
+       phase, with every missed ready cycle checked against the two
+       exceptions)

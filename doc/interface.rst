@@ -309,8 +309,19 @@ every 1,024 ticks, which the slice does in the background.
 Order of service. Which active E-CID gets the next turn is free, with two
 bounds. Between two turns of an E-CID that stays active, not paused and
 with tokens and deficit enough for its head length, no other E-CID gets more
-than two turns. An E-CID that is the only one active gets every cycle while
-``pbN_deq_ready`` is high and its answers meet the latency above.
+than two turns. An E-CID that is the only one active, not paused and with
+tokens enough gets every cycle while ``pbN_deq_ready`` is high and its
+answers meet the latency above, except in two cases:
+
+- its commands without an answer equal its packet count, which reports at
+  most 7, while a command waits up to 7 cycles for its answer at the
+  longest latency,
+- its turn ends and its deficit, after the corrections of stale charges, is
+  still below its head length with two quanta added.
+
+When the E-CID's turn follows its own turn and one quantum leaves the
+deficit below the charge, two quanta are added in that cycle, as for two
+turns in a row.
 
 Command withdrawal
 ~~~~~~~~~~~~~~~~~~

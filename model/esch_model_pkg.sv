@@ -39,6 +39,10 @@ package esch_model_pkg;
   localparam int QUIET_CYCLES = 64;
   localparam int WITHDRAW_WINDOW = 30;
 
+  // the bench allows an answer's correction, head length and count this many
+  // cycles to reach the stay-or-advance choice
+  localparam int CORRECTION_DELAY = 3;
+
   // pass-through latency and the release synchronizer add to the reset windows
   localparam int RELEASE_SYNC = 8;
 
@@ -687,6 +691,12 @@ package esch_model_pkg;
     int quantum_at_enq[ECIDS];
     bit deficit_known[ECIDS];
     bit deficit_check[ECIDS];
+
+    // quanta that the turns since the enqueue have added at least, and the
+    // correction (charge less true length) of each recent answer
+    int quanta_low[ECIDS];
+    int gain_value[ECIDS][$];
+    int gain_cycle[ECIDS][$];
     bit enqueued_since_reset[ECIDS];
 
     int last_activity[ECIDS];
@@ -765,6 +775,9 @@ package esch_model_pkg;
         charges_exact[e] = 1'b1;
         runs_since_enq[e] = 0;
         quantum_at_enq[e] = 0;
+        quanta_low[e] = 0;
+        gain_value[e].delete();
+        gain_cycle[e].delete();
         deficit_known[e] = 1'b1;
         last_activity[e] = cycle;
         run_start[e] = 0;
@@ -924,6 +937,93 @@ package esch_model_pkg;
       return sum;
     endfunction
 
+    // charges not yet answered plus the true lengths answered since the
+    // enqueue, so that the deficit is the quanta added less this sum
+    function longint settled(int e);
+      longint sum;
+      sum = true_sum[e];
+      foreach (commands[k]) begin
+        if (commands[k].ecid == e) begin
+          sum += commands[k].charge;
+        end
+      end
+      return sum;
+    endfunction
+
+    // corrections of the answers since from_cycle, of one sign
+    function longint recent_gains(int e, int from_cycle, bit positive);
+      longint sum;
+      sum = 0;
+      foreach (gain_cycle[e][k]) begin
+        if (gain_cycle[e][k] >= from_cycle && (gain_value[e][k] > 0) == positive) begin
+          sum += gain_value[e][k];
+        end
+      end
+      return sum;
+    endfunction
+
+    function int recent_answers(int e, int from_cycle);
+      int number;
+      number = 0;
+      foreach (gain_cycle[e][k]) begin
+        if (gain_cycle[e][k] >= from_cycle) begin
+          number++;
+        end
+      end
+      return number;
+    endfunction
+
+    // a command needs a deficit not below its charge. Recent losses are
+    // left out, as the decision may not have seen them, so the quanta
+    // found are a lower bound.
+    function void note_quanta(int e, int charge, int offer_cycle);
+      longint need;
+      int quantum;
+      quantum = quantum_at_enq[e];
+      if (quantum <= 0) begin
+        return;
+      end
+      need = longint'(charge) + settled(e) + recent_gains(e, offer_cycle - CORRECTION_DELAY, 1'b0);
+      if (need > 0 && (need + quantum - 1) / quantum > quanta_low[e]) begin
+        quanta_low[e] = int'((need + quantum - 1) / quantum);
+      end
+    endfunction
+
+    // the lowest deficit that the design can hold in a cycle, with every
+    // loss applied and the recent gains left out
+    function longint deficit_low(int e, int at_cycle);
+      return longint'(quanta_low[e]) * quantum_at_enq[e] - settled(e)
+             - recent_gains(e, at_cycle - CORRECTION_DELAY, 1'b1);
+    endfunction
+
+    // the largest head length that a decision in this cycle may compare
+    function int head_high(int e, int at_cycle);
+      int value;
+      value = -1;
+      foreach (head_cycle[e][k]) begin
+        if (head_cycle[e][k] < at_cycle - CORRECTION_DELAY) begin
+          value = head_value[e][k];
+        end else if (head_cycle[e][k] < at_cycle && head_value[e][k] > value) begin
+          value = head_value[e][k];
+        end
+      end
+      return value;
+    endfunction
+
+    // a lower bound on the tokens: the upper bound less the refill that a
+    // decision may not have seen, the unseen losses, and the charges still
+    // outstanding, which a burst cap may have met before the refill
+    function longint tokens_low(int e);
+      longint sum;
+      sum = (bound[e] - slack(e)) / 128 + unseen_losses(e, cycle);
+      foreach (commands[k]) begin
+        if (commands[k].ecid == e) begin
+          sum -= commands[k].charge;
+        end
+      end
+      return sum;
+    endfunction
+
     function void note_run(int e);
       int seen[int];
       int first;
@@ -999,6 +1099,7 @@ package esch_model_pkg;
         exact[e] = 1'b0;
       end
       exact_sum[e] -= charge;
+      note_quanta(e, charge, offer_cycle);
       if (last_ecid != e) begin
         run_start[e] = cycle;
         runs_since_enq[e]++;
@@ -1052,6 +1153,12 @@ package esch_model_pkg;
         void'(loss_cycle[e].pop_front());
       end
       true_sum[e] += length;
+      gain_value[e].push_back(command.charge - length);
+      gain_cycle[e].push_back(cycle);
+      while (gain_cycle[e].size() > 4 * HEAD_STALE) begin
+        void'(gain_value[e].pop_front());
+        void'(gain_cycle[e].pop_front());
+      end
       if (command.charge != length) begin
         charges_exact[e] = 1'b0;
       end
@@ -1088,6 +1195,9 @@ package esch_model_pkg;
       charges_exact[e] = 1'b1;
       runs_since_enq[e] = 0;
       quantum_at_enq[e] = param_quantum(params[e]);
+      quanta_low[e] = 0;
+      gain_value[e].delete();
+      gain_cycle[e].delete();
       deficit_known[e] = params_known[e];
       enqueued_since_reset[e] = 1'b1;
       enq_cycle[e] = cycle;

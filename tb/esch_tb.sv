@@ -1249,8 +1249,10 @@ module esch_tb;
     longint elapsed;
     longint expected;
     int rate;
+    int wrap;
     void'(slices[l].refilled(e, ticks));
     rate = param_rate(slices[l].params[e]);
+    wrap = rate * STAMP_MOD / 128;
     first_state = state_decode(first.answer_data);
     last_state = state_decode(last.answer_data);
     elapsed = last.sent_ticks - first.sent_ticks;
@@ -1263,6 +1265,11 @@ module esch_tb;
     end else if (!slices[l].exact[e]) begin
       $display("link %0d: tokens of E-CID %0d may have met the burst, so they are bounded only", l,
                e);
+    end else if (wrap > 0 && last_state.tokens < expected
+                 && (expected - last_state.tokens) % wrap == 0) begin
+      fail($sformatf("link %0d: E-CID %0d tokens %0d after %0d ticks, expected %0d, so a refill lost the earnings of %0d x %0d ticks, a whole wrap of the refill time (%0d bytes at rate field %0d)",
+                     l, e, last_state.tokens, delta, expected,
+                     (expected - last_state.tokens) / wrap, STAMP_MOD, wrap, rate));
     end else if (last_state.tokens != expected) begin
       fail($sformatf("link %0d: E-CID %0d tokens %0d after %0d ticks, expected %0d from %0d, refill %0d and charges less true lengths %0d",
                      l, e, last_state.tokens, delta, expected, first_state.tokens,
@@ -1437,6 +1444,34 @@ module esch_tb;
 
   // one busy E-CID per link
 
+  // A lone E-CID may miss a cycle with pb_deq_ready high only when its
+  // commands without an answer have reached its packet count, or when its
+  // deficit with two quanta added stays below its head length.
+  function automatic void check_lone_miss(int l, int e);
+    longint deficit;
+    int head;
+    int quantum;
+    int open;
+    if (!slices[l].active[e] || !slices[l].surely_free(e)) begin
+      return;
+    end
+    head = slices[l].head_high(e, cycle);
+    if (slices[l].tokens_low(e) < head) begin
+      return;
+    end
+    open = slices[l].outstanding[e] + slices[l].recent_answers(e, cycle - CORRECTION_DELAY);
+    if (open >= slices[l].count[e]) begin
+      return;
+    end
+    deficit = slices[l].deficit_low(e, cycle);
+    quantum = slices[l].quantum_at_enq[e];
+    if (deficit + 2 * quantum < head) begin
+      return;
+    end
+    fail($sformatf("link %0d: E-CID %0d alone had no command in cycle %0d with pb_deq_ready high, with %0d commands without an answer seen, packet count %0d, deficit at least %0d and head %0d, which two quanta of %0d cover",
+                   l, e, cycle, open, slices[l].count[e], deficit, head, quantum));
+  endfunction
+
   task automatic run_one_busy();
     int x [LINKS];
     int gaps [LINKS];
@@ -1526,16 +1561,25 @@ module esch_tb;
     while (running > 0) begin
       cycles(1);
     end
+
+    // head lengths of 64 to 256 bytes on link 1, so that answers change the
+    // head length while a command waits on a low pb_deq_ready
+    qms[1].mix[x[1]] = MIX_UNIFORM;
+    qms[1].length_high[x[1]] = 256;
     cycles(100);
     deq_ready_percent[1] = 60;
     deq_ready_percent[3] = 60;
     cycles(2);
+    for (int l = 1; l < LINKS; l += 2) begin
+      if (!slices[l].deficit_known[x[l]]) begin
+        fail($sformatf("link %0d: the deficit of E-CID %0d is not known to the bench", l, x[l]));
+      end
+    end
     for (int k = 0; k < 1500; k++) begin
       cycles(1);
       for (int l = 1; l < LINKS; l += 2) begin
         if (deq_ready[l] && last_transfer[l] != cycle) begin
-          fail($sformatf("link %0d: E-CID %0d alone and backlogged had no command in cycle %0d, with pb_deq_ready high",
-                         l, x[l], cycle));
+          check_lone_miss(l, x[l]);
         end
       end
     end
@@ -1779,17 +1823,19 @@ module esch_tb;
       end
     end
 
-    // more E-CIDs behind the refused commands of link 3, at a quarter byte
-    // per tick and a burst of 2,560 bytes, enough of them to fill the
-    // prefetch entries. Their tokens stay below the burst, so that an
-    // earning lost to a wrapped refill time or a wrong burst shows in the
-    // exact count.
-    for (int k = 0; k < 8; k++) begin
-      do begin
-        e = pick_ecid(3, 0, ECIDS - 1);
-      end while (e inside {shaped[3]} || e inside {stalled[3]} || e inside {held[3]});
-      held[3].push_back(e);
-      write_params(3, e, 16'h0020, 5, 0);
+    // more E-CIDs behind the held answers of link 2 and the refused commands
+    // of link 3, at a quarter byte per tick and a burst of 2,560 bytes, enough
+    // of them to fill the prefetch entries. Their tokens stay below the
+    // burst, so that an earning lost to a wrapped refill time or a wrong burst
+    // shows in the exact count.
+    for (int l = 2; l < LINKS; l++) begin
+      for (int k = 0; k < 8; k++) begin
+        do begin
+          e = pick_ecid(l, 0, ECIDS - 1);
+        end while (e inside {shaped[l]} || e inside {stalled[l]} || e inside {held[l]});
+        held[l].push_back(e);
+        write_params(l, e, 16'h0020, 5, 0);
+      end
     end
     foreach (watch_list[1][k]) begin
       for (int j = 0; j < 2; j++) begin
@@ -2639,8 +2685,32 @@ module esch_tb;
     int paused [LINKS][$];
     int quiet_ids [LINKS][$];
     int rounds;
+    int bank_link;
+    int bank;
+    int source_offset;
+    int sources [$];
+    int zero_rate [$];
+    cfg_request zero_reads [$];
+    state_t state;
     watchdog_cycles = 30000;
     bring_up();
+
+    // every E-CID of one state bank on one link with known parameters: four
+    // that fill to the largest burst, and the rest at rate 0, whose tokens
+    // stay at the sweep's 0
+    bank_link = random.below(LINKS);
+    bank = random.below(16);
+    source_offset = random.below(32);
+    for (int k = 0; k < ECIDS / 16; k++) begin
+      e = bank + 16 * k;
+      if (k % 32 == source_offset) begin
+        sources.push_back(e);
+        setup_link_params(bank_link, e, 16'hFFFF, 255, 0);
+      end else begin
+        zero_rate.push_back(e);
+        setup_link_params(bank_link, e, 0, 1, 0);
+      end
+    end
     for (int link = 0; link < LINKS; link++) begin
       for (int k = 0; k < 16; k++) begin
         e = pick_ecid(link, 0, ECIDS - 1);
@@ -2656,7 +2726,7 @@ module esch_tb;
         quiet_ids[link].push_back(pick_ecid(link, 0, ECIDS - 1));
       end
     end
-    wait_cfg(6000);
+    clean_reset();
     for (int link = 0; link < LINKS; link++) begin
       foreach (busy[link][k]) begin
         traffic(link, busy[link][k], k < 8 ? PROFILE_DEEP : PROFILE_ONE, 8, MIX_UNIFORM, 64, 512);
@@ -2760,6 +2830,29 @@ module esch_tb;
         cycles(60);
       end
       cycles(200);
+    end
+
+    // state reads of the full E-CIDs of the bank, many of them in the same
+    // cycle as the background refill of another word of the bank. No read may
+    // move tokens into the words at rate 0.
+    for (int round = 0; round < 40; round++) begin
+      foreach (sources[k]) begin
+        read_state(bank_link, sources[k]);
+      end
+    end
+    wait_cfg(20000);
+    foreach (zero_rate[k]) begin
+      zero_reads.push_back(capture_state(bank_link, zero_rate[k]));
+    end
+    wait_cfg(20000);
+    foreach (zero_rate[k]) begin
+      state = state_decode(zero_reads[k].answer_data);
+      if (!zero_reads[k].answered) begin
+        fail($sformatf("link %0d: state read of E-CID %0d not answered", bank_link, zero_rate[k]));
+      end else if (state.tokens != 0) begin
+        fail($sformatf("link %0d: E-CID %0d, idle at rate 0 in state bank %0d, reads %0d tokens instead of 0 (burst %0d), so a refill wrote it with another E-CID's tokens",
+                       bank_link, zero_rate[k], bank, state.tokens, BURST_UNIT));
+      end
     end
 
     // parameters of every link survive the traffic

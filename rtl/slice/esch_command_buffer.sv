@@ -35,7 +35,9 @@ module esch_command_buffer
   // two entries, the head offered on the port
   // an entry that waits behind the head is withdrawn like a paused one when an
   // answer changes the head length of its E-CID, as its charge would be stale
-  // when it is offered
+  // when it is offered. It is kept when the head leaves in that cycle, because
+  // it is offered at once and its charge is then only a cycle old, and a lone
+  // E-CID would lose the next cycle.
   logic              head_valid;
   logic [ECID_W-1:0] head_ecid;
   logic [LEN_W-1:0]  head_charge;
@@ -78,7 +80,7 @@ module esch_command_buffer
 
   assign answer_stale = answer_sets && (answer_ecid == tail_ecid) && (answer_count != '0) && (answer_head != tail_charge);
   assign last_stale = last_sets && (last_ecid == tail_ecid) && (last_count != '0) && (last_head != tail_charge);
-  assign tail_stale = tail_valid && (answer_stale || last_stale);
+  assign tail_stale = tail_valid && (answer_stale || last_stale) && !transfer;
   assign tail_hit = (tail_valid && pause_set_valid && (pause_set_ecid == tail_ecid)) || tail_stale;
   assign head_drop = head_hit && !transfer;
   assign head_keep = head_valid && !transfer && !head_hit;

@@ -17,6 +17,8 @@ module esch_decision
   input  logic [ECID_W-1:0]      next_kept_ecid,
   input  logic [ECID_W-1:0]      next_following_ecid,
   output logic                   next_consume,
+  output logic                   holding,
+  input  logic                   next_dropped,
   input  logic                   retime_valid,
   input  logic [ECID_W-1:0]      retime_ecid,
   input  logic [STAMP_W-1:0]     retime_stamp,
@@ -115,6 +117,7 @@ module esch_decision
   // stay test is a few flags
   logic deficit_ok;
   logic self_ok;
+  logic double_ok;
   logic tokens_ok;
 
   // next candidate fields
@@ -183,7 +186,7 @@ module esch_decision
   logic next_stray;
 
   assign current_eligible = current_valid && !current_paused && !block_current && deficit_ok && tokens_ok && count_ok_current;
-  assign self_eligible = current_valid && !current_paused && !block_current && self_ok && tokens_ok && count_ok_current;
+  assign self_eligible = current_valid && !current_paused && !block_current && double_ok && tokens_ok && count_ok_current;
   assign next_eligible = next_owner && !next_paused && !block_next && next_deficit_ok && next_tokens_ok && count_ok_next;
   assign next_self = next_valid && !next_owner && current_valid && (next_ecid == current_ecid);
   assign next_stray = next_valid && !next_owner && !(current_valid && (next_ecid == current_ecid));
@@ -208,8 +211,12 @@ module esch_decision
 
   // an active E-CID stays in the register while nothing else is ready, as the
   // search offers it again
-  assign next_consume = self_advance || advance || next_stray;
+  assign next_consume = self_advance || advance || next_stray || next_dropped;
   assign leave = (advance && current_valid) || retire;
+
+  // a stay lets the prefetch hand a candidate that cannot begin its turn
+  // straight to the write-back queue, and no advance can meet that drop
+  assign holding = current_eligible;
 
   // fields set by this cycle's answer and enqueue
   logic [LEN_W-1:0] head_current_set;
@@ -292,6 +299,9 @@ module esch_decision
   logic [SUM_W-1:0] current_quantum_wide;
   logic [SUM_W-1:0] stay_quantum_wide;
   logic [SUM_W-1:0] advance_quantum_wide;
+  logic [SUM_W-1:0] self_gain_wide;
+  logic [SUM_W-1:0] stay_double_wide;
+  logic [SUM_W-1:0] advance_double_wide;
 
   assign deficit_wide = widen(current_deficit);
   assign tokens_wide = widen(current_tokens);
@@ -308,39 +318,57 @@ module esch_decision
   assign stay_quantum_wide = widen_length(stay_quantum);
   assign advance_quantum_wide = widen_length(advance_quantum);
 
+  // a self-advance adds a second quantum when one does not cover the head,
+  // so that a lone E-CID with a deficit below zero still issues in the cycle
+  assign self_gain_wide = self_ok ? current_quantum_wide : {current_quantum_wide[SUM_W-2:0], 1'b0};
+  assign stay_double_wide = {stay_quantum_wide[SUM_W-2:0], 1'b0};
+  assign advance_double_wide = {advance_quantum_wide[SUM_W-2:0], 1'b0};
+
   logic [3:0] stay_deficit_ok;
   logic [3:0] stay_self_ok;
+  logic [3:0] stay_double_ok;
   logic [1:0] stay_tokens_ok;
   logic [1:0] next_deficit_ok_set;
   logic [1:0] next_self_ok_set;
+  logic [1:0] next_double_ok_set;
   logic [1:0] next_tokens_ok_set;
   logic [1:0] enqueue_stay_ok;
   logic [1:0] enqueue_next_ok;
+  logic [1:0] enqueue_stay_double_ok;
+  logic       enqueue_next_double_ok;
 
   // the sums are formed from registers and compared with the head only at
   // the end, because the head set by this cycle's answer arrives late
   // index bit 0: command issued, bit 1: quantum of a new turn added
   logic [SUM_W-1:0] deficit_room [4];
   logic [SUM_W-1:0] self_room [4];
+  logic [SUM_W-1:0] double_room [4];
   logic [SUM_W-1:0] tokens_room [2];
   logic [SUM_W-1:0] next_deficit_room [2];
   logic [SUM_W-1:0] next_self_room [2];
+  logic [SUM_W-1:0] next_double_room [2];
   logic [SUM_W-1:0] next_tokens_room [2];
 
   assign deficit_room[0] = deficit_wide + deficit_pending_wide;
   assign deficit_room[1] = deficit_wide + deficit_pending_wide - current_charge;
-  assign deficit_room[2] = deficit_wide + deficit_pending_wide + current_quantum_wide;
-  assign deficit_room[3] = deficit_wide + deficit_pending_wide + current_quantum_wide - current_charge;
+  assign deficit_room[2] = deficit_wide + deficit_pending_wide + self_gain_wide;
+  assign deficit_room[3] = deficit_wide + deficit_pending_wide + self_gain_wide - current_charge;
   assign self_room[0] = deficit_wide + deficit_pending_wide + stay_quantum_wide;
   assign self_room[1] = deficit_wide + deficit_pending_wide + stay_quantum_wide - current_charge;
-  assign self_room[2] = deficit_wide + deficit_pending_wide + current_quantum_wide + stay_quantum_wide;
-  assign self_room[3] = deficit_wide + deficit_pending_wide + current_quantum_wide + stay_quantum_wide - current_charge;
+  assign self_room[2] = deficit_wide + deficit_pending_wide + self_gain_wide + stay_quantum_wide;
+  assign self_room[3] = deficit_wide + deficit_pending_wide + self_gain_wide + stay_quantum_wide - current_charge;
+  assign double_room[0] = deficit_wide + deficit_pending_wide + stay_double_wide;
+  assign double_room[1] = deficit_wide + deficit_pending_wide + stay_double_wide - current_charge;
+  assign double_room[2] = deficit_wide + deficit_pending_wide + self_gain_wide + stay_double_wide;
+  assign double_room[3] = deficit_wide + deficit_pending_wide + self_gain_wide + stay_double_wide - current_charge;
   assign tokens_room[0] = tokens_wide + tokens_pending_wide;
   assign tokens_room[1] = tokens_wide + tokens_pending_wide - current_charge;
   assign next_deficit_room[0] = next_deficit_wide + next_deficit_pending_wide;
   assign next_deficit_room[1] = next_deficit_wide + next_deficit_pending_wide - next_charge;
   assign next_self_room[0] = next_deficit_wide + next_deficit_pending_wide + advance_quantum_wide;
   assign next_self_room[1] = next_deficit_wide + next_deficit_pending_wide + advance_quantum_wide - next_charge;
+  assign next_double_room[0] = next_deficit_wide + next_deficit_pending_wide + advance_double_wide;
+  assign next_double_room[1] = next_deficit_wide + next_deficit_pending_wide + advance_double_wide - next_charge;
   assign next_tokens_room[0] = next_tokens_wide + next_pending_wide;
   assign next_tokens_room[1] = next_tokens_wide + next_pending_wide - next_charge;
 
@@ -359,12 +387,14 @@ module esch_decision
   for (genvar k = 0; k < 4; k++) begin : g_stay_flags
     assign stay_deficit_ok[k] = $signed(deficit_room[k]) >= $signed(stay_head);
     assign stay_self_ok[k] = $signed(self_room[k]) >= $signed(stay_head);
+    assign stay_double_ok[k] = $signed(double_room[k]) >= $signed(stay_head);
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_two_flags
     assign stay_tokens_ok[k] = $signed(tokens_room[k]) >= $signed(stay_head);
     assign next_deficit_ok_set[k] = $signed(next_deficit_room[k]) >= $signed(advance_head);
     assign next_self_ok_set[k] = $signed(next_self_room[k]) >= $signed(advance_head);
+    assign next_double_ok_set[k] = $signed(next_double_room[k]) >= $signed(advance_head);
     assign next_tokens_ok_set[k] = $signed(next_tokens_room[k]) >= $signed(advance_head);
   end
 
@@ -373,6 +403,9 @@ module esch_decision
   assign enqueue_stay_ok[1] = {1'b0, current_quantum} + {1'b0, stay_quantum} >= {2'b00, enqueue_head};
   assign enqueue_next_ok[0] = {1'b0, next_quantum} >= {2'b00, enqueue_head};
   assign enqueue_next_ok[1] = {1'b0, next_quantum} + {1'b0, advance_quantum} >= {2'b00, enqueue_head};
+  assign enqueue_stay_double_ok[0] = {1'b0, stay_quantum, 1'b0} >= {3'b000, enqueue_head};
+  assign enqueue_stay_double_ok[1] = {2'b00, current_quantum} + {1'b0, stay_quantum, 1'b0} >= {3'b000, enqueue_head};
+  assign enqueue_next_double_ok = {2'b00, next_quantum} + {1'b0, advance_quantum, 1'b0} >= {3'b000, enqueue_head};
 
   logic [1:0] stay_case;
 
@@ -382,14 +415,17 @@ module esch_decision
     if (advance) begin
       deficit_ok <= enqueue_next ? enqueue_next_ok[0] : next_deficit_ok_set[issue_next];
       self_ok <= enqueue_next ? enqueue_next_ok[1] : next_self_ok_set[issue_next];
+      double_ok <= enqueue_next ? enqueue_next_double_ok : next_double_ok_set[issue_next];
       tokens_ok <= next_tokens_ok_set[issue_next];
     end else if (enqueue_current) begin
       deficit_ok <= self_quantum && enqueue_stay_ok[0];
       self_ok <= self_quantum ? enqueue_stay_ok[1] : ({1'b0, stay_quantum} >= {2'b00, enqueue_head});
+      double_ok <= enqueue_stay_double_ok[self_quantum];
       tokens_ok <= stay_tokens_ok[issue_current];
     end else begin
       deficit_ok <= stay_deficit_ok[stay_case];
       self_ok <= stay_self_ok[stay_case];
+      double_ok <= stay_double_ok[stay_case];
       tokens_ok <= stay_tokens_ok[issue_current];
     end
   end

@@ -72,6 +72,14 @@ module esch_prefetch
   output logic [ECID_W-1:0]      next_kept_ecid,
   output logic [ECID_W-1:0]      next_following_ecid,
   input  logic                   next_consume,
+  input  logic                   holding,
+  input  logic                   writeback_room,
+  output logic                   drop,
+  output logic                   drop_head,
+  output logic [ECID_W-1:0]      drop_ecid,
+  output logic [63:0]            drop_word,
+  output logic [3:0]             drop_outstanding,
+  output logic [31:0]            drop_parameters,
 
   output logic                   retime_valid,
   output logic [ECID_W-1:0]      retime_ecid,
@@ -664,6 +672,72 @@ module esch_prefetch
     end
   end
 
+  // a prepared owner that cannot begin its turn goes to the write-back queue
+  // while the current E-CID stays, so that it never takes a decision slot. It
+  // must be left alone by this cycle's events and have no later copy, which
+  // would otherwise wait for its word.
+  // the compares with the head length are registered with the entry, and an
+  // entry that any event changes waits a cycle for them
+  logic [QUEUE_DEPTH-1:0] dead;
+  logic [QUEUE_DEPTH-1:0] short_kept;
+  logic [QUEUE_DEPTH:0]   short_settled;
+
+  assign short_settled[QUEUE_DEPTH] = 1'b0;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_dead
+    logic [LEN_W-1:0] head;
+    logic             short;
+    logic             touched;
+    logic             copied;
+
+    assign head = queue_word[i][ST_HEAD_LSB +: LEN_W];
+    assign short = queue_paused[i] || ($signed(queue_word[i][ST_DEFICIT_LSB +: ACC_W]) < $signed({4'b0000, head})) || ($signed(queue_word[i][ST_TOKENS_LSB +: ACC_W]) < $signed({4'b0000, head})) || ({1'b0, queue_word[i][ST_COUNT_LSB +: CNT_W]} <= queue_outstanding[i]);
+    assign touched = queue_answer_hit[i] || queue_enqueue_hit[i] || queue_refill_hit[i] || (pause_clear_valid && (pause_clear_ecid == queue_ecid[i])) || (parameter_write_valid && (parameter_write_ecid == queue_ecid[i]));
+    assign short_settled[i] = short && !fold_entry[i] && !refill_entry[i] && !touched;
+
+    always_comb begin
+      copied = (candidate_valid && (candidate_ecid == queue_ecid[i])) || (s3_valid && (s3_ecid == queue_ecid[i])) || (s2_valid && (s2_ecid == queue_ecid[i])) || (b_valid && (b_ecid == queue_ecid[i]));
+      for (int j = i + 1; j < QUEUE_DEPTH; j++) begin
+        copied = copied || (queue_valid[j] && (queue_ecid[j] == queue_ecid[i]));
+      end
+    end
+
+    assign dead[i] = queue_valid[i] && queue_owner[i] && queue_quantum[i] && !fold_entry[i] && !refill_entry[i] && short_kept[i] && !touched && !copied;
+  end
+
+  // the first dead entry goes, and one behind the head only while the head
+  // stays in place
+  logic [QUEUE_DEPTH-1:0] drop_at;
+  logic                   head_stays;
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      drop_at[i] = dead[i] && !found;
+      found = found || dead[i];
+    end
+  end
+
+  assign head_stays = queue_owner[0] || (current_valid && (queue_ecid[0] == current_ecid));
+  assign drop = holding && writeback_room && (dead[0] || (head_stays && (|dead)));
+  assign drop_head = drop && dead[0];
+
+  always_comb begin
+    drop_ecid = '0;
+    drop_word = '0;
+    drop_outstanding = '0;
+    drop_parameters = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (drop_at[i]) begin
+        drop_ecid = drop_ecid | queue_ecid[i];
+        drop_word = drop_word | queue_word[i];
+        drop_outstanding = drop_outstanding | queue_outstanding[i];
+        drop_parameters = drop_parameters | queue_parameters[i];
+      end
+    end
+  end
+
   assign enqueue_held = (|queue_enqueue_hit) || s3_enqueue_hit || s2_enqueue_hit || b_enqueue_hit || (pop && enqueue_valid && (enqueue_ecid == candidate_ecid));
 
   // contents that move into the queue, with the forward applied; index
@@ -756,18 +830,27 @@ module esch_prefetch
   // a refill goes to an entry that the next fold leaves alone
   assign queue_refill_take = queue_refill_hit & ~fold_choice[QUEUE_DEPTH-1:0];
 
-  // queue shift: entry i takes entry i + 1 when the head is consumed, S3 fills the tail
+  // queue shift: entry i takes entry i + 1 when the head is consumed or an
+  // entry at or below it is dropped, S3 fills the tail
+  logic                   removed;
+  logic [QUEUE_DEPTH-1:0] shift;
   logic [COUNT_W-1:0]     queue_count_next;
   logic [COUNT_W-1:0]     tail;
   logic [QUEUE_DEPTH-1:0] fold_entry_next;
   logic [QUEUE_DEPTH-1:0] refill_entry_next;
 
-  assign queue_count_next = queue_count - {2'b00, next_consume} + {2'b00, s3_valid};
-  assign tail = queue_count - {2'b00, next_consume};
+  assign removed = next_consume || drop;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_shift
+    assign shift[i] = next_consume || (drop && (|drop_at[i:0]));
+  end
+
+  assign queue_count_next = queue_count - {2'b00, removed} + {2'b00, s3_valid};
+  assign tail = queue_count - {2'b00, removed};
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (next_consume) begin
+      if (shift[i]) begin
         fold_entry_next[i] = (i + 1 < QUEUE_DEPTH) ? fold_choice[i+1] : 1'b0;
         refill_entry_next[i] = (i + 1 < QUEUE_DEPTH) ? queue_refill_take[i+1] : 1'b0;
       end else begin
@@ -804,15 +887,17 @@ module esch_prefetch
     logic               from_queue;
     logic               from_stage;
 
-    assign source = next_consume ? COUNT_W'(i + 1) : COUNT_W'(i);
+    assign source = shift[i] ? COUNT_W'(i + 1) : COUNT_W'(i);
     assign from_queue = source < queue_count;
     assign from_stage = (source == queue_count) && s3_valid;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         queue_valid[i] <= 1'b0;
+        short_kept[i] <= 1'b0;
       end else begin
         queue_valid[i] <= from_queue || from_stage;
+        short_kept[i] <= from_queue && short_settled[source];
       end
     end
 

@@ -331,7 +331,12 @@ module esch_slice
 
   assign aux_collision = (aux_bank && (candidate_ecid[3:0] == aux_ecid[3:0])) || ((candidate_ecid[1:0] ^ candidate_ecid[5:4] ^ candidate_ecid[9:8]) == (aux_ecid[1:0] ^ aux_ecid[5:4] ^ aux_ecid[9:8]));
   assign pop_blocked = (((reserved && config_parameters) || (!config_parameters && restamp_urgent)) && aux_collision) || state_grant;
-  assign aux_grant = aux_request && !(candidate_pop && aux_conflict);
+  // a state read of the configuration takes the read port of its bank, so the
+  // background pass must not read the same bank in that cycle
+  logic state_collision;
+
+  assign state_collision = state_grant && (config_ecid[3:0] == restamp_read_ecid[3:0]);
+  assign aux_grant = aux_request && !(candidate_pop && aux_conflict) && !state_collision;
   assign config_grant = config_parameters ? aux_grant : state_grant;
   assign restamp_grant = !config_parameters && aux_grant;
 
@@ -387,6 +392,14 @@ module esch_slice
     retime_parameters <= prefetch_retime_valid ? prefetch_retime_parameters : writeback_retime_parameters;
   end
   logic                  writeback_space;
+  logic                  writeback_room;
+  logic                  drop_head;
+  logic                  holding;
+  logic                  drop;
+  logic [ECID_W-1:0]     drop_ecid;
+  logic [63:0]           drop_word;
+  logic [3:0]            drop_outstanding;
+  logic [31:0]           drop_parameters;
   logic                  current_valid;
   logic [ECID_W-1:0]     current_ecid;
   logic [31:0]           current_parameters;
@@ -413,6 +426,8 @@ module esch_slice
     .next_kept_ecid      (next_kept_ecid),
     .next_following_ecid (next_following_ecid),
     .next_consume        (next_consume),
+    .holding             (holding),
+    .next_dropped        (drop_head),
     .retime_valid        (retime_valid),
     .retime_ecid         (retime_ecid),
     .retime_stamp        (retime_stamp),
@@ -565,6 +580,14 @@ module esch_slice
     .next_kept_ecid           (next_kept_ecid),
     .next_following_ecid      (next_following_ecid),
     .next_consume             (next_consume),
+    .holding                  (holding),
+    .writeback_room           (writeback_room),
+    .drop                     (drop),
+    .drop_head                (drop_head),
+    .drop_ecid                (drop_ecid),
+    .drop_word                (drop_word),
+    .drop_outstanding         (drop_outstanding),
+    .drop_parameters          (drop_parameters),
     .retime_valid             (prefetch_retime_valid),
     .retime_ecid              (prefetch_retime_ecid),
     .retime_stamp             (prefetch_retime_stamp),
@@ -606,6 +629,12 @@ module esch_slice
     .push_outstanding      (leave_outstanding),
     .push_parameters       (current_parameters),
     .space                 (writeback_space),
+    .room                  (writeback_room),
+    .drop_valid            (drop),
+    .drop_ecid             (drop_ecid),
+    .drop_word             (drop_word),
+    .drop_outstanding      (drop_outstanding),
+    .drop_parameters       (drop_parameters),
     .answer_valid          (answer_valid),
     .answer_ecid           (answer_ecid),
     .answer_sets           (answer_sets),

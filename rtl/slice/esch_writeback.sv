@@ -15,6 +15,12 @@ module esch_writeback
   input  logic [3:0]             push_outstanding,
   input  logic [31:0]            push_parameters,
   output logic                   space,
+  output logic                   room,
+  input  logic                   drop_valid,
+  input  logic [ECID_W-1:0]      drop_ecid,
+  input  logic [63:0]            drop_word,
+  input  logic [3:0]             drop_outstanding,
+  input  logic [31:0]            drop_parameters,
 
   input  logic                   answer_valid,
   input  logic [ECID_W-1:0]      answer_ecid,
@@ -90,22 +96,41 @@ module esch_writeback
     assign refill_hit[i] = entry_valid[i] && refill_valid && (refill_ecid == entry_ecid[i]) && (refill_from == entry_word[i][ST_STAMP_LSB +: STAMP_W]);
   end
 
-  // free entry for a push
+  // free entry for a push, which a dropped candidate takes in a cycle without
+  // one, behind the pushed word in the entry's input select
+  logic [DEPTH-1:0] free_first;
   logic [DEPTH-1:0] push_here;
+  logic [DEPTH-1:0] drop_here;
 
   always_comb begin
     logic found;
     found = 1'b0;
-    push_here = '0;
+    free_first = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (!entry_valid[i] && !found) begin
-        push_here[i] = push_valid;
+        free_first[i] = 1'b1;
         found = 1'b1;
       end
     end
   end
 
+  assign push_here = push_valid ? free_first : '0;
+  assign drop_here = drop_valid ? free_first : '0;
+
   assign space = !(&entry_valid);
+
+  // room for a dropped candidate leaves an entry for the next turn change
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    room = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (!entry_valid[i]) begin
+        room = room || found;
+        found = 1'b1;
+      end
+    end
+  end
 
   // one answer a cycle at most, so a single adder folds the correction into
   // its entry in the following cycle
@@ -149,7 +174,7 @@ module esch_writeback
 
   // a refill is taken by an entry that no answer meets in this cycle, so that
   // the two adders never write one entry together, and is dropped, stamp and
-  // all, when the entry goes to the bank in that cycle
+  // all, when the entry goes to the bank or to the prefetch in that cycle
   logic [DEPTH-1:0] refill_entry;
   logic [ACC_W-1:0] refill_gain;
   logic [DEPTH-1:0] refill_take;
@@ -157,7 +182,7 @@ module esch_writeback
   logic [ACC_W-1:0] refill_tokens_in;
   logic [ACC_W-1:0] refilled_tokens;
 
-  assign refill_take = refill_hit & ~answer_hit & ~lookup_match;
+  assign refill_take = refill_hit & ~answer_hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -226,32 +251,43 @@ module esch_writeback
   assign stall = held && field_write && (field_bank == write_ecid[3:0]);
   assign write_valid = held && !stall;
 
-  logic [DEPTH-1:0]   ready;
-  logic [DEPTH-1:0]   pick;
-  logic [INDEX_W-1:0] start;
-  logic               enqueue_write_next;
+  logic [DEPTH-1:0] ready_taken;
+  logic [DEPTH-1:0] ready_written;
+  logic [DEPTH-1:0] upper;
+  logic [DEPTH-1:0] pick_taken;
+  logic [DEPTH-1:0] pick_written;
+  logic [DEPTH-1:0] pick;
 
-  // an enqueue that an entry takes makes no field write
-  assign enqueue_write_next = enqueue_next && !(|enqueue_hit);
-
+  // an enqueue that an entry takes makes no field write, so two picks are
+  // made, one with the enqueue's bank and one without, and the late
+  // enqueue match only selects between them
   for (genvar i = 0; i < DEPTH; i++) begin : g_ready
-    assign ready[i] = entry_valid[i] && (entry_outstanding[i] == '0) && !fold_entry[i] && !refill_entry[i] && !(enqueue_write_next && (entry_ecid[i][3:0] == enqueue_bank)) && !(restamp_next && (entry_ecid[i][3:0] == restamp_bank));
+    assign ready_taken[i] = entry_valid[i] && (entry_outstanding[i] == '0) && !fold_entry[i] && !refill_entry[i] && !(restamp_next && (entry_ecid[i][3:0] == restamp_bank));
+    assign ready_written[i] = ready_taken[i] && !(enqueue_next && (entry_ecid[i][3:0] == enqueue_bank));
   end
 
-  always_comb begin
-    logic found;
-    found = 1'b0;
-    pick = '0;
-    for (int step = 0; step < DEPTH; step++) begin
-      int index;
-      index = (int'(start) + step) % DEPTH;
-      if (ready[index] && !found) begin
-        pick[index] = 1'b1;
-        found = 1'b1;
-      end
+  // upper holds a one at the round robin start and above it
+  function automatic logic [DEPTH-1:0] first_from(input logic [DEPTH-1:0] ready_any, input logic [DEPTH-1:0] from);
+    logic [DEPTH-1:0] ready_upper;
+    logic [DEPTH-1:0] first_upper;
+    logic [DEPTH-1:0] first_any;
+    logic             found_upper;
+    logic             found_any;
+    ready_upper = ready_any & from;
+    found_upper = 1'b0;
+    found_any = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      first_upper[i] = ready_upper[i] && !found_upper;
+      first_any[i] = ready_any[i] && !found_any;
+      found_upper = found_upper || ready_upper[i];
+      found_any = found_any || ready_any[i];
     end
-  end
+    return found_upper ? first_upper : first_any;
+  endfunction
 
+  assign pick_taken = first_from(ready_taken, upper);
+  assign pick_written = first_from(ready_written, upper);
+  assign pick = (|enqueue_hit) ? pick_taken : pick_written;
   assign write_here = stall ? '0 : pick;
 
   logic              chosen;
@@ -279,12 +315,12 @@ module esch_writeback
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start <= '0;
+      upper <= '1;
       held <= 1'b0;
     end else begin
       held <= chosen || stall;
       if (chosen) begin
-        start <= (start == INDEX_W'(DEPTH - 1)) ? '0 : start + 1'b1;
+        upper <= upper[DEPTH-2] ? {upper[DEPTH-2:0], 1'b0} : '1;
       end
     end
   end
@@ -319,18 +355,24 @@ module esch_writeback
 
   // lookup by the prefetch, which takes the entry, or copies the word in the
   // write register while the bank still holds the older one
+  // the taken word keeps its old stamp, because a refill taken in the same
+  // cycle leaves with the entry, and the prefetch refills the word itself
   logic register_match;
 
   assign register_match = held && (write_ecid == lookup_ecid);
 
   always_comb begin
+    logic [63:0] lookup_source;
+    lookup_source = '0;
     lookup_word = register_match ? register_word : '0;
     lookup_pending = '0;
     lookup_pending_deficit = register_match;
     lookup_outstanding = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (lookup_match[i]) begin
-        lookup_word = lookup_word | update_word[i];
+        lookup_source = update_word[i];
+        lookup_source[ST_STAMP_LSB +: STAMP_W] = entry_word[i][ST_STAMP_LSB +: STAMP_W];
+        lookup_word = lookup_word | lookup_source;
         lookup_pending = lookup_pending | (answer_hit[i] ? answer_correction : '0);
         lookup_pending_deficit = lookup_pending_deficit | !enqueue_hit[i];
         lookup_outstanding = lookup_outstanding | update_outstanding[i];
@@ -385,7 +427,7 @@ module esch_writeback
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid <= 1'b0;
-      end else if (push_here[i]) begin
+      end else if (push_here[i] || drop_here[i]) begin
         valid <= 1'b1;
       end else if (write_here[i] || (lookup_take && lookup_match[i])) begin
         valid <= 1'b0;
@@ -398,6 +440,11 @@ module esch_writeback
         word <= push_word;
         outstanding <= push_outstanding;
         parameters <= push_parameters[31:PRM_BURST_LSB];
+      end else if (drop_here[i]) begin
+        ecid <= drop_ecid;
+        word <= drop_word;
+        outstanding <= drop_outstanding;
+        parameters <= drop_parameters[31:PRM_BURST_LSB];
       end else begin
         word <= update_word[i];
         outstanding <= update_outstanding[i];
