@@ -3,9 +3,10 @@ Design review
 
 Each row below is a concrete case, worked step by step through the plan, that
 showed a fault. Rows R1 to R12 come from the first review of the plan and S1
-to S6 from the second. Rows B1 to B3 are faults that bench probes found in the
-RTL of the first freeze (commit 3df7338). A critical case makes the block behave wrongly or
-keeps it from being built, and a major case misses a stated target.
+to S6 from the second. Rows B1 to B3 are faults that bench probes found in
+the RTL of the first freeze (commit 3df7338). A critical case makes the block
+behave wrongly or keeps it from being built, and a major case misses a stated
+target.
 
 .. list-table::
    :header-rows: 1

@@ -919,10 +919,13 @@ records the length, and so the parity, of every chain with the run.
 Status of this document
 -----------------------
 
-The RTL is frozen at commit 3df7338. From that commit on, a change to the RTL
-needs a reason from a report, a review finding or a failing test, which its
-commit message gives. The slice's RTL has not changed since commit 0008a0a,
-and the first full pass (runs r10 and r11) was built from it.
+The RTL was frozen at commit 3df7338. From that commit on, a change to the
+RTL needs a reason from a report, a review finding or a failing test, which
+its commit message gives. The first full pass (runs r10 to r18) was built
+from the slice RTL of commit 0008a0a. The slice RTL changed at commit
+146f2c3 for review cases B1 to B3, which the bench found, for the sustained
+rate of one decision per cycle and for a long path in the write-back queue,
+and runs r20 and later are built from it.
 
 The slice outline is fixed from the measured areas of the routed slice (run
 r10): 7,035 um2 of standard cells with taps, clock tree and repair buffers,

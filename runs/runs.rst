@@ -219,3 +219,25 @@ with taps, without macros.
      - not run
      - not read
      - r18_flat_timing.rst
+   * - r20
+     - slice, clean build
+     - 146f2c3 (flow daf7242)
+     - detailed placement
+     - -33.8
+     - -66
+     - not read
+     -
+     - not run
+     - 7,016 (cells and taps)
+     - r20_slice_place.rst
+   * - r21
+     - top, views of r20
+     - 146f2c3 (flow a9e2833)
+     - placement
+     - -4.9
+     - -19.5
+     - 49.6
+     -
+     - not run
+     - not read
+     - r21_top_place.rst

@@ -12,27 +12,29 @@ stages. Rev B (937.5 MHz by timing ECO) is not started.
 
 ![Routed top: four slices (blue) with their M6 and M7 straps, the tracker memories in the column, the top's cells in green](runs/r15_top_final.png)
 
-The design is **not signed off**. The RTL is frozen at commit 3df7338. Both
-levels have been taken to GDS and judged by whole sign-off runs, which fail
-on the misses listed in `signoff/pending`. The slice was rebuilt from a clean
-build (run r14) and its sign-off run passes 21 checks, among them
-equivalence, LVS, DRC, routing, parasitics, power, structure, crossings and
-gate simulation (run r16). The top routes to GDS with no router marker (run
-r15), and its whole sign-off run passes 20 checks, among them equivalence,
-DRC, routing, power and mutants (run r17). Flat timing, the clock arrival
-check and the scan shift ran across both levels on the final netlists (run
-r18).
+The design is **not signed off**. The slice RTL changed at commit 146f2c3
+for three faults that the bench found and for the sustained rate, which now
+reaches one decision per cycle. With it, both levels place within 5% of the
+period at the slow corner (runs r20 and r21). The routed figures below come
+from the layouts of the earlier slice RTL (commit 0008a0a): the slice was
+taken to GDS and through a whole sign-off run (runs r14 and r16, 21 checks
+pass), and the top to GDS (run r15) and through a whole sign-off run (run
+r17, 20 checks pass). Run r19 rebuilt the top on those slice views with the
+fixes to its supply rows, scan budgets, clock tree and slice clock balance.
+Every miss is listed in `signoff/pending`.
 
 ## Targets and measured results
 
 Each figure names the run behind it. Bench figures come from
-`signoff run --only lock,design,bench` at both levels on commit edfc675; the
-other figures from the records in `runs/`, each of which gives its commit.
+`signoff run --only lock,design,bench,coverage,mutants` at both levels on the
+content of commit 146f2c3; the other figures from the records in `runs/`,
+each of which gives its commit. Routed figures are for the slice RTL of
+commit 0008a0a.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at placement, slice, SS, func | WNS no worse than -55 ps | -31.5 ps | r07 |
-| Setup at placement, top, SS, func | WNS no worse than -55 ps | -37.6 ps | r15 |
+| Setup at placement, slice, SS, func | WNS no worse than -55 ps | -33.8 ps | r20 |
+| Setup at placement, top, SS, func | WNS no worse than -55 ps | -4.9 ps | r21 |
 | Setup after routing, slice, SS, func | WNS 0 | -67.5 ps, 218 endpoints | r14, r16 |
 | Hold after routing, slice, FF | WNS 0 | -30.8 ps, 30 endpoints | r14, r16 |
 | Slew, slice | at most 0.32 ns | 0.349 ns, 64 pins over | r16 |
@@ -41,20 +43,20 @@ other figures from the records in `runs/`, each of which gives its commit.
 | Hold after routing, top, FF | WNS 0 | -13.5 ps, 52 endpoints | r17 |
 | Clock arrival spread at the registers, both levels | 111 ps (10% of the period) | 294.3 ps at SS | r18 |
 | Flat setup and hold, both levels, SS, func | WNS 0 | setup -169.7 ps, hold -62.7 ps | r18 |
-| Sustained decisions per cycle, lowest slice | at least 1.0 | 0.999 | bench run workload |
+| Sustained decisions per cycle, lowest slice | at least 1.0 | 1.000 | bench run workload |
 | One busy E-CID, decisions per cycle | 1.0 | 1.000 | bench run one_busy |
 | One 64-byte frame per E-CID, frames per cycle | 0.99 | 0.520 | bench run one_frame |
 | Backlog in one state bank, decisions per cycle | 0.99 | 0.969 | bench run one_bank |
 | Pause stops dequeues | within 10 cycles | 4 cycles at most | bench run pause, `scripts/bench_figures.py` |
 | Pass-through latency | exactly 2 cycles | 2 in every run | bench, `scripts/bench_figures.py` |
-| Coverage, lines and branches | 90% | top 99.87% and 99.57%, slice 99.84% and 99.48% | `make function`, `function-slice` |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 26 and 17, slice 25 and 14 | `make function`, `function-slice` |
-| Slice utilization (routed) | 52% within 2 points | 51.6% | r14 |
-| SLVT share, each level | at most 25% | 0% in the slice, 0% in the top | r14, r15 (`scripts/check_layout.tcl`) |
-| Spine M6 use over a tracker macro | at most 75% (plan) | 48.7% | r15 |
-| Global-route overflow | 0 | 0 in the slice and the top | r14, r15 |
+| Coverage, lines and branches | 90% | top 99.9% and 99.6%, slice 99.8% and 99.5% | `make function`, `function-slice` |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 24 and 16, slice 26 and 15 | `make function`, `function-slice` |
+| Slice utilization (placed) | 52% within 2 points | 52% | r20 |
+| SLVT share, each level | at most 25% | 0% in the slice, 0% in the top | r20, r15 (`scripts/check_layout.tcl` on r15) |
+| Spine M6 use over a tracker macro | at most 75% (plan) | 48.8% | r19 |
+| Global-route overflow | 0 | 0 in the slice and the top | r14, r19 |
 | Router markers after detailed routing | 0 | 0 in the slice and the top | r14, r15 |
-| Cells at synthesis | slice 22,000 and top 15,000 (estimates) | slice 51,490, top 8,076 | r07, r09 |
+| Cells at synthesis | slice 22,000 and top 15,000 (estimates) | slice 53,637, top 8,076 | r20, r21 |
 | Block outline | 2:1 | 596.16 x 301.59 um | r15 |
 
 ## Status
@@ -62,49 +64,46 @@ other figures from the records in `runs/`, each of which gives its commit.
 Closed:
 - Interface specification (`doc/interface.rst`), plan (`doc/plan.rst`),
   review table (`doc/design_review.rst`) and integration notes.
-- Full RTL at full size, frozen at commit 3df7338: four slices with 21
-  macros each and the top with two tracker macros, 86 in all.
-- Reference model and a self-checking testbench of twelve runs, with 99.5%
-  or more of lines and branches covered at both levels, and a four-state
-  Icarus run.
+- Full RTL at full size: four slices with 21 macros each and the top with
+  two tracker macros, 86 in all. The slice RTL of commit 146f2c3 fixes
+  review cases B1 and B2 and most of B3, and reaches 1.000 decisions per
+  cycle.
+- Reference model and a self-checking testbench of twelve runs, which pass
+  at both levels with 99.5% or more of lines and branches covered, and a
+  four-state Icarus run.
 - Constraints for the functional and scan shift modes at both levels.
-- Both levels from synthesis to GDS: the slice with scan chains stitched by
-  location, its views written one corner a session from the routed database
-  (runs r10 and r14), and the top with the routed slice placed four times,
-  its clock tree balanced against the slices' tree delay and no router
-  marker (run r15).
-- Whole sign-off runs of the slice (runs r11 and r16) and of the top (run
-  r17), flat timing across both levels (run r18), and the own layout checks
-  on both routed levels.
-- Scan shift simulation through every chain: all 8 chains of the routed
-  slice, and all 39 of the routed top with the routed slice inside (run
-  r18).
+- Both levels placed at full size within 5% of the period with the current
+  RTL (runs r20 and r21).
+- With the earlier slice RTL: both levels from synthesis to GDS (runs r10,
+  r14, r15), whole sign-off runs (runs r11, r16, r17), flat timing, the clock
+  arrival check and scan shift through all chains across both levels (run
+  r18). At the top, the structure and crossings checks now pass on the
+  configuration of commit bf7fe71.
 
 Open (each with its figure in `signoff/pending` or in the table above):
-- Routed timing. The slice misses setup by 67.5 ps and hold by 30.8 ps at
-  FF, with 64 pins over the slew limit. The ECO stage (`make slice-eco`)
-  repairs it to -27.0 ps and +10.0 ps on extracted wires, but its
-  incremental detailed route grew past 28 GB and was stopped, so it is not
-  in the chain yet (run r14). The top has no repair after routing, and its
-  clock tree, balanced on placement estimates, clocks its registers up to
-  about 125 ps later than the slices' (runs r15 and r18). The scan ports miss
-  their functional-mode budget into the slices by 212.5 ps, because the flow
-  SDC gave them none.
-- The top's grid and LVS: the keep-outs over the block pins on M5 cut 125
-  VSS pins off near the south edge, so the top's IR drop was not read, and
-  each slice's reserved dequeue bits 25 to 28 share one tie net (run r17).
-- Configuration entries for the top's 28 unread configuration input bits and
-  14 reset crossings (run r17).
-- The slice's VSS drop of 3.39% at one memory clock buffer.
-- Sustained rate 0.999 against 1.0, one-frame rate 0.52 and one-bank rate
-  0.97 against 0.99 (review cases S3 and S6), and E-CIDs without tokens
-  taking decision slots (review case S1, not built).
-- Three faults that bench probes found in the frozen RTL (review cases B1 to
-  B3): a configuration state read that meets the background re-stamp in one
-  bank corrupts another E-CID's tokens (bench run long_frames fails at seed
-  27 and 1.0667 ns), refills lost while answers are held, and a lone E-CID
-  missing ready cycles when its head length varies.
-- Mutants at the slice level: 25 of 30 against 26.
+- Routed timing of the slice: -67.5 ps setup and -30.8 ps hold at FF with 64
+  slew pins (runs r14 and r16). The flow now repairs hold and slew after
+  global routing; the slice with the current RTL is being taken to GDS with
+  it (run r20's later stages).
+- The top's routed timing and clock tree. Run r19 balances the slices'
+  clocks against the top's registers on global-route wires and repairs slew
+  and hold there; its route and sign-off are recorded in
+  `runs/r19_top_route.rst` as they end. The flow reads the SDC before global
+  routing, so its port budgets count from a register chosen on placement
+  estimates, about 70 ps later than the mean on global-route wires.
+- The top's grid, IR and LVS: the south row's open VSS rail is removed from
+  the floorplan (run r19), and each constant slice output has its own tie
+  cell in the slice flow; both wait for a routed top with a slice built by
+  the current flow.
+- The slice's VSS drop of 3.39% at a memory clock buffer (run r16); the grid
+  now has a via every 5.4 um on that rail, not yet measured.
+- One-frame rate 0.52 and one-bank rate 0.97 against 0.99 (review cases S3
+  and S6), and E-CIDs without tokens taking decision slots (review case S1,
+  not built).
+- The rest of review case B3: bench run one_busy fails at seed 2, where a
+  stale tail withdrawn while ready is low leaves the outstanding count one
+  high for a cycle.
+- Mutants at the top: 24 of 30 against 26 with the current RTL.
 - `make signoff` run end to end in one go.
 - Rev B.
 
