@@ -62,6 +62,40 @@ before daf7242, which shows the spread that thread count and small flow
 changes give at this stage. The worst path is the new two-quantum flag of
 the decision (``self_ok`` and ``double_ok``).
 
-Not run at this stage: clock tree, hold, routing.
+The run went on through the clock tree, hold repair and global routing of
+the flow of daf7242, and was stopped in detailed routing so that the top's
+route of run r19 had the memory and cores of the machine. Its later stages,
+from their reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, SS (ps)
+     - Setup TNS, SS (ps)
+     - Hold WNS (ps)
+   * - clock tree and repair
+     - -27.1
+     - -4,927
+     - not read
+   * - hold repair
+     - -27.1
+     - -4,758
+     - 14.7 (SS), 8.9 (FF)
+   * - global route, after repair
+     - -57.5
+     - -62,495
+     - 28.7 (SS), 14.1 (FF)
+
+Global routing left no overflow (30.6% of the capacity used). Its repair
+inserted 1,172 hold buffers with the new 20 ps margin, and the last design
+rule repair found one slew violation. The worst setup path after global
+routing runs from ``u_ingress.message[62]`` to
+``u_decision.pending_tokens[16]``, and 53 ps of clock skew lies against the
+worst path after the tree (``u_restamp.written_ecid[1]`` to
+``u_writeback.held_word[25]``), so the slice's own tree is the next thing
+to improve.
+
+Not run: detailed routing, fill, extraction, sign-off.
 
 Picture: ``r20_slice_place.png``.

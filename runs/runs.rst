@@ -219,6 +219,17 @@ with taps, without macros.
      - not run
      - not read
      - r18_flat_timing.rst
+   * - r19
+     - top, views of r10
+     - 3df7338 (flow a9e2833)
+     - GDS and sign-off in part
+     - -92.1 (sign-off)
+     - not read
+     - -1.2 (FF, sign-off)
+     - 0
+     - 0 markers; DRC not ended
+     - not read
+     - r19_top_route.rst
    * - r20
      - slice, clean build
      - 146f2c3 (flow daf7242)

@@ -20,7 +20,9 @@ from the layouts of the earlier slice RTL (commit 0008a0a): the slice was
 taken to GDS and through a whole sign-off run (runs r14 and r16, 21 checks
 pass), and the top to GDS (run r15) and through a whole sign-off run (run
 r17, 20 checks pass). Run r19 rebuilt the top on those slice views with the
-fixes to its supply rows, scan budgets, clock tree and slice clock balance.
+fixes to its supply rows, scan budgets, clock tree and slice clock balance:
+its grid and IR now pass, setup improves from -212.5 ps to -92.1 ps and
+hold at FF from -13.5 ps to -1.2 ps.
 Every miss is listed in `signoff/pending`.
 
 ## Targets and measured results
@@ -39,9 +41,11 @@ commit 0008a0a.
 | Hold after routing, slice, FF | WNS 0 | -30.8 ps, 30 endpoints | r14, r16 |
 | Slew, slice | at most 0.32 ns | 0.349 ns, 64 pins over | r16 |
 | Static IR drop, slice | 1.0% (plan's share of 3%) | VDD 0.97%, VSS 3.39% | r16 |
-| Setup after routing, top, SS, func | WNS 0 | -212.5 ps, 35 endpoints | r17 |
-| Hold after routing, top, FF | WNS 0 | -13.5 ps, 52 endpoints | r17 |
-| Clock arrival spread at the registers, both levels | 111 ps (10% of the period) | 294.3 ps at SS | r18 |
+| Setup after routing, top, SS, func | WNS 0 | -92.1 ps, 36 endpoints (scan ports into the south slices) | r19 |
+| Hold after routing, top, FF | WNS 0 | -1.2 ps, 1 endpoint | r19 |
+| Slew, top | at most 0.32 ns | 0.3435 ns, 5 pins over | r19 |
+| Static IR drop, top | 2.0% (plan's share of 3%) | VDD 1.69%, VSS 1.79% | r19 |
+| Clock arrival spread at the registers, both levels | 111 ps (10% of the period) | 176.1 ps at SS, 147.0 ps at FF | r19 (r18: 294.3 ps) |
 | Flat setup and hold, both levels, SS, func | WNS 0 | setup -169.7 ps, hold -62.7 ps | r18 |
 | Sustained decisions per cycle, lowest slice | at least 1.0 | 1.000 | bench run workload |
 | One busy E-CID, decisions per cycle | 1.0 | 1.000 | bench run one_busy |
@@ -55,7 +59,7 @@ commit 0008a0a.
 | SLVT share, each level | at most 25% | 0% in the slice, 0% in the top | r20, r15 (`scripts/check_layout.tcl` on r15) |
 | Spine M6 use over a tracker macro | at most 75% (plan) | 48.8% | r19 |
 | Global-route overflow | 0 | 0 in the slice and the top | r14, r19 |
-| Router markers after detailed routing | 0 | 0 in the slice and the top | r14, r15 |
+| Router markers after detailed routing | 0 | 0 in the slice and the top | r14, r19 |
 | Cells at synthesis | slice 22,000 and top 15,000 (estimates) | slice 53,637, top 8,076 | r20, r21 |
 | Block outline | 2:1 | 596.16 x 301.59 um | r15 |
 
@@ -83,18 +87,20 @@ Closed:
 Open (each with its figure in `signoff/pending` or in the table above):
 - Routed timing of the slice: -67.5 ps setup and -30.8 ps hold at FF with 64
   slew pins (runs r14 and r16). The flow now repairs hold and slew after
-  global routing; the slice with the current RTL is being taken to GDS with
-  it (run r20's later stages).
-- The top's routed timing and clock tree. Run r19 balances the slices'
-  clocks against the top's registers on global-route wires and repairs slew
-  and hold there; its route and sign-off are recorded in
-  `runs/r19_top_route.rst` as they end. The flow reads the SDC before global
-  routing, so its port budgets count from a register chosen on placement
-  estimates, about 70 ps later than the mean on global-route wires.
-- The top's grid, IR and LVS: the south row's open VSS rail is removed from
-  the floorplan (run r19), and each constant slice output has its own tie
-  cell in the slice flow; both wait for a routed top with a slice built by
-  the current flow.
+  global routing. With the current RTL, the slice reached -57.5 ps setup and
+  +14.1 ps hold at FF on global-route wires (run r20), with 53 ps of its own
+  clock skew against the worst path after the tree; its detailed routing is
+  not run yet.
+- The top's routed timing and clock tree (run r19): the scan ports on the
+  north edge miss their functional budget into the south slices by 92.1 ps,
+  5 pins are over the slew limit and 5 clock pins over the clock slew limit,
+  and the top's own tree spreads 155 ps over its registers. The flow reads
+  the SDC before global routing, so its port budgets count from a register
+  chosen on placement estimates, about 70 ps later than the mean on
+  global-route wires.
+- The top's LVS: the reserved dequeue bits are shorted because the slice of
+  run r10 drives them from one tie net. The slice flow gives each port its
+  own tie cell since commit daf7242, which waits for a routed slice.
 - The slice's VSS drop of 3.39% at a memory clock buffer (run r16); the grid
   now has a via every 5.4 um on that rail, not yet measured.
 - One-frame rate 0.52 and one-bank rate 0.97 against 0.99 (review cases S3
