@@ -227,7 +227,7 @@ with taps, without macros.
      - not read
      - -1.2 (FF, sign-off)
      - 0
-     - 0 markers; DRC not ended
+     - 0 markers, DRC passes, LVS fails
      - not read
      - r19_top_route.rst
    * - r20

@@ -21,7 +21,7 @@ taken to GDS and through a whole sign-off run (runs r14 and r16, 21 checks
 pass), and the top to GDS (run r15) and through a whole sign-off run (run
 r17, 20 checks pass). Run r19 rebuilt the top on those slice views with the
 fixes to its supply rows, scan budgets, clock tree and slice clock balance:
-its grid and IR now pass, setup improves from -212.5 ps to -92.1 ps and
+its grid, IR and DRC pass, setup improves from -212.5 ps to -92.1 ps and
 hold at FF from -13.5 ps to -1.2 ps.
 Every miss is listed in `signoff/pending`.
 
