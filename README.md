@@ -10,7 +10,7 @@ two-stage 640-bit pass-through bus. The block is built in ASAP7 for 900 MHz
 (Rev A), with OpenROAD-flow-scripts synthesis and the project's own Tcl
 stages. Rev B (937.5 MHz by timing ECO) is not started.
 
-![Routed top: four slices (blue) with their M6 and M7 straps, the tracker memories in the column, the top's cells in green](runs/r15_top_final.png)
+![Routed top of run r19: four slices (blue) with their M6 and M7 straps, the tracker memories in the column, the top's cells in green](runs/r19_top_final.png)
 
 The design is **not signed off**. The slice RTL changed at commit 146f2c3
 for three faults that the bench found and for the sustained rate, which now
