@@ -73,3 +73,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_decisions_per_cycle"
 min = 1.0
+
+# 2:1 block outline, 596.16 x 301.59 um
+[[goal]]
+figure = "die_area_um2"
+max = 179800

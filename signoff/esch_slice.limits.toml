@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000                  # twice the slice's own estimate of 22,000
+cells = 100000                 # twice the slice's corrected estimate of 50,000 at synthesis
 
 [limits]
 ir_drop_pct = 1.0              # share of the 3% static drop, with 2.0 in esch
@@ -38,3 +38,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_decisions_per_cycle"
 min = 1.0
+
+# outline at 52% utilization, 267.84 x 111.51 um
+[[goal]]
+figure = "die_area_um2"
+max = 29870
