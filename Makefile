@@ -16,12 +16,14 @@ help:
 	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
 
 # function: design rules, the bench, its coverage and its mutants at both levels
+FUNCTION_THREADS ?= $(NUM_CORES)
+
 function:
-	$(SIGNOFF) run signoff/esch.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/esch.function
+	$(SIGNOFF) run signoff/esch.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out build/ci/esch.function
 	python3 scripts/bench_figures.py --out build/ci/esch.function
 
 function-slice:
-	$(SIGNOFF) run signoff/esch_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/ci/esch_slice.function
+	$(SIGNOFF) run signoff/esch_slice.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_THREADS) --out build/ci/esch_slice.function
 
 # The pause bound and pass-through check must reject an edited log.
 bench-figures-bad:
@@ -43,19 +45,57 @@ early: early-slice early-top
 fourstate:
 	bash tests/fourstate/run.sh
 
-ci: function function-slice slice-ci early check-floorplan-bad bench-figures-bad fourstate
+# CI runs four lanes side by side, each at a fixed thread count: the bench at
+# each level, and the slice's flow with the early runs after it. Each lane
+# logs to build/ci/lanes and prints its log when it fails.
+CI_THREADS ?= 4
+CI_LANES = ci-function ci-function-slice ci-flow ci-small
+.PHONY: ci $(CI_LANES)
+
+ci:
+	@mkdir -p build/ci/lanes
+	@$(MAKE) --no-print-directory -j 4 -k $(CI_LANES); status=$$?; \
+	  for lane in $(CI_LANES); do echo "== $$lane"; tail -3 build/ci/lanes/$$lane.log; done; exit $$status
+
+define ci_lane
+$(1):
+	@mkdir -p build/ci/lanes; start=$$$$(date +%s); \
+	  if $$(MAKE) --no-print-directory -j 1 $(2) > build/ci/lanes/$(1).log 2>&1; then \
+	    echo "$(1): pass in $$$$(( $$$$(date +%s) - start )) s" | tee -a build/ci/lanes/$(1).log; \
+	  else \
+	    tail -40 build/ci/lanes/$(1).log; echo "$(1): FAIL after $$$$(( $$$$(date +%s) - start )) s" | tee -a build/ci/lanes/$(1).log; exit 1; \
+	  fi
+endef
+
+$(eval $(call ci_lane,ci-function,function FUNCTION_THREADS=$(CI_THREADS)))
+$(eval $(call ci_lane,ci-function-slice,function-slice FUNCTION_THREADS=$(CI_THREADS)))
+$(eval $(call ci_lane,ci-flow,slice-ci check-floorplan-bad early NUM_CORES=$(CI_THREADS)))
+$(eval $(call ci_lane,ci-small,bench-figures-bad fourstate))
 
 # sign-off
-# Every level is built from its sources to GDS, then judged. A level that
-# fails does not stop the next, so that every report is written.
+# Every level is built from its sources to GDS, then judged. A step that fails
+# does not stop the next, so that every report is written, and the target
+# fails unless every step passed. build/signoff/steps.txt lists each verdict.
 SIGNOFF_SLICE_DB = build/esch_slice/6_final.odb
 SIGNOFF_TOP_DB = build/esch/6_final.odb
+SIGNOFF_STEPS = build/signoff/steps.txt
+
+define signoff_step
+	@start=$$(date +%s); if $(2); then verdict=pass; else verdict=FAIL; fi; \
+	  echo "$(1) $$verdict $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_STEPS)
+endef
 
 signoff:
-	$(MAKE) slice-gds slice-abstract
-	-$(SIGNOFF) run signoff/esch_slice.toml -j $(NUM_CORES)
-	$(MAKE) top-gds
-	-$(SIGNOFF) run signoff/esch.toml -j $(NUM_CORES)
-	-python3 scripts/bench_figures.py --out build/signoff/esch
-	-$(MAKE) check-layout-slice check-layout-top clock-tree flat-timing
-	-$(MAKE) scan-slice scan-top SCAN_SLICE_DB=$(SIGNOFF_SLICE_DB) SCAN_TOP_DB=$(SIGNOFF_TOP_DB)
+	@mkdir -p build/signoff; rm -f $(SIGNOFF_STEPS)
+	$(call signoff_step,slice-build,$(MAKE) slice-gds slice-abstract)
+	$(call signoff_step,slice-signoff,$(SIGNOFF) run signoff/esch_slice.toml -j $(NUM_CORES))
+	$(call signoff_step,top-build,$(MAKE) top-gds)
+	$(call signoff_step,top-signoff,$(SIGNOFF) run signoff/esch.toml -j $(NUM_CORES))
+	$(call signoff_step,bench-figures,python3 scripts/bench_figures.py --out build/signoff/esch)
+	$(call signoff_step,check-layout-slice,$(MAKE) check-layout-slice)
+	$(call signoff_step,check-layout-top,$(MAKE) check-layout-top)
+	$(call signoff_step,clock-tree,$(MAKE) clock-tree)
+	$(call signoff_step,flat-timing,$(MAKE) flat-timing)
+	$(call signoff_step,scan-slice,$(MAKE) scan-slice SCAN_SLICE_DB=$(SIGNOFF_SLICE_DB))
+	$(call signoff_step,scan-top,$(MAKE) scan-top SCAN_SLICE_DB=$(SIGNOFF_SLICE_DB) SCAN_TOP_DB=$(SIGNOFF_TOP_DB))
+	@cat $(SIGNOFF_STEPS); ! grep -q ' FAIL ' $(SIGNOFF_STEPS)
