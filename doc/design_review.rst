@@ -4,9 +4,11 @@ Design review
 Each row below is a concrete case, worked step by step through the plan, that
 showed a fault. Rows R1 to R12 come from the first review of the plan and S1
 to S6 from the second. Rows B1 to B3 are faults that bench probes found in
-the RTL of the first freeze (commit 3df7338). A critical case makes the block
-behave wrongly or keeps it from being built, and a major case misses a stated
-target.
+the RTL of the first freeze (commit 3df7338). Row T12 comes from the review
+of the reopened freeze and is the one finding of it that concerns this
+revision. A critical case makes the block behave wrongly or keeps it from
+being built, a major case misses a stated target, and a minor case is a gap
+in the documents.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +137,10 @@ target.
      - major
      - Open. The planned rule takes an E-CID whose tokens do not cover its
        head length out of the search and restores it by a timed wake-up. It
-       is future work.
+       is future work. The trial of run r26, a waiting flag per E-CID in the
+       leaf memory, reached 1.000 commands per cycle with 2,047 shaped E-CIDs
+       in the bench and is not taken, because run r26 missed its outline and
+       setup (see S3).
      - no run yet
    * - S2
      - An E-CID with a rate of 0.5 bytes per tick, refilled at every tick,
@@ -155,7 +160,10 @@ target.
      - Open. The search merges pending sets and clears by leaf word in a
        16-entry buffer. Neighbouring E-CIDs merge and reach 0.95 frames per
        cycle, but with one E-CID per leaf word nothing merges and the run
-       measures 0.52.
+       measures 0.52. The trial of run r26, active flags in flops, reached
+       0.997 to 1.000 frames per cycle in one_frame and is not taken. Its
+       slice placed at 61.5% utilization with -1,173 ps of setup slack at the
+       slow corner.
      - bench run one_frame
    * - S4
      - Links 0 and 1 pause E-CID 300 in the same cycle. Both messages read
@@ -190,7 +198,10 @@ target.
        once in 32 cycles, so the prefetch loses exactly 1 slot in 32. A
        re-stamp that visits the banks in turn and passes over a busy one
        reached 1.000 in the bench but is not taken, because its longest visit
-       interval is not yet bounded.
+       interval is not yet bounded. The trial of run r27, a pointer per bank
+       with a visit forced after 24 cycles, reached 1.000 decisions per cycle
+       in one_bank and is not taken, because it placed with -928 ps of setup
+       slack at the slow corner.
      - bench run one_bank
    * - B1
      - A configuration state read of E-CID 233 and the background re-stamp of
@@ -222,12 +233,30 @@ target.
        stale, and a cycle with ready high carries no command, although a lone
        E-CID must get every cycle while ready is high.
      - major
-     - Fixed in part. The tail is kept when the head leaves in the same cycle,
-       and a self-advance adds two quanta when one leaves the deficit below
-       the charge. Two cases remain, which the specification now states as
-       exceptions: the packet count reports at most 7 while a command waits up
-       to 7 cycles for its answer at the longest latency, and a deficit that
-       stale charges leave below the head length even with two quanta.
+     - Fixed. The tail is kept when the head leaves in the same cycle, and a
+       self-advance adds two quanta when one leaves the deficit below the
+       charge. A command removed inside the command buffer is reported to the
+       decision in the next cycle and stops counting against the packet count
+       at the next edge, before its charge comes back through the answer
+       slot. Two cases remain, which the specification states as exceptions:
+       the packet count reports at most 7 while a command waits up to 7
+       cycles for its answer at the longest latency, and a deficit that stale
+       charges leave below the head length even with two quanta.
      - bench run one_busy (head lengths of 64 to 256 bytes in the back-pressure
        phase, with every missed ready cycle checked against the two
-       exceptions)
+       exceptions), which passes at its default seed on the RTL of this
+       revision, and the seed sweep
+       (tests/seeds/run.sh), in which one_busy passed 50 of 50 seeds at both
+       periods on the RTL of the B3 and S6 trial
+   * - T12
+     - A tail command is removed while ``pb1_deq_ready`` is low, and ready
+       rises at the next edge. If the buffer's space flag or the decision
+       counted the removal an edge late, the replacement would be decided late
+       and that ready cycle lost. A charge returned after the E-CID's word had
+       reached its bank would find no holder to add it to.
+     - minor
+     - Fixed. The buffer's space flag and the decision both count the removal
+       at the next edge. Holders other than the current register count the
+       command until its charge is back, and the write-back queue waits for
+       the charge of a removed command as for an answer.
+     - bench run one_busy and the seed sweep, as for B3

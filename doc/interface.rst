@@ -323,6 +323,10 @@ When the E-CID's turn follows its own turn and one quantum leaves the
 deficit below the charge, two quanta are added in that cycle, as for two
 turns in a row.
 
+For an E-CID that is the only one active, a command that the slice removes
+before offering it, because an answer has changed the head length, is never
+transferred and does not count among its commands without an answer.
+
 Command withdrawal
 ~~~~~~~~~~~~~~~~~~
 

@@ -328,10 +328,19 @@ Scheduling pipeline
    but the buffer's flags. A command joins the outstanding list in the cycle
    after its transfer, and a buffered command whose E-CID is paused, or whose
    head length an answer changes before it is offered, is removed and its
-   charge returned. The write-back queue holds the word until its
-   answers have arrived, merges them and writes the bank once. A newer word for
-   the same E-CID replaces the older one, so each decision costs one bank
-   write.
+   charge returned through the answer slot. The buffer reports each removal
+   to the decision in the next cycle. When a command waiting behind the head
+   is removed, the buffer's space flag and the decision both count the
+   removal at the next edge, and the decision stops counting the command
+   against the packet count of its current E-CID, although the charge comes
+   back later. Other holders of the E-CID, including a word that enters the
+   current register by an advance, count the command until its charge is
+   back, and the write-back queue waits for the charge of a removed command
+   as for an answer. An offered command is removed only for a pause, and the
+   decision counts that removal one edge later. The write-back queue holds
+   the word until its answers have arrived, merges them and writes the bank
+   once. A newer word for the same E-CID replaces the older one, so each
+   decision costs one bank write.
 
 The quantum, (field + 1) x 64 bytes, is added at the start of each turn. An
 enqueue sets the deficit to 0. The prefetch has the read port of each bank and
@@ -485,17 +494,35 @@ the search, so it is prefetched and passed over again and again, and each pass
 costs a decision slot. The planned rule takes such an E-CID out of the search
 and restores it by a timed wake-up when its refill will cover the head length.
 This rule is future work.
+The RTL of run r26 kept a waiting flag for each E-CID in the leaf memory,
+and a bench run with 2,047 shaped E-CIDs reached 1.000 commands per cycle on
+it. It was not taken because of its placement, which is given with the next
+case.
 
 A queue that holds one frame costs two leaf writes per frame, a set at its
 enqueue and a clear at the answer that empties it, on the one write port of
 the leaf. One-frame traffic is then held to half a frame per cycle. The
 planned fix is an update buffer that merges sets and clears by leaf word into
 one masked write.
+Run r26 kept the active flags in 2,048 flops, and bench run one_frame
+reached 0.997 to 1.000 frames per cycle on its RTL. It was not taken, because
+its slice (73,907 cells and 15,770 um2 with macros at synthesis) placed at
+61.5% utilization in the present outline, against 52% within 2 points, with
+a setup slack of -1,173 ps at the slow corner on the path from the candidate
+queue's head through the find-first over the flop-held flags and the
+pass-over test into the search's pending stage.
 
 When the one-frame queues all sit in one state bank, the masked write of each
 enqueue and the write-back of each decision fall on the same write port. The
 planned fix stores the head length and the packet count of E-CID e in the bank
 of e with bit 3 inverted, so that the two writes go to different banks.
+Run r27 tried a background pass with a pointer per bank, which visits the
+free bank that has waited longest, counts a prefetch read as a visit and
+takes the port of a bank overdue for 24 cycles, and bench run one_bank
+reached 1.000 decisions per cycle on its RTL. It was not taken, because it
+placed with a setup slack of -928 ps at the slow corner (at 53.6%
+utilization), on the path from the candidate queue's head through the pop
+condition that an overdue visit holds into the write-back queue's entry word.
 
 The top
 -------
@@ -925,7 +952,18 @@ its commit message gives. The first full pass (runs r10 to r18) was built
 from the slice RTL of commit 0008a0a. The slice RTL changed at commit
 146f2c3 for review cases B1 to B3, which the bench found, for the sustained
 rate of one decision per cycle and for a long path in the write-back queue,
-and runs r20 and later are built from it.
+and runs r20 and later are built from it, apart from the trials r26 and r27
+below.
+
+The freeze was reopened for review cases S1, S3, S6 and B3. The B3 fix, the
+command buffer's removal report (`Scheduling pipeline`_), is in this
+revision. Two trials for the other cases were placed and not taken (see
+`Open cases`_). Run r26 held the active flags in flops and the waiting flags
+in the leaf memory (S3 and S1), and run r27 carried the background pass with
+a pointer per bank (S6) together with the B3 fix. Each adds a condition to a
+path from the candidate queue's head, and that condition must be registered
+a cycle earlier (pipelined) before the trial can land. The freeze is not
+declared again yet.
 
 The slice outline is fixed from the measured areas of the routed slice (run
 r10): 7,035 um2 of standard cells with taps, clock tree and repair buffers,
