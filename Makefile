@@ -58,4 +58,4 @@ signoff:
 	-$(SIGNOFF) run signoff/esch.toml -j $(NUM_CORES)
 	-python3 scripts/bench_figures.py --out build/signoff/esch
 	-$(MAKE) check-layout-slice check-layout-top clock-tree flat-timing
-	-$(MAKE) scan-slice scan-top SCAN_SLICE_DB=$(SIGNOFF_SLICE_DB) SCAN_TOP_DB=$(SIGNOFF_TOP_DB)
+	-$(MAKE) scan-slice scan-top scan-hold-top SCAN_SLICE_DB=$(SIGNOFF_SLICE_DB) SCAN_TOP_DB=$(SIGNOFF_TOP_DB)

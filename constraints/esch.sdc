@@ -58,6 +58,12 @@ set_input_delay {*}$ts_outside -min 0 [get_ports {scan_in[38]}]
 set_output_delay {*}$ts_outside -max 3200 [get_ports {scan_out[38]}]
 set_output_delay {*}$ts_outside -min 0 [get_ports {scan_out[38]}]
 
+# scan_en and test_mode are held low by the case analysis above, so the slices' scan inputs select no register
+# input and the paths from the block's scan inputs into them are false for setup in this mode. The scan testbench's
+# functional hold run toggles every scan input with both held low and checks that no register changes. The shift
+# SDC times these paths.
+set_false_path -setup -from [get_ports scan_in*] -to [get_pins u_slice*/scan_in*]
+
 # resets
 set_input_delay {*}$core_outside 0 [get_ports {core_rst_n ts_rst_n}]
 

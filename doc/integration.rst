@@ -194,3 +194,8 @@ length of every chain is recorded with the run that stitched it.
 ``scan_en`` selects shift and enables every clock gate. ``test_mode`` takes
 every reset from its pin, past the reset synchronizers. Both are static in
 functional mode.
+
+With both low, the scan inputs reach no register. The functional constraints
+therefore leave the setup of the paths from ``scan_in`` into the slices
+unchecked, and the scan shift constraints time them. The scan outputs keep
+their budget in both modes.

@@ -167,6 +167,13 @@ proc scan_write_verilog {file} {
       }
     }
   }
+  # Icarus refuses a net that has the name of an instance, as each tie cell's output net has in the slice.
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+    }
+  }
   write_verilog -remove_cells $physical $file
 }
 

@@ -17,19 +17,27 @@ done
 define=""
 [ "$level" = top ] && define="-DSCAN_TOP"
 
+# SCAN_RUN=hold runs two copies in functional mode with opposite scan inputs instead of the shift.
+run=${SCAN_RUN:-shift}
+case $run in
+  shift) vvp_file=$work/scan.vvp; compile_log=$work/compile.log; run_log=$work/run.log ;;
+  hold) vvp_file=$work/hold.vvp; compile_log=$work/hold_compile.log; run_log=$work/hold.log; define="$define -DSCAN_HOLD" ;;
+  *) echo "scan: unknown run $run"; exit 1 ;;
+esac
+
 start=$(date +%s)
-iverilog -g2012 $define -s scan_tb -o "$work/scan.vvp" \
-  "$root/tests/scan/scan_tb.sv" "$cells" "$root"/rtl/macros/*.sv "$@" > "$work/compile.log" 2>&1 || {
-  grep -i error "$work/compile.log" | head -20
+iverilog -g2012 $define -s scan_tb -o "$vvp_file" \
+  "$root/tests/scan/scan_tb.sv" "$cells" "$root"/rtl/macros/*.sv "$@" > "$compile_log" 2>&1 || {
+  grep -i error "$compile_log" | head -20
   echo "scan: Icarus could not compile the $level netlist"
   exit 1
 }
 compiled=$(date +%s)
-vvp -n "$work/scan.vvp" +chains="$table" > "$work/run.log" 2>&1 || true
+vvp -n "$vvp_file" +chains="$table" > "$run_log" 2>&1 || true
 finished=$(date +%s)
 
-grep "^SCAN" "$work/run.log" || true
-echo "scan: compile $((compiled - start)) s, shift $((finished - compiled)) s"
+grep "^SCAN" "$run_log" || true
+echo "scan: $run run, compile $((compiled - start)) s, simulation $((finished - compiled)) s"
 chains=$(wc -l < "$table")
-passed=$(grep -c "^SCAN chain .* PASS$" "$work/run.log" || true)
-grep -q "^SCAN PASS" "$work/run.log" && [ "$passed" -eq "$chains" ]
+passed=$(grep -c "^SCAN chain .* PASS$" "$run_log" || true)
+grep -q "^SCAN PASS" "$run_log" && [ "$passed" -eq "$chains" ]

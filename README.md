@@ -146,6 +146,7 @@ and the own checks on them.
 | `make check-layout-slice`, `check-layout-top` | utilization, SLVT share, channels, pin sides and orientation on a routed level |
 | `make clock-tree`, `flat-timing` | clock arrival at every register, and timing of both levels together |
 | `make scan-slice`, `scan-top` | the scan shift simulation through every chain |
+| `make scan-hold-slice`, `scan-hold-top` | two copies in functional mode with opposite scan inputs, whose unloaded chains must agree |
 | `make function`, `function-slice` | `signoff run --only lock,design,bench,coverage,mutants` at each level |
 | `make early` | `signoff run --early` at each level |
 | `make fourstate` | the four-state simulation |
