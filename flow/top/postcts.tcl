@@ -1,8 +1,6 @@
 source flow/common/stage.tcl
 source flow/top/corners.tcl
 esch_top_open cts {slow fast}
-
-# The port budgets count from the registers' mean clock arrival, which the SDC finds only once the tree exists.
 set ::clock_tree_built 1
 esch_read_sdc constraints/esch.flow.sdc
 esch_set_rc
@@ -11,8 +9,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_propagated_clock [all_clocks]
 
-# repair at both corners
+# The port budgets count from the register nearest the mean clock arrival, so the SDC is sourced again once the
+# tree's wires are estimated, and the wires once more for the loads that it sets.
 estimate_parasitics -placement
+esch_read_sdc constraints/esch.flow.sdc
+estimate_parasitics -placement
+
+# repair at both corners
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -repair_tns 100
