@@ -67,9 +67,17 @@ foreach memory [esch_macros fakeram7_2048x39] {
 close $report
 
 # repair on global-route parasitics
+# The SDC is sourced again, because the register that the port budgets count from must be chosen on these wires.
+# Read only before global routing, it was chosen on placement estimates and clocked 69 ps after the mean on
+# global-route wires (run r19), so the flow saw the inputs that late and the outputs that early. The first reading
+# stays, because without clocks the router takes the tree for signal nets and left a leaf on M2 and M3 around a
+# tracker memory, with 119 ps of clock slew. The wires are estimated once more for the loads that the SDC sets.
+estimate_parasitics -global_routing
+esch_read_sdc constraints/esch.flow.sdc
+estimate_parasitics -global_routing
+
 # Without a length bound, a 35 fF net from a scan port's buffer ran unbuffered to a south slice's pin, with a slew
 # of 330 ps even at the fast corner (run r19), because the slice view gives its pins no transition limit.
-estimate_parasitics -global_routing
 repair_design -max_wire_length 120
 global_route -start_incremental
 detailed_placement
@@ -82,9 +90,10 @@ repair_timing -hold -hold_margin 30
 # Setup repair removes buffers and left 140 pins over the slew limit here (run r15), so the design rules are repaired
 # once more, with a margin for the routed wires.
 # Legalizing the hold buffers moved cells and left 29 pins over the limit again (run r19), so the repair runs twice.
+# With a margin of 10%, 5 pins still came out of detailed routing up to 7% over the limit (run r19).
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -global_routing
-  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 120
+  repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 120
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
@@ -95,3 +104,4 @@ esch_save groute
 
 estimate_parasitics -global_routing
 esch_top_timing $build/reports/groute_timing.txt {slow fast}
+esch_clock_summary $build/reports/groute_clock.txt
