@@ -107,8 +107,14 @@ configuration request registers. The registers of the one-cycle decision loop
 are not gated.
 
 Each slice has its own clock tree. The tree of the top drives the four slice
-clock pins and the registers of the top, balanced against the insertion delay
-that the timing model of the slice gives. The clock tree is frozen for Rev B.
+clock pins, the two tracker memories and the registers of the top. It is
+built on placement and balanced afterwards on global-route wires, where every
+branch (a leaf buffer or clock gate with its registers, a memory, or a slice
+pin) gets delay buffers until it arrives with the latest branch. A slice
+counts at its clock pin plus the middle of the tree delays that its timing
+model gives, so that the top's registers fall in the middle of the slice's own
+spread. The registers of both levels must arrive within 10% of the period
+(111 ps) of each other at both corners. The clock tree is frozen for Rev B.
 
 Reset synchronizer
 ~~~~~~~~~~~~~~~~~~

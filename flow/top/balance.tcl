@@ -11,33 +11,90 @@ set_propagated_clock [all_clocks]
 pin_access
 global_route -congestion_iterations 50
 
-# slice clock balance
-# The tree is balanced on placement estimates, on which the slices' registers came within 75 ps of the top's, but on
-# routed wires the top's registers were clocked 100 to 150 ps after the slices' (run r18). On global-route
-# parasitics, a slice whose registers are early gets a chain of delay buffers in front of its clock pin, in two
-# rounds so that the second sees the first one's wires. Repair is left to the next stage, which routes afresh,
-# because in the same session the resizer refused the edited database (EST-0104).
+# clock balance on global-route wires
+# The tree builder balances on its own wire model, and on routed wires the top's registers spread over 155 ps, with
+# the gated fan-out branches and the tracker's leaves furthest apart (run r19). Here every branch that ends on
+# core_clk sinks is measured on global-route parasitics at the slow corner and gets a chain of delay buffers in
+# front of it until it lines up with the latest one. A branch is a leaf buffer or clock gate with its registers, a
+# memory with its buffer, or a slice pin, whose registers are taken at the middle of the tree delays that its view
+# gives. The measurement runs in rounds, so that each sees the wires of the buffers added before it, and the target
+# stays that of the first round, because a branch made late by its legalized chain would otherwise raise it for all. Repair is left to
+# the next stage, which routes afresh, because in the same session the resizer refused the edited database
+# (EST-0104).
 set block [ord::get_db_block]
-set slice_tree [esch_slice_tree]
+set dbu [$block getDbUnitsPerMicron]
+lassign [esch_slice_tree_range] slice_tree_min slice_tree_max
+set slice_middle [expr {($slice_tree_min + $slice_tree_max) / 2}]
 set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set delay_step 22.0
-set balance [open $build/reports/balance.txt w]
-for {set round 1} {$round <= 2} {incr round} {
-  estimate_parasitics -global_routing
-  set register_mean [mean_clock_arrival core_clk slow]
-  set added 0
+
+# The branches as {name input-pin arrival sinks}, the input pin being where a delay chain goes in.
+proc branches {} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {[string match *ts_clk* [$net getName]]} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    dict lappend groups [$driver getName] [esch_pin_arrival $pin]
+  }
+  set found {}
+  dict for {name arrivals} $groups {
+    set driver [$block findInst $name]
+    set input [$driver findITerm [expr {[$driver findITerm CLK] eq "NULL" ? "A" : "CLK"}]]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend found [list $name $input $mean [llength $arrivals]]
+  }
+  foreach memory [esch_macros fakeram7_2048x39] {
+    set driver ""
+    foreach iterm [[[$memory findITerm clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    lappend found [list [$memory getName] [$driver findITerm A] [esch_clock_arrival [$memory getName]/clk] 1]
+  }
   foreach slice [esch_macros esch_slice] {
-    set pin [$slice findITerm core_clk]
-    set arrival [expr {[esch_clock_arrival [$slice getName]/core_clk] + $slice_tree}]
-    set count [expr {max(0, int(round(($register_mean - $arrival) / $delay_step)))}]
-    puts $balance [format "round %d: %s registers at %.1f ps, top's mean %.1f ps, %d delay buffers added" \
-      $round [$slice getName] $arrival $register_mean $count]
+    set arrival [expr {[esch_clock_arrival [$slice getName]/core_clk] + $::slice_middle}]
+    lappend found [list [$slice getName] [$slice findITerm core_clk] $arrival 4476]
+  }
+  return $found
+}
+
+set balance [open $build/reports/balance.txt w]
+set details [open $build/reports/balance_branches.txt w]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  set measured [branches]
+  set early [lsort -real [lmap entry $measured {lindex $entry 2}]]
+  if {[lindex $early 0] <= 0.0} {
+    error "balance: a branch has no propagated clock arrival"
+  }
+  if {$round == 1} {
+    set target [lindex $early end]
+  }
+  set added 0
+  foreach entry $measured {
+    lassign $entry name pin arrival sinks
+    set count [expr {max(0, int(round(($target - $arrival) / $delay_step)))}]
+    puts $details [format "round %d: %-40s %5d sinks at %6.1f ps, %d delay buffers" $round $name $sinks $arrival $count]
+    if {$count == 0} continue
     set box [$pin getBBox]
     set net [$pin getNet]
     for {set index 0} {$index < $count} {incr index} {
-      set name [$slice getName]_${round}_$index
-      set buffer [odb::dbInst_create $block $delay_master clkbuf_balance_$name]
-      set output [odb::dbNet_create $block clknet_balance_$name]
+      set buffer_name [string map {/ _ . _} $name]_${round}_$index
+      set buffer [odb::dbInst_create $block $delay_master clkbuf_balance_$buffer_name]
+      set output [odb::dbNet_create $block clknet_balance_$buffer_name]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $output
@@ -45,21 +102,25 @@ for {set round 1} {$round <= 2} {incr round} {
       $buffer setPlacementStatus PLACED
       set net $output
     }
+    $pin disconnect
     $pin connect $net
     incr added $count
   }
+  puts $balance [format "round %d: %d branches from %.1f to %.1f ps, target %.1f ps, %d delay buffers added" \
+    $round [llength $measured] [lindex $early 0] [lindex $early end] $target $added]
   if {!$added} break
-  detailed_placement
+  detailed_placement -max_displacement {1500 300}
   global_route -congestion_iterations 50
 }
+
+# registers after the balance
 estimate_parasitics -global_routing
-set register_mean [mean_clock_arrival core_clk slow]
-foreach slice [esch_macros esch_slice] {
-  set arrival [expr {[esch_clock_arrival [$slice getName]/core_clk] + $slice_tree}]
-  puts $balance [format "after: %s registers at %.1f ps, %+.1f ps from the top's mean %.1f ps" \
-    [$slice getName] $arrival [expr {$arrival - $register_mean}] $register_mean]
-}
 close $balance
+close $details
+esch_clock_summary $build/reports/balance_clock.txt
+esch_report $build/reports/balance_slew.txt {
+  report_check_types -max_slew -violators
+}
 
 check_placement
 esch_save balance

@@ -35,8 +35,12 @@ proc esch_top_timing {file corners} {
 }
 
 proc esch_clock_arrival {name} {
+  return [esch_pin_arrival [get_pins $name]]
+}
+
+proc esch_pin_arrival {pin} {
   set latest 0.0
-  set paths [[lindex [[get_pins $name] vertices] 0] path_iterator rise max]
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
     if {[string match "*(clock prop)*" [$path tag]]} {
@@ -47,13 +51,63 @@ proc esch_clock_arrival {name} {
   return $latest
 }
 
+# late arrivals of the top's own core_clk registers, sorted
+proc esch_register_arrivals {} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [string match *ts_clk* [[$iterm getNet] getName]]} continue
+    lappend arrivals [esch_pin_arrival $pin]
+  }
+  return [lsort -real $arrivals]
+}
+
+proc esch_clock_summary {file} {
+  set arrivals [esch_register_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set slowest 0.0
+  set slowest_pin ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {[get_property $pin slew_max_rise] * 1.0}]
+    if {$slew > $slowest} {
+      set slowest $slew
+      set slowest_pin [get_full_name $pin]
+    }
+  }
+  set report [open $file w]
+  puts $report [format "top registers: %d from %.1f to %.1f ps, spread %.1f ps, mean %.1f ps" [llength $arrivals] \
+    [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] $mean]
+  foreach slice [esch_macros esch_slice] {
+    lassign [esch_slice_tree_range] tree_min tree_max
+    set arrival [esch_clock_arrival [$slice getName]/core_clk]
+    puts $report [format "%s: registers from %.1f to %.1f ps, middle %+.1f ps from the top's mean" [$slice getName] \
+      [expr {$arrival + $tree_min}] [expr {$arrival + $tree_max}] [expr {$arrival + ($tree_min + $tree_max) / 2 - $mean}]]
+  }
+  foreach memory [esch_macros fakeram7_2048x39] {
+    set arrival [esch_clock_arrival [$memory getName]/clk]
+    puts $report [format "%s: clock pin %.1f ps, %+.1f ps from the top's mean" [$memory getName] $arrival [expr {$arrival - $mean}]]
+  }
+  puts $report [format "largest clock pin slew %.1f ps at %s" $slowest $slowest_pin]
+  close $report
+}
+
 # the slice's own tree delay, from its slow view
 proc esch_slice_tree {} {
+  return [lindex [esch_slice_tree_range] 1]
+}
+
+proc esch_slice_tree_range {} {
   set view [open $::env(ESCH_SLICE_LIB_SLOW)]
-  set found [regexp {pin\("core_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} [read $view] -> tree]
+  set text [read $view]
   close $view
-  if {!$found} {
-    error "no max_clock_tree_path for core_clk in $::env(ESCH_SLICE_LIB_SLOW)"
+  set range {}
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] {pin\("core_clk"\).*?SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
+    if {![regexp $pattern $text -> tree]} {
+      error "no ${side}_clock_tree_path for core_clk in $::env(ESCH_SLICE_LIB_SLOW)"
+    }
+    lappend range $tree
   }
-  return $tree
+  return $range
 }

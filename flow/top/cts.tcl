@@ -10,8 +10,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # tracker memory clock pins
 # The tree builder would give the memories a tree of their own with the slices, clocked well ahead of the registers
 # around them, so their clock pins are taken off here and hung on the register tree afterwards.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set memory_clocks {}
 foreach memory [esch_macros fakeram7_2048x39] {
   set iterm [$memory findITerm clk]
@@ -29,39 +27,145 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60 \
   -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L
 
-# memory clock buffers
-# Each memory gets a buffer of its own beside its clock pin, driven from the input net of the nearest leaf buffer, so
-# that it is clocked with the registers around it. Hung on the leaf's own net, the memory loaded it and its
-# neighbour register's clock slew reached 106 ps (run r17).
-set memory_index 0
-foreach entry $memory_clocks {
-  lassign $entry iterm root
-  set pin_box [$iterm getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+# nearest leaf buffer of the register tree
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_core_clk_regs [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+
+# The tracker channel between the two memories is open only at its ends on the layers below M5, so a leaf is kept
+# on its own side of a memory.
+set channel_west 0
+set channel_east 1e12
+set channel_south 1e12
+set channel_north 0
+foreach memory [esch_macros fakeram7_2048x39] {
+  set box [$memory getBBox]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$center < [expr {[[$block getDieArea] xMax] / 2}]} {
+    set channel_west [expr {max($channel_west, [$box xMax])}]
+  } else {
+    set channel_east [expr {min($channel_east, [$box xMin])}]
+  }
+  set channel_south [expr {min($channel_south, [$box yMin])}]
+  set channel_north [expr {max($channel_north, [$box yMax])}]
+}
+
+proc in_channel {x y} {
+  expr {$x > $::channel_west && $x < $::channel_east && $y > $::channel_south && $y < $::channel_north}
+}
+
+proc nearest_leaf {x y {other ""}} {
   set nearest ""
   set nearest_distance 1e12
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    set origin [$inst getLocation]
-    set distance [expr {abs([lindex $origin 0] - $x) + abs([lindex $origin 1] - $y)}]
+  foreach leaf $::leaves {
+    if {$leaf eq $other} continue
+    lassign [$leaf getLocation] leaf_x leaf_y
+    if {[in_channel $leaf_x $leaf_y] != [in_channel $x $y]} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $nearest_distance} {
       set nearest_distance $distance
-      set nearest $inst
+      set nearest $leaf
     }
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_memory_[incr memory_index]]
-  set net [odb::dbNet_create $block clknet_memory_$memory_index]
+  if {$nearest eq ""} {
+    error "cts: no leaf buffer on the side of the tracker memories of ($x, $y)"
+  }
+  return [list $nearest $nearest_distance]
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A clock buffer of its own beside a sink, driven from the input net of the nearest leaf buffer, so that the sink is
+# clocked with the registers around it.
+proc clock_buffer_at {name iterm source} {
+  set block [ord::get_db_block]
+  lassign [pin_center $iterm] x y
+  set buffer [odb::dbInst_create $block [$source getMaster] clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect [[$source findITerm A] getNet]
   [$buffer findITerm Y] connect $net
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
   $iterm connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "cts: [[$iterm getInst] getName] on clkbuf_memory_$memory_index beside [$nearest getName], [format %.1f [expr {$nearest_distance / double($dbu)}]] um from it"
 }
 
-detailed_placement
+# registers far from their leaf
+# The clustering can give a leaf a register far from the rest of its sinks, such as a configuration register on the
+# west edge in a cluster of pass-through registers 190 um away, whose clock pin then had 142 ps of slew at TT on
+# routed wires (run r19). Such a register moves to the nearest other leaf, or gets a buffer of its own when no leaf
+# is near. A register on the other side of a tracker memory counts as far, because a leaf in the tracker channel
+# whose sinks lay on both sides was routed 80 um around the memory, with 119 ps of slew on global-route wires.
+set far_limit [expr {30 * $dbu}]
+set moved 0
+set isolated 0
+foreach leaf $leaves {
+  lassign [$leaf getLocation] leaf_x leaf_y
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_center $iterm] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $far_limit && [in_channel $x $y] == [in_channel $leaf_x $leaf_y]} continue
+    lassign [nearest_leaf $x $y $leaf] nearest distance
+    if {$distance <= $far_limit} {
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm Y] getNet]
+      incr moved
+    } else {
+      clock_buffer_at far_[incr isolated] $iterm $nearest
+    }
+    puts "cts: [[$iterm getInst] getName] is [format %.1f [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]] um from [$leaf getName]"
+  }
+}
+puts "cts: $moved registers moved to a nearer leaf, $isolated given a buffer of their own"
+
+# memory and slice clock buffers
+# Each memory and each slice gets a buffer of its own beside its clock pin. Hung on a leaf's own net, a memory loaded
+# it and its neighbour register's clock slew reached 106 ps (run r17), and a slice pin driven over the column from a
+# buffer shared with its neighbour slice saw 239 ps of slew at SS (run r19).
+set memory_index 0
+foreach entry $memory_clocks {
+  lassign $entry iterm root
+  lassign [pin_center $iterm] x y
+  set x [expr {max($channel_west + 1, min($channel_east - 1, $x))}]
+  lassign [nearest_leaf $x $y] nearest distance
+  clock_buffer_at memory_[incr memory_index] $iterm $nearest
+  puts "cts: [[$iterm getInst] getName] on clkbuf_memory_$memory_index beside [$nearest getName], [format %.1f [expr {$distance / double($dbu)}]] um from it"
+}
+foreach slice [esch_macros esch_slice] {
+  set iterm [$slice findITerm core_clk]
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  set name [$slice getName]
+  lassign [pin_center $iterm] x y
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$iterm getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# The north slices' clock pins face the tracker memories 3 um away, so their buffers legalize in the tracker channel,
+# beyond the default reach.
+detailed_placement -max_displacement {1500 300}
 check_placement
 global_connect
 esch_save cts
