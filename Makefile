@@ -98,4 +98,5 @@ signoff:
 	$(call signoff_step,flat-timing,$(MAKE) flat-timing)
 	$(call signoff_step,scan-slice,$(MAKE) scan-slice SCAN_SLICE_DB=$(SIGNOFF_SLICE_DB))
 	$(call signoff_step,scan-top,$(MAKE) scan-top SCAN_SLICE_DB=$(SIGNOFF_SLICE_DB) SCAN_TOP_DB=$(SIGNOFF_TOP_DB))
+	$(call signoff_step,scan-hold-top,$(MAKE) scan-hold-top SCAN_SLICE_DB=$(SIGNOFF_SLICE_DB) SCAN_TOP_DB=$(SIGNOFF_TOP_DB))
 	@cat $(SIGNOFF_STEPS); ! grep -q ' FAIL ' $(SIGNOFF_STEPS)
