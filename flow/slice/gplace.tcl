@@ -29,7 +29,8 @@ foreach inst $ties {
     set base [string map {[ _ ] {}} $name]
     set port_net [odb::dbNet_create $block "${base}_tie"]
     [$block findBTerm $name] connect $port_net
-    set tie [odb::dbInst_create $block [$inst getMaster] "${base}_tie"]
+    # A cell and a net of one name make the written netlist unreadable.
+    set tie [odb::dbInst_create $block [$inst getMaster] "tie_${base}"]
     [$tie findITerm [[$output getMTerm] getName]] connect $port_net
   }
   puts "gplace: [$inst getName] drives [llength $ports] ports, each now on a tie cell of its own"
