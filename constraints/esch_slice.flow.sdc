@@ -1,4 +1,9 @@
-set period 1111
+# An ECO round for another period (Rev B) sets esch_period before reading this.
+if {[info exists ::esch_period]} {
+  set period $::esch_period
+} else {
+  set period 1111
+}
 
 # core_clk
 create_clock -name core_clk -period $period [get_ports core_clk]

@@ -94,17 +94,34 @@ $(eval $(call slice_stage,hold,$(SLICE_BUILD)/postcts.odb,$(SLICE_REPORT_TCL)))
 $(eval $(call slice_stage,groute,$(SLICE_BUILD)/hold.odb,$(SLICE_REPORT_TCL)))
 $(eval $(call slice_stage,droute,$(SLICE_BUILD)/groute.odb,$(SLICE_ROUTE_TCL)))
 
-# final database, netlist, parasitics and reports
-# The ECO stage repairs the routed slice and routes the changed nets again. It stays out of the chain to the final
-# database until its detailed route fits the machine: twice it grew past 28 GB and was stopped by the kernel.
+# ECO, final database, netlist, parasitics and reports
+# The ECO stage repairs the routed slice on its extracted wires and routes the
+# changed nets again, at the thread count of detailed routing. Extraction runs
+# in a session of its own, because it rewrites the wires of the database that
+# it reads.
 SLICE_CORES_eco ?= $(SLICE_CORES_droute)
-$(eval $(call slice_stage,eco,$(SLICE_BUILD)/droute.odb,$(SLICE_REPORT_TCL) $(PROJECT_ROOT)/flow/common/eco.tcl))
+SLICE_ECO_TCL = $(PROJECT_ROOT)/flow/slice/eco_extract.tcl $(PROJECT_ROOT)/flow/common/eco.tcl $(SLICE_REPORT_TCL)
+
+$(SLICE_BUILD)/stamps/eco: $(SLICE_BUILD)/droute.odb FORCE
+	$(call stamp,$@,$(SLICE_BUILD)/droute.odb $(PROJECT_ROOT)/flow/slice/eco.tcl $(SLICE_ECO_TCL) $(SLICE_COMMON_TCL) $(SLICE_SDC),$(SLICE_CORES_eco))
+
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/stamps/eco
+	@echo "slice eco"
+	@cd $(PROJECT_ROOT) && ESCH_BUILD=$(SLICE_BUILD) ESCH_VARS=$(SLICE_VARS) FLOW_HOME=$(FLOW_HOME) \
+	  /usr/bin/time -f "eco_extract: %e s, %M kB" -o $(SLICE_BUILD)/logs/eco_extract.time \
+	  $(OPENROAD) -threads $(SLICE_CORES_eco) -no_init -no_splash -exit flow/slice/eco_extract.tcl \
+	  > $(SLICE_BUILD)/logs/eco_extract.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/eco_extract.log; exit 1; }
+	@cd $(PROJECT_ROOT) && ESCH_BUILD=$(SLICE_BUILD) ESCH_VARS=$(SLICE_VARS) FLOW_HOME=$(FLOW_HOME) \
+	  /usr/bin/time -f "eco: %e s, %M kB" -o $(SLICE_BUILD)/logs/eco.time \
+	  $(OPENROAD) -threads $(SLICE_CORES_eco) -no_init -no_splash -exit flow/slice/eco.tcl \
+	  > $(SLICE_BUILD)/logs/eco.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/eco.log; exit 1; }
+	@cat $(SLICE_BUILD)/logs/eco_extract.time $(SLICE_BUILD)/logs/eco.time
 
 .PHONY: slice-eco
 slice-eco: $(SLICE_BUILD)/eco.odb
 
-$(SLICE_BUILD)/stamps/final: $(SLICE_BUILD)/droute.odb FORCE
-	$(call stamp,$@,$(SLICE_BUILD)/droute.odb $(PROJECT_ROOT)/flow/slice/final.tcl $(SLICE_COMMON_TCL) $(SLICE_REPORT_TCL) $(SLICE_SDC),$(NUM_CORES))
+$(SLICE_BUILD)/stamps/final: $(SLICE_BUILD)/eco.odb FORCE
+	$(call stamp,$@,$(SLICE_BUILD)/eco.odb $(PROJECT_ROOT)/flow/slice/final.tcl $(SLICE_COMMON_TCL) $(SLICE_REPORT_TCL) $(SLICE_SDC),$(NUM_CORES))
 
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/stamps/final
 	@echo "slice final"

@@ -1,10 +1,51 @@
 # Procedures for an ECO round on a routed database, shared by both levels.
 #
-# A round: extract the routed wires and read them at every corner, take out the
+# A round: read the routed wires' parasitics at every corner, take out the
 # fill, open an incremental global route, repair, then legalize only the new and
 # resized cells, drop the wires of every net whose pins changed or moved, close
 # the incremental route, fill again and route in detail.
 
+# Another threshold flavour for the repair: its LEF goes into the database,
+# unless an earlier round put it there, and its Liberty into each corner,
+# named after the LVT files.
+proc esch_eco_add_flavour {lef_suffix lib_flavour corners} {
+  set corner_libraries {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES}
+  if {[[ord::get_db] findMaster INVx1_ASAP7_75t_$lef_suffix] eq "NULL"} {
+    read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${lef_suffix}_1x_220121a.lef
+  }
+  foreach corner $corners {
+    foreach file $::env([dict get $corner_libraries $corner]) {
+      if {[string match *_LVT_* $file]} {
+        read_liberty -corner $corner [string map [list _LVT_ _${lib_flavour}_] $file]
+      }
+    }
+  }
+}
+
+# share of one threshold flavour among the cells, fill and taps left out
+proc esch_eco_flavour_share {suffix} {
+  set count 0
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master] || [string match DECAP* $master] || [string match TAPCELL* $master]} continue
+    incr total
+    if {[string match *_ASAP7_75t_$suffix $master]} {
+      incr count
+    }
+  }
+  return [expr {100.0 * $count / $total}]
+}
+
+proc esch_eco_read_spef {spef corners} {
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Run extraction only on a database that is saved already or not saved at all,
+# because it rewrites the wires in the session (see eco_extract.tcl).
 proc esch_eco_extract {spef corners} {
   if {![info exists ::esch_eco_corner_defined]} {
     define_process_corner -ext_model_index 0 X
@@ -12,9 +53,7 @@ proc esch_eco_extract {spef corners} {
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
+  esch_eco_read_spef $spef $corners
 }
 
 proc esch_eco_net_pins {net} {
@@ -26,6 +65,12 @@ proc esch_eco_net_pins {net} {
     lappend pins [$bterm getName]
   }
   return [lsort $pins]
+}
+
+# a swap between threshold flavours only, which a round's record counts apart
+proc esch_eco_same_layout {old new} {
+  set pattern {_ASAP7_75t_(R|L|SL)$}
+  return [expr {[regsub $pattern $old {}] eq [regsub $pattern $new {}]}]
 }
 
 proc esch_eco_begin {fill_cells} {
@@ -56,14 +101,20 @@ proc esch_eco_end {report} {
   set locked {}
   set added 0
   set resized 0
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $::esch_eco_insts $name]} {
       incr added
       continue
     }
-    if {[lindex [dict get $::esch_eco_insts $name] 0] ne [[$inst getMaster] getName]} {
+    set old [lindex [dict get $::esch_eco_insts $name] 0]
+    set new [[$inst getMaster] getName]
+    if {$old ne $new} {
       incr resized
+      if {[esch_eco_same_layout $old $new]} {
+        incr swapped
+      }
       continue
     }
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -78,8 +129,11 @@ proc esch_eco_end {report} {
   check_placement
   set ::esch_eco_changed {}
 
-  # Nets whose pins changed, or whose cells moved, lose their wires.
+  # Nets whose pins changed, or whose cells moved or changed master, lose their
+  # wires. The incremental global route drops the wires of a resized cell's
+  # nets in any case, a swap of threshold flavour included.
   set moved {}
+  set resized_insts {}
   set removed_insts 0
   dict for {name record} $::esch_eco_insts {
     set inst [$block findInst $name]
@@ -87,10 +141,12 @@ proc esch_eco_end {report} {
       incr removed_insts
       continue
     }
+    set master [[$inst getMaster] getName]
     if {[lindex $record 1] ne [$inst getLocation] || [lindex $record 2] ne [$inst getOrient]} {
       lappend moved $inst
-    } elseif {[lindex $record 0] ne [[$inst getMaster] getName]} {
+    } elseif {[lindex $record 0] ne $master} {
       lappend ::esch_eco_changed $inst
+      lappend resized_insts $inst
     }
   }
   foreach inst [$block getInsts] {
@@ -100,7 +156,7 @@ proc esch_eco_end {report} {
   }
   lappend ::esch_eco_changed {*}$moved
   set touched [dict create]
-  foreach inst $moved {
+  foreach inst [concat $moved $resized_insts] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -125,12 +181,73 @@ proc esch_eco_end {report} {
   }
   global_route -end_incremental
 
-  set summary [format "eco: %d cells added, %d resized, %d removed, %d moved; %d nets changed, %d of them lost their wires" \
-    $added $resized $removed_insts [llength $moved] [dict size $touched] $destroyed]
-  puts $summary
+  set total [llength [$block getInsts]]
+  set touched_insts [expr {$added + $resized + $removed_insts}]
+  set lines [list \
+    [format "eco: %d cells added, %d resized (%d of them to another threshold flavour only), %d removed, %d moved" \
+      $added $resized $swapped $removed_insts [llength $moved]] \
+    [format "eco: %d of %d instances touched (%.2f%%)" $touched_insts $total [expr {100.0 * $touched_insts / $total}]] \
+    [format "eco: %d nets changed, %d of them lost their wires" [dict size $touched] $destroyed]]
   set out [open $report w]
-  puts $out $summary
+  foreach line $lines {
+    puts $line
+    puts $out $line
+  }
   close $out
+}
+
+# Only the nets that lost their wires keep their guides. With a guide on every
+# net the router's track assignment and first passes took in the whole slice,
+# even with nothing changed, and grew past 26 GB at 4 threads.
+#
+# Every pass of the router builds every clip of the die, even where nothing is
+# open or marked, and a quarter of the clips stay in memory at once whatever
+# the thread count. In its own clips of 7 gcells a pass over the slice passed
+# 16 GB at 4 threads (run r23). The passes are therefore run one at a time in
+# clips of the given size, which share the 2 um margin around each clip among
+# more gcells: one that routes the open nets, then passes that rip up only
+# around markers, with the clips shifted between them.
+proc esch_eco_route {drc_report clip} {
+  set block [ord::get_db_block]
+  set open_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    } elseif {[llength [$net getGuides]] > 0} {
+      incr open_nets
+    }
+  }
+  puts "eco: $open_nets nets to route"
+  if {$open_nets == 0} {
+    return
+  }
+
+  set shape_cost 8
+  set marker_cost 32
+  set incremental 3
+  set markers_only 0
+  detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+  drt::step_dr $clip 0 3 $shape_cost 0 $shape_cost 0.95 $incremental 1
+  foreach scale {1 1 1 2} offset [list 0 -[expr {$clip / 3}] -[expr {2 * $clip / 3}] 0] {
+    drt::step_dr $clip $offset 8 [expr {$scale * $shape_cost}] $marker_cost [expr {($scale + 1) * $shape_cost}] 0.95 $markers_only 0
+  }
+  drt::step_end
+
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  set in [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type} [read $in]]
+  close $in
+  puts "eco: $unrouted nets unrouted, $markers router markers"
+  if {$unrouted > 0 || $markers > 0} {
+    error "eco: the detailed route left $unrouted nets unrouted and $markers markers"
+  }
 }
 
 # The fill goes back where it was, except where a new, resized or moved cell now

@@ -29,7 +29,12 @@ set routing_adjustment 0.25
 set detailed_route_iterations 64
 
 # ECO on the routed slice, with extracted wires at both corners
+# Hold is repaired to 10 ps so that at least 5 ps remain once the changed nets
+# are routed, because flat timing of both levels reads hold inside the slice
+# 4 to 6 ps worse than the slice alone.
 set eco_setup_margin 10
 set eco_hold_margin 10
 set eco_slew_margin 10
 set eco_cap_margin 10
+set eco_slvt_share 10.0
+set eco_route_clip 21
