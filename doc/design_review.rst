@@ -247,7 +247,7 @@ in the documents.
        exceptions), which passes at its default seed on the RTL of this
        revision, and the seed sweep
        (tests/seeds/run.sh), in which one_busy passed 50 of 50 seeds at both
-       periods on the RTL of the B3 and S6 trial
+       periods on the RTL of this revision (run r28)
    * - T12
      - A tail command is removed while ``pb1_deq_ready`` is low, and ready
        rises at the next edge. If the buffer's space flag or the decision

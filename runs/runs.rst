@@ -233,14 +233,14 @@ with taps, without macros.
    * - r20
      - slice, clean build
      - 146f2c3 (flow daf7242)
-     - detailed placement
-     - -33.8
-     - -66
-     - not read
-     -
-     - not run
-     - 7,016 (cells and taps)
-     - r20_slice_place.rst
+     - GDS and views
+     - -63.6
+     - -29,548
+     - 12.5
+     - 0
+     - 0
+     - 7,321 (cells and taps)
+     - r20_slice_place.rst, r20_slice_route.rst
    * - r21
      - top, views of r20
      - 146f2c3 (flow a9e2833)
@@ -252,3 +252,36 @@ with taps, without macros.
      - not run
      - not read
      - r21_top_place.rst
+   * - r26
+     - slice, trial for S1 and S3
+     - trial RTL, not landed
+     - detailed placement
+     - -1,173.2
+     - -2,506,573
+     - not read
+     -
+     - not run
+     - 9,828 (cells and taps)
+     - r26_slice_flags_trial.rst
+   * - r27
+     - slice, trial for S6 and B3
+     - trial RTL, not landed
+     - detailed placement
+     - -928.0
+     - -2,080,034
+     - not read
+     -
+     - not run
+     - 7,615 (cells and taps)
+     - r27_slice_pass_trial.rst
+   * - r28
+     - slice, clean build
+     - B3 fix (this revision)
+     - detailed placement
+     - -42.7
+     - -3,893
+     - not read
+     -
+     - not run
+     - 7,028 (cells and taps)
+     - r28_slice_place.rst
