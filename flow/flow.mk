@@ -98,7 +98,9 @@ $(eval $(call slice_stage,droute,$(SLICE_BUILD)/groute.odb,$(SLICE_ROUTE_TCL)))
 # The ECO stage repairs the routed slice on its extracted wires and routes the
 # changed nets again, at the thread count of detailed routing. Extraction runs
 # in a session of its own, because it rewrites the wires of the database that
-# it reads.
+# it reads. The stage stays out of the chain to the final database until one
+# of its routes has ended clean: its passes that rip up around markers took
+# 32 minutes each on the slice (run r23).
 SLICE_CORES_eco ?= $(SLICE_CORES_droute)
 SLICE_ECO_TCL = $(PROJECT_ROOT)/flow/slice/eco_extract.tcl $(PROJECT_ROOT)/flow/common/eco.tcl $(SLICE_REPORT_TCL)
 
@@ -120,8 +122,8 @@ $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/stamps/eco
 .PHONY: slice-eco
 slice-eco: $(SLICE_BUILD)/eco.odb
 
-$(SLICE_BUILD)/stamps/final: $(SLICE_BUILD)/eco.odb FORCE
-	$(call stamp,$@,$(SLICE_BUILD)/eco.odb $(PROJECT_ROOT)/flow/slice/final.tcl $(SLICE_COMMON_TCL) $(SLICE_REPORT_TCL) $(SLICE_SDC),$(NUM_CORES))
+$(SLICE_BUILD)/stamps/final: $(SLICE_BUILD)/droute.odb FORCE
+	$(call stamp,$@,$(SLICE_BUILD)/droute.odb $(PROJECT_ROOT)/flow/slice/final.tcl $(SLICE_COMMON_TCL) $(SLICE_REPORT_TCL) $(SLICE_SDC),$(NUM_CORES))
 
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/stamps/final
 	@echo "slice final"

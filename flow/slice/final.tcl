@@ -1,7 +1,7 @@
 source flow/common/stage.tcl
 source flow/slice/route_settings.tcl
 source flow/common/report.tcl
-esch_open eco {slow fast}
+esch_open droute {slow fast}
 
 esch_save 6_final
 write_def $build/6_final.def
