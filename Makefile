@@ -45,6 +45,11 @@ early: early-slice early-top
 fourstate:
 	bash tests/fourstate/run.sh
 
+# one_busy and one_frame over 50 seeds at both periods, outside CI
+.PHONY: seeds
+seeds:
+	sh tests/seeds/run.sh
+
 # CI runs four lanes side by side, each at a fixed thread count: the bench at
 # each level, and the slice's flow with the early runs after it. Each lane
 # logs to build/ci/lanes and prints its log when it fails.

@@ -12,35 +12,32 @@ stages. Rev B (937.5 MHz by timing ECO) is not started.
 
 ![Routed top of run r19: four slices (blue) with their M6 and M7 straps, the tracker memories in the column, the top's cells in green](runs/r19_top_final.png)
 
-The design is **not signed off**. The slice RTL changed at commit 146f2c3
-for three faults that the bench found and for the sustained rate, which now
-reaches one decision per cycle. With it, both levels place within 5% of the
-period at the slow corner (runs r20 and r21). The routed figures below come
-from the layouts of the earlier slice RTL (commit 0008a0a): the slice was
-taken to GDS and through a whole sign-off run (runs r14 and r16, 21 checks
-pass), and the top to GDS (run r15) and through a whole sign-off run (run
-r17, 20 checks pass). Run r19 rebuilt the top on those slice views with the
-fixes to its supply rows, scan budgets, clock tree and slice clock balance:
-its grid, IR and DRC pass, setup improves from -212.5 ps to -92.1 ps and
-hold at FF from -13.5 ps to -1.2 ps.
-Every miss is listed in `signoff/pending`.
+The design is **not signed off**. The slice of the current RTL has been
+routed (run r20) and read by a partial sign-off run (run r25): slew passes,
+the static drop is 1.10% and 1.01% against the slice's 1.0% share, setup
+misses by 63.6 ps and hold passes at FF. The slice RTL of this revision adds
+the B3 fix (run r28 places it within 5% of the period). Two RTL trials for
+the remaining throughput cases reached their rates in the bench but placed
+far from timing (runs r26 and r27) and did not land. The top was rebuilt on
+the routed slice with its scan, port budget and clock tree fixes (run r22).
+The first full pass (runs r10 to r19) was built from the slice RTL of commit
+0008a0a. Every miss is listed in `signoff/pending`.
 
 ## Targets and measured results
 
-Each figure names the run behind it. Bench figures come from
-`signoff run --only lock,design,bench,coverage,mutants` at both levels on the
-content of commit 146f2c3; the other figures from the records in `runs/`,
-each of which gives its commit. Routed figures are for the slice RTL of
-commit 0008a0a.
+Each figure names the run behind it. Bench figures, coverage and mutants
+come from `signoff run --only lock,design,bench,coverage,mutants` at both
+levels on the RTL of this revision; the other figures from the records in
+`runs/`, each of which gives its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at placement, slice, SS, func | WNS no worse than -55 ps | -33.8 ps | r20 |
+| Setup at placement, slice, SS, func | WNS no worse than -55 ps | -42.7 ps (B3 fix; -33.8 ps before it) | r28 (r20) |
 | Setup at placement, top, SS, func | WNS no worse than -55 ps | -4.9 ps | r21 |
-| Setup after routing, slice, SS, func | WNS 0 | -67.5 ps, 218 endpoints | r14, r16 |
-| Hold after routing, slice, FF | WNS 0 | -30.8 ps, 30 endpoints | r14, r16 |
-| Slew, slice | at most 0.32 ns | 0.349 ns, 64 pins over | r16 |
-| Static IR drop, slice | 1.0% (plan's share of 3%) | VDD 0.97%, VSS 3.39% | r16 |
+| Setup after routing, slice, SS, func | WNS 0 | -63.6 ps, 1,605 endpoints; +10.1 ps after the ECO stage's repair on extracted wires, before its route | r20, r25, r23 |
+| Hold after routing, slice, FF | WNS 0 | +1.7 ps | r20, r25 |
+| Slew, slice | at most 0.32 ns | 0.3163 ns, none over | r20, r25 |
+| Static IR drop, slice | 1.0% (plan's share of 3%) | VDD 1.10%, VSS 1.01% (r16: VSS 3.39%) | r20, r25 |
 | Setup after routing, top, SS, func | WNS 0 | -92.1 ps, 36 endpoints (scan ports into the south slices) | r19 |
 | Hold after routing, top, FF | WNS 0 | -1.2 ps, 1 endpoint | r19 |
 | Slew, top | at most 0.32 ns | 0.3435 ns, 5 pins over | r19 |
@@ -48,20 +45,22 @@ commit 0008a0a.
 | Clock arrival spread at the registers, both levels | 111 ps (10% of the period) | 176.1 ps at SS, 147.0 ps at FF | r19 (r18: 294.3 ps) |
 | Flat setup and hold, both levels, SS, func | WNS 0 | setup -169.7 ps, hold -62.7 ps | r18 |
 | Sustained decisions per cycle, lowest slice | at least 1.0 | 1.000 | bench run workload |
-| One busy E-CID, decisions per cycle | 1.0 | 1.000 | bench run one_busy |
-| One 64-byte frame per E-CID, frames per cycle | 0.99 | 0.520 | bench run one_frame |
-| Backlog in one state bank, decisions per cycle | 0.99 | 0.969 | bench run one_bank |
+| One busy E-CID, decisions per cycle | 1.0 | 1.000; 50 of 50 seeds pass at both periods | bench run one_busy, `make seeds` (r28) |
+| One 64-byte frame per E-CID, frames per cycle | 0.99 | 0.520 (trial, not landed: 0.997) | bench run one_frame (r26) |
+| Backlog in one state bank, decisions per cycle | 0.99 | 0.969 (trial, not landed: 1.000) | bench run one_bank (r27) |
+| E-CIDs without tokens leave the search (review case S1) | 0.99 commands per cycle | not built (trial, not landed: 1.000) | r26 |
 | Pause stops dequeues | within 10 cycles | 4 cycles at most | bench run pause, `scripts/bench_figures.py` |
 | Pass-through latency | exactly 2 cycles | 2 in every run | bench, `scripts/bench_figures.py` |
 | Coverage, lines and branches | 90% | top 99.9% and 99.6%, slice 99.8% and 99.5% | `make function`, `function-slice` |
 | Mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 24 and 16, slice 26 and 15 | `make function`, `function-slice` |
-| Slice utilization (placed) | 52% within 2 points | 52% | r20 |
-| SLVT share, each level | at most 25% | 0% in the slice, 0% in the top | r20, r15 (`scripts/check_layout.tcl` on r15) |
+| Slice utilization (placed) | 52% within 2 points | 51.6% | r28 |
+| SLVT share, each level | at most 25% (slice 10% at Rev A) | 0.98% in the slice after the ECO stage's repair, 0% in the top | r23, r15 (`scripts/check_layout.tcl` on r15) |
 | Spine M6 use over a tracker macro | at most 75% (plan) | 48.8% | r19 |
 | Global-route overflow | 0 | 0 in the slice and the top | r14, r19 |
 | Router markers after detailed routing | 0 | 0 in the slice and the top | r14, r19 |
-| Cells at synthesis | slice 22,000 and top 15,000 (estimates) | slice 53,637, top 8,076 | r20, r21 |
-| Block outline | 2:1 | 596.16 x 301.59 um | r15 |
+| Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 53,333, top 8,076 | r28, r21 |
+| Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r28 |
+| CI time | about 20 minutes | 37 min 13 s with place-and-route runs beside it | `.ci/run`, clean clone of commit 6128566 |
 
 ## Status
 
@@ -69,49 +68,51 @@ Closed:
 - Interface specification (`doc/interface.rst`), plan (`doc/plan.rst`),
   review table (`doc/design_review.rst`) and integration notes.
 - Full RTL at full size: four slices with 21 macros each and the top with
-  two tracker macros, 86 in all. The slice RTL of commit 146f2c3 fixes
-  review cases B1 and B2 and most of B3, and reaches 1.000 decisions per
-  cycle.
+  two tracker macros, 86 in all. The slice RTL fixes review cases B1, B2 and
+  B3 and reaches 1.000 decisions per cycle in the sustained workload.
 - Reference model and a self-checking testbench of twelve runs, which pass
-  at both levels with 99.5% or more of lines and branches covered, and a
-  four-state Icarus run.
-- Constraints for the functional and scan shift modes at both levels.
-- Both levels placed at full size within 5% of the period with the current
-  RTL (runs r20 and r21).
-- With the earlier slice RTL: both levels from synthesis to GDS (runs r10,
-  r14, r15), whole sign-off runs (runs r11, r16, r17), flat timing, the clock
-  arrival check and scan shift through all chains across both levels (run
-  r18). At the top, the structure and crossings checks now pass on the
-  configuration of commit bf7fe71.
+  at both levels with 99.5% or more of lines and branches covered, a seed
+  sweep of one_busy and one_frame (`make seeds`, 200 of 200 runs on the RTL
+  of run r28) and a four-state Icarus run.
+- Constraints for the functional and scan shift modes at both levels. In
+  functional mode the top no longer times its scan inputs into the slices,
+  which the case analysis makes false; a scan hold run proves it on the
+  netlists (`make scan-hold-slice`, `scan-hold-top`, and a bad case).
+- The slice of the current RTL routed to GDS with its timing views (run r20),
+  with slew and the supply grid passing and the VSS drop down from 3.39% to
+  1.01% (run r25). The ECO stage's route now starts at 11 GB in place of more
+  than 26 GB (run r23).
+- CI runs in four lanes side by side at pinned thread counts, and
+  `make signoff` runs every step, lists each verdict in
+  `build/signoff/steps.txt` and fails unless all pass.
+- With the earlier slice RTL: both levels from synthesis to GDS, whole
+  sign-off runs, flat timing, the clock arrival check and scan shift through
+  all chains (runs r10 to r19).
 
 Open (each with its figure in `signoff/pending` or in the table above):
-- Routed timing of the slice: -67.5 ps setup and -30.8 ps hold at FF with 64
-  slew pins (runs r14 and r16). The flow now repairs hold and slew after
-  global routing. With the current RTL, the slice reached -57.5 ps setup and
-  +14.1 ps hold at FF on global-route wires (run r20), with 53 ps of its own
-  clock skew against the worst path after the tree; its detailed routing is
-  not run yet.
-- The top's routed timing and clock tree (run r19): the scan ports on the
-  north edge miss their functional budget into the south slices by 92.1 ps,
-  5 pins are over the slew limit and 5 clock pins over the clock slew limit,
-  and the top's own tree spreads 155 ps over its registers. The flow reads
-  the SDC before global routing, so its port budgets count from a register
-  chosen on placement estimates, about 70 ps later than the mean on
-  global-route wires.
-- The top's LVS: the reserved dequeue bits are shorted because the slice of
-  run r10 drives them from one tie net. The slice flow gives each port its
-  own tie cell since commit daf7242, which waits for a routed slice.
-- The slice's VSS drop of 3.39% at a memory clock buffer (run r16); the grid
-  now has a via every 5.4 um on that rail, not yet measured.
-- One-frame rate 0.52 and one-bank rate 0.97 against 0.99 (review cases S3
-  and S6), and E-CIDs without tokens taking decision slots (review case S1,
-  not built).
-- The rest of review case B3: bench run one_busy fails at seed 2, where a
-  stale tail withdrawn while ready is low leaves the outstanding count one
-  high for a cycle.
-- Mutants at the top: 24 of 30 against 26 with the current RTL.
-- `make signoff` run end to end in one go.
-- Rev B.
+- Routed setup of the slice: -63.6 ps at SS with 1,605 endpoints (runs r20
+  and r25). The ECO stage repairs it to +10.1 ps on extracted wires with 591
+  SLVT swaps, but its route has not yet ended clean: each router pass around
+  the 3,944 markers that its first pass left took 32 minutes at 4 threads,
+  so the stage stays out of the chain to the final database (run r23). Two
+  clock trees built partly by hand from the data flow were worse than the
+  tree builder's own (run r24).
+- The slice's static drop: VDD 1.10% and VSS 1.01% against its 1.0% share,
+  at the clock buffers of the west parameter memories (run r25).
+- The top on the routed slice (run r22): its figures are in its record; the
+  top's clocks, slew, hold and LVS are judged there.
+- Review cases S3 (one frame per E-CID, 0.520 frames per cycle), S6 (one
+  bank, 0.969) and S1 (E-CIDs without tokens, not built). Their trials
+  reached 0.997, 1.000 and 1.000 in the bench but placed at -1,173 ps and
+  61.5% utilization (run r26) and at -928 ps (run r27), because each adds a
+  condition to the path from the candidate queue's head. They need that
+  condition registered a cycle earlier, and the flags of run r26 need their
+  area brought back within the outline, before they land. RTL freeze is
+  therefore not declared again.
+- Mutants at the top: 24 of 30 against 26.
+- Flat timing, the clock arrival check and scan shift on the current RTL's
+  layouts, and `make signoff` run end to end in one go.
+- Rev B, the hand-off views and release 1.0.
 
 ## Tools
 
@@ -127,11 +128,13 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the design, bench, coverage and mutant checks at both levels, the
-bench figure check and its bad case, the slice's flow through detailed
+It runs four lanes side by side, each at `CI_THREADS` (4) threads and each
+logged to `build/ci/lanes`: the design, bench, coverage and mutant checks at
+each level with the bench figure check, the slice's flow through detailed
 placement with its constraint, macro, supply and floorplan checks, the
-floorplan check on a bad case, the early sign-off run on the placed slice and
-on the synthesized top, and the four-state run. `make signoff`, outside CI,
+floorplan check on a bad case and the early sign-off runs on the placed
+slice and the synthesized top, and a lane with the bench figure check's bad
+case and the four-state run. `make signoff`, outside CI,
 builds both levels from a clean checkout to GDS and runs the sign-off command
 and the own checks on them.
 
@@ -150,12 +153,15 @@ and the own checks on them.
 | `make function`, `function-slice` | `signoff run --only lock,design,bench,coverage,mutants` at each level |
 | `make early` | `signoff run --early` at each level |
 | `make fourstate` | the four-state simulation |
+| `make seeds` | one_busy and one_frame over 50 seeds at both periods, outside CI |
 
 Each stage saves a database and reruns only when the content of its inputs
 changes, the thread count included. Run r14 used `NUM_CORES=6` and
-`SLICE_CORES_droute=8`, run r15 `TOP_THREADS=6`. `make slice-eco` runs the
-ECO stage on the routed slice, which is not yet in the chain to the final
-database. `build/` is not part of the repository.
+`SLICE_CORES_droute=8`, runs r20 and r28 `NUM_CORES=4`, run r22
+`TOP_THREADS=4`. `make slice-eco` runs the ECO stage on the routed slice: it
+extracts in a session of its own, repairs, and routes only the opened nets.
+It stays out of the chain to the final database until one of its routes ends
+clean (run r23). `build/` is not part of the repository.
 
 ## Layout of the repository
 
