@@ -252,3 +252,37 @@ with taps, without macros.
      - not run
      - not read
      - r21_top_place.rst
+
+   * - r23
+     - slice, routed slice of r20
+     - 146f2c3 (flow dde9583)
+     - ECO stage, route stopped
+     - -63.6 extracted, +10.1 after the repair (before the route)
+     - -65,992 extracted, none after the repair
+     - 12.5 (FF, extracted)
+     -
+     - route stopped, 3,944 markers after its first pass
+     - not read
+     - r23_slice_eco.rst
+   * - r24
+     - slice, two clock tree trials on r20's placement
+     - 146f2c3
+     - global route, before its repair
+     - -125.0 (trial 2, global route); -44.6 and -49.2 after repair
+     - -6,233 and -10,057 after repair
+     - 8.7 (FF, trial 1)
+     - not read
+     - not run
+     - not read
+     - r24_slice_tree.rst
+   * - r25
+     - slice, routed slice of r20
+     - 146f2c3 (flow daf7242)
+     - partial sign-off
+     - -63.6 (sign-off)
+     - -29,040 (sign-off)
+     - 1.7 (FF, sign-off)
+     - 0 (r20)
+     - 0 markers (r20)
+     - not read
+     - r25_slice_signoff.rst

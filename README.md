@@ -22,7 +22,10 @@ pass), and the top to GDS (run r15) and through a whole sign-off run (run
 r17, 20 checks pass). Run r19 rebuilt the top on those slice views with the
 fixes to its supply rows, scan budgets, clock tree and slice clock balance:
 its grid, IR and DRC pass, setup improves from -212.5 ps to -92.1 ps and
-hold at FF from -13.5 ps to -1.2 ps.
+hold at FF from -13.5 ps to -1.2 ps. The slice with the current RTL has
+since been routed (run r20) and read by a partial sign-off run (record r25),
+and its ECO stage repairs its setup on extracted wires, though the stage's
+route has not yet ended clean (record r23).
 Every miss is listed in `signoff/pending`.
 
 ## Targets and measured results
@@ -30,17 +33,18 @@ Every miss is listed in `signoff/pending`.
 Each figure names the run behind it. Bench figures come from
 `signoff run --only lock,design,bench,coverage,mutants` at both levels on the
 content of commit 146f2c3; the other figures from the records in `runs/`,
-each of which gives its commit. Routed figures are for the slice RTL of
-commit 0008a0a.
+each of which gives its commit. Routed figures of the slice are for its RTL
+of commit 146f2c3 (run r20), those of the top for the slice RTL of commit
+0008a0a.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at placement, slice, SS, func | WNS no worse than -55 ps | -33.8 ps | r20 |
 | Setup at placement, top, SS, func | WNS no worse than -55 ps | -4.9 ps | r21 |
-| Setup after routing, slice, SS, func | WNS 0 | -67.5 ps, 218 endpoints | r14, r16 |
-| Hold after routing, slice, FF | WNS 0 | -30.8 ps, 30 endpoints | r14, r16 |
-| Slew, slice | at most 0.32 ns | 0.349 ns, 64 pins over | r16 |
-| Static IR drop, slice | 1.0% (plan's share of 3%) | VDD 0.97%, VSS 3.39% | r16 |
+| Setup after routing, slice, SS, func | WNS 0 | -63.6 ps, 1,605 endpoints before the ECO stage; +10.1 ps after the ECO stage's repair, before its route | r25, r23 |
+| Hold after routing, slice, FF | WNS 0 | +1.7 ps before the ECO stage; no endpoint under 10 ps after that repair | r25, r23 |
+| Slew, slice | at most 0.32 ns | 0.3163 ns, none over | r25 |
+| Static IR drop, slice | 1.0% (plan's share of 3%) | VDD 1.10%, VSS 1.01% (tie cells renamed in a copy) | r25 |
 | Setup after routing, top, SS, func | WNS 0 | -92.1 ps, 36 endpoints (scan ports into the south slices) | r19 |
 | Hold after routing, top, FF | WNS 0 | -1.2 ps, 1 endpoint | r19 |
 | Slew, top | at most 0.32 ns | 0.3435 ns, 5 pins over | r19 |
@@ -56,7 +60,7 @@ commit 0008a0a.
 | Coverage, lines and branches | 90% | top 99.9% and 99.6%, slice 99.8% and 99.5% | `make function`, `function-slice` |
 | Mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 24 and 16, slice 26 and 15 | `make function`, `function-slice` |
 | Slice utilization (placed) | 52% within 2 points | 52% | r20 |
-| SLVT share, each level | at most 25% | 0% in the slice, 0% in the top | r20, r15 (`scripts/check_layout.tcl` on r15) |
+| SLVT share, each level | at most 25% | 0.98% in the slice after the ECO stage's repair, before its route (budget 10% at Rev A), 0% in the top | r23, r15 (`scripts/check_layout.tcl` on r15) |
 | Spine M6 use over a tracker macro | at most 75% (plan) | 48.8% | r19 |
 | Global-route overflow | 0 | 0 in the slice and the top | r14, r19 |
 | Router markers after detailed routing | 0 | 0 in the slice and the top | r14, r19 |
@@ -85,12 +89,18 @@ Closed:
   configuration of commit bf7fe71.
 
 Open (each with its figure in `signoff/pending` or in the table above):
-- Routed timing of the slice: -67.5 ps setup and -30.8 ps hold at FF with 64
-  slew pins (runs r14 and r16). The flow now repairs hold and slew after
-  global routing. With the current RTL, the slice reached -57.5 ps setup and
-  +14.1 ps hold at FF on global-route wires (run r20), with 53 ps of its own
-  clock skew against the worst path after the tree; its detailed routing is
-  not run yet.
+- Routed timing of the slice: run r20's routed slice misses setup by
+  63.6 ps at SS (1,605 endpoints) and keeps +1.7 ps of hold at FF, with no
+  slew miss (record r25). The ECO stage repairs setup to +10.1 ps on
+  extracted wires with 591 swaps to SLVT (0.98% of the cells), but its route
+  has not yet ended clean, since each pass that rips up around markers took
+  32 minutes at 4 threads (record r23). Two clock trees built partly by hand
+  from the data flow were worse than the tree builder's own (record r24).
+- The slice's layout of run r20 names six tie cells like their nets, so its
+  written netlist cannot be read and those nets have no parasitics; the flow
+  names the cells apart since commit 94c6c5d. The IR drop, read on a copy
+  with the cells renamed, is 1.10% on VDD and 1.01% on VSS against the
+  slice's 1.0% (record r25).
 - The top's routed timing and clock tree (run r19): the scan ports on the
   north edge miss their functional budget into the south slices by 92.1 ps,
   5 pins are over the slew limit and 5 clock pins over the clock slew limit,
@@ -101,8 +111,6 @@ Open (each with its figure in `signoff/pending` or in the table above):
 - The top's LVS: the reserved dequeue bits are shorted because the slice of
   run r10 drives them from one tie net. The slice flow gives each port its
   own tie cell since commit daf7242, which waits for a routed slice.
-- The slice's VSS drop of 3.39% at a memory clock buffer (run r16); the grid
-  now has a via every 5.4 um on that rail, not yet measured.
 - One-frame rate 0.52 and one-bank rate 0.97 against 0.99 (review cases S3
   and S6), and E-CIDs without tokens taking decision slots (review case S1,
   not built).
@@ -153,8 +161,11 @@ and the own checks on them.
 Each stage saves a database and reruns only when the content of its inputs
 changes, the thread count included. Run r14 used `NUM_CORES=6` and
 `SLICE_CORES_droute=8`, run r15 `TOP_THREADS=6`. `make slice-eco` runs the
-ECO stage on the routed slice, which is not yet in the chain to the final
-database. `build/` is not part of the repository.
+ECO stage on the routed slice at `SLICE_CORES_eco` threads (those of
+detailed routing unless set). It stays out of the chain to the final
+database until one of its routes ends clean. A Rev B round for another
+period sets `ESCH_ECO_PERIOD` in ps.
+`build/` is not part of the repository.
 
 ## Layout of the repository
 
