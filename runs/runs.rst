@@ -252,3 +252,14 @@ with taps, without macros.
      - not run
      - not read
      - r21_top_place.rst
+   * - r22
+     - top, routed views of the current slice
+     - 146f2c3 (flow 289dd09)
+     - detailed route (see record)
+     - +5.1 (global route)
+     - 0 (global route)
+     - -17.4 (FF, global route)
+     - 0
+     - see record
+     - not read
+     - r22_top_route.rst

@@ -22,8 +22,12 @@ pass), and the top to GDS (run r15) and through a whole sign-off run (run
 r17, 20 checks pass). Run r19 rebuilt the top on those slice views with the
 fixes to its supply rows, scan budgets, clock tree and slice clock balance:
 its grid, IR and DRC pass, setup improves from -212.5 ps to -92.1 ps and
-hold at FF from -13.5 ps to -1.2 ps.
-Every miss is listed in `signoff/pending`.
+hold at FF from -13.5 ps to -1.2 ps. Run r22 rebuilt the top on the routed
+slice of the current RTL with the scan inputs taken out of functional setup,
+the SDC sourced again on each stage's wires and every clock branch balanced
+on global-route wires: at global route its setup is +5.1 ps at SS and its
+registers arrive within 46.0 ps, and its sign-off is not yet run (see its
+record). Every miss is listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -91,13 +95,13 @@ Open (each with its figure in `signoff/pending` or in the table above):
   +14.1 ps hold at FF on global-route wires (run r20), with 53 ps of its own
   clock skew against the worst path after the tree; its detailed routing is
   not run yet.
-- The top's routed timing and clock tree (run r19): the scan ports on the
-  north edge miss their functional budget into the south slices by 92.1 ps,
-  5 pins are over the slew limit and 5 clock pins over the clock slew limit,
-  and the top's own tree spreads 155 ps over its registers. The flow reads
-  the SDC before global routing, so its port budgets count from a register
-  chosen on placement estimates, about 70 ps later than the mean on
-  global-route wires.
+- The top's routed timing and clock tree. Run r19 missed setup by 92.1 ps
+  from the scan ports into the south slices, had 5 pins over the slew limit
+  and 5 clock pins over the clock slew limit, and its tree spread 155 ps over
+  the top's registers. Run r22 carries the fixes (functional false path on
+  the scan inputs with the scan hold run as its proof, the SDC sourced again
+  on each stage's wires, branch balance on global-route wires), and its
+  sign-off is still to be run.
 - The top's LVS: the reserved dequeue bits are shorted because the slice of
   run r10 drives them from one tie net. The slice flow gives each port its
   own tie cell since commit daf7242, which waits for a routed slice.
