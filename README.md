@@ -19,7 +19,11 @@ misses by 63.6 ps and hold passes at FF. The slice RTL of this revision adds
 the B3 fix (run r28 places it within 5% of the period). Two RTL trials for
 the remaining throughput cases reached their rates in the bench but placed
 far from timing (runs r26 and r27) and did not land. The top was rebuilt on
-the routed slice with its scan, port budget and clock tree fixes (run r22).
+the routed slice with the scan inputs taken out of functional setup, the SDC
+sourced again on each stage's wires and every clock branch balanced on
+global-route wires (run r22): at global route its setup is +5.1 ps at SS, hold
+-17.4 ps at FF on shift paths, and its registers arrive within 46.0 ps. Its
+detailed route had not ended when this revision was recorded.
 The first full pass (runs r10 to r19) was built from the slice RTL of commit
 0008a0a. Every miss is listed in `signoff/pending`.
 
@@ -33,7 +37,8 @@ levels on the RTL of this revision; the other figures from the records in
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at placement, slice, SS, func | WNS no worse than -55 ps | -42.7 ps (B3 fix; -33.8 ps before it) | r28 (r20) |
-| Setup at placement, top, SS, func | WNS no worse than -55 ps | -4.9 ps | r21 |
+| Setup at placement, top, SS, func | WNS no worse than -55 ps | -4.9 ps | r21, r22 |
+| Setup and hold at global route, top | WNS 0 | setup +5.1 ps at SS, hold -17.4 ps at FF | r22 |
 | Setup after routing, slice, SS, func | WNS 0 | -63.6 ps, 1,605 endpoints; +10.1 ps after the ECO stage's repair on extracted wires, before its route | r20, r25, r23 |
 | Hold after routing, slice, FF | WNS 0 | +1.7 ps | r20, r25 |
 | Slew, slice | at most 0.32 ns | 0.3163 ns, none over | r20, r25 |
@@ -99,8 +104,15 @@ Open (each with its figure in `signoff/pending` or in the table above):
   tree builder's own (run r24).
 - The slice's static drop: VDD 1.10% and VSS 1.01% against its 1.0% share,
   at the clock buffers of the west parameter memories (run r25).
-- The top on the routed slice (run r22): its figures are in its record; the
-  top's clocks, slew, hold and LVS are judged there.
+- The top's routed timing, clocks, slew and LVS: run r19's misses (setup
+  -92.1 ps from the scan inputs into the south slices, 5 slew pins, 5 clock
+  pins over 60 ps at TT, 155 ps of spread over the top's registers) are
+  fixed at global route in run r22, whose detailed route, sign-off run and
+  clock arrival check are not yet done. Its hold at FF is -17.4 ps at global
+  route, on shift paths behind the fan-out clock gate, whose branch root
+  needs a buffer beside the gate. The slice's own view spans 118.0 ps of
+  tree delay at SS, so the 111 ps spread across both levels needs a tighter
+  slice tree.
 - Review cases S3 (one frame per E-CID, 0.520 frames per cycle), S6 (one
   bank, 0.969) and S1 (E-CIDs without tokens, not built). Their trials
   reached 0.997, 1.000 and 1.000 in the bench but placed at -1,173 ps and
