@@ -65,7 +65,7 @@ levels on the RTL of this revision; the other figures from the records in
 | Router markers after detailed routing | 0 | 0 in the slice and the top | r14, r19 |
 | Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 53,333, top 8,076 | r28, r21 |
 | Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r28 |
-| CI time | about 20 minutes | 37 min 13 s with place-and-route runs beside it | `.ci/run`, clean clone of commit 6128566 |
+| CI time | about 20 minutes | 23 min 29 s, with the top's detailed route beside it (2,590 s before the lanes) | `.ci/run`, clean clone of commit f02465c |
 
 ## Status
 
