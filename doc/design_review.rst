@@ -133,10 +133,12 @@ target.
        its turn without a command, so the slice reaches 0.5 decisions per
        cycle.
      - major
-     - Open. The planned rule takes an E-CID whose tokens do not cover its
-       head length out of the search and restores it by a timed wake-up. It
-       is future work.
-     - no run yet
+     - An E-CID whose turn ends with tokens short of its head length gets a
+       waiting flag that takes it out of the search, unless the refill covers
+       the head within 16 ticks. One of 16 timers, or the background pass,
+       clears the flag within 5,140 cycles of the tokens covering the head.
+     - bench run with 2,047 shaped E-CIDs and one deep unshaped E-CID (to be
+       added), and shaping
    * - S2
      - An E-CID with a rate of 0.5 bytes per tick, refilled at every tick,
        earns nothing because each refill drops its fraction. Any rate with a
@@ -152,10 +154,9 @@ target.
        two writes on the one leaf write port, so the slice reaches at most
        0.5 frames per cycle against 0.99.
      - major
-     - Open. The search merges pending sets and clears by leaf word in a
-       16-entry buffer. Neighbouring E-CIDs merge and reach 0.95 frames per
-       cycle, but with one E-CID per leaf word nothing merges and the run
-       measures 0.52.
+     - The active flags are kept in 2,048 flops, which take any number of
+       sets and clears in a cycle, and the leaf memory keeps only the paused
+       bits. Enqueues and answers make no leaf write.
      - bench run one_frame
    * - S4
      - Links 0 and 1 pause E-CID 300 in the same cycle. Both messages read
@@ -183,14 +184,15 @@ target.
        0, two writes per frame, so the slice reaches at most 0.5 frames per
        cycle.
      - major
-     - Open. An enqueue for a word that the write-back queue is writing is
-       merged into that write, which gives 0.969 decisions per cycle on the
-       one-frame link of the run. The remaining loss is the background
-       re-stamp, which waits 4 cycles on the busy bank and then takes its port
-       once in 32 cycles, so the prefetch loses exactly 1 slot in 32. A
-       re-stamp that visits the banks in turn and passes over a busy one
-       reached 1.000 in the bench but is not taken, because its longest visit
-       interval is not yet bounded.
+     - An enqueue for a word that the write-back queue holds is merged into
+       its one write. The background pass visits the banks in turn, passes
+       over a bank that the prefetch reads, counts a prefetch read of the word
+       at its pointer as a visit, and takes the port of a bank whose pointer
+       has not moved for 24 cycles, which bounds every visit interval to
+       5,120 cycles (889 ticks, 854 in Rev B). Open in part: with every
+       one-frame queue in one bank and each enqueue sent after its word has
+       left the write-back queue, each frame still costs two writes on that
+       bank.
      - bench run one_bank
    * - B1
      - A configuration state read of E-CID 233 and the background re-stamp of
@@ -222,12 +224,16 @@ target.
        stale, and a cycle with ready high carries no command, although a lone
        E-CID must get every cycle while ready is high.
      - major
-     - Fixed in part. The tail is kept when the head leaves in the same cycle,
-       and a self-advance adds two quanta when one leaves the deficit below
-       the charge. Two cases remain, which the specification now states as
-       exceptions: the packet count reports at most 7 while a command waits up
-       to 7 cycles for its answer at the longest latency, and a deficit that
-       stale charges leave below the head length even with two quanta.
+     - The tail is kept when the head leaves in the same cycle, and a
+       self-advance adds two quanta when one leaves the deficit below the
+       charge. A command removed inside the command buffer is reported to the
+       decision in the next cycle and stops counting against the packet count
+       at once, before its charge comes back through the answer slot (seed 2
+       of one_busy, cycle 7773). Two cases remain, which the specification
+       states as exceptions: the packet count reports at most 7 while a
+       command waits up to 7 cycles for its answer at the longest latency, and
+       a deficit that stale charges leave below the head length even with two
+       quanta.
      - bench run one_busy (head lengths of 64 to 256 bytes in the back-pressure
        phase, with every missed ready cycle checked against the two
        exceptions)

@@ -306,10 +306,21 @@ applied at any time, and a decision may use a value of ``now`` up to 8
 cycles old. Refill relies on every E-CID being refilled at least once in
 every 1,024 ticks, which the slice does in the background.
 
+Waiting for tokens. When an E-CID's turn ends with tokens below its head
+length, the slice may take it out of the order of service until the refill
+covers the head length. It returns to the order of service no later than
+5,140 cycles after the later of two events: its tokens covering its head
+length, and the arrival of the last answer that it is owed. That is 893 ticks
+at 1.111 ns and 857 ticks at 1.0667 ns. An E-CID whose tokens cover its head
+length within 16 ticks of the end of its turn is never taken out. An E-CID
+that is taken out may also return early, and is then passed over again, which
+costs the link at most one cycle.
+
 Order of service. Which active E-CID gets the next turn is free, with two
 bounds. Between two turns of an E-CID that stays active, not paused and
 with tokens and deficit enough for its head length, no other E-CID gets more
-than two turns. An E-CID that is the only one active, not paused and with
+than two turns. For an E-CID that waits for tokens as above, this bound
+counts from its return to the order of service. An E-CID that is the only one active, not paused and with
 tokens enough gets every cycle while ``pbN_deq_ready`` is high and its
 answers meet the latency above, except in two cases:
 

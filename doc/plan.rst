@@ -28,7 +28,7 @@ stage of the slice must therefore accept a new decision in every cycle.
      - ``esch_slice``
      - 4
      - search, prefetch, decision, write-back, configuration access and 21
-       macros, about 50,000 cells at synthesis
+       macros, planned at 100,000 cells at synthesis
    * - configuration engine
      - ``esch``
      - 1
@@ -54,8 +54,10 @@ The first synthesis of each level at 2,048 E-CIDs gave about 50,000 cells for
 the slice and 7,700 for the top's own logic (runs r03 and r01), against the
 statement of work's estimates of 22,000 and 15,000. Every holder of a state
 word in the slice carries its own increment and refill logic, which the
-estimate did not foresee. The planned size is therefore about 208,000 cells
-and 86 macros for the block.
+estimate did not foresee. The activity and waiting flags of the search
+(`Activity flags`_) add 4,096 flops with their update logic, and the slice is
+now planned at 100,000 cells at synthesis. The planned size of the block is
+therefore about 408,000 cells and 86 macros.
 
 Clocks, resets and modes
 ------------------------
@@ -198,7 +200,7 @@ ready. Parameter tables are not cleared.
      - Cleared
      - Cycles
    * - slice
-     - leaf bitmap and summary
+     - leaf bitmap, summary, activity and waiting flags
      - 64
    * - slice
      - every state word (16 banks at once), zero with the stamp set to ``now``
@@ -244,7 +246,7 @@ Memories
      - ``fakeregfile_64x64``, two ports with write mask (``esch_ram_leaf``)
      - 1
      - word w holds E-CIDs 32w to 32w + 31
-     - active bits 31:0, paused bits 63:32
+     - paused bits 63:32, bits 31:0 written 0 and not read
 
 The low E-CID bits select the bank, so the 32 E-CIDs of one leaf word spread
 over all 16 banks. The parameter memories are interleaved the same way, so
@@ -298,15 +300,53 @@ memory for two cycles.
 
 The field positions are the ``ST_*`` and ``PRM_*`` constants of ``esch_pkg``.
 
+Activity flags
+~~~~~~~~~~~~~~
+
+Two flags of each E-CID are kept in flops, because they change at the rate of
+frames and one memory port could not carry them. The paused bits change only
+with pause messages and stay in the leaf memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Storage
+     - Set by
+     - Cleared by
+   * - active
+     - 2,048 flops (``active``)
+     - an enqueue
+     - an answer with packet count 0
+   * - waiting
+     - 2,048 flops (``waiting``)
+     - a turn that ends with tokens short of the head length (`Waiting for
+       tokens`_)
+     - a wake-up, an enqueue, an answer with packet count 0, or a turn that
+       ends with tokens enough
+   * - paused
+     - leaf memory, bits 63:32
+     - a pause set
+     - a pause clear
+
+An E-CID is eligible while it is active, not waiting and not paused. Each
+flag flop has its own set and clear, so updates of different E-CIDs in one
+cycle never wait for each other, and an answer that empties one queue and an
+enqueue for another, in the same message, cost nothing. Leaf updates
+are masked writes without a read and now come from pauses alone.
+
 The summary is 64 flops. Bit w is set while leaf word w may hold an eligible
-E-CID (active and not paused). Leaf updates are masked writes without a read.
+E-CID. A summary bit is set by every event that can make an E-CID of its word
+eligible: an enqueue, a wake-up and a pause clear. It is cleared by the search
+(see the coherence rules).
 
 Scheduling pipeline
 ~~~~~~~~~~~~~~~~~~~
 
 #. Search. A round-robin find-first over the summary selects a leaf word. The
-   word is read, and a find-first within it yields eligible E-CIDs into a small
-   candidate queue. The search runs ahead of the decision and supplies one
+   word's paused bits are read from the leaf memory and its active and waiting
+   flags from the flops, in the same cycle, and a find-first over the
+   eligible E-CIDs yields them into a small candidate queue. The search runs ahead of the decision and supplies one
    candidate per cycle, also when every leaf word holds only one eligible
    E-CID. Between two turns of an eligible E-CID no other E-CID gets more than
    two turns.
@@ -328,15 +368,21 @@ Scheduling pipeline
    but the buffer's flags. A command joins the outstanding list in the cycle
    after its transfer, and a buffered command whose E-CID is paused, or whose
    head length an answer changes before it is offered, is removed and its
-   charge returned. The write-back queue holds the word until its
+   charge returned. The buffer reports every removal to the decision in the
+   next cycle, and the decision stops counting the removed command against
+   the packet count of its current E-CID at once, although the charge comes
+   back later through the answer slot. The write-back queue holds the word until its
    answers have arrived, merges them and writes the bank once. A newer word for
    the same E-CID replaces the older one, so each decision costs one bank
    write.
 
 The quantum, (field + 1) x 64 bytes, is added at the start of each turn. An
 enqueue sets the deficit to 0. The prefetch has the read port of each bank and
-the write-back queue its write port. Enqueues, the background pass and
-configuration reads get at least one slot in 16 on each port of each bank.
+the write-back queue its write port. The background pass takes a read port
+only where the prefetch leaves it free, except when a bank is overdue
+(`Background pass`_). Configuration reads take the prefetch port in one cycle
+in 16. An enqueue for a word that no holder has is a masked write, which goes
+ahead of the write-back queue on its bank.
 
 Queue manager contract
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -387,12 +433,112 @@ rate. The rule holds while the time between two refills is under 2,048 ticks
 E-CID whenever ``now`` changes. A decision may use a value of ``now`` up to 8
 cycles old.
 
-Every state word outside the pipeline is refilled and written back by a
-background pass at least once in 1,024 ticks, half the wrap. The pass takes
-one slot in 46 cycles on each bank, and the 16 banks run at once, so the 128
-words of a bank are visited in 128 x 46 = 5,888 cycles. That is 6.54 us or
-1,022 ticks at 1.111 ns, and 981 ticks in Rev B. A word held in the pipeline
-is refilled there and written back with a fresh stamp.
+Every state word is refilled at least once in 1,024 ticks, half the wrap. A
+word that the pipeline holds is refilled there, by the current register at
+every tick and by the prefetch stage and the write-back queue before its stamp
+is 512 ticks old. Every word in its bank is refilled by the background pass.
+
+Background pass
+~~~~~~~~~~~~~~~
+
+The pass keeps one word pointer per bank and visits the banks in turn, one
+bank per cycle. A visit reads the word at the bank's pointer and its
+parameters, refills the tokens to ``now`` and writes the tokens and the stamp
+back by a masked write, three cycles after the read. The pointer then moves to
+the next word of the bank.
+
+A bank whose read port the prefetch takes in its turn is passed over, so the
+pass costs the decisions nothing while the prefetch reads one bank in every
+cycle. Two rules bound the visit interval:
+
+#. A prefetch read of the word at a bank's pointer counts as its visit and
+   moves the pointer, because the prefetch refills every word that it reads
+   and the word goes back to its bank with a fresh stamp. When every E-CID of
+   a busy bank is served in turn, as in the one-bank workload, the pointer
+   follows the prefetch and the pass never waits.
+#. A bank whose pointer has not moved for 24 cycles is overdue. An overdue
+   bank is visited at its next turn whatever the prefetch does, and a
+   candidate that reads the same bank or parameter memory in that cycle waits
+   one cycle. The visit also goes ahead of a configuration access.
+
+At most 16 banks are overdue together and they are visited one per cycle, so
+every pointer moves at least once in 24 + 16 = 40 cycles. The 128 words of a
+bank are therefore visited at least once in 128 x 40 = 5,120 cycles.
+
+.. list-table:: Longest visit interval
+   :header-rows: 1
+
+   * - Revision
+     - Period
+     - Cycles
+     - Time
+     - Ticks
+   * - Rev A
+     - 1.111 ns
+     - 5,120
+     - 5.69 us
+     - 889
+   * - Rev B
+     - 1.0667 ns
+     - 5,120
+     - 5.46 us
+     - 854
+
+Both are inside the 1,024 ticks that the refill needs. The pass's masked
+write goes ahead of every other write on its bank except the initialization
+sweep, so its writes never stop its reads. A write-back queue word written to
+the same E-CID while a visit is in flight is newer, and the visit drops its
+write.
+
+A prefetch read that the pass must wait for costs one decision slot. This
+happens only in a bank that the prefetch reads in every cycle, for a word that
+the prefetch does not read in the same order as the pointer, such as an idle
+E-CID. Each such word costs at most one slot per pass, so a bank with n of
+them loses at most n slots in 5,120 cycles.
+
+Waiting for tokens
+~~~~~~~~~~~~~~~~~~
+
+An active E-CID whose tokens do not cover its head length would be prefetched
+and passed over again and again, each time at the cost of a decision slot. It
+is therefore taken out of the search until its tokens cover the head length.
+
+When an active, unpaused E-CID leaves the current register, the slice compares
+its tokens, with the corrections still pending, against its head length. If
+they fall short by ``need`` bytes, the refill covers them after ``cover =
+need x 128 / r`` ticks at rate field ``r``, and ``cover`` is bounded by the
+smallest power of two ``2^k`` for which ``r x 2^k >= need x 128``. The
+comparisons are shifts, so no division is made.
+
+.. list-table:: Sleep rule
+   :header-rows: 1
+
+   * - Time to cover
+     - Action
+   * - at most 16 ticks
+     - stays eligible, since its tokens cover the head within 96 cycles
+   * - 17 to 1,024 ticks
+     - waiting flag set and a wake-up timer started for ``2^k`` ticks, when
+       one of the 16 timers is free; otherwise stays eligible
+   * - more than 1,024 ticks, or rate 0
+     - waiting flag set, woken by the background pass
+
+A timer that expires clears the waiting flag of its E-CID. Every visit of the
+background pass also compares the refilled tokens of the word with its head
+length and clears the waiting flag when they cover it. The timers serve the
+E-CIDs with high rates, whose tokens would otherwise reach the burst while
+they wait, and the pass bounds the delay for all. A clear of the flag by a
+stale timer or by a visit that reads an older copy of a held word costs at
+most one decision slot, when the E-CID is prefetched and passed over.
+
+The longest delay between an E-CID's tokens covering its head length and its
+return to the search is one visit interval of the pass (5,120 cycles), plus 8
+cycles because the pass may use a value of ``now`` up to 8 cycles old, plus
+the pass's pipeline of 4 cycles and the update of the flags. It is bounded by
+5,140 cycles, that is 893 ticks at 1.111 ns and 857 ticks in Rev B. The delay
+counts from the later of the tokens covering the head and the word's return
+to its bank after its last answer, because a visit reads the bank. A queue
+that empties clears the flag, and so does an enqueue.
 
 Coherence rules
 ~~~~~~~~~~~~~~~
@@ -407,10 +553,19 @@ answers, enqueues, the background pass and the initialization sweep.
    copy, wherever it is.
 #. An enqueue sets the head length, the packet count and a deficit of 0 in the
    newest copy, or in the bank by a masked write when no holder has the word.
-#. The background pass skips a word that the pipeline holds.
+   An enqueue that comes with the answer that empties its queue finds the
+   word in the write-back queue and is merged into its one write.
+#. The background pass visits held words too and writes the refilled tokens
+   to the bank, and a whole word written by the write-back queue while the
+   visit is in flight cancels the visit's write.
 #. A set of a summary bit wins over a clear. The search drops its clear when
-   any leaf write reached the word between its read and the clear, and leaf
-   writes are forwarded into reads of the same word in flight.
+   any event that can make an E-CID of the word eligible (an enqueue, a
+   wake-up or a pause clear) reached the word between its read and the clear.
+   Leaf writes and flag updates are applied to reads of the same word in
+   flight, and the flags are sampled in the cycle in which the leaf data
+   arrives.
+#. The waiting flag is a hint for the search and never blocks a decision. A
+   candidate that is waiting, or that wakes early, is decided as any other.
 #. The search stages (the word being read, the find-first and the candidate
    queue) are holders for pauses. A pause set is compared with every holder
    and with every candidate entering the queue until its leaf write has
@@ -472,30 +627,29 @@ a clear for e arrives. A clear makes e eligible again if it is active.
 The top sends a configuration request only after the response to the one
 before, and it sends only requests that it has checked. The slice answers
 within 40 cycles. ``cfg_req_ready`` and ``pb_enq_ready`` are low during reset
-and the initialization sweep. ``pb_enq_ready`` can also fall, rarely, when a
-bank write port is busy.
+and the initialization sweep. ``pb_enq_ready`` can also fall while a withdrawn
+command's charge waits for a free answer slot.
 
 Open cases
 ~~~~~~~~~~
 
-Three cases from the design review are not yet fixed in the design.
+One case of the design review stays open in part. An enqueue for a word that
+no holder has costs a masked write to its bank. An enqueue that comes with the
+answer that empties its queue, or while the word still waits in the write-back
+queue for its last answers, is merged into the write-back queue's one write.
+When every one-frame queue sits in one state bank and the queue manager sends
+each enqueue later than that, every frame costs two writes on the bank's one
+write port, and the slice reaches half a frame per cycle.
 
-An active E-CID whose tokens do not cover its head length stays eligible in
-the search, so it is prefetched and passed over again and again, and each pass
-costs a decision slot. The planned rule takes such an E-CID out of the search
-and restores it by a timed wake-up when its refill will cover the head length.
-This rule is future work.
-
-A queue that holds one frame costs two leaf writes per frame, a set at its
-enqueue and a clear at the answer that empties it, on the one write port of
-the leaf. One-frame traffic is then held to half a frame per cycle. The
-planned fix is an update buffer that merges sets and clears by leaf word into
-one masked write.
-
-When the one-frame queues all sit in one state bank, the masked write of each
-enqueue and the write-back of each decision fall on the same write port. The
-planned fix stores the head length and the packet count of E-CID e in the bank
-of e with bit 3 inverted, so that the two writes go to different banks.
+Storing the head length and the packet count of E-CID e in the bank of e with
+bit 3 inverted was considered and is not taken. Every candidate would then read
+two banks, so in the one-bank case the prefetch would take the read ports of
+two banks in every cycle. The partner bank's own words could then be refilled
+only by taking its port from the prefetch, which costs one slot for every word
+of that bank in every pass. The enqueue would also still write the deficit in
+the bank of e. A buffer that holds late enqueues until their E-CIDs are
+prefetched would need an entry for every E-CID of the busy bank, 128 entries
+of 28 bits, which is not built.
 
 The top
 -------
@@ -925,7 +1079,15 @@ its commit message gives. The first full pass (runs r10 to r18) was built
 from the slice RTL of commit 0008a0a. The slice RTL changed at commit
 146f2c3 for review cases B1 to B3, which the bench found, for the sustained
 rate of one decision per cycle and for a long path in the write-back queue,
-and runs r20 and later are built from it.
+and runs r20 to r21 are built from it. The freeze was reopened for review
+cases S1, S3 and S6 and the rest of B3, which brought the activity and
+waiting flags, the wake-up timers, the background pass of this document and
+the command buffer's report of removals. That RTL has not yet been placed.
+
+The activity and waiting flags add 4,096 flops to the slice, about 8,600 in
+all, so its 8 scan chains no longer stay within 600 flops each. The chain
+plan and the outline's utilization must be derived again from the next
+synthesis before the slice is placed.
 
 The slice outline is fixed from the measured areas of the routed slice (run
 r10): 7,035 um2 of standard cells with taps, clock tree and repair buffers,
@@ -937,4 +1099,4 @@ The other sizes, flop counts and powers are planned values, taken from the
 estimates of the statement of work and from the macro data. Figures that rest
 on the typical-only macro timing views are estimates. Measured figures are
 recorded in ``runs/``, with a record of each run that decided something. The
-open cases above remain part of the design review until they are fixed.
+open case above remains part of the design review until it is fixed.
