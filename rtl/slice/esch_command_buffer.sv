@@ -26,6 +26,8 @@ module esch_command_buffer
   output logic               second_withdraw_valid,
   output logic [ECID_W-1:0]  second_withdraw_ecid,
   output logic [LEN_W-1:0]   second_withdraw_charge,
+  output logic               tail_removing,
+  output logic [ECID_W-1:0]  tail_removing_ecid,
 
   output logic               pb_deq_valid,
   input  logic               pb_deq_ready,
@@ -147,6 +149,9 @@ module esch_command_buffer
     second_withdraw_ecid <= tail_ecid;
     second_withdraw_charge <= tail_charge;
   end
+
+  assign tail_removing = tail_hit;
+  assign tail_removing_ecid = tail_ecid;
 
   assign held = {1'b0, head_valid} + {1'b0, tail_valid} + {1'b0, sent_valid};
 

@@ -40,6 +40,12 @@ module esch_decision
   input  logic [ECID_W-1:0]      pause_set_ecid,
   input  logic                   pause_clear_valid,
   input  logic [ECID_W-1:0]      pause_clear_ecid,
+  input  logic                   first_removed_valid,
+  input  logic [ECID_W-1:0]      first_removed_ecid,
+  input  logic                   second_removed_valid,
+  input  logic [ECID_W-1:0]      second_removed_ecid,
+  input  logic                   removing_valid,
+  input  logic [ECID_W-1:0]      removing_ecid,
 
   input  logic                   parameter_write_valid,
   input  logic [ECID_W-1:0]      parameter_write_ecid,
@@ -109,6 +115,8 @@ module esch_decision
   logic [CNT_W-1:0]   current_count;
   logic [STAMP_W-1:0] current_stamp;
   logic [3:0]         current_outstanding;
+  logic [3:0]         current_counted;
+  logic [3:0]         current_owed;
   logic               current_paused;
   logic [ACC_W:0]     pending_tokens;
   logic [LEN_W:0]     pending_deficit;
@@ -169,7 +177,17 @@ module esch_decision
   logic count_ok_current;
   logic count_ok_next;
 
-  assign count_ok_current = answer_sets_current ? ({1'b0, answer_count} >= current_outstanding) : ({1'b0, current_count} > current_outstanding);
+  // a tail command that the buffer removes in this cycle is not counted in
+  // the next, because the E-CID may then fill the freed slot
+  logic removed_soon;
+
+  always_comb begin
+    if (answer_sets_current) begin
+      count_ok_current = removed_soon ? ({1'b0, answer_count} + 4'd1 >= current_counted) : ({1'b0, answer_count} >= current_counted);
+    end else begin
+      count_ok_current = removed_soon ? ({1'b0, current_count} >= current_counted) : ({1'b0, current_count} > current_counted);
+    end
+  end
   assign count_ok_next = answer_sets_next ? ({1'b0, answer_count} >= next_outstanding) : ({1'b0, next_count} > next_outstanding);
 
   logic next_deficit_ok;
@@ -430,6 +448,15 @@ module esch_decision
     end
   end
 
+  // removal in this cycle for the owner of the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      removed_soon <= 1'b0;
+    end else begin
+      removed_soon <= removing_valid && (advance ? (removing_ecid == next_ecid) : (removing_ecid == current_ecid));
+    end
+  end
+
   // match registers for the next cycle's answer and enqueue
   always_ff @(posedge clk) begin
     answer_for_current <= advance ? (answer_upcoming_ecid == next_ecid) : (answer_upcoming_ecid == current_ecid);
@@ -579,6 +606,20 @@ module esch_decision
   assign open_current = current_outstanding - {3'b000, answer_current};
   assign open_next = next_outstanding - {3'b000, answer_next};
 
+  // A command removed inside the command buffer stops counting against the
+  // packet count when the removal is reported, although its charge returns
+  // later through the answer slot. The owed count keeps the two apart, and a
+  // return while none is owed lowers both.
+  logic [1:0] removed_current;
+  logic       returned_current;
+  logic [3:0] owed_current;
+  logic [3:0] counted_current;
+
+  assign removed_current = {1'b0, first_removed_valid && (first_removed_ecid == current_ecid)} + {1'b0, second_removed_valid && (second_removed_ecid == current_ecid)};
+  assign returned_current = answer_current && !answer_sets_current;
+  assign owed_current = current_owed + {2'b00, removed_current} - {3'b000, returned_current && (current_owed != '0)};
+  assign counted_current = current_counted - {3'b000, answer_current && !(returned_current && (current_owed != '0))} - {2'b00, removed_current};
+
   always_ff @(posedge clk) begin
     if (advance) begin
       current_ecid <= next_ecid;
@@ -596,6 +637,8 @@ module esch_decision
         current_stamp <= refill_next ? refill_to : next_word[ST_STAMP_LSB +: STAMP_W];
       end
       current_outstanding <= open_next + {3'b000, issue_next};
+      current_counted <= open_next + {3'b000, issue_next};
+      current_owed <= '0;
       current_paused <= (next_paused || block_next) && !release_next;
       current_parameters <= next_parameters_set;
     end else begin
@@ -615,6 +658,8 @@ module esch_decision
         current_stamp <= refill_to;
       end
       current_outstanding <= open_current + {3'b000, issue_current};
+      current_counted <= counted_current + {3'b000, issue_current};
+      current_owed <= owed_current;
       current_paused <= (current_paused || block_current) && !release_current;
       current_parameters <= stay_parameters;
     end

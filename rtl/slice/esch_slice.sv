@@ -144,6 +144,8 @@ module esch_slice
   logic [ECID_W-1:0] second_withdraw_ecid;
   logic [LEN_W-1:0]  second_withdraw_charge;
   logic              list_space;
+  logic              tail_removing;
+  logic [ECID_W-1:0] tail_removing_ecid;
 
   esch_ingress u_ingress (
     .clk              (core_clk),
@@ -448,6 +450,12 @@ module esch_slice
     .pause_set_ecid      (pause_set_ecid_q),
     .pause_clear_valid   (pause_clear_q),
     .pause_clear_ecid    (pause_clear_ecid_q),
+    .first_removed_valid (first_withdraw_valid),
+    .first_removed_ecid  (first_withdraw_ecid),
+    .second_removed_valid(second_withdraw_valid),
+    .second_removed_ecid (second_withdraw_ecid),
+    .removing_valid      (tail_removing),
+    .removing_ecid       (tail_removing_ecid),
     .parameter_write_valid(parameter_write_valid),
     .parameter_write_ecid(parameter_write_ecid),
     .parameter_write_data(parameter_write_data),
@@ -497,6 +505,8 @@ module esch_slice
     .second_withdraw_valid (second_withdraw_valid),
     .second_withdraw_ecid  (second_withdraw_ecid),
     .second_withdraw_charge(second_withdraw_charge),
+    .tail_removing         (tail_removing),
+    .tail_removing_ecid    (tail_removing_ecid),
     .pb_deq_valid          (pb_deq_valid),
     .pb_deq_ready          (pb_deq_ready),
     .pb_deq_data           (pb_deq_data)
