@@ -6,12 +6,20 @@ module esch_restamp
   input  logic                   running,
   input  logic [STAMP_W-1:0]     now,
 
+  input  logic                   candidate_valid,
+  input  logic [ECID_W-1:0]      candidate_ecid,
+  input  logic                   prefetch_read,
+  input  logic                   config_read,
+  input  logic [3:0]             config_bank,
+
   output logic                   read_request,
   output logic                   read_urgent,
   output logic [ECID_W-1:0]      read_ecid,
   input  logic                   read_grant,
   input  logic [ACC_W-1:0]       bank_tokens,
   input  logic [STAMP_W-1:0]     bank_stamp,
+  input  logic [LEN_W-1:0]       bank_head,
+  input  logic [CNT_W-1:0]       bank_count,
   input  logic [63:0]            parameter_data,
 
   output logic                   write_request,
@@ -24,39 +32,116 @@ module esch_restamp
   output logic [3:0]             next_bank,
 
   input  logic                   word_write,
-  input  logic [ECID_W-1:0]      word_ecid
+  input  logic [ECID_W-1:0]      word_ecid,
+
+  output logic                   wake_valid,
+  output logic [ECID_W-1:0]      wake_ecid,
+  input  logic                   wake_room
 );
 
-  localparam int FIFO_DEPTH = 3;
+  localparam int FIFO_DEPTH = 5;
+  localparam int OVERDUE = 24;
 
-  // the pass re-stamps every word, held or not, and drops the re-stamp of a
-  // word that the write-back queue writes while it is in flight, because the
-  // written word is newer
-  logic [ECID_W-1:0] pointer;
+  function automatic logic [1:0] macro_of(input logic [ECID_W-1:0] ecid);
+    return ecid[1:0] ^ ecid[5:4] ^ ecid[9:8];
+  endfunction
 
-  logic              d_valid;
-  logic [ECID_W-1:0] d_ecid;
-  logic [STAMP_W-1:0] d_time;
-  logic              e1_valid;
-  logic              e1_live;
-  logic [ECID_W-1:0] e1_ecid;
-  logic [STAMP_W-1:0] e1_time;
-  logic [ACC_W-1:0]  e1_tokens;
-  logic [ACC_W:0]    e1_cap;
-  logic              e2_valid;
-  logic              e2_live;
-  logic [ECID_W-1:0] e2_ecid;
-  logic [STAMP_W-1:0] e2_time;
-  logic [ACC_W-1:0]  e2_tokens;
-  logic [ACC_W:0]    e2_cap;
+  // one word pointer and one age per bank
+  logic [NUM_BANKS-1:0][BANK_ADDR_W-1:0] pointer;
+  logic [NUM_BANKS-1:0][4:0]             age;
+  logic [3:0]                            rotor;
 
-  logic [1:0]        fifo_count;
-  logic              fifo_live [FIFO_DEPTH];
-  logic [ECID_W-1:0] fifo_ecid [FIFO_DEPTH];
-  logic [STAMP_W-1:0] fifo_time [FIFO_DEPTH];
-  logic [ACC_W-1:0]  fifo_tokens [FIFO_DEPTH];
+  logic [NUM_BANKS-1:0] busy;
+  logic [NUM_BANKS-1:0] overdue;
+  logic [ECID_W-1:0]    visit_ecid [NUM_BANKS];
 
-  logic [2:0] in_flight;
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
+    assign visit_ecid[bank] = {pointer[bank], 4'(bank)};
+    assign busy[bank] = (candidate_valid && ((candidate_ecid[3:0] == 4'(bank)) || (macro_of(candidate_ecid) == macro_of(visit_ecid[bank])))) || (config_read && (config_bank == 4'(bank)));
+    assign overdue[bank] = (age[bank] >= 5'(OVERDUE));
+  end
+
+  // first overdue bank at or after the rotor
+  function automatic logic [4:0] first_from(input logic [NUM_BANKS-1:0] wanted, input logic [3:0] start);
+    logic [4:0] choice;
+    logic [3:0] bank;
+    choice = '0;
+    for (int step = NUM_BANKS - 1; step >= 0; step--) begin
+      bank = start + 4'(step);
+      if (wanted[bank]) begin
+        choice = {1'b1, bank};
+      end
+    end
+    return choice;
+  endfunction
+
+  // free bank whose pointer has waited longest, by a tree of compares
+  logic [4:0] oldest_age [2*NUM_BANKS-1];
+  logic [3:0] oldest_bank [2*NUM_BANKS-1];
+  logic       oldest_free [2*NUM_BANKS-1];
+
+  for (genvar leaf = 0; leaf < NUM_BANKS; leaf++) begin : g_oldest_leaf
+    assign oldest_age[NUM_BANKS-1+leaf] = age[leaf];
+    assign oldest_bank[NUM_BANKS-1+leaf] = 4'(leaf);
+    assign oldest_free[NUM_BANKS-1+leaf] = !busy[leaf];
+  end
+
+  for (genvar node = NUM_BANKS - 2; node >= 0; node--) begin : g_oldest_node
+    logic right;
+
+    assign right = oldest_free[2*node+2] && (!oldest_free[2*node+1] || (oldest_age[2*node+2] > oldest_age[2*node+1]));
+    assign oldest_age[node] = right ? oldest_age[2*node+2] : oldest_age[2*node+1];
+    assign oldest_bank[node] = right ? oldest_bank[2*node+2] : oldest_bank[2*node+1];
+    assign oldest_free[node] = oldest_free[2*node+1] || oldest_free[2*node+2];
+  end
+
+  logic [4:0] overdue_choice;
+  logic [4:0] free_choice;
+  logic [3:0] chosen_bank;
+  logic       room;
+  logic [3:0] in_flight;
+  logic       d_valid;
+  logic       e1_valid;
+  logic       e2_valid;
+  logic [2:0] fifo_count;
+
+  assign overdue_choice = first_from(overdue, rotor);
+  assign free_choice = {oldest_free[0], oldest_bank[0]};
+  assign chosen_bank = overdue_choice[4] ? overdue_choice[3:0] : free_choice[3:0];
+
+  assign in_flight = {3'b000, d_valid} + {3'b000, e1_valid} + {3'b000, e2_valid} + {1'b0, fifo_count};
+  assign room = in_flight < 4'(FIFO_DEPTH);
+  assign read_request = running && room && (overdue_choice[4] || free_choice[4]);
+  assign read_urgent = overdue_choice[4];
+  assign read_ecid = visit_ecid[chosen_bank];
+
+  // A prefetch read of the word at a pointer counts as its visit, because the
+  // prefetch refills the word and writes it back with a fresh stamp.
+  logic [NUM_BANKS-1:0] ridden;
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_ride
+    assign ridden[bank] = prefetch_read && (candidate_ecid == visit_ecid[bank]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+      age <= '0;
+      rotor <= '0;
+    end else if (running) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if ((read_request && read_grant && (chosen_bank == 4'(bank))) || ridden[bank]) begin
+          pointer[bank] <= pointer[bank] + 1'b1;
+          age[bank] <= '0;
+        end else if (age[bank] != '1) begin
+          age[bank] <= age[bank] + 1'b1;
+        end
+      end
+      if (read_request && read_grant) begin
+        rotor <= chosen_bank + 1'b1;
+      end
+    end
+  end
 
   // whole-word writes are compared a cycle late, one stage further on, to
   // keep the write-back arbitration out of these paths
@@ -79,44 +164,38 @@ module esch_restamp
     return written && (written_ecid == ecid);
   endfunction
 
-  assign in_flight = {2'b00, d_valid} + {2'b00, e1_valid} + {2'b00, e2_valid} + {1'b0, fifo_count};
-  assign read_request = running && (in_flight < 3'(FIFO_DEPTH));
-  assign read_ecid = pointer;
-
-  // the pass claims the reserved slot only after waiting for a free port
-  logic [2:0] waiting;
+  // read, refill and write pipeline
+  logic [ECID_W-1:0]  d_ecid;
+  logic [STAMP_W-1:0] d_time;
+  logic               e1_live;
+  logic [ECID_W-1:0]  e1_ecid;
+  logic [STAMP_W-1:0] e1_time;
+  logic [ACC_W-1:0]   e1_tokens;
+  logic [LEN_W-1:0]   e1_head;
+  logic               e1_active;
+  logic [ACC_W:0]     e1_cap;
+  logic               e2_live;
+  logic [ECID_W-1:0]  e2_ecid;
+  logic [STAMP_W-1:0] e2_time;
+  logic [ACC_W-1:0]   e2_tokens;
+  logic [LEN_W-1:0]   e2_head;
+  logic               e2_active;
+  logic [ACC_W:0]     e2_cap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      waiting <= '0;
-    end else if (!read_request || read_grant) begin
-      waiting <= '0;
-    end else if (!read_urgent) begin
-      waiting <= waiting + 1'b1;
-    end
-  end
-
-  assign read_urgent = waiting[2];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pointer <= '0;
       d_valid <= 1'b0;
       e1_valid <= 1'b0;
       e2_valid <= 1'b0;
     end else begin
-      if (read_request && read_grant) begin
-        pointer <= pointer + 1'b1;
-      end
       d_valid <= read_request && read_grant;
       e1_valid <= d_valid;
       e2_valid <= e1_valid;
     end
   end
 
-  // refill of the word read
-  logic [31:0]  parameters;
-  logic [19:0]  earned;
+  logic [31:0] parameters;
+  logic [19:0] earned;
 
   assign parameters = d_ecid[2] ? parameter_data[63:32] : parameter_data[31:0];
 
@@ -129,17 +208,21 @@ module esch_restamp
   );
 
   always_ff @(posedge clk) begin
-    d_ecid <= pointer;
+    d_ecid <= read_ecid;
     d_time <= now;
     e1_ecid <= d_ecid;
     e1_time <= d_time;
     e1_live <= !overwritten(d_ecid);
     e1_tokens <= bank_tokens;
+    e1_head <= bank_head;
+    e1_active <= (bank_count != '0);
     e1_cap <= {2'b00, parameters[PRM_BURST_LSB +: BURST_W], {BURST_SHIFT{1'b0}}};
     e2_ecid <= e1_ecid;
     e2_time <= e1_time;
     e2_live <= e1_live && !overwritten(e1_ecid);
     e2_tokens <= e1_tokens;
+    e2_head <= e1_head;
+    e2_active <= e1_active;
     e2_cap <= e1_cap;
   end
 
@@ -160,24 +243,38 @@ module esch_restamp
     end
   end
 
-  // write queue, head at entry 0
-  logic [1:0] fifo_kept;
-  logic       fifo_push;
-  logic       fifo_pop;
+  // An active word whose refill lifts its tokens to its head length wakes its
+  // E-CID. When the search cannot take the wake-up, the visit's write is
+  // dropped, so that the next visit meets the same crossing.
+  logic crossing;
+  logic live;
 
-  logic head_live;
+  assign live = e2_valid && e2_live && !overwritten(e2_ecid);
+  assign crossing = e2_active && ($signed(e2_tokens) < $signed({4'b0000, e2_head})) && ($signed(new_tokens) >= $signed({4'b0000, e2_head}));
+  assign wake_valid = live && crossing && wake_room;
+  assign wake_ecid = e2_ecid;
+
+  // write queue, head at entry 0
+  logic              fifo_live [FIFO_DEPTH];
+  logic [ECID_W-1:0] fifo_ecid [FIFO_DEPTH];
+  logic [STAMP_W-1:0] fifo_time [FIFO_DEPTH];
+  logic [ACC_W-1:0]  fifo_tokens [FIFO_DEPTH];
+  logic [2:0]        fifo_kept;
+  logic              fifo_push;
+  logic              fifo_pop;
+  logic              head_live;
 
   assign head_live = fifo_live[0] && !overwritten(fifo_ecid[0]);
   assign write_request = (fifo_count != '0) && head_live;
   assign fifo_pop = (fifo_count != '0) && (write_grant || !head_live);
-  assign fifo_push = e2_valid && e2_live && !overwritten(e2_ecid);
-  assign fifo_kept = fifo_count - {1'b0, fifo_pop};
+  assign fifo_push = live && (!crossing || wake_room);
+  assign fifo_kept = fifo_count - {2'b00, fifo_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_count <= '0;
     end else begin
-      fifo_count <= fifo_kept + {1'b0, fifo_push};
+      fifo_count <= fifo_kept + {2'b00, fifo_push};
     end
   end
 
@@ -200,7 +297,7 @@ module esch_restamp
     end
 
     always_ff @(posedge clk) begin
-      if (fifo_push && (fifo_kept == 2'(i))) begin
+      if (fifo_push && (fifo_kept == 3'(i))) begin
         fifo_live[i] <= 1'b1;
         fifo_ecid[i] <= e2_ecid;
         fifo_time[i] <= e2_time;
@@ -221,14 +318,14 @@ module esch_restamp
   // the bank the write queue will ask for in the next cycle, from registers
   // alone, which may guess wrong for a word overwritten in this cycle
   logic       head_leaves;
-  logic [1:0] left;
+  logic [2:0] left;
 
   assign head_leaves = (fifo_count != '0) && (!fifo_live[0] || write_free);
-  assign left = fifo_count - {1'b0, head_leaves};
+  assign left = fifo_count - {2'b00, head_leaves};
 
   always_comb begin
     if (left == '0) begin
-      next_write = fifo_push;
+      next_write = e2_valid;
       next_bank = e2_ecid[3:0];
     end else if (head_leaves) begin
       next_write = 1'b1;

@@ -127,7 +127,6 @@ module esch_slice
   logic [ECID_W-1:0]     act_set_ecid;
   logic                  act_clear_valid;
   logic [ECID_W-1:0]     act_clear_ecid;
-  logic                  search_room;
 
   logic              issue_valid;
   logic [ECID_W-1:0] issue_ecid;
@@ -144,6 +143,7 @@ module esch_slice
   logic [ECID_W-1:0] second_withdraw_ecid;
   logic [LEN_W-1:0]  second_withdraw_charge;
   logic              list_space;
+  logic              search_room;
   logic              tail_removing;
   logic [ECID_W-1:0] tail_removing_ecid;
 
@@ -229,6 +229,8 @@ module esch_slice
   logic [31:0]       parameter_write_data;
   logic [ACC_W-1:0]  aux_bank_tokens;
   logic [STAMP_W-1:0] aux_bank_stamp;
+  logic [LEN_W-1:0]  aux_bank_head;
+  logic [CNT_W-1:0]  aux_bank_count;
   logic [63:0]       aux_parameter_data;
   logic [63:0]       prefetch_bank_data;
 
@@ -277,18 +279,34 @@ module esch_slice
   logic              writeback_write;
   logic [ECID_W-1:0] writeback_write_ecid;
   logic [63:0]       writeback_write_word;
+  logic              pass_wake_valid;
+  logic [ECID_W-1:0] pass_wake_ecid;
+  logic              pass_wake_room;
+  logic              config_state;
+  logic              config_parameters;
+  logic              prefetch_needs_bank;
+  logic              prefetch_needs_parameters;
+
+  assign pass_wake_room = 1'b1;
 
   esch_restamp u_restamp (
     .clk           (core_clk),
     .rst_n         (rst_n),
     .running       (running),
     .now           (now),
+    .candidate_valid(candidate_valid),
+    .candidate_ecid(candidate_ecid),
+    .prefetch_read (candidate_pop && prefetch_needs_bank),
+    .config_read   (reserved && config_state),
+    .config_bank   (config_ecid[3:0]),
     .read_request  (restamp_read),
     .read_urgent   (restamp_urgent),
     .read_ecid     (restamp_read_ecid),
     .read_grant    (restamp_grant),
     .bank_tokens   (aux_bank_tokens),
     .bank_stamp    (aux_bank_stamp),
+    .bank_head     (aux_bank_head),
+    .bank_count    (aux_bank_count),
     .parameter_data(aux_parameter_data),
     .write_request (restamp_write),
     .write_ecid    (restamp_write_ecid),
@@ -299,15 +317,18 @@ module esch_slice
     .next_write    (restamp_next_write),
     .next_bank     (restamp_next_bank),
     .word_write    (writeback_write),
-    .word_ecid     (writeback_write_ecid)
+    .word_ecid     (writeback_write_ecid),
+    .wake_valid    (pass_wake_valid),
+    .wake_ecid     (pass_wake_ecid),
+    .wake_room     (pass_wake_room)
   );
 
   // read port arbitration
   // parameter accesses of the configuration go ahead of the background pass
   // on the auxiliary ports, and its state reads take the prefetch read port in
-  // a reserved cycle
-  logic              config_state;
-  logic              config_parameters;
+  // a reserved cycle, except when the pass must visit an overdue bank
+  logic              config_parameters_now;
+  logic              restamp_takes;
   logic              state_grant;
   logic              aux_request;
   logic              aux_bank;
@@ -315,16 +336,16 @@ module esch_slice
   logic              aux_conflict;
   logic              aux_grant;
   logic              pop_blocked;
-  logic              prefetch_needs_bank;
-  logic              prefetch_needs_parameters;
 
   assign config_state = config_request && config_bank;
   assign config_parameters = config_request && config_parameter;
-  assign aux_request = config_parameters || restamp_read;
-  assign aux_bank = !config_parameters;
-  assign aux_ecid = config_parameters ? config_ecid : restamp_read_ecid;
+  assign restamp_takes = restamp_read && restamp_urgent;
+  assign config_parameters_now = config_parameters && !restamp_takes;
+  assign aux_request = config_parameters_now || restamp_read;
+  assign aux_bank = !config_parameters_now;
+  assign aux_ecid = config_parameters_now ? config_ecid : restamp_read_ecid;
   assign aux_conflict = (aux_bank && prefetch_needs_bank && (candidate_ecid[3:0] == aux_ecid[3:0])) || (prefetch_needs_parameters && ((candidate_ecid[1:0] ^ candidate_ecid[5:4] ^ candidate_ecid[9:8]) == (aux_ecid[1:0] ^ aux_ecid[5:4] ^ aux_ecid[9:8])));
-  assign state_grant = reserved && config_state;
+  assign state_grant = reserved && config_state && !(restamp_takes && (config_ecid[3:0] == restamp_read_ecid[3:0]));
 
   // the pop is blocked without looking at whether the candidate reads a macro,
   // because that lookup comes late, and this costs a slot only in reserved
@@ -332,15 +353,17 @@ module esch_slice
   logic aux_collision;
 
   assign aux_collision = (aux_bank && (candidate_ecid[3:0] == aux_ecid[3:0])) || ((candidate_ecid[1:0] ^ candidate_ecid[5:4] ^ candidate_ecid[9:8]) == (aux_ecid[1:0] ^ aux_ecid[5:4] ^ aux_ecid[9:8]));
-  assign pop_blocked = (((reserved && config_parameters) || (!config_parameters && restamp_urgent)) && aux_collision) || state_grant;
+  // an overdue visit of the pass holds the pop only when the candidate reads
+  // the same bank or parameter memory, so that a follower is never held
+  assign pop_blocked = (reserved && config_parameters_now && aux_collision) || (!config_parameters_now && restamp_takes && aux_conflict) || state_grant;
   // a state read of the configuration takes the read port of its bank, so the
   // background pass must not read the same bank in that cycle
   logic state_collision;
 
-  assign state_collision = state_grant && (config_ecid[3:0] == restamp_read_ecid[3:0]);
+  assign state_collision = state_grant && !config_parameters_now && (config_ecid[3:0] == restamp_read_ecid[3:0]);
   assign aux_grant = aux_request && !(candidate_pop && aux_conflict) && !state_collision;
-  assign config_grant = config_parameters ? aux_grant : state_grant;
-  assign restamp_grant = !config_parameters && aux_grant;
+  assign config_grant = config_parameters ? (config_parameters_now && aux_grant) : state_grant;
+  assign restamp_grant = !config_parameters_now && aux_grant;
 
   // current register and decision
   logic                  refill_valid;
@@ -673,8 +696,10 @@ module esch_slice
     .retime_stamp          (writeback_retime_stamp),
     .retime_tokens         (writeback_retime_tokens),
     .retime_parameters     (writeback_retime_parameters),
-    .field_write           (enqueue_write || restamp_write),
-    .field_bank            (enqueue_write ? enqueue_write_ecid[3:0] : restamp_write_ecid[3:0]),
+    .field_write           (enqueue_write),
+    .field_bank            (enqueue_write_ecid[3:0]),
+    .pass_write            (restamp_write_grant),
+    .pass_bank             (restamp_write_ecid[3:0]),
     .enqueue_next          (enqueue_valid),
     .enqueue_bank          (enqueue_ecid[3:0]),
     .restamp_next          (restamp_next_write && !enqueue_valid),
@@ -704,22 +729,19 @@ module esch_slice
     enqueue_mask[ST_COUNT_LSB +: CNT_W] = '1;
   end
 
-  assign restamp_write_grant = restamp_write && !enqueue_write;
-  assign field_write = sweep_write || enqueue_write || restamp_write_grant;
+  // the pass writes beside an enqueue when the banks differ
+  assign restamp_write_grant = restamp_write && !sweep_write && !(enqueue_write && (enqueue_write_ecid[3:0] == restamp_write_ecid[3:0]));
+  assign field_write = sweep_write || enqueue_write;
 
   always_comb begin
     if (sweep_write) begin
       field_ecid = {sweep_address, 4'b0000};
       field_data = sweep_data;
       field_mask = '1;
-    end else if (enqueue_write) begin
+    end else begin
       field_ecid = enqueue_write_ecid;
       field_data = enqueue_data;
       field_mask = enqueue_mask;
-    end else begin
-      field_ecid = restamp_write_ecid;
-      field_data = restamp_write_data;
-      field_mask = restamp_write_mask;
     end
   end
 
@@ -733,11 +755,17 @@ module esch_slice
     .aux_ecid     (restamp_read_ecid),
     .aux_tokens   (aux_bank_tokens),
     .aux_stamp    (aux_bank_stamp),
+    .aux_head     (aux_bank_head),
+    .aux_count    (aux_bank_count),
     .field_write  (field_write),
     .field_all    (sweep_write),
     .field_ecid   (field_ecid),
     .field_data   (field_data),
     .field_mask   (field_mask),
+    .pass_write   (restamp_write_grant),
+    .pass_ecid    (restamp_write_ecid),
+    .pass_data    (restamp_write_data),
+    .pass_mask    (restamp_write_mask),
     .word_write   (writeback_write),
     .word_ecid    (writeback_write_ecid),
     .word_data    (writeback_write_word)
@@ -749,7 +777,7 @@ module esch_slice
     .prefetch_ecid (candidate_ecid),
     .prefetch_data (prefetch_parameter_data),
     .aux_access    (aux_grant),
-    .aux_write     (config_request && config_write),
+    .aux_write     (config_parameters_now && config_write),
     .aux_ecid      (aux_ecid),
     .aux_write_data(config_write_data),
     .aux_data      (aux_parameter_data)

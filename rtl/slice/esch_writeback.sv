@@ -55,6 +55,8 @@ module esch_writeback
 
   input  logic                   field_write,
   input  logic [3:0]             field_bank,
+  input  logic                   pass_write,
+  input  logic [3:0]             pass_bank,
   input  logic                   enqueue_next,
   input  logic [3:0]             enqueue_bank,
   input  logic                   restamp_next,
@@ -248,7 +250,7 @@ module esch_writeback
   logic held;
   logic stall;
 
-  assign stall = held && field_write && (field_bank == write_ecid[3:0]);
+  assign stall = held && ((field_write && (field_bank == write_ecid[3:0])) || (pass_write && (pass_bank == write_ecid[3:0])));
   assign write_valid = held && !stall;
 
   logic [DEPTH-1:0] ready_taken;
