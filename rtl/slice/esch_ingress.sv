@@ -4,7 +4,6 @@ module esch_ingress
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   running,
-  input  logic                   search_room,
 
   input  logic                   pb_enq_valid,
   output logic                   pb_enq_ready,
@@ -174,13 +173,12 @@ module esch_ingress
     assign withdrawn_entry[i] = stored;
   end
 
-  // ready falls while a withdrawal waits for a free answer slot, and while
-  // the search has no room for the activity of messages in flight
+  // ready falls while a withdrawal waits for a free answer slot
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pb_enq_ready <= 1'b0;
     end else begin
-      pb_enq_ready <= running && search_room && !first_withdraw_valid && !second_withdraw_valid && (withdrawn_kept == '0);
+      pb_enq_ready <= running && !first_withdraw_valid && !second_withdraw_valid && (withdrawn_kept == '0);
     end
   end
 

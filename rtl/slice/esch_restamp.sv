@@ -40,7 +40,8 @@ module esch_restamp
 );
 
   localparam int FIFO_DEPTH = 5;
-  localparam int OVERDUE = 24;
+  localparam int RESTED = 20;
+  localparam int OVERDUE = 26;
 
   function automatic logic [1:0] macro_of(input logic [ECID_W-1:0] ecid);
     return ecid[1:0] ^ ecid[5:4] ^ ecid[9:8];
@@ -75,7 +76,9 @@ module esch_restamp
     return choice;
   endfunction
 
-  // free bank whose pointer has waited longest, by a tree of compares
+  // free bank whose pointer has waited longest, by a tree of compares; a bank
+  // visited less than 20 cycles ago is left alone, which keeps the pass to
+  // about 0.8 visits per cycle and off the write ports of the write-back
   logic [4:0] oldest_age [2*NUM_BANKS-1];
   logic [3:0] oldest_bank [2*NUM_BANKS-1];
   logic       oldest_free [2*NUM_BANKS-1];
@@ -83,7 +86,7 @@ module esch_restamp
   for (genvar leaf = 0; leaf < NUM_BANKS; leaf++) begin : g_oldest_leaf
     assign oldest_age[NUM_BANKS-1+leaf] = age[leaf];
     assign oldest_bank[NUM_BANKS-1+leaf] = 4'(leaf);
-    assign oldest_free[NUM_BANKS-1+leaf] = !busy[leaf];
+    assign oldest_free[NUM_BANKS-1+leaf] = !busy[leaf] && (age[leaf] >= 5'(RESTED));
   end
 
   for (genvar node = NUM_BANKS - 2; node >= 0; node--) begin : g_oldest_node

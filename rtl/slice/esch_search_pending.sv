@@ -12,7 +12,10 @@ module esch_search_pending
   input  logic [ECID_W-1:0]      set_ecid,
   input  logic                   clear_valid,
   input  logic [ECID_W-1:0]      clear_ecid,
+  input  logic                   cancel_valid,
+  input  logic [ECID_W-1:0]      cancel_ecid,
   output logic                   room,
+  output logic                   space,
 
   input  logic                   drain_enable,
   input  logic                   port_claimed,
@@ -80,9 +83,8 @@ module esch_search_pending
     assign entry_bit[i] = decode_bit(entry_ecid[i][BIT_W-1:0]);
   end
 
-  // Up to four messages are in flight between the ready decision and the
-  // insertion, each with a set and a clear, so the port stays open only
-  // while that many entries are free.
+  // Sets are optional and wait for half the buffer to be free, while a clear
+  // needs only one free entry beside a set in the same cycle.
   logic [$clog2(DEPTH+1)-1:0] used;
 
   always_comb begin
@@ -93,8 +95,9 @@ module esch_search_pending
   end
 
   assign room = (used <= DEPTH - RESERVE);
+  assign space = (used <= DEPTH - 2);
 
-  // pick a word, sets first, then drain it in the next cycle
+  // pick a word, clears first, then drain it in the next cycle
   logic                   stage_free;
   logic                   drain;
   logic                   pick_valid;
@@ -114,20 +117,30 @@ module esch_search_pending
   assign stage_free = !stage_valid || !port_claimed;
   assign drain = drain_enable && pick_valid && stage_free;
 
+  // A set of an E-CID that the prefetch takes in this cycle is dropped, and so
+  // is its bit when the entry is drained in the same cycle.
+  logic [DEPTH-1:0] cancel_match;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      cancel_match[i] = cancel_valid && entry_valid[i] && entry_value[i] && (entry_ecid[i] == cancel_ecid);
+    end
+  end
+
   // entries that join the picked word before the drain are written with it
   always_comb begin
     drain_mask = '0;
     drain_data = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      drain_member[i] = entry_valid[i] && (entry_word[i] == pick_word);
+      drain_member[i] = entry_valid[i] && !cancel_match[i] && (entry_word[i] == pick_word);
       drain_mask = drain_mask | ({32{drain_member[i]}} & entry_bit[i]);
       drain_data = drain_data | ({32{drain_member[i] && entry_value[i]}} & entry_bit[i]);
     end
   end
 
-  assign remaining = entry_valid & ~(drain ? drain_member : '0);
+  assign remaining = entry_valid & ~(drain ? drain_member : '0) & ~cancel_match;
   assign pick_load = drain_enable && (!pick_valid || drain);
-  assign pick_candidates = (|(remaining & entry_value)) ? (remaining & entry_value) : remaining;
+  assign pick_candidates = (|(remaining & ~entry_value)) ? (remaining & ~entry_value) : remaining;
   assign pick_ahead = pick_candidates & drain_after;
   assign pick_next = (|pick_ahead) ? lowest_one(pick_ahead) : lowest_one(pick_candidates);
 
@@ -140,7 +153,6 @@ module esch_search_pending
 
   // insert events
   logic             same_ecid;
-  logic             staged_set;
   logic [DEPTH-1:0] set_match;
   logic [DEPTH-1:0] clear_match;
   logic             insert_set;
@@ -159,31 +171,24 @@ module esch_search_pending
     end
   end
 
-  // A clear and a set of one E-CID in the same cycle come from one message,
-  // whose answer is applied first. Its last update was a set, so when no
-  // update of it is still pending the leaf already holds a one and no write
-  // is needed.
-  assign same_ecid = set_valid && clear_valid && (set_ecid == clear_ecid);
-  assign staged_set = stage_valid && (stage_word == set_ecid[ECID_W-1:BIT_W]) && stage_mask[set_ecid[BIT_W-1:0]];
-  assign insert_set = set_valid && (!same_ecid || (|set_match) || staged_set);
-  assign insert_clear = clear_valid && !same_ecid;
+  // a clear wins over a set of the same E-CID, and a set of an E-CID that the
+  // prefetch takes in this cycle is not kept
+  assign same_ecid = set_valid && ((clear_valid && (set_ecid == clear_ecid)) || (cancel_valid && (set_ecid == cancel_ecid)));
+  assign insert_set = set_valid && !same_ecid && ((|set_match) || space);
+  assign insert_clear = clear_valid;
 
   assign free = ~entry_valid;
   assign free_first = lowest_one(free);
 
-  // A full buffer gives up a pending clear for a set. The E-CID then stays
-  // active in the leaf and the consumer drops it as inactive.
   always_comb begin
     if (|set_match) begin
       set_slot = set_match;
-    end else if (|free) begin
-      set_slot = free_first;
     end else begin
-      set_slot = lowest_one(entry_valid & ~entry_value);
+      set_slot = free_first;
     end
   end
 
-  // a clear takes the highest free entry, and loses it to a set when only one is free
+  // a clear takes the highest free entry, apart from the set's
   always_comb begin
     if (|clear_match) begin
       clear_slot = clear_match;

@@ -143,7 +143,6 @@ module esch_slice
   logic [ECID_W-1:0] second_withdraw_ecid;
   logic [LEN_W-1:0]  second_withdraw_charge;
   logic              list_space;
-  logic              search_room;
   logic              tail_removing;
   logic [ECID_W-1:0] tail_removing_ecid;
 
@@ -151,7 +150,6 @@ module esch_slice
     .clk              (core_clk),
     .rst_n            (rst_n),
     .running          (running),
-    .search_room      (search_room),
     .pb_enq_valid     (pb_enq_valid),
     .pb_enq_ready     (pb_enq_ready),
     .pb_enq_data      (pb_enq_data),
@@ -185,6 +183,13 @@ module esch_slice
   );
 
   // search
+  logic                   sleep_valid;
+  logic [ECID_W-1:0]      sleep_ecid;
+  logic                   sleep_room;
+  logic                   pass_wake_valid;
+  logic [ECID_W-1:0]      pass_wake_ecid;
+  logic                   pass_wake_room;
+
   logic                   candidate_valid;
   logic [ECID_W-1:0]      candidate_ecid;
   logic                   candidate_pop;
@@ -202,7 +207,14 @@ module esch_slice
     .act_set_ecid     (act_set_ecid),
     .act_clear_valid  (act_clear_valid),
     .act_clear_ecid   (act_clear_ecid),
-    .act_ready        (search_room),
+    .sleep_valid      (sleep_valid),
+    .sleep_ecid       (sleep_ecid),
+    .sleep_room       (sleep_room),
+    .wake_valid       (pass_wake_valid),
+    .wake_ecid        (pass_wake_ecid),
+    .wake_room        (pass_wake_room),
+    .taken_valid      (candidate_pop),
+    .taken_ecid       (candidate_ecid),
     .pause_set_valid  (pause_set_q),
     .pause_set_ecid   (pause_set_ecid_q),
     .pause_clear_valid(pause_clear_q),
@@ -279,15 +291,12 @@ module esch_slice
   logic              writeback_write;
   logic [ECID_W-1:0] writeback_write_ecid;
   logic [63:0]       writeback_write_word;
-  logic              pass_wake_valid;
-  logic [ECID_W-1:0] pass_wake_ecid;
-  logic              pass_wake_room;
+  logic              writeback_held;
   logic              config_state;
   logic              config_parameters;
   logic              prefetch_needs_bank;
   logic              prefetch_needs_parameters;
 
-  assign pass_wake_room = 1'b1;
 
   esch_restamp u_restamp (
     .clk           (core_clk),
@@ -705,8 +714,14 @@ module esch_slice
     .restamp_next          (restamp_next_write && !enqueue_valid),
     .restamp_bank          (restamp_next_bank),
     .write_valid           (writeback_write),
+    .write_held            (writeback_held),
     .write_ecid            (writeback_write_ecid),
-    .write_word            (writeback_write_word)
+    .write_word            (writeback_write_word),
+    .taken_valid           (candidate_pop),
+    .taken_ecid            (candidate_ecid),
+    .sleep_room            (sleep_room),
+    .sleep_valid           (sleep_valid),
+    .sleep_ecid            (sleep_ecid)
   );
 
   // field writes
@@ -729,8 +744,22 @@ module esch_slice
     enqueue_mask[ST_COUNT_LSB +: CNT_W] = '1;
   end
 
-  // the pass writes beside an enqueue when the banks differ
-  assign restamp_write_grant = restamp_write && !sweep_write && !(enqueue_write && (enqueue_write_ecid[3:0] == restamp_write_ecid[3:0]));
+  // The pass writes beside an enqueue when the banks differ. It lets the
+  // write-back register go first for up to four cycles, so that the register
+  // is held back only by a pass write that has waited that long.
+  logic [1:0] restamp_waited;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      restamp_waited <= '0;
+    end else if (!restamp_write || restamp_write_grant) begin
+      restamp_waited <= '0;
+    end else if (restamp_waited != '1) begin
+      restamp_waited <= restamp_waited + 1'b1;
+    end
+  end
+
+  assign restamp_write_grant = restamp_write && !sweep_write && !(enqueue_write && (enqueue_write_ecid[3:0] == restamp_write_ecid[3:0])) && !(writeback_held && (restamp_waited != '1) && (writeback_write_ecid[3:0] == restamp_write_ecid[3:0]));
   assign field_write = sweep_write || enqueue_write;
 
   always_comb begin

@@ -10,7 +10,15 @@ module esch_slice_search
   input  logic [ECID_W-1:0]      act_set_ecid,
   input  logic                   act_clear_valid,
   input  logic [ECID_W-1:0]      act_clear_ecid,
-  output logic                   act_ready,
+
+  input  logic                   sleep_valid,
+  input  logic [ECID_W-1:0]      sleep_ecid,
+  output logic                   sleep_room,
+  input  logic                   wake_valid,
+  input  logic [ECID_W-1:0]      wake_ecid,
+  output logic                   wake_room,
+  input  logic                   taken_valid,
+  input  logic [ECID_W-1:0]      taken_ecid,
 
   input  logic                   pause_set_valid,
   input  logic [ECID_W-1:0]      pause_set_ecid,
@@ -118,7 +126,34 @@ module esch_slice_search
     end
   end
 
-  // activation updates
+  // active flags, in flops so that an answer that empties one queue and an
+  // enqueue for another cost no memory port
+  logic [LEAF_WORDS-1:0][31:0] active;
+  logic [LEAF_WORDS-1:0]       set_row;
+  logic [LEAF_WORDS-1:0]       clear_row;
+  logic [31:0]                 set_column;
+  logic [31:0]                 clear_column;
+
+  for (genvar w = 0; w < LEAF_WORDS; w++) begin : g_row
+    assign set_row[w] = act_set_valid && (act_set_ecid[ECID_W-1:BIT_W] == LEAF_ADDR_W'(w));
+    assign clear_row[w] = act_clear_valid && (act_clear_ecid[ECID_W-1:BIT_W] == LEAF_ADDR_W'(w));
+  end
+
+  assign set_column = decode_bit(act_set_ecid[BIT_W-1:0]);
+  assign clear_column = decode_bit(act_clear_ecid[BIT_W-1:0]);
+
+  // an answer and an enqueue of one E-CID in one message leave it active
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= '0;
+    end else begin
+      for (int w = 0; w < LEAF_WORDS; w++) begin
+        active[w] <= (active[w] & ~(clear_row[w] ? clear_column : '0)) | (set_row[w] ? set_column : '0);
+      end
+    end
+  end
+
+  // waiting updates, merged by leaf word
   logic                   pause_write;
   logic                   stage_valid;
   logic [LEAF_ADDR_W-1:0] stage_word;
@@ -130,11 +165,14 @@ module esch_slice_search
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .set_valid   (act_set_valid),
-    .set_ecid    (act_set_ecid),
-    .clear_valid (act_clear_valid),
-    .clear_ecid  (act_clear_ecid),
-    .room        (act_ready),
+    .set_valid   (sleep_valid),
+    .set_ecid    (sleep_ecid),
+    .clear_valid (wake_valid),
+    .clear_ecid  (wake_ecid),
+    .cancel_valid(taken_valid),
+    .cancel_ecid (taken_ecid),
+    .room        (sleep_room),
+    .space       (wake_room),
     .drain_enable(init_done),
     .port_claimed(pause_write),
     .stage_taken (stage_taken),
@@ -150,8 +188,9 @@ module esch_slice_search
   logic [31:0]            pause_bit;
   logic                   write_enable;
   logic [LEAF_ADDR_W-1:0] write_word;
-  logic [31:0]            active_mask;
-  logic [31:0]            active_data;
+  logic [31:0]            waiting_mask;
+  logic [31:0]            waiting_data;
+  logic [31:0]            stage_cancel;
   logic [31:0]            paused_mask;
   logic [31:0]            paused_data;
   logic [31:0]            write_drop;
@@ -167,13 +206,30 @@ module esch_slice_search
 
   assign write_enable = !init_done || pause_write || stage_taken;
   assign write_word = !init_done ? init_word : (pause_write ? pause_word : stage_word);
-  assign active_mask = !init_done ? '1 : (stage_taken ? stage_mask : '0);
-  assign active_data = stage_taken ? stage_data : '0;
+  assign waiting_mask = !init_done ? '1 : (stage_taken ? (stage_mask & ~stage_cancel & ~(taken_staged ? (taken_bit & stage_data) : '0)) : '0);
+  assign waiting_data = stage_taken ? stage_data : '0;
   assign paused_mask = !init_done ? '1 : (pause_write ? pause_bit : '0);
   assign paused_data = (pause_write && pause_set_valid) ? pause_bit : '0;
 
-  assign write_drop = (active_mask & ~active_data) | (paused_mask & paused_data);
-  assign write_raise = init_done && (|((active_mask & active_data) | (paused_mask & ~paused_data)));
+  assign write_drop = (waiting_mask & waiting_data) | (paused_mask & paused_data);
+  assign write_raise = init_done && (|((waiting_mask & ~waiting_data) | (paused_mask & ~paused_data)));
+
+  // A staged sleep of an E-CID that the prefetch takes meanwhile is not
+  // written, because the E-CID is in the pipeline again and its next turn
+  // decides anew.
+  logic [31:0] taken_bit;
+  logic        taken_staged;
+
+  assign taken_bit = decode_bit(taken_ecid[BIT_W-1:0]);
+  assign taken_staged = taken_valid && stage_valid && (taken_ecid[ECID_W-1:BIT_W] == stage_word);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !stage_valid || stage_taken) begin
+      stage_cancel <= '0;
+    end else if (taken_staged) begin
+      stage_cancel <= stage_cancel | (taken_bit & stage_data);
+    end
+  end
 
   // leaf macro
   logic                   read_enable;
@@ -187,8 +243,8 @@ module esch_slice_search
     .rd_data(read_data),
     .wr_en  (write_enable),
     .wr_addr(write_word),
-    .wr_data({paused_data, active_data}),
-    .wr_mask({paused_mask, active_mask})
+    .wr_data({paused_data, waiting_data}),
+    .wr_mask({paused_mask, waiting_mask})
   );
 
   // summary and round-robin word select
@@ -275,10 +331,14 @@ module esch_slice_search
   assign read_drop_now = (write_enable && (write_word == read_word)) ? write_drop : '0;
   assign capture_drop_now = (write_enable && (write_word == capture_word)) ? write_drop : '0;
   assign extract_drop_now = (write_enable && (write_word == extract_word)) ? write_drop : '0;
-  assign select_raise_now = write_raise && (write_word == select_word);
-  assign read_raise_now = write_raise && (write_word == read_word);
-  assign capture_raise_now = write_raise && (write_word == capture_word);
-  assign extract_raise_now = write_raise && (write_word == extract_word);
+  function automatic logic raised(input logic [LEAF_ADDR_W-1:0] word);
+    return (write_raise && (write_word == word)) || (act_set_valid && (act_set_ecid[ECID_W-1:BIT_W] == word));
+  endfunction
+
+  assign select_raise_now = raised(select_word);
+  assign read_raise_now = raised(read_word);
+  assign capture_raise_now = raised(capture_word);
+  assign extract_raise_now = raised(extract_word);
 
   // read stage, the word in the macro's output
   always_ff @(posedge clk) begin
@@ -324,7 +384,7 @@ module esch_slice_search
   always_ff @(posedge clk) begin
     if (read_move) begin
       capture_word <= read_word;
-      capture_eligible <= read_data[31:0] & ~read_data[63:32] & ~(read_drop | read_drop_now);
+      capture_eligible <= ~read_data[31:0] & ~read_data[63:32] & ~(read_drop | read_drop_now);
       capture_raise <= read_raise | read_raise_now;
     end else begin
       capture_eligible <= capture_eligible & ~capture_drop_now;
@@ -342,7 +402,13 @@ module esch_slice_search
   logic        next_none;
   logic        next_single;
 
-  assign capture_live = capture_eligible & ~capture_drop_now;
+  // The active flags are taken when the word enters the find-first rather than
+  // at the read, because the word may wait there for a whole word ahead of it,
+  // and a queue that is enqueued again meanwhile would miss a round.
+  logic [31:0] capture_ready;
+
+  assign capture_ready = capture_eligible & active[capture_word];
+  assign capture_live = capture_ready & ~capture_drop_now;
   assign extract_live = extract_eligible & ~extract_drop_now;
 
   // The candidate and the stage flags come from the registered word to keep
@@ -352,7 +418,7 @@ module esch_slice_search
   assign extract_first = lowest_bit(extract_eligible);
   assign push_live = |(extract_first & ~extract_drop_now);
   assign extract_next = capture_move ? capture_live : (extract_push ? (extract_live & ~extract_first) : extract_live);
-  assign capture_count = count_capped(capture_eligible);
+  assign capture_count = count_capped(capture_ready);
   assign extract_count = count_capped(extract_eligible);
 
   always_comb begin
@@ -399,6 +465,9 @@ module esch_slice_search
     summary_clear = '0;
     if (write_raise) begin
       summary_set[write_word] = 1'b1;
+    end
+    if (act_set_valid) begin
+      summary_set[act_set_ecid[ECID_W-1:BIT_W]] = 1'b1;
     end
     if (extract_valid && extract_none && !extract_found && !extract_raise) begin
       summary_clear[extract_word] = 1'b1;
@@ -472,7 +541,7 @@ module esch_slice_search
   );
 
   always_ff @(posedge leaf_clk) begin
-    leaf_rd_data <= read_data;
+    leaf_rd_data <= {read_data[63:32], active[leaf_word]};
   end
 
 endmodule

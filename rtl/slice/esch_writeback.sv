@@ -62,8 +62,15 @@ module esch_writeback
   input  logic                   restamp_next,
   input  logic [3:0]             restamp_bank,
   output logic                   write_valid,
+  output logic                   write_held,
   output logic [ECID_W-1:0]      write_ecid,
-  output logic [63:0]            write_word
+  output logic [63:0]            write_word,
+
+  input  logic                   taken_valid,
+  input  logic [ECID_W-1:0]      taken_ecid,
+  input  logic                   sleep_room,
+  output logic                   sleep_valid,
+  output logic [ECID_W-1:0]      sleep_ecid
 );
 
   localparam int INDEX_W = $clog2(DEPTH);
@@ -252,6 +259,7 @@ module esch_writeback
 
   assign stall = held && ((field_write && (field_bank == write_ecid[3:0])) || (pass_write && (pass_bank == write_ecid[3:0])));
   assign write_valid = held && !stall;
+  assign write_held = held;
 
   logic [DEPTH-1:0] ready_taken;
   logic [DEPTH-1:0] ready_written;
@@ -295,6 +303,7 @@ module esch_writeback
   logic              chosen;
   logic [ECID_W-1:0] chosen_ecid;
   logic [63:0]       chosen_word;
+  logic [RATE_W-1:0] chosen_rate;
 
   // a chosen entry has no answer or fold in this cycle, and leaves a refill
   // behind, so only an enqueue can change it
@@ -302,10 +311,12 @@ module esch_writeback
     chosen = (|pick) && !stall;
     chosen_ecid = '0;
     chosen_word = '0;
+    chosen_rate = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (pick[i]) begin
         chosen_ecid = chosen_ecid | entry_ecid[i];
         chosen_word = chosen_word | entry_word[i];
+        chosen_rate = chosen_rate | entry_parameters[i][PRM_RATE_LSB +: RATE_W];
       end
     end
     if (|(pick & enqueue_hit)) begin
@@ -342,10 +353,13 @@ module esch_writeback
     end
   end
 
+  logic [RATE_W-1:0] held_rate;
+
   always_ff @(posedge clk) begin
     if (!stall) begin
       write_ecid <= chosen_ecid;
       held_word <= chosen_word;
+      held_rate <= chosen_rate;
     end else begin
       held_word <= register_word;
     end
@@ -353,6 +367,29 @@ module esch_writeback
 
   // an enqueue for the word in the register is written with it
   assign write_word = register_word;
+
+  // A word that reaches its bank active and short of tokens takes its E-CID
+  // out of the search when the refill needs more than 1,024 ticks to cover
+  // the head, that is when the tokens plus eight times the rate field stay
+  // below it. The word is exact here, since all its answers are in. A copy
+  // that the prefetch takes in this cycle or the next cancels the request.
+  logic                  short_of_tokens;
+  logic signed [ACC_W+2:0] reach;
+
+  assign reach = $signed({{3{register_word[ST_TOKENS_LSB+ACC_W-1]}}, register_word[ST_TOKENS_LSB +: ACC_W]}) + $signed({2'b00, held_rate, 3'b000});
+  assign short_of_tokens = (register_word[ST_COUNT_LSB +: CNT_W] != '0) && (reach < $signed({7'b0000000, register_word[ST_HEAD_LSB +: LEN_W]}));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sleep_valid <= 1'b0;
+    end else begin
+      sleep_valid <= write_valid && short_of_tokens && sleep_room && !(taken_valid && (taken_ecid == write_ecid));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sleep_ecid <= write_ecid;
+  end
   assign enqueue_held = (|enqueue_hit) || register_enqueue;
 
   // lookup by the prefetch, which takes the entry, or copies the word in the
