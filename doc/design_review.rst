@@ -2,8 +2,9 @@ Design review
 =============
 
 Each row below is a concrete case, worked step by step through the plan, that
-showed a fault. Rows R1 to R12 come from the first review of the plan and S1
-to S6 from the second. Rows B1 to B3 are faults that bench probes found in
+showed a fault. Rows R1 to R12 come from the first review of the plan, S1
+to S6 from the second, and T1 to T7 from the review of the activity flags,
+the waiting flags and the background pass. Rows B1 to B3 are faults that bench probes found in
 the RTL of the first freeze (commit 3df7338). A critical case makes the block
 behave wrongly or keeps it from being built, and a major case misses a stated
 target.
@@ -133,12 +134,13 @@ target.
        its turn without a command, so the slice reaches 0.5 decisions per
        cycle.
      - major
-     - An E-CID whose turn ends with tokens short of its head length gets a
-       waiting flag that takes it out of the search, unless the refill covers
-       the head within 16 ticks. One of 16 timers, or the background pass,
-       clears the flag within 5,140 cycles of the tokens covering the head.
-     - bench run with 2,047 shaped E-CIDs and one deep unshaped E-CID (to be
-       added), and shaping
+     - A word that reaches its bank with tokens that its refill needs more
+       than 1,024 ticks to bring to its head length sets the E-CID's waiting
+       flag, which takes it out of the search. The background pass clears the
+       flag on the visit that covers the head length. Open in part for E-CIDs
+       whose refill needs less (row T6).
+     - bench run shaping, and a run with 2,047 shaped E-CIDs and one deep
+       unshaped E-CID, which the bench does not have yet
    * - S2
      - An E-CID with a rate of 0.5 bytes per tick, refilled at every tick,
        earns nothing because each refill drops its fraction. Any rate with a
@@ -154,9 +156,9 @@ target.
        two writes on the one leaf write port, so the slice reaches at most
        0.5 frames per cycle against 0.99.
      - major
-     - The active flags are kept in 2,048 flops, which take any number of
-       sets and clears in a cycle, and the leaf memory keeps only the paused
-       bits. Enqueues and answers make no leaf write.
+     - The active flags are kept in 2,048 flops, so enqueues and answers make
+       no leaf write, and the flags are taken when a word enters the
+       find-first.
      - bench run one_frame
    * - S4
      - Links 0 and 1 pause E-CID 300 in the same cycle. Both messages read
@@ -185,14 +187,11 @@ target.
        cycle.
      - major
      - An enqueue for a word that the write-back queue holds is merged into
-       its one write. The background pass visits the banks in turn, passes
-       over a bank that the prefetch reads, counts a prefetch read of the word
+       its one write. The background pass visits the free bank that has waited
+       longest, leaves a bank that the prefetch reads, counts a prefetch read of the word
        at its pointer as a visit, and takes the port of a bank whose pointer
-       has not moved for 24 cycles, which bounds every visit interval to
-       5,120 cycles (889 ticks, 854 in Rev B). Open in part: with every
-       one-frame queue in one bank and each enqueue sent after its word has
-       left the write-back queue, each frame still costs two writes on that
-       bank.
+       has not moved for 26 cycles, which bounds every pointer move to
+       42 cycles. Open in part (row T4).
      - bench run one_bank
    * - B1
      - A configuration state read of E-CID 233 and the background re-stamp of
@@ -201,8 +200,9 @@ target.
        E-CID 233 and writes its 130,498 tokens into E-CID 1225, whose burst is
        2,560 bytes.
      - critical
-     - Fixed. The re-stamp is not granted a bank whose read port a
-       configuration state read takes in that cycle, and waits for the next.
+     - Fixed. The background pass never reads a bank whose read port a
+       configuration state read takes in the same cycle. When the pass must
+       visit an overdue bank, the configuration read waits for its next slot.
      - bench run config (state reads aimed at the bank that the re-stamp is
        visiting, with idle E-CIDs at rate 0 read back), and long_frames at
        seed 27 with a 1.0667 ns period
@@ -237,3 +237,57 @@ target.
      - bench run one_busy (head lengths of 64 to 256 bytes in the back-pressure
        phase, with every missed ready cycle checked against the two
        exceptions)
+   * - T1
+     - A stale candidate of a waiting E-CID is served and its turn ends with
+       tokens enough. The flag is cleared, but no event sets the summary bit
+       of its word, so the E-CID is never found again.
+     - critical
+     - The flag is set only when the word reaches its bank, for an E-CID that
+       no holder has. A pop cancels a set not yet written, and a written set
+       removes the E-CID from the search stages and the candidate queue like a
+       pause set. Only a clear of the flag ends a wait, and it sets the
+       summary bit.
+     - bench runs shaping and pause
+   * - T2
+     - Every candidate of one bank reads the same parameter memory, so the
+       background pass never finds it free for three other banks.
+     - major
+     - The parameter memory is E-CID bits 1:0 xor 5:4 xor 9:8, so the E-CIDs
+       of one bank use all four. The pass visits the free bank that has
+       waited longest, not the banks in a fixed turn.
+     - bench run one_bank
+   * - T3
+     - One-frame queues in half of a bank, with the other half idle. The
+       pass's pointer stops at each idle word and takes the port.
+     - major
+     - Not fixed. The pass takes the port for an idle word 42 cycles after the
+       word before it while the prefetch reads the bank in every cycle.
+     - no run
+   * - T4
+     - One-frame queues in one bank, each enqueue sent after the answer that
+       empties its queue. Every frame costs an enqueue write and a write-back
+       on the bank's one write port, so 0.5 frames per cycle.
+     - major
+     - Not fixed. A buffer for late enqueues needs 3,584 flops, beyond the
+       slice's area.
+     - no run
+   * - T5
+     - The waiting test used tokens before the corrections of stale charges,
+       so a lone E-CID could wait with tokens enough.
+     - major
+     - The test is made when the word reaches its bank, with every answer
+       folded in.
+     - bench run one_busy
+   * - T6
+     - 64 E-CIDs shaped at 0.5 bytes per tick, whose refill covers a 64-byte
+       head within 128 ticks, stay in the search beside 64 backlogged
+       E-CIDs, and about 0.65 commands are made per cycle.
+     - major
+     - Not fixed. Such an E-CID would need a wake-up sooner than the pass,
+       which needs storage per E-CID that the slice does not have.
+     - no run
+   * - T7
+     - The leaf table's bits 31:0 came from a memory half that held nothing.
+     - major
+     - A leaf read returns the active flags of the word in bits 31:0.
+     - bench runs one_frame and config

@@ -165,7 +165,7 @@ Block ports
      - pass-through bus out
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 39
+     - 55
      - north
      - scan chains (see `Test`_)
 
@@ -306,15 +306,15 @@ applied at any time, and a decision may use a value of ``now`` up to 8
 cycles old. Refill relies on every E-CID being refilled at least once in
 every 1,024 ticks, which the slice does in the background.
 
-Waiting for tokens. When an E-CID's turn ends with tokens below its head
-length, the slice may take it out of the order of service until the refill
-covers the head length. It returns to the order of service no later than
-5,140 cycles after the later of two events: its tokens covering its head
-length, and the arrival of the last answer that it is owed. That is 893 ticks
-at 1.111 ns and 857 ticks at 1.0667 ns. An E-CID whose tokens cover its head
-length within 16 ticks of the end of its turn is never taken out. An E-CID
-that is taken out may also return early, and is then passed over again, which
-costs the link at most one cycle.
+Waiting for tokens. An active E-CID whose turn has ended, and whose answers
+have all arrived, is taken out of the order of service while its tokens plus
+eight times its rate field are below its head length, that is while its
+refill needs more than 1,024 ticks to cover the head length. It returns to
+the order of service no later than 5,550 cycles after its tokens cover its
+head length, which is 964 ticks at 1.111 ns and 926 ticks at 1.0667 ns. An
+E-CID whose refill needs less time is not taken out, and its turns may carry no
+command until its tokens cover its head length. An E-CID whose burst is below
+its head length is never served.
 
 Order of service. Which active E-CID gets the next turn is free, with two
 bounds. Between two turns of an E-CID that stays active, not paused and
@@ -492,7 +492,9 @@ Slice tables
        32 x index + 31
 
 The rate is in bytes per tick with 7 fraction bits, so 0xFFFF is almost
-512 bytes per tick (640 Gb/s). The burst is the field times 512 bytes, and 0
+512 bytes per tick (640 Gb/s), and the lowest rate above 0 is 1/128 byte per
+tick (9.77 Mb/s). A refill after a rate write applies the new rate to the
+whole time since the E-CID's last refill, at most 1,024 ticks. The burst is the field times 512 bytes, and 0
 blocks the E-CID. The quantum is the field plus one, times 64 bytes. A
 parameter write takes effect for an E-CID no later than its next turn.
 
@@ -530,9 +532,9 @@ and ``meta_in_data`` at edge t. There is no handshake. During a core reset
 Test
 ----
 
-Scan chains 0 to 31 are the slices' (slice N has chains 8N to 8N+7), chains
-32 to 37 hold the top's ``core_clk`` registers and chain 38 its ``ts_clk``
-registers. ``scan_en`` selects shift, and ``test_mode`` routes every reset
+Scan chains 0 to 47 are the slices' (slice N has chains 12N to 12N+11),
+chains 48 to 53 hold the top's ``core_clk`` registers and chain 54 its
+``ts_clk`` registers. ``scan_en`` selects shift, and ``test_mode`` routes every reset
 from its pin and enables every clock gate by ``scan_en``. Each chain is at
 most 600 flops long and inverts its data an odd or even number of times,
 which the chain table in the plan gives.

@@ -55,7 +55,7 @@ the slice and 7,700 for the top's own logic (runs r03 and r01), against the
 statement of work's estimates of 22,000 and 15,000. Every holder of a state
 word in the slice carries its own increment and refill logic, which the
 estimate did not foresee. The activity and waiting flags of the search
-(`Activity flags`_) add 4,096 flops with their update logic, and the slice is
+(`Activity flags`_) add 2,048 flops with their update logic, and the slice is
 now planned at 100,000 cells at synthesis. The planned size of the block is
 therefore about 408,000 cells and 86 macros.
 
@@ -200,7 +200,7 @@ ready. Parameter tables are not cleared.
      - Cleared
      - Cycles
    * - slice
-     - leaf bitmap, summary, activity and waiting flags
+     - leaf bitmap, summary and active flags
      - 64
    * - slice
      - every state word (16 banks at once), zero with the stamp set to ``now``
@@ -246,11 +246,12 @@ Memories
      - ``fakeregfile_64x64``, two ports with write mask (``esch_ram_leaf``)
      - 1
      - word w holds E-CIDs 32w to 32w + 31
-     - paused bits 63:32, bits 31:0 written 0 and not read
+     - paused bits 63:32, waiting bits 31:0
 
 The low E-CID bits select the bank, so the 32 E-CIDs of one leaf word spread
-over all 16 banks. The parameter memories are interleaved the same way, so
-that successive candidates read different memories. A parameter write from
+over all 16 banks. The parameter memory of E-CID e is e[1:0] xor e[5:4] xor
+e[9:8], so that successive candidates read different memories, and the
+E-CIDs of one bank spread over all four as well. A parameter write from
 the configuration is a read-modify-write of the 64-bit word and blocks only one
 memory for two cycles.
 
@@ -303,9 +304,7 @@ The field positions are the ``ST_*`` and ``PRM_*`` constants of ``esch_pkg``.
 Activity flags
 ~~~~~~~~~~~~~~
 
-Two flags of each E-CID are kept in flops, because they change at the rate of
-frames and one memory port could not carry them. The paused bits change only
-with pause messages and stay in the leaf memory.
+Three flags of each E-CID decide whether the search yields it.
 
 .. list-table::
    :header-rows: 1
@@ -315,38 +314,48 @@ with pause messages and stay in the leaf memory.
      - Set by
      - Cleared by
    * - active
-     - 2,048 flops (``active``)
+     - 2,048 flops (``active`` in ``esch_slice_search``)
      - an enqueue
      - an answer with packet count 0
    * - waiting
-     - 2,048 flops (``waiting``)
-     - a turn that ends with tokens short of the head length (`Waiting for
-       tokens`_)
-     - a wake-up, an enqueue, an answer with packet count 0, or a turn that
-       ends with tokens enough
+     - leaf memory, bits 31:0
+     - a word that reaches its bank short of tokens (`Waiting for tokens`_)
+     - a visit of the background pass that finds the tokens covering the
+       head length
    * - paused
      - leaf memory, bits 63:32
      - a pause set
      - a pause clear
 
-An E-CID is eligible while it is active, not waiting and not paused. Each
-flag flop has its own set and clear, so updates of different E-CIDs in one
-cycle never wait for each other, and an answer that empties one queue and an
-enqueue for another, in the same message, cost nothing. Leaf updates
-are masked writes without a read and now come from pauses alone.
+An E-CID is eligible while it is active, not waiting and not paused. The
+active flags change with every frame, twice for a queue that holds one frame,
+so they are kept in flops, where an answer that empties one queue and an
+enqueue for another, in the same message, cost nothing. An answer and an
+enqueue of the same E-CID in one message leave it active. The waiting and
+paused flags change far less often and share the leaf's write port. Pauses
+have the first claim on the port, and waiting updates wait in the 16-entry
+merge buffer of the search (``esch_search_pending``), which writes the updates
+of one leaf word together. A clear of a waiting flag is written before a set,
+and a clear and a set of one E-CID in the same cycle leave it not waiting.
+The merge buffer replaces the buffer that merged active sets and clears before
+the active flags moved to flops.
 
 The summary is 64 flops. Bit w is set while leaf word w may hold an eligible
 E-CID. A summary bit is set by every event that can make an E-CID of its word
-eligible: an enqueue, a wake-up and a pause clear. It is cleared by the search
-(see the coherence rules).
+eligible: an enqueue, a clear of a waiting flag and a pause clear. It is
+cleared by the search (see the coherence rules). A configuration read of a
+leaf word returns the word's 32 active flags in bits 31:0 and its paused bits
+in bits 63:32. The waiting flags are not readable.
 
 Scheduling pipeline
 ~~~~~~~~~~~~~~~~~~~
 
 #. Search. A round-robin find-first over the summary selects a leaf word. The
-   word's paused bits are read from the leaf memory and its active and waiting
-   flags from the flops, in the same cycle, and a find-first over the
-   eligible E-CIDs yields them into a small candidate queue. The search runs ahead of the decision and supplies one
+   word's waiting and paused bits are read from the leaf memory. The word's
+   active flags are taken from the flops when the word enters the find-first,
+   because the word can wait there for the whole word ahead of it. A
+   find-first over the eligible E-CIDs yields them into a small candidate
+   queue, one per cycle, while the next word is read. The search runs ahead of the decision and supplies one
    candidate per cycle, also when every leaf word holds only one eligible
    E-CID. Between two turns of an eligible E-CID no other E-CID gets more than
    two turns.
@@ -368,10 +377,12 @@ Scheduling pipeline
    but the buffer's flags. A command joins the outstanding list in the cycle
    after its transfer, and a buffered command whose E-CID is paused, or whose
    head length an answer changes before it is offered, is removed and its
-   charge returned. The buffer reports every removal to the decision in the
-   next cycle, and the decision stops counting the removed command against
-   the packet count of its current E-CID at once, although the charge comes
-   back later through the answer slot. The write-back queue holds the word until its
+   charge returned. The buffer's space flag counts the removal at the next
+   edge, and so does the decision, which stops counting the removed command
+   against the packet count of its current E-CID, although the charge comes
+   back later through the answer slot. Other holders of the E-CID count the
+   command until its charge is back, and the write-back queue waits for the
+   charge of a removed command as for an answer. The write-back queue holds the word until its
    answers have arrived, merges them and writes the bank once. A newer word for
    the same E-CID replaces the older one, so each decision costs one bank
    write.
@@ -441,104 +452,106 @@ is 512 ticks old. Every word in its bank is refilled by the background pass.
 Background pass
 ~~~~~~~~~~~~~~~
 
-The pass keeps one word pointer per bank and visits the banks in turn, one
-bank per cycle. A visit reads the word at the bank's pointer and its
-parameters, refills the tokens to ``now`` and writes the tokens and the stamp
-back by a masked write, three cycles after the read. The pointer then moves to
-the next word of the bank.
+The pass keeps one word pointer and one age per bank. The age counts the
+cycles since the bank's pointer last moved. A visit reads the word at the
+bank's pointer and its parameters, refills the tokens to ``now`` and writes
+the tokens and the stamp back by a masked write, three cycles after the read.
+The pointer then moves to the next word of the bank.
 
-A bank whose read port the prefetch takes in its turn is passed over, so the
-pass costs the decisions nothing while the prefetch reads one bank in every
-cycle. Two rules bound the visit interval:
+In each cycle the pass visits at most one bank, chosen by these rules in turn:
 
-#. A prefetch read of the word at a bank's pointer counts as its visit and
-   moves the pointer, because the prefetch refills every word that it reads
-   and the word goes back to its bank with a fresh stamp. When every E-CID of
-   a busy bank is served in turn, as in the one-bank workload, the pointer
-   follows the prefetch and the pass never waits.
-#. A bank whose pointer has not moved for 24 cycles is overdue. An overdue
-   bank is visited at its next turn whatever the prefetch does, and a
-   candidate that reads the same bank or parameter memory in that cycle waits
-   one cycle. The visit also goes ahead of a configuration access.
+#. A bank whose age has reached 26 cycles is overdue. The first overdue bank
+   from a rotating start is visited whatever the prefetch does, and a
+   candidate that reads the same bank or parameter memory waits one cycle.
+   The visit also goes ahead of a configuration access.
+#. Otherwise the pass visits, among the banks whose age is at least 20
+   cycles and whose read port and parameter memory the candidate at the head
+   of the queue leaves free, the one that has waited longest. The pass thus
+   makes about 0.8 visits per cycle.
+#. A prefetch read of the word at a bank's pointer counts as that word's
+   visit and moves the pointer, because the prefetch refills every word that
+   it reads and the word returns to its bank with a fresh stamp. When the
+   E-CIDs of a busy bank are served in turn, as in the one-bank workload, the
+   pointer follows the prefetch and the bank is never overdue.
 
 At most 16 banks are overdue together and they are visited one per cycle, so
-every pointer moves at least once in 24 + 16 = 40 cycles. The 128 words of a
-bank are therefore visited at least once in 128 x 40 = 5,120 cycles.
+every pointer moves at least once in 26 + 16 = 42 cycles, and every word of a
+bank is visited at least once in 128 x 42 = 5,376 cycles. The pass's write
+waits for an enqueue's write to the same bank and, for up to three cycles,
+for the write-back queue's write to that bank, and its queue of 5 words keeps
+reading meanwhile. Only a run of enqueues for idle words of one bank, at most
+128 after a core reset, can stop its reads for longer.
 
-.. list-table:: Longest visit interval
+.. list-table:: Longest visit interval of a word in its bank
    :header-rows: 1
 
-   * - Revision
-     - Period
+   * - Case
      - Cycles
-     - Time
-     - Ticks
-   * - Rev A
-     - 1.111 ns
-     - 5,120
-     - 5.69 us
-     - 889
-   * - Rev B
-     - 1.0667 ns
-     - 5,120
-     - 5.46 us
-     - 854
+     - Rev A, 1.111 ns
+     - Rev B, 1.0667 ns
+   * - normal
+     - 5,376
+     - 934 ticks
+     - 896 ticks
+   * - with 128 enqueue writes in the same bank
+     - 5,504
+     - 956 ticks
+     - 918 ticks
 
-Both are inside the 1,024 ticks that the refill needs. The pass's masked
-write goes ahead of every other write on its bank except the initialization
-sweep, so its writes never stop its reads. A write-back queue word written to
-the same E-CID while a visit is in flight is newer, and the visit drops its
-write.
+Both are inside the 1,024 ticks that the refill needs. The bound holds for
+the copy in the bank. A word that the pipeline holds is refilled by its
+holder, and the bank's older copy is replaced when the word returns, so the
+bound for the newest copy is the same. A whole word written by the write-back
+queue while a visit is in flight is newer, and the visit drops its write.
 
-A prefetch read that the pass must wait for costs one decision slot. This
-happens only in a bank that the prefetch reads in every cycle, for a word that
-the prefetch does not read in the same order as the pointer, such as an idle
-E-CID. Each such word costs at most one slot per pass, so a bank with n of
-them loses at most n slots in 5,120 cycles.
+A visit costs a decision slot only when it is overdue and the candidate reads
+the same bank or parameter memory. This happens only in a bank that the
+prefetch reads in every cycle, for a word that the prefetch does not read in
+the pointer's order, such as an idle E-CID. Such a word is visited 42 cycles
+after the word before it, so a bank whose words are all read in order loses
+nothing, and a bank with idle words loses up to one slot in 42 cycles while
+the pointer crosses them.
 
 Waiting for tokens
 ~~~~~~~~~~~~~~~~~~
 
 An active E-CID whose tokens do not cover its head length would be prefetched
 and passed over again and again, each time at the cost of a decision slot. It
-is therefore taken out of the search until its tokens cover the head length.
+is therefore taken out of the search while its refill needs long to cover the
+head length.
 
-When an active, unpaused E-CID leaves the current register, the slice compares
-its tokens, with the corrections still pending, against its head length. If
-they fall short by ``need`` bytes, the refill covers them after ``cover =
-need x 128 / r`` ticks at rate field ``r``, and ``cover`` is bounded by the
-smallest power of two ``2^k`` for which ``r x 2^k >= need x 128``. The
-comparisons are shifts, so no division is made.
+The test is made when the write-back queue writes the word to its bank,
+because its answers are then all in and the word is exact. The word sets the
+waiting flag when it is active and its tokens plus eight times its rate field
+stay below its head length. Eight times the rate field is what the E-CID earns
+in 1,024 ticks, so the test takes out only E-CIDs whose refill needs more than
+1,024 ticks. Its shaping loses nothing by the wait when its burst exceeds its
+head length by at least the shortfall, because the refill then needs longer
+to reach the burst than the wake-up below can take. An E-CID whose refill needs less stays in the search and may take turns that
+carry no command until its tokens cover the head length. The test needs no
+division and no timer.
 
-.. list-table:: Sleep rule
-   :header-rows: 1
+The flag is set through the merge buffer and is dropped when the buffer is
+half full. A prefetch pop of the same E-CID cancels a set that has not yet
+been written, so that a flag is never set for an E-CID that the pipeline
+holds. Once written, the set removes the E-CID from the search stages and the
+candidate queue like a pause set, so an E-CID out of the search gets no turn.
 
-   * - Time to cover
-     - Action
-   * - at most 16 ticks
-     - stays eligible, since its tokens cover the head within 96 cycles
-   * - 17 to 1,024 ticks
-     - waiting flag set and a wake-up timer started for ``2^k`` ticks, when
-       one of the 16 timers is free; otherwise stays eligible
-   * - more than 1,024 ticks, or rate 0
-     - waiting flag set, woken by the background pass
-
-A timer that expires clears the waiting flag of its E-CID. Every visit of the
-background pass also compares the refilled tokens of the word with its head
-length and clears the waiting flag when they cover it. The timers serve the
-E-CIDs with high rates, whose tokens would otherwise reach the burst while
-they wait, and the pass bounds the delay for all. A clear of the flag by a
-stale timer or by a visit that reads an older copy of a held word costs at
-most one decision slot, when the E-CID is prefetched and passed over.
+Every visit of the background pass compares the word's tokens before and
+after the refill with its head length. A visit that finds an active word
+whose refill lifts the tokens to the head length clears the flag. The word's
+tokens change only by these refills while it is out of the search, so the
+visit that covers the head length is the one that wakes it. When the merge
+buffer cannot take the clear, the visit drops its write, and the next visit
+meets the same crossing.
 
 The longest delay between an E-CID's tokens covering its head length and its
-return to the search is one visit interval of the pass (5,120 cycles), plus 8
-cycles because the pass may use a value of ``now`` up to 8 cycles old, plus
-the pass's pipeline of 4 cycles and the update of the flags. It is bounded by
-5,140 cycles, that is 893 ticks at 1.111 ns and 857 ticks in Rev B. The delay
-counts from the later of the tokens covering the head and the word's return
-to its bank after its last answer, because a visit reads the bank. A queue
-that empties clears the flag, and so does an enqueue.
+return to the search is one visit interval (5,504 cycles), plus 8 cycles
+because the pass may use a value of ``now`` up to 8 cycles old, 4 cycles of
+the pass's pipeline and at most 30 cycles in the merge buffer behind pause
+writes, in all 5,550 cycles. The interface specification gives it in ticks.
+A parameter write that raises the rate or the burst wakes a waiting E-CID
+through the same visits.
 
 Coherence rules
 ~~~~~~~~~~~~~~~
@@ -559,13 +572,14 @@ answers, enqueues, the background pass and the initialization sweep.
    to the bank, and a whole word written by the write-back queue while the
    visit is in flight cancels the visit's write.
 #. A set of a summary bit wins over a clear. The search drops its clear when
-   any event that can make an E-CID of the word eligible (an enqueue, a
-   wake-up or a pause clear) reached the word between its read and the clear.
-   Leaf writes and flag updates are applied to reads of the same word in
-   flight, and the flags are sampled in the cycle in which the leaf data
-   arrives.
-#. The waiting flag is a hint for the search and never blocks a decision. A
-   candidate that is waiting, or that wakes early, is decided as any other.
+   any event that can make an E-CID of the word eligible (an enqueue, a clear
+   of a waiting flag or a pause clear) reached the word between its read and
+   the clear. Leaf writes are applied to reads of the same word in flight,
+   and the active flags are sampled when the word enters the find-first.
+#. A waiting flag is set only for an E-CID that no holder has. A pop of the
+   E-CID cancels a set that is not yet written, and a written set removes the
+   E-CID from the search stages and the candidate queue as a pause set does.
+   The flag never blocks a decision.
 #. The search stages (the word being read, the find-first and the candidate
    queue) are holders for pauses. A pause set is compared with every holder
    and with every candidate entering the queue until its leaf write has
@@ -622,7 +636,8 @@ ports. All inputs come from the fan-out register of the slice.
 At most one of ``pause_set_valid`` and ``pause_clear_valid`` is high in a
 cycle, and the events for a slice arrive in order. If a set for E-CID e is
 sampled at edge S, no command for e is taken at an edge later than S + 4 until
-a clear for e arrives. A clear makes e eligible again if it is active.
+a clear for e arrives. A clear makes e eligible again if it is active and
+not waiting.
 
 The top sends a configuration request only after the response to the one
 before, and it sends only requests that it has checked. The slice answers
@@ -633,23 +648,30 @@ command's charge waits for a free answer slot.
 Open cases
 ~~~~~~~~~~
 
-One case of the design review stays open in part. An enqueue for a word that
-no holder has costs a masked write to its bank. An enqueue that comes with the
-answer that empties its queue, or while the word still waits in the write-back
-queue for its last answers, is merged into the write-back queue's one write.
-When every one-frame queue sits in one state bank and the queue manager sends
-each enqueue later than that, every frame costs two writes on the bank's one
-write port, and the slice reaches half a frame per cycle.
+Two cases of the design review stay open in part. Both are misses of the rate
+of one decision per cycle, and neither is measured by a bench run yet.
 
-Storing the head length and the packet count of E-CID e in the bank of e with
-bit 3 inverted was considered and is not taken. Every candidate would then read
-two banks, so in the one-bank case the prefetch would take the read ports of
-two banks in every cycle. The partner bank's own words could then be refilled
-only by taking its port from the prefetch, which costs one slot for every word
-of that bank in every pass. The enqueue would also still write the deficit in
-the bank of e. A buffer that holds late enqueues until their E-CIDs are
+An enqueue for a word that no holder has costs a masked write to its bank. An
+enqueue that comes with the answer that empties its queue, or while the word
+still waits in the write-back queue for its last answers, is merged into the
+write-back queue's one write. When every one-frame queue sits in one state
+bank and the queue manager sends each enqueue after that, every frame costs
+two writes on the bank's one write port, and the slice reaches 0.5 frames per
+cycle. Storing the head length and the packet count of E-CID e in the bank of
+e with bit 3 inverted is not taken, because every candidate would then read
+two banks, the partner bank's own words could be refilled only by taking its
+port from the prefetch, and the enqueue would still write the deficit in the
+bank of e. A buffer that holds late enqueues until their E-CIDs are
 prefetched would need an entry for every E-CID of the busy bank, 128 entries
-of 28 bits, which is not built.
+of 28 bits (3,584 flops), which the slice's area does not allow
+(`Status of this document`_).
+
+An E-CID whose refill covers its head length within 1,024 ticks stays in the
+search while it is short of tokens, and each of its turns in that time can
+carry no command. With 64 backlogged E-CIDs and 64 E-CIDs shaped at 0.5 bytes
+per tick, all with 64-byte frames, about 0.65 commands are made per cycle.
+Taking such E-CIDs out as well needs a wake-up sooner than the background
+pass, such as a timer per E-CID, for which the slice has no storage.
 
 The top
 -------
@@ -906,9 +928,9 @@ pin lies on the block edge.
    * - ``pause_*``, ``cfg_*``, ``time_now``
      - 155
    * - clock, reset and test
-     - 20
+     - 28
    * - total, over 3,390 tracks of M4 and M6
-     - 275 (8%)
+     - 283 (8%)
 
 .. list-table:: Block pins
    :header-rows: 1
@@ -935,9 +957,9 @@ pin lies on the block edge.
      - 18%
    * - north
      - ``pauseN_*``, clocks, resets, test
-     - 220
+     - 252
      - north end of the centre column, M5 and M7
-     - 10%
+     - 11%
 
 The packet-buffer pins of the south slices face the free south end of the
 column, where the block pins and their port buffers are placed. The
@@ -1040,22 +1062,22 @@ stitched by placement order after global placement.
      - Level
      - Clock
      - Flops per chain
-   * - 0 to 31
-     - slice N has chains 8N to 8N + 7 on its ``scan_in[7:0]`` and
-       ``scan_out[7:0]``
+   * - 0 to 47
+     - slice N has chains 12N to 12N + 11 on its ``scan_in[11:0]`` and
+       ``scan_out[11:0]``
      - ``core_clk``
-     - at most 600 (about 4,500 flops per slice)
-   * - 32 to 37
+     - at most 600 (6,869 flops per slice at synthesis)
+   * - 48 to 53
      - top
      - ``core_clk``
      - at most 600
-   * - 38
+   * - 54
      - top
      - ``ts_clk``
      - the time counter and its Gray register
 
-The 8 chains of a slice hold up to 4,800 flops, 300 above the planned count.
-The block has 32 + 6 + 1 = 39 chains, and a load takes at most 600 shift
+The 12 chains of a slice hold up to 7,200 flops, 331 above the count at
+synthesis. The block has 48 + 6 + 1 = 55 chains, and a load takes at most 600 shift
 cycles (6 us at 100 MHz).
 
 These rules hold for every chain:
@@ -1080,14 +1102,39 @@ from the slice RTL of commit 0008a0a. The slice RTL changed at commit
 146f2c3 for review cases B1 to B3, which the bench found, for the sustained
 rate of one decision per cycle and for a long path in the write-back queue,
 and runs r20 to r21 are built from it. The freeze was reopened for review
-cases S1, S3 and S6 and the rest of B3, which brought the activity and
-waiting flags, the wake-up timers, the background pass of this document and
-the command buffer's report of removals. That RTL has not yet been placed.
+cases S1, S3 and S6 and the rest of B3, which brought the active flags, the
+waiting flags, the background pass of this document and the command buffer's
+report of removals. That RTL has been synthesized but not yet placed.
 
-The activity and waiting flags add 4,096 flops to the slice, about 8,600 in
-all, so its 8 scan chains no longer stay within 600 flops each. The chain
-plan and the outline's utilization must be derived again from the next
-synthesis before the slice is placed.
+.. list-table:: Slice synthesis before and after the reopened freeze
+   :header-rows: 1
+
+   * - Figure
+     - Run r20
+     - this revision
+   * - cells
+     - about 53,600
+     - 73,903
+   * - area with macros
+     - 13,460 um2
+     - 15,770 um2
+   * - area without macros
+     - 5,923 um2
+     - 8,233 um2
+   * - flops
+     - 4,464
+     - 6,869
+
+The new figures come from the slice synthesis of the branch's last commit,
+read from its ``synth_stat.txt``. Run r20 placed its cells at 1.185 times
+their synthesized area, which at 8,233 um2 gives about 9,760 um2 placed and
+(9,760 + 7,537) / 27,990 = 62% of the present core, against 52% within 2
+points. The slice therefore no longer fits its outline, by about 2,700 um2 of
+cells, and the outline or the design must change before the next placement.
+The 2,048 active flops with their update and read logic and the background
+pass's pointers are the growth. The scan chains of the slice go from 8 to 12
+(``SLICE_CHAINS``), since 6,869 flops need 12 chains of at most 600, and the
+block's scan ports from 39 to 55.
 
 The slice outline is fixed from the measured areas of the routed slice (run
 r10): 7,035 um2 of standard cells with taps, clock tree and repair buffers,

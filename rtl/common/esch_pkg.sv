@@ -98,7 +98,7 @@ package esch_pkg;
   localparam int META_W = 640;
 
   // scan chains
-  localparam int SLICE_CHAINS = 8;
+  localparam int SLICE_CHAINS = 12;
   localparam int TOP_CORE_CHAINS = 6;
   localparam int TOP_TS_CHAINS = 1;
   localparam int BLOCK_CHAINS = NUM_LINKS * SLICE_CHAINS + TOP_CORE_CHAINS + TOP_TS_CHAINS;
