@@ -58,6 +58,7 @@ module esch_decision
   output logic                   current_valid,
   output logic [ECID_W-1:0]      current_ecid,
   output logic [31:0]            current_parameters,
+  output logic                   current_short,
   output logic                   enqueue_held,
   output logic                   leave,
   output logic [63:0]            leave_word,
@@ -588,6 +589,12 @@ module esch_decision
 
   assign current_at_burst = $signed(tokens_room[0]) >= $signed(burst_of(current_parameters));
   assign next_at_burst = $signed(next_tokens_room[0]) >= $signed(burst_of(next_parameters));
+
+  // the waiting test of the bank write, on the current register
+  logic signed [ACC_W+2:0] current_reach;
+
+  assign current_reach = $signed({{3{current_tokens[ACC_W-1]}}, current_tokens}) + $signed({{2{pending_tokens[ACC_W]}}, pending_tokens}) + $signed({2'b00, current_parameters[PRM_RATE_LSB +: RATE_W], 3'b000});
+  assign current_short = current_valid && (current_count != '0) && (current_reach < $signed({7'b0000000, current_head}));
 
   // current register update
   always_ff @(posedge clk) begin

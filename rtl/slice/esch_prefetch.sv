@@ -9,6 +9,7 @@ module esch_prefetch
   input  logic                   candidate_valid,
   input  logic [ECID_W-1:0]      candidate_ecid,
   output logic                   candidate_pop,
+  output logic                   candidate_taken,
   output logic                   needs_bank,
   output logic                   needs_parameters,
   input  logic                   pop_blocked,
@@ -46,6 +47,7 @@ module esch_prefetch
   input  logic                   current_valid,
   input  logic [ECID_W-1:0]      current_ecid,
   input  logic [31:0]            current_parameters,
+  input  logic                   current_short,
   input  logic                   leave,
   input  logic [63:0]            leave_word,
   input  logic signed [LEN_W:0]  leave_pending,
@@ -54,6 +56,7 @@ module esch_prefetch
   output logic                   forward_taken,
 
   input  logic                   writeback_hit,
+  input  logic                   writeback_short,
   input  logic [63:0]            writeback_word,
   input  logic signed [LEN_W:0]  writeback_pending,
   input  logic                   writeback_pending_deficit,
@@ -183,6 +186,8 @@ module esch_prefetch
   assign pop = running && candidate_valid && (in_flight < (COUNT_W + 1)'(QUEUE_DEPTH)) && !pop_blocked;
   assign candidate_pop = pop;
 
+  logic pass_over;
+
   // forward of the word that leaves the current register, to the oldest follower
   logic [QUEUE_DEPTH-1:0] queue_follows;
   logic                   s3_follows;
@@ -202,7 +207,7 @@ module esch_prefetch
   assign s3_follows = s3_valid && !s3_owner && (s3_ecid == current_ecid);
   assign s2_follows = s2_valid && !s2_owner && (s2_ecid == current_ecid);
   assign b_follows = b_valid && !b_owner && (b_ecid == current_ecid);
-  assign a_follows = pop && (candidate_ecid == current_ecid);
+  assign a_follows = pop && (candidate_ecid == current_ecid) && !pass_over;
 
   always_comb begin
     logic found;
@@ -236,7 +241,27 @@ module esch_prefetch
 
   assign follower = (current_valid && (current_ecid == candidate_ecid)) || (|queue_holds) || (s3_valid && (s3_ecid == candidate_ecid)) || (s2_valid && (s2_ecid == candidate_ecid)) || (b_valid && (b_ecid == candidate_ecid));
   assign to_a = leave && a_target;
-  assign writeback_take = pop && !follower && writeback_hit;
+  // A candidate whose word waits short of tokens in the write-back queue, or
+  // in the current register, is passed over without a slot and without a copy,
+  // so that the word reaches its bank, where its E-CID is taken out of the
+  // search.
+  function automatic logic short_word(input logic [63:0] word, input logic [31:0] parameters);
+    logic signed [ACC_W+2:0] sum;
+    sum = $signed({{3{word[ST_TOKENS_LSB+ACC_W-1]}}, word[ST_TOKENS_LSB +: ACC_W]}) + $signed({2'b00, parameters[PRM_RATE_LSB +: RATE_W], 3'b000});
+    return (word[ST_COUNT_LSB +: CNT_W] != '0) && (sum < $signed({7'b0000000, word[ST_HEAD_LSB +: LEN_W]}));
+  endfunction
+
+  logic [QUEUE_DEPTH-1:0] queue_short;
+  logic                   s3_short;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_short
+    assign queue_short[i] = queue_owner[i] && short_word(queue_word[i], queue_parameters[i]);
+  end
+
+  assign s3_short = s3_owner && short_word(s3_word, s3_parameters);
+  assign pass_over = (!follower && writeback_hit && writeback_short) || (current_valid && current_short && (candidate_ecid == current_ecid)) || (|(queue_holds & queue_short)) || (s3_valid && s3_short && (s3_ecid == candidate_ecid));
+  assign writeback_take = pop && !follower && writeback_hit && !pass_over;
+  assign candidate_taken = pop && !pass_over;
 
   // a follower copies the parameters of the copy it follows and reads no macro
   logic [31:0] held_parameters;
@@ -271,7 +296,7 @@ module esch_prefetch
     if (!rst_n) begin
       b_valid <= 1'b0;
     end else begin
-      b_valid <= pop;
+      b_valid <= pop && !pass_over;
     end
   end
 

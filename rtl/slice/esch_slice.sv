@@ -193,6 +193,8 @@ module esch_slice
   logic                   candidate_valid;
   logic [ECID_W-1:0]      candidate_ecid;
   logic                   candidate_pop;
+  logic                   candidate_taken;
+  logic                   writeback_short;
   logic                   leaf_read;
   logic [LEAF_ADDR_W-1:0] leaf_word;
   logic                   leaf_done;
@@ -213,7 +215,7 @@ module esch_slice
     .wake_valid       (pass_wake_valid),
     .wake_ecid        (pass_wake_ecid),
     .wake_room        (pass_wake_room),
-    .taken_valid      (candidate_pop),
+    .taken_valid      (candidate_taken),
     .taken_ecid       (candidate_ecid),
     .pause_set_valid  (pause_set_q),
     .pause_set_ecid   (pause_set_ecid_q),
@@ -437,6 +439,7 @@ module esch_slice
   logic                  current_valid;
   logic [ECID_W-1:0]     current_ecid;
   logic [31:0]           current_parameters;
+  logic                  current_short;
   logic                  decision_enqueue_held;
   logic                  leave;
   logic [63:0]           leave_word;
@@ -497,6 +500,7 @@ module esch_slice
     .current_valid       (current_valid),
     .current_ecid        (current_ecid),
     .current_parameters  (current_parameters),
+    .current_short       (current_short),
     .enqueue_held        (decision_enqueue_held),
     .leave               (leave),
     .leave_word          (leave_word),
@@ -563,6 +567,7 @@ module esch_slice
     .candidate_valid          (candidate_valid),
     .candidate_ecid           (candidate_ecid),
     .candidate_pop            (candidate_pop),
+    .candidate_taken          (candidate_taken),
     .needs_bank               (prefetch_needs_bank),
     .needs_parameters         (prefetch_needs_parameters),
     .pop_blocked              (pop_blocked),
@@ -598,6 +603,7 @@ module esch_slice
     .current_valid            (current_valid),
     .current_ecid             (current_ecid),
     .current_parameters       (current_parameters),
+    .current_short            (current_short),
     .leave                    (leave),
     .leave_word               (leave_word),
     .leave_pending            (leave_pending),
@@ -605,6 +611,7 @@ module esch_slice
     .leave_outstanding        (leave_outstanding),
     .forward_taken            (forward_taken),
     .writeback_hit            (writeback_hit),
+    .writeback_short          (writeback_short),
     .writeback_word           (writeback_word),
     .writeback_pending        (writeback_pending),
     .writeback_pending_deficit(writeback_pending_deficit),
@@ -696,6 +703,7 @@ module esch_slice
     .lookup_ecid           (candidate_ecid),
     .lookup_take           (writeback_take),
     .lookup_hit            (writeback_hit),
+    .lookup_short          (writeback_short),
     .lookup_word           (writeback_word),
     .lookup_pending        (writeback_pending),
     .lookup_pending_deficit(writeback_pending_deficit),
@@ -717,7 +725,7 @@ module esch_slice
     .write_held            (writeback_held),
     .write_ecid            (writeback_write_ecid),
     .write_word            (writeback_write_word),
-    .taken_valid           (candidate_pop),
+    .taken_valid           (candidate_taken),
     .taken_ecid            (candidate_ecid),
     .sleep_room            (sleep_room),
     .sleep_valid           (sleep_valid),

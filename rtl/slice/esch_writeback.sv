@@ -42,6 +42,7 @@ module esch_writeback
   input  logic [ECID_W-1:0]      lookup_ecid,
   input  logic                   lookup_take,
   output logic                   lookup_hit,
+  output logic                   lookup_short,
   output logic [63:0]            lookup_word,
   output logic signed [LEN_W:0]  lookup_pending,
   output logic                   lookup_pending_deficit,
@@ -421,6 +422,20 @@ module esch_writeback
 
   assign lookup_hit = (|lookup_match) || register_match;
 
+  // An entry that went in short of tokens, by the test of the bank write, is
+  // reported so that the prefetch leaves it to reach its bank and wait there,
+  // rather than taking it back for a turn without a command. The flag is taken
+  // when the entry is loaded and is only a hint: the bank write decides.
+  logic [DEPTH-1:0] entry_short;
+
+  function automatic logic short_word(input logic [63:0] word, input logic [31:0] parameters);
+    logic signed [ACC_W+2:0] sum;
+    sum = $signed({{3{word[ST_TOKENS_LSB+ACC_W-1]}}, word[ST_TOKENS_LSB +: ACC_W]}) + $signed({2'b00, parameters[PRM_RATE_LSB +: RATE_W], 3'b000});
+    return (word[ST_COUNT_LSB +: CNT_W] != '0) && (sum < $signed({7'b0000000, word[ST_HEAD_LSB +: LEN_W]}));
+  endfunction
+
+  assign lookup_short = |(lookup_match & entry_short);
+
   // words that wait long for their answers are offered to the refill of the
   // current register before their 11-bit stamps wrap
   logic [INDEX_W-1:0] retime_index;
@@ -479,11 +494,13 @@ module esch_writeback
         word <= push_word;
         outstanding <= push_outstanding;
         parameters <= push_parameters[31:PRM_BURST_LSB];
+        entry_short[i] <= short_word(push_word, push_parameters);
       end else if (drop_here[i]) begin
         ecid <= drop_ecid;
         word <= drop_word;
         outstanding <= drop_outstanding;
         parameters <= drop_parameters[31:PRM_BURST_LSB];
+        entry_short[i] <= short_word(drop_word, drop_parameters);
       end else begin
         word <= update_word[i];
         outstanding <= update_outstanding[i];
