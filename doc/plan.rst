@@ -531,6 +531,12 @@ to reach the burst than the wake-up below can take. An E-CID whose refill needs 
 carry no command until its tokens cover the head length. The test needs no
 division and no timer.
 
+A word that the pipeline keeps, because the search yields its E-CID again
+before the word is written, would never reach its bank. A candidate whose
+newest copy (the current register, a prepared word in the prefetch queue or a
+word in the write-back queue) fails the same test is therefore passed over at
+the pop, without a slot and without a copy, and the word goes on to its bank.
+
 The flag is set through the merge buffer and is dropped when the buffer is
 half full. A prefetch pop of the same E-CID cancels a set that has not yet
 been written, so that a flag is never set for an E-CID that the pipeline
@@ -1066,7 +1072,7 @@ stitched by placement order after global placement.
      - slice N has chains 12N to 12N + 11 on its ``scan_in[11:0]`` and
        ``scan_out[11:0]``
      - ``core_clk``
-     - at most 600 (6,869 flops per slice at synthesis)
+     - at most 600 (6,879 flops per slice at synthesis)
    * - 48 to 53
      - top
      - ``core_clk``
@@ -1076,7 +1082,7 @@ stitched by placement order after global placement.
      - ``ts_clk``
      - the time counter and its Gray register
 
-The 12 chains of a slice hold up to 7,200 flops, 331 above the count at
+The 12 chains of a slice hold up to 7,200 flops, 321 above the count at
 synthesis. The block has 48 + 6 + 1 = 55 chains, and a load takes at most 600 shift
 cycles (6 us at 100 MHz).
 
@@ -1114,26 +1120,28 @@ report of removals. That RTL has been synthesized but not yet placed.
      - this revision
    * - cells
      - about 53,600
-     - 73,903
+     - 74,918
    * - area with macros
      - 13,460 um2
-     - 15,770 um2
-   * - area without macros
-     - 5,923 um2
-     - 8,233 um2
+     - 15,867 um2
+   * - area without the macros' 7,379 um2
+     - 6,081 um2
+     - 8,488 um2
    * - flops
      - 4,464
-     - 6,869
+     - 6,879
 
-The new figures come from the slice synthesis of the branch's last commit,
-read from its ``synth_stat.txt``. Run r20 placed its cells at 1.185 times
-their synthesized area, which at 8,233 um2 gives about 9,760 um2 placed and
-(9,760 + 7,537) / 27,990 = 62% of the present core, against 52% within 2
-points. The slice therefore no longer fits its outline, by about 2,700 um2 of
-cells, and the outline or the design must change before the next placement.
-The 2,048 active flops with their update and read logic and the background
-pass's pointers are the growth. The scan chains of the slice go from 8 to 12
-(``SLICE_CHAINS``), since 6,869 flops need 12 chains of at most 600, and the
+The new figures come from the slice synthesis of this revision, read from its
+``synth_stat.txt``. Run r20 placed 14,553 um2 at 52% of its core, with its
+standard cells at about 1.15 times their synthesized area. The growth of
+2,407 um2 at synthesis then places at about 2,780 um2, which gives
+(14,553 + 2,780) / 27,990 = 62% of the present core, against 52% within 2
+points. The slice therefore no longer fits its outline, by about 2,200 um2 of
+cells beyond the 2 points, and the outline or the design must change before
+the next placement. The 2,048 active flops with their update and read logic
+are most of the growth, and the background pass's pointers and the waiting
+test's compares the rest. The scan chains of the slice go from 8 to 12
+(``SLICE_CHAINS``), since 6,879 flops need 12 chains of at most 600, and the
 block's scan ports from 39 to 55.
 
 The slice outline is fixed from the measured areas of the routed slice (run
