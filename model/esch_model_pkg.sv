@@ -687,6 +687,12 @@ package esch_model_pkg;
 
     longint true_sum[ECIDS];
     bit charges_exact[ECIDS];
+
+    // no answer has lowered the tokens since the reset, or the deficit since
+    // the reset or an enqueue of a quiet E-CID, so every copy of the state
+    // word holds them at 0 or above
+    bit tokens_floor[ECIDS];
+    bit deficit_floor[ECIDS];
     int runs_since_enq[ECIDS];
     int quantum_at_enq[ECIDS];
     bit deficit_known[ECIDS];
@@ -773,6 +779,8 @@ package esch_model_pkg;
         exact_sum[e] = 0;
         true_sum[e] = 0;
         charges_exact[e] = 1'b1;
+        tokens_floor[e] = 1'b1;
+        deficit_floor[e] = 1'b1;
         runs_since_enq[e] = 0;
         quantum_at_enq[e] = 0;
         quanta_low[e] = 0;
@@ -1145,6 +1153,8 @@ package esch_model_pkg;
       end
       exact_sum[e] += command.charge - length;
       if (length > command.charge) begin
+        tokens_floor[e] = 1'b0;
+        deficit_floor[e] = 1'b0;
         loss_value[e].push_back(length - command.charge);
         loss_cycle[e].push_back(cycle);
       end
@@ -1185,6 +1195,9 @@ package esch_model_pkg;
       if (active[e]) begin
         fail($sformatf("link %0d: enqueue for E-CID %0d, which is already active", link, e));
       end
+      // the enqueue writes a deficit of 0 over the bank's copy only when no
+      // holder has the word, which the bench knows once the E-CID is quiet
+      deficit_floor[e] = deficit_floor[e] || quiet(e);
       active[e] = 1'b1;
       count[e] = enq_count;
       head_value[e].delete();
@@ -1286,6 +1299,22 @@ package esch_model_pkg;
           fail($sformatf("link %0d: idle E-CID %0d was last refilled about %0d ticks before the read",
                          link, e, age));
         end
+      end
+    endfunction
+
+    // a state word read at any time, also while the E-CID is busy. Every
+    // command needs tokens and a deficit that cover its charge, and only an
+    // answer with a true length above the charge lowers them further.
+    function void check_floor(int e, logic [63:0] word);
+      state_t state;
+      state = state_decode(word);
+      if (tokens_floor[e] && state.tokens < 0) begin
+        fail($sformatf("link %0d: E-CID %0d reads tokens %0d, though no answer since the reset reported a length above its charge",
+                       link, e, state.tokens));
+      end
+      if (deficit_floor[e] && state.deficit < 0) begin
+        fail($sformatf("link %0d: E-CID %0d reads deficit %0d, though no answer since its enqueue reported a length above its charge",
+                       link, e, state.deficit));
       end
     endfunction
   endclass

@@ -378,6 +378,7 @@ module esch_tb;
         end
       end
       CHECK_STATE: begin
+        slices[r.link].check_floor(r.ecid, data);
         if (r.low != 0 && slices[r.link].quiet(r.ecid) && qms[r.link].queued(r.ecid) == 0) begin
           slices[r.link].check_state(r.ecid, data, ticks, now_known && r.high != 0,
                                      r.sent_ticks + offset_low - SYNC_TICKS, ticks + offset_high);
@@ -1477,9 +1478,12 @@ module esch_tb;
     int gaps [LINKS];
     int quanta [LINKS];
     int longest [LINKS];
+    int long_low [LINKS];
+    int long_high [LINKS];
+    int long_depth [LINKS];
     real lowest;
     real rates [LINKS];
-    watchdog_cycles = 20000;
+    watchdog_cycles = 24000;
     bring_up();
     for (int l = 0; l < LINKS; l++) begin
       x[l] = pick_ecid(l, 0, ECIDS - 1);
@@ -1606,7 +1610,63 @@ module esch_tb;
     end
     cycles(1500);
     drain(4000);
+
+    // frames far longer than two quanta of 64 bytes, so that each command
+    // waits for several self-advances, with back-pressure on three links.
+    // The state word is read back while the E-CID is paused. Queues kept at
+    // one or two frames make every charge exact, and the floor check then
+    // holds the deficit and the tokens at 0 or above.
+    long_low = '{64, 64, 64, 64};
+    long_high = '{1500, 9000, 1500, 2100};
+    long_depth = '{1, 1, 3, 2};
+    for (int l = 0; l < LINKS; l++) begin
+      write_params(l, x[l], 16'hFFFF, 255, 0);
+    end
+    wait_cfg(4000);
+    deq_ready_percent[1] = 70;
+    deq_ready_percent[2] = 50;
+    deq_ready_percent[3] = 50;
+    for (int l = 0; l < LINKS; l++) begin
+      automatic int link = l;
+      automatic int ecid = x[l];
+      qms[l].readd_high = 0;
+      traffic(l, x[l], PROFILE_DEEP, long_depth[l], MIX_UNIFORM, long_low[l],
+              long_high[l]);
+      starve_bound[l] = 0;
+      running++;
+      fork
+        begin
+          floor_rounds(link, ecid, link == 3 ? 24 : 6);
+          running--;
+        end
+      join_none
+    end
+    while (running > 0) begin
+      cycles(1);
+    end
+    drain(6000);
     read_quiet_states(16);
+  endtask
+
+  // state reads of a busy E-CID while it is paused
+  task automatic floor_rounds(int l, int e, int rounds);
+    int previous;
+    for (int k = 0; k < rounds; k++) begin
+      cycles(random.range(10, 80));
+      previous = pause_accepted[l];
+      send_pause(l, e, 65535, 0);
+      while (pause_accepted[l] == previous) begin
+        cycles(1);
+      end
+      previous = pause_accepted[l];
+      cycles(40);
+      read_state(l, e);
+      cycles(random.range(10, 40));
+      send_pause(l, e, 0, 0);
+      while (pause_accepted[l] == previous) begin
+        cycles(1);
+      end
+    end
   endtask
 
   // many E-CIDs with one frame each
