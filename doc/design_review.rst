@@ -99,7 +99,7 @@ target.
      - ``ts_rst_n`` is synchronized into ``core_clk``. ``now`` holds during the
        reset and for a short time after it, and the first count after the
        release becomes the new reference.
-     - bench run ts_reset
+     - bench run core_reset (its time domain resets)
    * - R10
      - An E-CID shaped to 1 Gb/s with a 16 KB burst empties its tokens and is
        idle for 1.70 ms. An 18-bit refill time has wrapped, so it sees 22 us
@@ -175,7 +175,7 @@ target.
      - Every reset synchronizer has two plain stages after the two
        asynchronous ones, so assertion also reaches the logic on a clock
        edge.
-     - bench runs core_reset and ts_reset, and the clock-domain crossing
+     - bench run core_reset, and the clock-domain crossing
        check of sign-off (not run yet)
    * - S6
      - Every one-frame queue is in state bank 0. The masked write of each
