@@ -9,7 +9,7 @@ include flow/top.mk
 include scripts/checks.mk
 include tests/scan/scan.mk
 
-.PHONY: help ci lock function function-slice early early-slice early-top fourstate bench-figures-bad signoff
+.PHONY: help ci lock function function-slice early early-slice early-top fourstate bench-figures-bad seeds signoff
 
 help:
 	@echo "make ci         checks that run on every landing"
@@ -42,6 +42,10 @@ early: early-slice early-top
 
 fourstate:
 	bash tests/fourstate/run.sh
+
+# one_busy and one_frame over 50 seeds at both periods, outside CI
+seeds:
+	sh tests/seeds/run.sh
 
 ci: function function-slice slice-ci early check-floorplan-bad bench-figures-bad fourstate
 
