@@ -27,8 +27,8 @@ package esch_model_pkg;
   localparam int NOW_AGE = 8;
   localparam int TIME_HOLD = 16;
   localparam int PASS_LATENCY = 2;
-  localparam int WAKE_TICKS = 16;
-  localparam int WAKE_BOUND = 5140;
+  localparam int WAKE_TICKS = 1024;
+  localparam int WAKE_BOUND = 5550;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int TS_RESET_TICKS = 4;
 
@@ -42,8 +42,9 @@ package esch_model_pkg;
   localparam int WITHDRAW_WINDOW = 30;
 
   // an E-CID that may have been taken out while waiting for tokens returns
-  // within the wake-up bound of its tokens covering the head and of its last
-  // answer, which the bench allows this many cycles to arrive
+  // within the wake-up bound of its tokens covering the head, and is taken
+  // out only once its answers have arrived, which the bench allows this many
+  // cycles
   localparam int WAKE_ANSWER_CYCLES = 64;
 
   // the bench allows an answer's correction, head length and count this many
@@ -1041,9 +1042,9 @@ package esch_model_pkg;
       return sum;
     endfunction
 
-    // the slice may take an E-CID out of the order of service while its
-    // tokens fall short of its head length by more than 16 ticks of refill.
-    // The bench notes every cycle in which it cannot rule that out.
+    // the slice takes an E-CID out of the order of service while its tokens
+    // fall short of its head length by more than 1,024 ticks of refill. The
+    // bench notes every cycle in which it cannot rule that out.
     function bit may_wait(int e, int at_cycle);
       longint head;
       longint rate;

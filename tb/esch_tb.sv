@@ -3,7 +3,7 @@
 module esch_tb;
   import esch_model_pkg::*;
 
-  localparam int CHAINS = 39;
+  localparam int CHAINS = 55;
   localparam int META_BITS = 640;
   localparam real TS_PERIOD = 6.4;
 
@@ -3142,10 +3142,10 @@ module esch_tb;
   // review case S1: every E-CID of link 0 but one is backlogged and shaped
   // far below one frame per run, and the last one is deep and unshaped, so
   // the shaped E-CIDs must give up the decision slots. 1 Mb/s is below the
-  // rate unit (1/128 byte per tick, 9.8 Mb/s), so they get the lowest rate
-  // field above 0. The other links hold E-CIDs whose tokens cover a frame
-  // within the run, by timer or by the background pass, and the bench
-  // measures the delay from covering to the next command.
+  // rate unit (1/128 byte per tick, 9.77 Mb/s), so they get the lowest rate
+  // above 0. On links 1 and 2 the refill needs more than 1,024 ticks for a
+  // frame, so those E-CIDs are taken out and woken, and on link 3 it needs
+  // less. The bench measures the delay from covering to the next command.
 
   localparam real WAKE_RATE = 0.99;
   localparam int WAKE_SLACK = 512;
@@ -3213,7 +3213,7 @@ module esch_tb;
         write_params(0, e, 1, 1, 0);
       end
     end
-    rates = '{1, 16'h0010, 16'h0004, 16'h0020};
+    rates = '{1, 16'h0007, 16'h0004, 16'h0020};
     number = '{0, 24, 24, 40};
     for (int l = 1; l < LINKS; l++) begin
       for (int k = 0; k < number[l]; k++) begin
