@@ -7,6 +7,9 @@ module esch_tb;
   localparam int META_BITS = 640;
   localparam real TS_PERIOD = 6.4;
 
+  // required rate of the throughput runs
+  localparam real REQUIRED_RATE = 0.99;
+
   // clocks and resets
   real core_period = 1.111;
   real high_time = 0.555;
@@ -1676,8 +1679,6 @@ module esch_tb;
   // leaf word (links 0 and 3), every E-CID of one leaf word (link 1) and
   // two E-CIDs in each of 32 leaf words (link 2)
 
-  localparam real FRAME_RATE = 0.99;
-
   task automatic run_one_frame();
     int word;
     int first;
@@ -1718,9 +1719,9 @@ module esch_tb;
     print_figure("one_frame_word_frames_per_cycle", rates[1]);
     print_figure("one_frame_pairs_frames_per_cycle", rates[2]);
     for (int l = 0; l < LINKS; l++) begin
-      if (rates[l] < FRAME_RATE) begin
+      if (rates[l] < REQUIRED_RATE) begin
         fail($sformatf("link %0d: %0.3f one-frame commands per cycle, required %0.2f", l, rates[l],
-                       FRAME_RATE));
+                       REQUIRED_RATE));
       end
     end
 
@@ -1813,9 +1814,9 @@ module esch_tb;
              rates[1], rates[2], rates[3]);
     print_figure("one_bank_decisions_per_cycle", lowest);
     for (int l = 0; l < LINKS; l++) begin
-      if (rates[l] < FRAME_RATE) begin
+      if (rates[l] < REQUIRED_RATE) begin
         fail($sformatf("link %0d: %0.3f decisions per cycle with every E-CID in state bank %0d, required %0.2f",
-                       l, rates[l], bank[l], FRAME_RATE));
+                       l, rates[l], bank[l], REQUIRED_RATE));
       end
     end
     while (eff_ticks < idle_reads[0][0].sent_ticks + REFILL_INTERVAL + 128) begin
@@ -3147,7 +3148,6 @@ module esch_tb;
   // frame, so those E-CIDs are taken out and woken, and on link 3 it needs
   // less. The bench measures the delay from covering to the next command.
 
-  localparam real WAKE_RATE = 0.99;
   localparam int WAKE_SLACK = 512;
   localparam int WAKE_LENGTH = 64;
 
@@ -3262,9 +3262,9 @@ module esch_tb;
     $display("commands per cycle on link 0 with %0d shaped E-CIDs backlogged: %0.3f", ECIDS - 1,
              measured[0]);
     print_figure("token_wakeup_commands_per_cycle", measured[0]);
-    if (measured[0] < WAKE_RATE) begin
+    if (measured[0] < REQUIRED_RATE) begin
       fail($sformatf("link 0: %0.3f commands per cycle for the unshaped E-CID among %0d shaped ones, required %0.2f",
-                     measured[0], ECIDS - 1, WAKE_RATE));
+                     measured[0], ECIDS - 1, REQUIRED_RATE));
     end
     while (eff_ticks < wake_stamp + 2 * 2048 + 512) begin
       cycles(64);
