@@ -1,7 +1,7 @@
 Top on the routed slice of the current RTL (r22)
 ================================================
 
-Run r22 took the top from synthesis to GDS on the views and layout of the
+Run r22 took the top from synthesis to detailed routing on the views of the
 routed slice of the current slice RTL (commit 146f2c3), with the flow of
 commit 289dd09 and ``TOP_THREADS=4``: ``make <build>/groute.odb`` and then
 ``make top-gds`` in a build of its own, with ``TOP_SLICE_LEF``,
@@ -89,11 +89,30 @@ Stages
      - +5.1
      - -20.0 (SS), -17.4 (FF)
      - no overflow, 1,583 hold buffers (30 ps margin), TNS 0
-   * - detailed route
+   * - detailed route, stopped
      - not read
      - not read
-     - markers 6,292, 1,766, 1,258, 53, 26, 26, 13, 13, 11, 11, 9 in the
-       first eleven passes (2 h 5 min to that point, 16.1 GB at most)
+     - markers 6,292, 1,766, 1,258, 53, 26, 26, 13, 13, 12, 11, 11, 9, 9,
+       6, 6, 5, 5, 5, 5, 5, 5 over 21 passes, stopped after 2 h 23 min (16.1
+       GB at most)
+
+The detailed route stopped converging at 5 markers, and it was stopped
+after six passes without progress. All five lie at the edges of macros
+(``droute_drc.rpt-20.rpt``)::
+
+   violation type: Short
+   	srcs: net:_05410_ inst:u_slice1
+   violation type: Short
+   	srcs: net:_05116_ inst:u_slice1
+   violation type: Metal Spacing
+   	srcs: inst:u_pause.u_bank0.u_ram.u_ram net:net7341
+
+Three markers lie at slice 1's edge, where two nets short to the slice's
+obstruction and one of them also breaks spacing. The routed slice's LEF draws
+that obstruction from 1.093 um to 109.517 um of its height, where the placed
+slice's LEF stopped at 2.137 um and 109.2 um. The other two are spacing
+markers of one net at tracker memory 0. These nets need room off the
+obstructions before the next route.
 
 No slew violator was left at global route. The hold misses there are shift
 paths between scan flops on different branches, such as
@@ -144,8 +163,8 @@ global route, because its sign-off was not reached.
 Not run
 -------
 
-The detailed route had not finished when the work stopped, so the final
-stage, the GDS, the sign-off run
+The detailed route did not finish, so the final stage, the GDS, the sign-off
+run
 (``signoff run signoff/esch.toml --only placement,macros,grid,routing,antenna,ir,lvs,parasitics,slack,clocks,electrical``),
 ``make clock-tree`` and flat timing were not run on r22, and none of its
 routed figures exist. The scan hold run was made on the placed databases of

@@ -255,11 +255,11 @@ with taps, without macros.
    * - r22
      - top, routed views of the current slice
      - 146f2c3 (flow 289dd09)
-     - detailed route (see record)
+     - detailed route, stopped at 5 markers
      - +5.1 (global route)
      - 0 (global route)
      - -17.4 (FF, global route)
      - 0
-     - see record
+     - 5 router markers, not converging
      - not read
      - r22_top_route.rst

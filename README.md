@@ -26,8 +26,9 @@ hold at FF from -13.5 ps to -1.2 ps. Run r22 rebuilt the top on the routed
 slice of the current RTL with the scan inputs taken out of functional setup,
 the SDC sourced again on each stage's wires and every clock branch balanced
 on global-route wires: at global route its setup is +5.1 ps at SS and its
-registers arrive within 46.0 ps, and its sign-off is not yet run (see its
-record). Every miss is listed in `signoff/pending`.
+registers arrive within 46.0 ps. Its detailed route stopped at 5 router
+markers at the edges of slice 1 and a tracker memory, so its sign-off is not
+yet run (see its record). Every miss is listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -100,8 +101,10 @@ Open (each with its figure in `signoff/pending` or in the table above):
   and 5 clock pins over the clock slew limit, and its tree spread 155 ps over
   the top's registers. Run r22 carries the fixes (functional false path on
   the scan inputs with the scan hold run as its proof, the SDC sourced again
-  on each stage's wires, branch balance on global-route wires), and its
-  sign-off is still to be run.
+  on each stage's wires, branch balance on global-route wires). Its
+  detailed route stopped at 5 markers where nets meet the routed slice's
+  wider obstruction and a tracker memory, and its sign-off is still to be
+  run.
 - The top's LVS: the reserved dequeue bits are shorted because the slice of
   run r10 drives them from one tie net. The slice flow gives each port its
   own tie cell since commit daf7242, which waits for a routed slice.
