@@ -160,6 +160,18 @@ global route, because its sign-off was not reached.
      - not measured; the slice's view alone spans 118.0 ps of tree delay at
        SS, so the check's 111 ps will not be met by the top
 
+Early sign-off run
+------------------
+
+``signoff run signoff/esch.toml --early build/esch/groute.odb -j 4`` on r22's
+global-routed database holds the new exception to the constraint checks
+(ideal clocks, no parasitics)::
+
+   PASS  exceptions   3 of 3 items passed, 58 s
+   PASS  constrained  19 of 19 items passed, 58 s
+   PASS  sdc          21 of 21 items passed, 61 s
+   figures: timed_endpoints=11846 exceptions=11 excepted_endpoints=284 max_delays_ns=6.111
+
 Not run
 -------
 
