@@ -23,7 +23,8 @@ the routed slice with the scan inputs taken out of functional setup, the SDC
 sourced again on each stage's wires and every clock branch balanced on
 global-route wires (run r22): at global route its setup is +5.1 ps at SS, hold
 -17.4 ps at FF on shift paths, and its registers arrive within 46.0 ps. Its
-detailed route had not ended when this revision was recorded.
+detailed route stopped at 5 router markers at the edges of slice 1 and a
+tracker memory, so its sign-off is not yet run.
 The first full pass (runs r10 to r19) was built from the slice RTL of commit
 0008a0a. Every miss is listed in `signoff/pending`.
 
@@ -107,8 +108,9 @@ Open (each with its figure in `signoff/pending` or in the table above):
 - The top's routed timing, clocks, slew and LVS: run r19's misses (setup
   -92.1 ps from the scan inputs into the south slices, 5 slew pins, 5 clock
   pins over 60 ps at TT, 155 ps of spread over the top's registers) are
-  fixed at global route in run r22, whose detailed route, sign-off run and
-  clock arrival check are not yet done. Its hold at FF is -17.4 ps at global
+  fixed at global route in run r22. Its detailed route stopped at 5 markers
+  where nets meet the routed slice's wider obstruction and a tracker memory,
+  so its sign-off run and clock arrival check are not yet done. Its hold at FF is -17.4 ps at global
   route, on shift paths behind the fan-out clock gate, whose branch root
   needs a buffer beside the gate. The slice's own view spans 118.0 ps of
   tree delay at SS, so the 111 ps spread across both levels needs a tighter
