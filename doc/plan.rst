@@ -1058,8 +1058,14 @@ The pass of run r27 chose its bank in the cycle of the pop that it could hold
 and placed at -928 ps. The pass of this revision registers its choice a cycle
 ahead, and run r32a placed the slice at -22.3 ps and 53.0% utilization. Run
 r26 held the active flags in flops and the waiting flags in the leaf memory
-(S3 and S1) and was not taken (see `Open cases`_). The freeze is not
-declared again yet.
+(S3 and S1) and was not taken (see `Open cases`_), nor was the trial of run
+r32b, which kept a register per leaf word (57.3% utilization and -244.0 ps
+at placement).
+
+The RTL is frozen again at commit d0aea77, with review cases S3 and S1 open.
+Both trials that met S3 and S1 broke the slice outline and its placed
+timing, so the slices of runs r33 and later are built from this RTL, and the
+two rates stand as listed misses (`Open cases`_).
 
 The slice outline is fixed from the measured areas of the routed slice (run
 r10): 7,035 um2 of standard cells with taps, clock tree and repair buffers,

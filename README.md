@@ -28,7 +28,8 @@ This revision's slice RTL adds the background pass of review case S6 (run
 r32a: one_bank 0.996 to 0.997 decisions per cycle, placed at -22.3 ps and
 53.0%), so its slice is not yet routed, and review cases S3 and S1 remain
 open (a third trial, run r32b, reached 1.000 for S1 but placed at -244.0 ps
-and 57.3%). RTL freeze is therefore not declared again. Every miss is
+and 57.3%). The RTL is frozen again at commit d0aea77 with S3 and S1 open
+as listed misses. Every miss is
 listed in `signoff/pending`.
 
 ## Targets and measured results
@@ -114,7 +115,8 @@ Open (each with its figure in `signoff/pending` or in the table above):
   (E-CIDs without tokens, 0.012 commands per cycle). The trial of run r26
   reached 0.997 and 1.000 but placed at -1,173 ps and 61.5% utilization;
   that of run r32b reached 1.000 for S1 and 0.943 to 0.976 for S3 and placed
-  at -244.0 ps and 57.3%. RTL freeze is not declared again.
+  at -244.0 ps and 57.3%. Both broke the slice outline and its placed
+  timing, so the RTL is frozen at commit d0aea77 with these two open.
 - one_bank fails at seed 2 at 1.0667 ns, outside CI, on this RTL as on the
   one before it: E-CID 371 of link 1 gets no command for 6,001 cycles, for a
   cause not yet found.
