@@ -60,9 +60,12 @@ seeds:
 	sh tests/seeds/run.sh
 
 # CI runs four lanes side by side, each at a fixed thread count: the bench at
-# each level, and the slice's flow with the early runs after it. Each lane
-# logs to build/ci/lanes and prints its log when it fails.
+# each level, and the slice's flow with the checks and early runs after it,
+# which run side by side once the placed slice exists. Each lane logs to
+# build/ci/lanes and prints its log when it fails. The top's mutants are the
+# longest part, so its lane gets the threads that the short lane leaves.
 CI_THREADS ?= 4
+CI_FUNCTION_THREADS ?= 6
 CI_LANES = ci-function ci-function-slice ci-flow ci-small
 .PHONY: ci $(CI_LANES)
 
@@ -81,10 +84,15 @@ $(1):
 	  fi
 endef
 
-$(eval $(call ci_lane,ci-function,function FUNCTION_THREADS=$(CI_THREADS)))
+$(eval $(call ci_lane,ci-function,function FUNCTION_THREADS=$(CI_FUNCTION_THREADS)))
 $(eval $(call ci_lane,ci-function-slice,function-slice FUNCTION_THREADS=$(CI_THREADS)))
-$(eval $(call ci_lane,ci-flow,slice-ci check-floorplan-bad early NUM_CORES=$(CI_THREADS)))
+$(eval $(call ci_lane,ci-flow,ci-flow-steps NUM_CORES=$(CI_THREADS)))
 $(eval $(call ci_lane,ci-small,bench-figures-bad fourstate))
+
+.PHONY: ci-flow-steps
+ci-flow-steps:
+	$(MAKE) --no-print-directory $(SLICE_BUILD)/dplace.odb
+	$(MAKE) --no-print-directory -j 4 -k -Otarget slice-ci check-floorplan-bad early-slice early-top
 
 # sign-off
 # Every level is built from its sources to GDS, then judged. A step that fails

@@ -24,11 +24,13 @@ SLICE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(SLICE_DONT_USE)"
 
 # A stamp file lists the checksums of a step's inputs and is rewritten only
-# when they change, so steps rerun on content and not on dates.
+# when they change, so steps rerun on content and not on dates. Each make
+# writes its own temporary file, because CI evaluates one stamp from several
+# makes at once.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ md5sum $(abspath $(2)) | sed 's|$(PROJECT_ROOT)/||'; echo '$(3)'; } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@{ md5sum $(abspath $(2)) | sed 's|$(PROJECT_ROOT)/||'; echo '$(3)'; } > $(1).new.$$$$
+	@if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 endef
 
 .PHONY: FORCE
