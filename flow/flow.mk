@@ -29,8 +29,8 @@ SLICE_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # makes at once.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ md5sum $(abspath $(2)) | sed 's|$(PROJECT_ROOT)/||'; echo '$(3)'; } > $(1).new.$$$$
-	@if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
+	@new=$(1).new.$$$$; { md5sum $(abspath $(2)) | sed 's|$(PROJECT_ROOT)/||'; echo '$(3)'; } > $$new; \
+	  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 .PHONY: FORCE
