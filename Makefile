@@ -8,6 +8,7 @@ include flow/flow.mk
 include flow/top.mk
 include scripts/checks.mk
 include tests/scan/scan.mk
+include flow/handoff.mk
 
 .PHONY: help ci lock function function-slice early early-slice early-top fourstate bench-figures-bad signoff
 

@@ -14,7 +14,12 @@ set tree_built [expr {$source_stage ni {dplace repair}}]
 if {$tree_built} {
   set ::clock_tree_built 1
 }
-esch_read_sdc constraints/esch_slice.sdc
+# Rev B's views are written from its own constraints.
+if {[info exists ::env(ESCH_ABSTRACT_SDC)]} {
+  esch_read_sdc $::env(ESCH_ABSTRACT_SDC)
+} else {
+  esch_read_sdc constraints/esch_slice.sdc
+}
 esch_set_rc
 if {$tree_built} {
   set_propagated_clock [all_clocks]

@@ -1,0 +1,29 @@
+source flow/handoff/common.tcl
+set corner $::env(ESCH_CORNER)
+set out $::env(ESCH_HANDOFF_DIR)
+set work $::env(ESCH_HANDOFF_WORK)
+
+handoff_open esch $corner
+handoff_require_views
+
+# The top's SDC sets the inputs' driving cell for its own sign-off, and
+# write_timing_model would count that driver into every arc, where the chip
+# adds its own. The view is written from a run-time copy without that line.
+set sdc $::env(ESCH_SDC)
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+set removed [regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text]
+if {$removed != 1} {
+  error "$sdc holds $removed set_driving_cell commands where one was expected"
+}
+set copy $work/esch_model_$corner.sdc
+set channel [open $copy w]
+puts -nonewline $channel $text
+close $channel
+
+handoff_read_timing $copy
+write_timing_model -library_name esch_$corner $out/esch_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/esch.lef
+}
