@@ -181,7 +181,7 @@ define handoff_check
 	  $(HANDOFF_OPENROAD) flow/handoff/check.tcl
 endef
 
-.PHONY: handoff-check
+.PHONY: handoff-check handoff-check-bad
 handoff-check:
 	@mkdir -p $(HANDOFF_WORK)
 	@status=0; for run in layout:slow $(foreach check,slice top model,$(foreach corner,$(HANDOFF_CORNERS),$(check):$(corner))); do \
@@ -189,3 +189,16 @@ handoff-check:
 	  ( $(call handoff_check,$$check,$$corner,$(HANDOFF_DIR)) ) > $$log 2>&1 || status=1; \
 	  grep -E '^(ok |FAIL |handoff check )' $$log || { tail -5 $$log; status=1; }; \
 	done; exit $$status
+
+# The bad case renames one slice pin in the LEF, drops one net from the top's
+# slow SPEF and sets a clock period of a tenth in the block's SDC. The layout
+# check must reject the pin, the model check the pin and the path, and the
+# top's check the net.
+HANDOFF_BAD_DIR = $(PROJECT_ROOT)/build/handoff/$(HANDOFF_REV)_bad
+
+handoff-check-bad:
+	sh $(PROJECT_ROOT)/tests/cases/handoff_bad_views.sh $(HANDOFF_DIR) $(HANDOFF_BAD_DIR)
+	$(call expect_failure,$(call handoff_check,layout,slow,$(HANDOFF_BAD_DIR)),$(HANDOFF_WORK)/check_bad_layout.log,^FAIL layout: [0-9]+ of [0-9]+ pins of the top.s esch_slice differ)
+	$(call expect_failure,$(call handoff_check,model,slow,$(HANDOFF_BAD_DIR)),$(HANDOFF_WORK)/check_bad_model.log,^FAIL esch_slice: pins only in the LEF: pb_deq_valid_renamed)
+	@grep -E '^FAIL esch_slow.lib: max path .* arrives at' $(HANDOFF_WORK)/check_bad_model.log || { echo "the model check missed the short period"; exit 1; }
+	$(call expect_failure,$(call handoff_check,top,slow,$(HANDOFF_BAD_DIR)),$(HANDOFF_WORK)/check_bad_top.log,^FAIL esch: esch_slow.spef leaves 1 drivers with loads unannotated)
