@@ -191,8 +191,9 @@ handoff-check:
 	done; exit $$status
 
 # The bad case renames one slice pin in the LEF, drops one net from the top's
-# slow SPEF and sets a clock period of a tenth in the block's SDC. The layout
-# check must reject the pin, the model check the pin and the path, and the
+# slow SPEF, sets a clock period of a tenth in the block's SDC and a latest
+# clock insertion of 1 ps in the block's slow view. The layout check must
+# reject the pin, the model check the pin, the path and the insertion, and the
 # top's check the net.
 HANDOFF_BAD_DIR = $(PROJECT_ROOT)/build/handoff/$(HANDOFF_REV)_bad
 
@@ -201,4 +202,6 @@ handoff-check-bad:
 	$(call expect_failure,$(call handoff_check,layout,slow,$(HANDOFF_BAD_DIR)),$(HANDOFF_WORK)/check_bad_layout.log,^FAIL layout: [0-9]+ of [0-9]+ pins of the top.s esch_slice differ)
 	$(call expect_failure,$(call handoff_check,model,slow,$(HANDOFF_BAD_DIR)),$(HANDOFF_WORK)/check_bad_model.log,^FAIL esch_slice: pins only in the LEF: pb_deq_valid_renamed)
 	@grep -E '^FAIL esch_slow.lib: max path .* arrives at' $(HANDOFF_WORK)/check_bad_model.log || { echo "the model check missed the short period"; exit 1; }
+	@grep -E '^FAIL esch_slow.lib: core_clk rise clock tree path from [0-9.]+ ps \(min\) to 1.0 ps' $(HANDOFF_WORK)/check_bad_model.log || \
+	  { echo "the model check missed the clock insertion"; exit 1; }
 	$(call expect_failure,$(call handoff_check,top,slow,$(HANDOFF_BAD_DIR)),$(HANDOFF_WORK)/check_bad_top.log,^FAIL esch: esch_slow.spef leaves 1 drivers with loads unannotated)

@@ -173,6 +173,38 @@ proc check_pins {master_name lib_file} {
   }
 }
 
+# The earliest clock insertion of a view must not exceed its latest, rise and
+# fall alike.
+proc check_tree_paths {lib_file} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set faults 0
+  foreach clock {core_clk ts_clk} {
+    if {![regexp -indices "pin\\(\"$clock\"\\)" $text where]} continue
+    set section [string range $text [lindex $where 0] end]
+    set section [string range $section 0 [string first "\n    pin(" $section 1]]
+    foreach edge {rise fall} {
+      foreach side {min max} {
+        set pattern "${side}_clock_tree_path;.*?cell_${edge}\\(scalar\\)\[^v\]*values\\(\"(\[-0-9.\]+)\"\\)"
+        if {![regexp $pattern $section -> tree($side)]} {
+          fail "[file tail $lib_file]: $clock has no $side clock tree path for $edge"
+          incr faults
+          continue
+        }
+      }
+      if {[info exists tree(min)] && [info exists tree(max)] && $tree(min) > $tree(max)} {
+        fail [format "%s: %s %s clock tree path from %.1f ps (min) to %.1f ps (max)" [file tail $lib_file] $clock $edge $tree(min) $tree(max)]
+        incr faults
+      }
+      array unset tree
+    }
+  }
+  if {!$faults} {
+    pass "[file tail $lib_file]: clock tree paths run from min to max"
+  }
+}
+
 # ports of a netlist's module, as Verilog declarations
 proc module_ports {netlist module} {
   set channel [open $netlist]
@@ -284,6 +316,8 @@ switch $check {
     read_liberty -corner $corner [view esch_$corner.lib]
     check_pins esch_slice [view esch_slice_$corner.lib]
     check_pins esch [view esch_$corner.lib]
+    check_tree_paths [view esch_slice_$corner.lib]
+    check_tree_paths [view esch_$corner.lib]
 
     set ports [module_ports [view esch.v] esch]
     set wrapper $::env(ESCH_HANDOFF_WORK)/esch_chip.v

@@ -1,7 +1,8 @@
 #!/bin/sh
-# Builds a copy of a hand-off folder with three faults for the load checks:
+# Builds a copy of a hand-off folder with four faults for the load checks:
 # slice pin pb_deq_valid renamed in the LEF, the first net of the top's slow
-# SPEF dropped, and core_clk at a tenth of its period in the block's SDC.
+# SPEF dropped, core_clk at a tenth of its period in the block's SDC, and the
+# latest clock insertion of the block's slow view set to 1 ps.
 set -e
 good=$1
 bad=$2
@@ -25,3 +26,8 @@ rm "$bad/esch.func.sdc"
 awk '/^create_clock -name core_clk/ { for (i = 1; i <= NF; i++) if ($(i - 1) == "-period") $i = $i / 10 } { print }' \
   "$good/esch.func.sdc" > "$bad/esch.func.sdc"
 grep '^create_clock -name core_clk' "$bad/esch.func.sdc"
+
+rm "$bad/esch_slow.lib"
+awk '/timing_type : max_clock_tree_path/ { late = 1 } late && /values\(/ { sub(/values\("[-0-9.]+"\)/, "values(\"1.0\")"); late = 0 } { print }' \
+  "$good/esch_slow.lib" > "$bad/esch_slow.lib"
+grep -A3 'max_clock_tree_path' "$bad/esch_slow.lib" | grep -q 'values("1.0")'
