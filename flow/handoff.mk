@@ -205,3 +205,14 @@ handoff-check-bad:
 	@grep -E '^FAIL esch_slow.lib: core_clk rise clock tree path from [0-9.]+ ps \(min\) to 1.0 ps' $(HANDOFF_WORK)/check_bad_model.log || \
 	  { echo "the model check missed the clock insertion"; exit 1; }
 	$(call expect_failure,$(call handoff_check,top,slow,$(HANDOFF_BAD_DIR)),$(HANDOFF_WORK)/check_bad_top.log,^FAIL esch: esch_slow.spef leaves 1 drivers with loads unannotated)
+
+# tables of the integration notes
+# The chain table is traced on the hand-off's databases by the scan netlist
+# script, and the tables name the hand-off's run.
+INTEGRATION_RUN ?= r35
+.PHONY: integration-tables
+integration-tables:
+	$(MAKE) --no-print-directory scan-top-netlist SCAN_SLICE_DB=$(HANDOFF_SLICE:$(PROJECT_ROOT)/%=%)/6_final.odb \
+	  SCAN_TOP_DB=$(HANDOFF_TOP:$(PROJECT_ROOT)/%=%)/6_final.odb
+	cd $(PROJECT_ROOT) && python3 scripts/integration_tables.py $(INTEGRATION_RUN) $(HANDOFF_DIR) \
+	  $(SCAN_BUILD)/esch.6_final/chains.txt doc
