@@ -191,10 +191,10 @@ handoff-check:
 	done; exit $$status
 
 # The bad case renames one slice pin in the LEF, drops one net from the top's
-# slow SPEF, sets a clock period of a tenth in the block's SDC and a latest
-# clock insertion of 1 ps in the block's slow view. The layout check must
-# reject the pin, the model check the pin, the path and the insertion, and the
-# top's check the net.
+# slow SPEF, sets a clock period of a tenth and a load on a missing port in the
+# block's SDC, and a latest clock insertion of 1 ps in the block's slow view.
+# The layout check must reject the pin, the model check the pin, the path and
+# the insertion, and the top's check the net and the port.
 HANDOFF_BAD_DIR = $(PROJECT_ROOT)/build/handoff/$(HANDOFF_REV)_bad
 
 handoff-check-bad:
@@ -205,6 +205,8 @@ handoff-check-bad:
 	@grep -E '^FAIL esch_slow.lib: core_clk rise clock tree path from [0-9.]+ ps \(min\) to 1.0 ps' $(HANDOFF_WORK)/check_bad_model.log || \
 	  { echo "the model check missed the clock insertion"; exit 1; }
 	$(call expect_failure,$(call handoff_check,top,slow,$(HANDOFF_BAD_DIR)),$(HANDOFF_WORK)/check_bad_top.log,^FAIL esch: esch_slow.spef leaves 1 drivers with loads unannotated)
+	@grep -E '^FAIL esch: esch.func.sdc names 1 objects that the netlist lacks' $(HANDOFF_WORK)/check_bad_top.log || \
+	  { echo "the top's check missed the missing port"; exit 1; }
 
 # tables of the integration notes
 # The chain table is traced on the hand-off's databases by the scan netlist

@@ -133,6 +133,34 @@ proc check_parasitics {level spef} {
   }
 }
 
+# Each mode's SDC must name only objects of the netlist. The functional one is
+# also timed, with the parasitics read again after it as in the flow.
+proc check_constraints {level spef} {
+  foreach mode {func shift} {
+    set sdc [view $level.$mode.sdc]
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $sdc} message]
+    set text [sta::redirect_string_end]
+    set misses [regexp -all -line {^.*(not found|matched no|matches no).*$} $text]
+    if {$failed || $misses} {
+      fail "$level: [file tail $sdc] names $misses objects that the netlist lacks [expr {$failed ? $message : {}}]"
+      puts [join [lrange [split $text "\n"] 0 9] "\n"]
+      continue
+    }
+    if {$mode ne "func"} {
+      pass "$level: [file tail $sdc] names only objects of the netlist"
+      continue
+    }
+    read_spef $spef
+    set slacks {}
+    foreach side {max min} {
+      lappend slacks [get_property [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0] slack]
+    }
+    pass [format "%s: %s names only objects of the netlist, worst setup %.1f ps and hold %.1f ps at %s" \
+      $level [file tail $sdc] {*}$slacks $::corner]
+  }
+}
+
 # The LEF's signal pins and the Liberty view's ports must name the same bits.
 proc check_pins {master_name lib_file} {
   set master [[ord::get_db] findMaster $master_name]
@@ -295,6 +323,7 @@ switch $check {
     link_design esch_slice
     check_linked esch_slice
     check_parasitics esch_slice [view esch_slice_$corner.spef]
+    check_constraints esch_slice [view esch_slice_$corner.spef]
   }
   top {
     read_platform_lefs
@@ -305,6 +334,7 @@ switch $check {
     link_design esch
     check_linked esch
     check_parasitics esch [view esch_$corner.spef]
+    check_constraints esch [view esch_$corner.spef]
   }
   model {
     # LEF and Liberty of both levels, and one path through the block's model

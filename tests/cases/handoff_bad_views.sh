@@ -1,8 +1,9 @@
 #!/bin/sh
-# Builds a copy of a hand-off folder with four faults for the load checks:
+# Builds a copy of a hand-off folder with five faults for the load checks:
 # slice pin pb_deq_valid renamed in the LEF, the first net of the top's slow
-# SPEF dropped, core_clk at a tenth of its period in the block's SDC, and the
-# latest clock insertion of the block's slow view set to 1 ps.
+# SPEF dropped, core_clk at a tenth of its period in the block's SDC, a load
+# on a port that the block lacks in the same SDC, and the latest clock
+# insertion of the block's slow view set to 1 ps.
 set -e
 good=$1
 bad=$2
@@ -25,6 +26,7 @@ test "$(grep -c '^\*D_NET' "$bad/esch_slow.spef")" -eq "$(( $(grep -c '^\*D_NET'
 rm "$bad/esch.func.sdc"
 awk '/^create_clock -name core_clk/ { for (i = 1; i <= NF; i++) if ($(i - 1) == "-period") $i = $i / 10 } { print }' \
   "$good/esch.func.sdc" > "$bad/esch.func.sdc"
+echo 'set_load -pin_load 5.0 [get_ports {pb0_deq_valid_renamed}]' >> "$bad/esch.func.sdc"
 grep '^create_clock -name core_clk' "$bad/esch.func.sdc"
 
 rm "$bad/esch_slow.lib"
