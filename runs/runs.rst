@@ -384,3 +384,14 @@ with taps, without macros.
      - not run
      - 8,642 (cells and taps)
      - r32_slice_rtl_trial.rst
+   * - r35
+     - both levels, hand-off views of Rev A
+     - layouts of r31 (slice) and r29 (top)
+     - hand-off views but the block's GDS, load checks
+     - -78.8 (top on r31's slice views), +10.1 (slice)
+     - not read
+     - -0.6 (FF, top on r31's slice views), +7.3 (FF, slice)
+     -
+     - not run
+     - not read
+     - r35_handoff_reva.rst
