@@ -41,11 +41,24 @@ typical views are in order::
    FAIL esch_fast.lib: core_clk rise clock tree path from 329.5 ps (min) to 252.8 ps (max)
 
 Its fall edge reads 233.9 to 263.3 ps. A timing session on the top's
-database with the same fast views and SDC read the latency of the top's own
-registers from 313.1 ps and of the slices' registers up to 506.7 ps
-(``report_clock_latency``), so neither figure of the rise is the tree's. The
-cause inside ``write_timing_model`` was not found, and the check stays
-failed until the view is written again.
+database with the same fast views and SDC (``report_clock_latency``) read::
+
+      min     max
+    313.1         network latency u_pass.stage1_data[471]$_DFF_P_/CLK
+            265.4 network latency u_slice3/core_clk
+      0.0   241.3 internal clock latency
+   ---------------
+    313.1   506.7 latency
+
+and at the slow corner 492.2, 407.1 and 305.2 ps (712.3 ps in all). The
+view's latest figure is the latency to the slices' clock pins without the
+late derate at both corners (265.4 / 1.05 = 252.8 ps, 407.1 / 1.05 =
+387.7 ps), so ``write_timing_model`` takes those pins as the tree's ends and
+leaves out the slices' own trees. At FF the pins are reached before the top's
+registers, and the view's earliest figure, which lies near the top's
+earliest register without the early derate (313.1 / 0.95 = 329.6 ps), comes
+out larger. Its earliest figure at SS (346.8 ps) was not explained. The check
+stays failed until the views are written with the slices' trees.
 
 While the integration notes were written, the power list of run r29's drop
 analysis was found to give ``u_slice0`` to ``u_slice3`` 0.0 W, so the top's
