@@ -1019,6 +1019,20 @@ package esch_model_pkg;
              - recent_gains(e, at_cycle - CORRECTION_DELAY, 1'b1);
     endfunction
 
+    // the most turns that the E-CID can need before its deficit covers its
+    // head length again. Charges of a short head answered with long frames
+    // can leave the deficit several quanta below zero, and each turn adds one.
+    function int turns_needed(int e, int at_cycle);
+      longint short;
+      int quantum;
+      quantum = quantum_at_enq[e];
+      if (!deficit_known[e] || quantum <= 0) begin
+        return 1;
+      end
+      short = longint'(head_high(e, at_cycle)) - deficit_low(e, at_cycle);
+      return short <= quantum ? 1 : int'((short + quantum - 1) / quantum);
+    endfunction
+
     // the largest head length that a decision in this cycle may compare
     function int head_high(int e, int at_cycle);
       int value;

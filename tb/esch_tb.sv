@@ -869,20 +869,24 @@ module esch_tb;
     end
   endfunction
 
+  // An E-CID whose deficit is short by several quanta may wait a turn for
+  // each, so the bound is taken once for every turn that it can need.
   function automatic void check_starvation();
     int e;
+    int turns;
     for (int l = 0; l < LINKS; l++) begin
       if (starve_bound[l] > 0) begin
         foreach (watch_list[l][k]) begin
           e = watch_list[l][k];
+          turns = slices[l].turns_needed(e, cycle);
           if (qms[l].queued(e) > 0 && slices[l].active[e] && slices[l].outstanding[e] == 0
               && slices[l].pause_state[e] == PAUSE_NONE && slices[l].surely_free(e)
               && param_rate(slices[l].params[e]) >= 16'h4000
               && param_burst(slices[l].params[e]) >= 16384
               && !slices[l].may_wait(e, cycle)
-              && deq_ready_cycles[l] - served_mark[l][e] > starve_bound[l]) begin
-            fail($sformatf("link %0d: E-CID %0d is active, free and backlogged but had no command for %0d cycles",
-                           l, e, deq_ready_cycles[l] - served_mark[l][e]));
+              && deq_ready_cycles[l] - served_mark[l][e] > longint'(starve_bound[l]) * turns) begin
+            fail($sformatf("link %0d: E-CID %0d is active, free and backlogged but had no command for %0d cycles, with at most %0d turns needed to restore its deficit",
+                           l, e, deq_ready_cycles[l] - served_mark[l][e], turns));
             served_mark[l][e] = deq_ready_cycles[l];
           end
         end
