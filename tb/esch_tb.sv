@@ -1760,13 +1760,21 @@ module esch_tb;
 
   // every backlogged E-CID in one state bank
 
+  function automatic int param_memory(int e);
+    return (e ^ (e >> 4) ^ (e >> 8)) & 3;
+  endfunction
+
   task automatic run_one_bank();
     int bank [LINKS];
     int number;
     int e;
+    int memory;
+    int busy [LINKS][$];
+    int others [LINKS][$];
+    longint start;
     real lowest;
     real rates [LINKS];
-    watchdog_cycles = 24000;
+    watchdog_cycles = 48000;
     bring_up();
     for (int l = 0; l < LINKS; l++) begin
       bank[l] = random.below(16);
@@ -1784,6 +1792,7 @@ module esch_tb;
         e = watch_list[l][k];
         if (l == 0 || (l == 3 && k % 2 == 0)) begin
           traffic(l, e, PROFILE_DEEP, 10, MIX_FIXED, 64, 64);
+          slices[l].fair[e] = 1'b1;
         end else if (l == 1) begin
           traffic(l, e, PROFILE_DEEP, 10, MIX_IMIX, 64, 1518);
         end else begin
@@ -1804,6 +1813,9 @@ module esch_tb;
     wait_cfg(2000);
     idle_round();
     cycles(400);
+    for (int l = 0; l < LINKS; l++) begin
+      slices[l].fair_enable = 1'b1;
+    end
     measure(3000, lowest, rates);
     $display("decisions per cycle in one bank by link: %0.3f %0.3f %0.3f %0.3f", rates[0],
              rates[1], rates[2], rates[3]);
@@ -1811,10 +1823,67 @@ module esch_tb;
     while (eff_ticks < idle_reads[0][0].sent_ticks + REFILL_INTERVAL + 128) begin
       cycles(16);
     end
+    for (int l = 0; l < LINKS; l++) begin
+      slices[l].fair_enable = 1'b0;
+    end
     idle_round();
     wait_cfg(4000);
     drain(8000);
     idle_finish();
+
+    // Every backlogged E-CID of a link in one state bank and one parameter
+    // memory, with one 64-byte command per turn, so that the prefetch reads
+    // them at nearly every edge and the background pass reaches the other
+    // words of the bank by its overdue visits alone. The second round takes
+    // the bank of the complementary number, which meets each bank select bit
+    // at both values.
+    for (int round = 0; round < 2; round++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        bank[l] = round == 0 ? (bank[l] + random.range(1, 15)) % 16 : 15 - bank[l];
+        memory = random.below(4);
+        busy[l].delete();
+        others[l].delete();
+        for (int w = 0; w < ECIDS / 16; w++) begin
+          e = 16 * w + bank[l];
+          if (param_memory(e) == memory) begin
+            busy[l].push_back(e);
+            setup_link_params(l, e, 16'hFFFF, 255, 0);
+          end else begin
+            others[l].push_back(e);
+          end
+        end
+      end
+      wait_cfg(8000);
+      start = eff_ticks;
+      for (int l = 0; l < LINKS; l++) begin
+        foreach (busy[l][k]) begin
+          traffic(l, busy[l][k], PROFILE_DEEP, 10, MIX_FIXED, 64, 64);
+          slices[l].fair[busy[l][k]] = 1'b1;
+        end
+        starve_bound[l] = 2000;
+      end
+      cycles(400);
+      for (int l = 0; l < LINKS; l++) begin
+        slices[l].fair_enable = 1'b1;
+      end
+      while (eff_ticks < start + REFILL_INTERVAL + 128) begin
+        cycles(16);
+      end
+
+      // the other words' last refill times, read while the traffic runs
+      read_time();
+      for (int l = 0; l < LINKS; l++) begin
+        for (int k = 0; k < 8; k++) begin
+          read_state(l, others[l][random.below(others[l].size())]);
+        end
+      end
+      read_time();
+      wait_cfg(8000);
+      for (int l = 0; l < LINKS; l++) begin
+        slices[l].fair_enable = 1'b0;
+      end
+      drain(8000);
+    end
   endtask
 
   // long and short frames with the longest answer latency
