@@ -384,3 +384,14 @@ with taps, without macros.
      - not run
      - 8,642 (cells and taps)
      - r32_slice_rtl_trial.rst
+   * - r36
+     - both levels, bench, coverage and mutants
+     - this revision, bench of 08f711c
+     - mutants (no flow stage)
+     - not run
+     - not run
+     - not run
+     -
+     - not run
+     - not read
+     - r36_bench_mutants.rst
