@@ -384,6 +384,7 @@ with taps, without macros.
      - not run
      - 8,642 (cells and taps)
      - r32_slice_rtl_trial.rst
+<<<<<<< HEAD
    * - r35
      - both levels, hand-off views of Rev A
      - layouts of r31 (slice) and r29 (top)
@@ -395,3 +396,16 @@ with taps, without macros.
      - not run
      - not read
      - r35_handoff_reva.rst
+=======
+   * - r36
+     - both levels, bench, coverage and mutants
+     - this revision, bench of 08f711c
+     - mutants (no flow stage)
+     - not run
+     - not run
+     - not run
+     -
+     - not run
+     - not read
+     - r36_bench_mutants.rst
+>>>>>>> s10-tb
