@@ -384,7 +384,6 @@ with taps, without macros.
      - not run
      - 8,642 (cells and taps)
      - r32_slice_rtl_trial.rst
-<<<<<<< HEAD
    * - r35
      - both levels, hand-off views of Rev A
      - layouts of r31 (slice) and r29 (top)
@@ -396,7 +395,6 @@ with taps, without macros.
      - not run
      - not read
      - r35_handoff_reva.rst
-=======
    * - r36
      - both levels, bench, coverage and mutants
      - this revision, bench of 08f711c
@@ -408,4 +406,3 @@ with taps, without macros.
      - not run
      - not read
      - r36_bench_mutants.rst
->>>>>>> s10-tb
