@@ -9,8 +9,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
+# M8 and M9 at 2.0 um, the widest the deck allows, on the same centres so that the bumps land where they did
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 10.5 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 10.5 -pitch 25.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -141,3 +142,62 @@ pdngen
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
+
+# tracker channel straps
+# The rows between the tracker memories reach only one M5 strap of each net, because the straps either side of it
+# lie just outside them, and their rails ran up to 5.1 um to it, the worst drop of the top (run r37). That strap and
+# its vias from M2 are repeated 3.6 um to either side, over the rows beside the memories alone.
+set channel_shift [expr {round(3.6 * $dbu)}]
+set tracker_boxes [lsort -integer -index 0 [lmap tracker [esch_macros fakeram7_2048x39] {
+  set box [$tracker getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set channel_x0 [lindex $tracker_boxes 0 2]
+set channel_x1 [lindex $tracker_boxes 1 0]
+set channel_y0 [expr {max([lindex $tracker_boxes 0 1], [lindex $tracker_boxes 1 1])}]
+set channel_y1 [expr {min([lindex $tracker_boxes 0 3], [lindex $tracker_boxes 1 3])}]
+set rows_x0 $channel_x1
+set rows_x1 $channel_x0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $channel_x0 && [$box xMax] <= $channel_x1 && [$box yMin] >= $channel_y0 && [$box yMax] <= $channel_y1} {
+    set rows_x0 [expr {min($rows_x0, [$box xMin])}]
+    set rows_x1 [expr {max($rows_x1, [$box xMax])}]
+  }
+}
+set m5 [[ord::get_db_tech] findLayer M5]
+set channel_straps 0
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    set straps [dict create]
+    set vias {}
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[regexp -nocase {^via[2-5]} [$via getName]]} {
+          lappend vias [list $via {*}[$box getViaXY] [$box getWireShapeType]]
+        }
+      } elseif {[$box getTechLayer] eq $m5 && [$box xMin] >= $rows_x0 && [$box xMax] <= $rows_x1} {
+        dict set straps [$box xMin] [list [$box xMax] [$box getWireShapeType]]
+      }
+    }
+    dict for {x0 strap} $straps {
+      lassign $strap x1 type
+      foreach dx [list [expr {-$channel_shift}] $channel_shift] {
+        if {$x0 + $dx < $rows_x0 || $x1 + $dx > $rows_x1} continue
+        odb::dbSBox_create $swire $m5 [expr {$x0 + $dx}] $channel_y0 [expr {$x1 + $dx}] $channel_y1 $type
+        incr channel_straps
+        foreach entry $vias {
+          lassign $entry via x y via_type
+          if {$x >= $x0 && $x <= $x1 && $y >= $channel_y0 && $y <= $channel_y1} {
+            odb::dbSBox_create $swire $via [expr {$x + $dx}] $y $via_type
+          }
+        }
+      }
+    }
+  }
+}
+puts "pdn: $channel_straps M5 straps added in the tracker channel"
