@@ -395,3 +395,14 @@ with taps, without macros.
      - not run
      - not read
      - r35_handoff_reva.rst
+   * - r37
+     - top, drop with the slices' current
+     - layout of r29 (slice views of r20)
+     - power and drop analysis on copies, and trials of the grid
+     - not read
+     - not read
+     - not read
+     -
+     - not run
+     - not read
+     - r37_top_ir_slices.rst
