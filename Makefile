@@ -9,6 +9,7 @@ include flow/top.mk
 include scripts/checks.mk
 include tests/scan/scan.mk
 include flow/handoff.mk
+include eco/revb.mk
 
 .PHONY: help ci lock function function-slice early early-slice early-top fourstate bench-figures-bad signoff
 
@@ -96,11 +97,14 @@ ci-flow-steps:
 	$(MAKE) --no-print-directory -j 4 -k -Otarget slice-ci check-floorplan-bad early-slice early-top
 
 # sign-off
-# Every level is built from its sources to GDS, then judged. A step that fails
+# Every level is built from its sources to GDS, then judged, Rev A first and
+# then the Rev B rounds on Rev A's final databases. A step that fails
 # does not stop the next, so that every report is written, and the target
 # fails unless every step passed. build/signoff/steps.txt lists each verdict.
 SIGNOFF_SLICE_DB = build/esch_slice/6_final.odb
 SIGNOFF_TOP_DB = build/esch/6_final.odb
+SIGNOFF_REVB_SLICE_DB = build/esch_slice_revb/6_final.odb
+SIGNOFF_REVB_TOP_DB = build/esch_revb/6_final.odb
 SIGNOFF_STEPS = build/signoff/steps.txt
 
 define signoff_step
@@ -122,4 +126,12 @@ signoff:
 	$(call signoff_step,scan-slice,$(MAKE) scan-slice SCAN_SLICE_DB=$(SIGNOFF_SLICE_DB))
 	$(call signoff_step,scan-top,$(MAKE) scan-top SCAN_SLICE_DB=$(SIGNOFF_SLICE_DB) SCAN_TOP_DB=$(SIGNOFF_TOP_DB))
 	$(call signoff_step,scan-hold-top,$(MAKE) scan-hold-top SCAN_SLICE_DB=$(SIGNOFF_SLICE_DB) SCAN_TOP_DB=$(SIGNOFF_TOP_DB))
+	$(call signoff_step,revb-slice-build,$(MAKE) revb-slice revb-slice-abstract)
+	$(call signoff_step,revb-slice-signoff,$(SIGNOFF) run signoff/esch_slice_revb.toml -j $(NUM_CORES))
+	$(call signoff_step,revb-top-build,$(MAKE) revb-top)
+	$(call signoff_step,revb-top-signoff,$(SIGNOFF) run signoff/esch_revb.toml -j $(NUM_CORES))
+	$(call signoff_step,revb-check-layout-slice,$(MAKE) check-layout-slice LAYOUT_SLICE_DB=$(SIGNOFF_REVB_SLICE_DB))
+	$(call signoff_step,revb-check-layout-top,$(MAKE) check-layout-top LAYOUT_TOP_DB=$(SIGNOFF_REVB_TOP_DB))
+	$(call signoff_step,revb-scan-slice,$(MAKE) scan-slice SCAN_SLICE_DB=$(SIGNOFF_REVB_SLICE_DB))
+	$(call signoff_step,revb-scan-top,$(MAKE) scan-top SCAN_SLICE_DB=$(SIGNOFF_REVB_SLICE_DB) SCAN_TOP_DB=$(SIGNOFF_REVB_TOP_DB))
 	@cat $(SIGNOFF_STEPS); ! grep -q ' FAIL ' $(SIGNOFF_STEPS)

@@ -1,0 +1,179 @@
+# Rev B
+# Rev B is a chain of timing ECO rounds on Rev A's final databases, which make
+# builds from Rev A's own sources and scripts. Round 0 is a copy of Rev A's
+# final database, and each round reads the one before it. A round fails when it
+# touches more than its share of the level's instances.
+REVB_BUILD = $(PROJECT_ROOT)/build/revb
+REVB_CORES ?= $(NUM_CORES)
+REVB_SLICE_BUILD = $(PROJECT_ROOT)/build/esch_slice_revb
+REVB_TOP_BUILD = $(PROJECT_ROOT)/build/esch_revb
+REVB_SLICE_ROUNDS = round1
+REVB_TOP_ROUNDS = round1
+
+# constraints and design descriptions, generated from Rev A's
+REVB_GENERATED = constraints/revb/esch_slice.sdc constraints/revb/esch.sdc constraints/revb/esch.shift.sdc \
+                 constraints/revb/esch.flow.sdc designs/esch_slice_revb.json designs/esch_revb.json
+REVB_SOURCES = constraints/esch_slice.sdc constraints/esch.sdc constraints/esch.shift.sdc constraints/esch.flow.sdc \
+               designs/esch_slice.json design.json
+
+$(REVB_BUILD)/stamps/constraints: FORCE
+	$(call stamp,$@,$(addprefix $(PROJECT_ROOT)/,$(REVB_SOURCES)) $(PROJECT_ROOT)/eco/revb_constraints.py,)
+
+$(REVB_BUILD)/generated: $(REVB_BUILD)/stamps/constraints
+	cd $(PROJECT_ROOT) && python3 eco/revb_constraints.py $(REVB_BUILD)
+	@cd $(PROJECT_ROOT) && for file in $(REVB_GENERATED); do \
+	  cmp -s $$file $(REVB_BUILD)/$$file || { echo "$$file differs from its generator's output: run python3 eco/revb_constraints.py"; exit 1; }; \
+	done
+	@touch $@
+
+.PHONY: revb-constraints
+revb-constraints: $(REVB_BUILD)/generated
+
+# one session: name, script, environment
+# A failed session removes the round's database, so that make runs the round
+# again.
+define revb_session
+	@cd $(PROJECT_ROOT) && $(2) FLOW_HOME=$(FLOW_HOME) $(4) \
+	  /usr/bin/time -f "$(1): %e s, %M kB" -o $(dir $(5))logs/$(1).time \
+	  $(OPENROAD) -threads $(REVB_CORES) -no_init -no_splash -exit $(3) \
+	  > $(dir $(5))logs/$(1).log 2>&1 || { tail -20 $(dir $(5))logs/$(1).log; rm -f $(5); exit 1; }
+	@cat $(dir $(5))logs/$(1).time
+endef
+
+# slice
+REVB_SLICE_ENV = ESCH_BUILD=$(REVB_SLICE_BUILD) ESCH_VARS=$(SLICE_VARS) DONT_USE_CELLS="$(SLICE_DONT_USE)"
+REVB_SLICE_TCL = $(addprefix $(PROJECT_ROOT)/,eco/revb.tcl eco/slice_swap.tcl eco/slice_buffer.tcl eco/slice_report.tcl \
+                 flow/slice/eco_extract.tcl flow/common/eco.tcl flow/common/stage.tcl flow/common/report.tcl \
+                 flow/slice/settings.tcl flow/slice/route_settings.tcl constraints/revb/esch_slice.sdc constraints/esch_slice.env.tcl)
+
+$(REVB_SLICE_BUILD)/round0.odb: $(SLICE_BUILD)/6_final.odb
+	@mkdir -p $(REVB_SLICE_BUILD)/logs $(REVB_SLICE_BUILD)/reports
+	cp $< $@
+	$(call revb_session,round0_extract,$(REVB_SLICE_ENV),flow/slice/eco_extract.tcl,ESCH_ECO_DB=round0 ESCH_ECO_SPEF=round0.spef,$@)
+
+# A round swaps thresholds for setup, slew and hold, keeping every wire, then
+# sizes and buffers only what the swaps left, extracts, reports each corner
+# and counts what it touched.
+define revb_slice_round
+$(REVB_SLICE_BUILD)/stamps/$(1): $(REVB_SLICE_BUILD)/$(2).odb $(REVB_BUILD)/generated FORCE
+	$$(call stamp,$$@,$(REVB_SLICE_BUILD)/$(2).odb $(REVB_SLICE_TCL) $(PROJECT_ROOT)/eco/touched.tcl,$(REVB_CORES))
+
+$(REVB_SLICE_BUILD)/$(1).odb: $(REVB_SLICE_BUILD)/stamps/$(1)
+	@echo "slice rev b $(1)"
+	@rm -f $(REVB_SLICE_BUILD)/$(1)_swap.odb $$@
+	$$(call revb_session,$(1)_swap,$(REVB_SLICE_ENV),eco/slice_swap.tcl,ESCH_ROUND_IN=$(2) ESCH_ROUND=$(1),$$@)
+	$$(call revb_session,$(1)_buffer,$(REVB_SLICE_ENV),eco/slice_buffer.tcl,ESCH_ROUND_IN=$(2) ESCH_ROUND=$(1),$$@)
+	$$(call revb_session,$(1)_extract,$(REVB_SLICE_ENV),flow/slice/eco_extract.tcl,ESCH_ECO_DB=$(1) ESCH_ECO_SPEF=$(1).spef,$$@)
+	$$(call revb_session,$(1)_report_slow,$(REVB_SLICE_ENV),eco/slice_report.tcl,ESCH_ECO_DB=$(1) ESCH_CORNER=slow,$$@)
+	$$(call revb_session,$(1)_report_fast,$(REVB_SLICE_ENV),eco/slice_report.tcl,ESCH_ECO_DB=$(1) ESCH_CORNER=fast,$$@)
+	$$(call revb_session,$(1)_touched,,eco/touched.tcl,ESCH_FROZEN_DB=$(SLICE_BUILD)/6_final.odb ESCH_BEFORE_DB=$(REVB_SLICE_BUILD)/$(2).odb \
+	  ESCH_DB=$$@ ESCH_REPORT=$(REVB_SLICE_BUILD)/reports/$(1)_touched.rpt,$$@)
+	@cat $(REVB_SLICE_BUILD)/reports/$(1)_touched.rpt
+	@head -2 $(REVB_SLICE_BUILD)/reports/$(1)_slow.rpt $(REVB_SLICE_BUILD)/reports/$(1)_fast.rpt
+endef
+
+# rounds and the database that each starts from
+$(eval $(call revb_slice_round,round1,round0))
+REVB_SLICE_LAST = round1
+
+$(REVB_SLICE_BUILD)/stamps/final: $(REVB_SLICE_BUILD)/$(REVB_SLICE_LAST).odb FORCE
+	$(call stamp,$@,$(REVB_SLICE_BUILD)/$(REVB_SLICE_LAST).odb $(PROJECT_ROOT)/eco/slice_final.tcl $(REVB_SLICE_TCL),$(REVB_CORES))
+
+$(REVB_SLICE_BUILD)/6_final.odb: $(REVB_SLICE_BUILD)/stamps/final
+	@echo "slice rev b final"
+	$(call revb_session,final,$(REVB_SLICE_ENV),eco/slice_final.tcl,ESCH_ROUND=$(REVB_SLICE_LAST),$@)
+	$(call revb_session,touched,,eco/touched.tcl,ESCH_FROZEN_DB=$(SLICE_BUILD)/6_final.odb ESCH_BEFORE_DB=$(REVB_SLICE_BUILD)/$(REVB_SLICE_LAST).odb \
+	  ESCH_DB=$@ ESCH_REPORT=$(REVB_SLICE_BUILD)/reports/final_touched.rpt,$@)
+	@tail -1 $(REVB_SLICE_BUILD)/reports/final_touched.rpt
+
+$(REVB_SLICE_BUILD)/6_final.gds: $(REVB_SLICE_BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(REVB_SLICE_BUILD)/klayout.lyt --reference-dir $(REVB_SLICE_BUILD) \
+	  --lef-files $(SLICE_GDS_LEFS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=esch_slice -rd in_def=$(REVB_SLICE_BUILD)/6_final.def \
+	  -rd in_files="$(SLICE_CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(REVB_SLICE_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(REVB_SLICE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(REVB_SLICE_BUILD)/logs/gds.log; exit 1; }
+
+# timing views of the Rev B slice for the Rev B top, by Rev A's abstract script
+REVB_SLICE_ABSTRACT = $(REVB_SLICE_BUILD)/abstract
+
+$(REVB_SLICE_ABSTRACT)/esch_slice_%.lib: $(REVB_SLICE_BUILD)/6_final.odb $(PROJECT_ROOT)/flow/slice/abstract.tcl
+	@mkdir -p $(dir $@)
+	$(call revb_session,abstract_$*,ESCH_BUILD=$(REVB_SLICE_BUILD) ESCH_VARS=$(SLICE_VARS),flow/slice/abstract.tcl,\
+	  ESCH_CORNER=$* ESCH_ABSTRACT_SOURCE=6_final ESCH_ABSTRACT_DIR=$(REVB_SLICE_ABSTRACT),$@)
+
+$(REVB_SLICE_ABSTRACT)/esch_slice.lef: $(REVB_SLICE_ABSTRACT)/esch_slice_slow.lib
+
+.PHONY: revb-slice revb-slice-abstract
+revb-slice: $(REVB_SLICE_BUILD)/6_final.gds
+revb-slice-abstract: $(foreach corner,$(SLICE_CORNERS),$(REVB_SLICE_ABSTRACT)/esch_slice_$(corner).lib) $(REVB_SLICE_ABSTRACT)/esch_slice.lef
+
+# The count must fail on a round that touches 4.1% of the slice.
+.PHONY: revb-touched-bad
+revb-touched-bad: $(SLICE_BUILD)/6_final.odb
+	@mkdir -p $(REVB_BUILD)
+	cd $(PROJECT_ROOT) && ESCH_DB=$(SLICE_BUILD)/6_final.odb ESCH_BAD_DB=$(REVB_BUILD)/touched_over.odb \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/revb_touched_over.tcl > $(REVB_BUILD)/touched_over.log 2>&1
+	$(call expect_failure,ESCH_FROZEN_DB=$(SLICE_BUILD)/6_final.odb ESCH_DB=$(REVB_BUILD)/touched_over.odb \
+	  $(OPENROAD) -no_init -no_splash -exit eco/touched.tcl,$(REVB_BUILD)/touched_bad.log,^FAIL touched [0-9]+ of [0-9]+ instances of esch_slice \(4\.1[0-9]%\))
+
+# top
+# The top's rounds read the Rev B slice's timing views, and its GDS takes the
+# Rev B slice's layout.
+REVB_TOP_ENV = ESCH_BUILD=$(REVB_TOP_BUILD) ESCH_VARS=$(TOP_VARS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  ESCH_SLICE_LIB_SLOW=$(REVB_SLICE_ABSTRACT)/esch_slice_slow.lib ESCH_SLICE_LIB_FAST=$(REVB_SLICE_ABSTRACT)/esch_slice_fast.lib
+REVB_TOP_TCL = $(addprefix $(PROJECT_ROOT)/,eco/revb.tcl eco/top_swap.tcl eco/top_buffer.tcl eco/top_report.tcl eco/top_extract.tcl \
+               flow/common/eco.tcl flow/common/stage.tcl flow/top/corners.tcl constraints/revb/esch.sdc) \
+               $(REVB_SLICE_ABSTRACT)/esch_slice_slow.lib $(REVB_SLICE_ABSTRACT)/esch_slice_fast.lib
+
+$(REVB_TOP_BUILD)/round0.odb: $(TOP_BUILD)/6_final.odb | revb-slice-abstract
+	@mkdir -p $(REVB_TOP_BUILD)/logs $(REVB_TOP_BUILD)/reports
+	cp $< $@
+	$(call revb_session,round0_extract,$(REVB_TOP_ENV),eco/top_extract.tcl,ESCH_ECO_DB=round0 ESCH_ECO_SPEF=round0.spef,$@)
+
+define revb_top_round
+$(REVB_TOP_BUILD)/stamps/$(1): $(REVB_TOP_BUILD)/$(2).odb $(REVB_BUILD)/generated FORCE
+	$$(call stamp,$$@,$(REVB_TOP_BUILD)/$(2).odb $(REVB_TOP_TCL) $(PROJECT_ROOT)/eco/touched.tcl,$(REVB_CORES))
+
+$(REVB_TOP_BUILD)/$(1).odb: $(REVB_TOP_BUILD)/stamps/$(1)
+	@echo "top rev b $(1)"
+	@rm -f $(REVB_TOP_BUILD)/$(1)_swap.odb $$@
+	$$(call revb_session,$(1)_swap,$(REVB_TOP_ENV),eco/top_swap.tcl,ESCH_ROUND_IN=$(2) ESCH_ROUND=$(1),$$@)
+	$$(call revb_session,$(1)_buffer,$(REVB_TOP_ENV),eco/top_buffer.tcl,ESCH_ROUND_IN=$(2) ESCH_ROUND=$(1),$$@)
+	$$(call revb_session,$(1)_extract,$(REVB_TOP_ENV),eco/top_extract.tcl,ESCH_ECO_DB=$(1) ESCH_ECO_SPEF=$(1).spef,$$@)
+	$$(call revb_session,$(1)_report_slow,$(REVB_TOP_ENV),eco/top_report.tcl,ESCH_ECO_DB=$(1) ESCH_CORNER=slow,$$@)
+	$$(call revb_session,$(1)_report_fast,$(REVB_TOP_ENV),eco/top_report.tcl,ESCH_ECO_DB=$(1) ESCH_CORNER=fast,$$@)
+	$$(call revb_session,$(1)_touched,,eco/touched.tcl,ESCH_FROZEN_DB=$(TOP_BUILD)/6_final.odb ESCH_BEFORE_DB=$(REVB_TOP_BUILD)/$(2).odb \
+	  ESCH_DB=$$@ ESCH_REPORT=$(REVB_TOP_BUILD)/reports/$(1)_touched.txt,$$@)
+	@cat $(REVB_TOP_BUILD)/reports/$(1)_touched.txt
+	@head -2 $(REVB_TOP_BUILD)/reports/$(1)_slow.txt $(REVB_TOP_BUILD)/reports/$(1)_fast.txt
+endef
+
+$(eval $(call revb_top_round,round1,round0))
+REVB_TOP_LAST = round1
+
+$(REVB_TOP_BUILD)/stamps/final: $(REVB_TOP_BUILD)/$(REVB_TOP_LAST).odb FORCE
+	$(call stamp,$@,$(REVB_TOP_BUILD)/$(REVB_TOP_LAST).odb $(PROJECT_ROOT)/eco/top_final.tcl $(REVB_TOP_TCL),$(REVB_CORES))
+
+$(REVB_TOP_BUILD)/6_final.odb: $(REVB_TOP_BUILD)/stamps/final
+	@echo "top rev b final"
+	$(call revb_session,final,$(REVB_TOP_ENV),eco/top_final.tcl,ESCH_ROUND=$(REVB_TOP_LAST),$@)
+	$(call revb_session,touched,,eco/touched.tcl,ESCH_FROZEN_DB=$(TOP_BUILD)/6_final.odb ESCH_BEFORE_DB=$(REVB_TOP_BUILD)/$(REVB_TOP_LAST).odb \
+	  ESCH_DB=$@ ESCH_REPORT=$(REVB_TOP_BUILD)/reports/final_touched.txt,$@)
+	@tail -1 $(REVB_TOP_BUILD)/reports/final_touched.txt
+
+REVB_TOP_GDS_LEFS = $(filter-out $(abspath $(TOP_SLICE_LEF)),$(TOP_GDS_LEFS)) $(REVB_SLICE_ABSTRACT)/esch_slice.lef
+REVB_TOP_GDS_FILES = $(filter-out $(abspath $(TOP_SLICE_GDS)),$(TOP_GDS_FILES)) $(REVB_SLICE_BUILD)/6_final.gds
+
+$(REVB_TOP_BUILD)/6_final.gds: $(REVB_TOP_BUILD)/6_final.odb $(REVB_SLICE_BUILD)/6_final.gds
+	@mkdir -p $(REVB_TOP_BUILD)/gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(REVB_TOP_BUILD)/gds/klayout.lyt --lef-files $(REVB_TOP_GDS_LEFS) --reference-dir $(REVB_TOP_BUILD) \
+	  > $(REVB_TOP_BUILD)/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=esch -rd in_def=$(REVB_TOP_BUILD)/6_final.def \
+	  -rd in_files="$(REVB_TOP_GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(REVB_TOP_BUILD)/gds/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(REVB_TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(REVB_TOP_BUILD)/logs/gds.log; exit 1; }
+
+.PHONY: revb-top
+revb-top: $(REVB_TOP_BUILD)/6_final.gds

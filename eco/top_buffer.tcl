@@ -1,0 +1,49 @@
+source flow/common/stage.tcl
+source flow/top/corners.tcl
+source flow/common/report.tcl
+source flow/common/eco.tcl
+source eco/revb.tcl
+set round_in $::env(ESCH_ROUND_IN)
+set round $::env(ESCH_ROUND)
+esch_top_open ${round}_swap {slow fast}
+esch_eco_add_flavours {slow fast}
+
+esch_eco_read_timing constraints/revb/esch.sdc $build/$round_in.spef {slow fast}
+esch_set_rc
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# sizing and buffers only where the swaps left setup under 0 or hold under 0
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "revb: setup %.1f ps, hold %.1f ps after the swaps" $setup $hold]
+if {$setup < 0 || $hold < 0} {
+  set clock_cells [revb_clock_cells]
+  revb_protect $clock_cells 1
+  esch_eco_begin $::env(FILL_CELLS)
+  rename design_is_routed esch_design_is_routed
+  proc design_is_routed {args} {
+    return 0
+  }
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,buffer" \
+      -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffer_removal -skip_last_gasp -verbose
+  }
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin $revb_top_hold_margin -setup_margin 0 -verbose
+  }
+  rename design_is_routed {}
+  rename esch_design_is_routed design_is_routed
+  esch_eco_end $build/reports/${round}_buffer_changes.txt
+
+  esch_eco_refill [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
+  check_placement
+  global_connect
+  esch_eco_route $build/reports/${round}_drc.txt $revb_top_route_clip
+  check_antennas -report_file $build/reports/${round}_antennas.txt
+  revb_protect $clock_cells 0
+  revb_check_clock_cells $clock_cells
+}
+
+esch_save $round
