@@ -984,9 +984,10 @@ Budgets
      - the same
      - ideal clocks, before the tree and repair
    * - Rev B changes per round
-     - 4% of instances (about 880)
-     - 6% of instances (about 900)
-     - statement of work, Late change
+     - 4% of instances (2,482 of the 62,055 in the routed slice of run r31)
+     - 6% of the top's own instances (1,135 of the 18,932 in the routed top
+       of run r29)
+     - the specification's late change
 
 The scan ports are timed at 50% of the period in shift mode.
 
@@ -1038,6 +1039,87 @@ These rules hold for every chain:
 The ASAP7 scan flops have only an inverted output, so each flop inverts the
 data once and a chain of n flops inverts it n times. The stitching step
 records the length, and so the parity, of every chain with the run.
+
+Rev B
+-----
+
+Rev B runs ``core_clk`` at 937.5 MHz. The SDC period is 1,066.667 ps, which
+the documents round to 1.0667 ns, 44.4 ps shorter than Rev A's. Function,
+macro placement, slice outlines, pins and the clock tree are frozen as Rev A's
+final databases hold them. Rev A's RTL, constraints and flow scripts are not
+changed, so make still builds Rev A's databases, and Rev B is a chain of
+scripted ECO rounds on them (``eco/``). An RTL or testbench change would be a
+patch in ``eco/`` that make applies to a copy. None has been needed.
+
+Rev B's SDC is Rev A's with the period replaced, so the uncertainty (30 ps
+setup, 10 ps hold), the 5% and 10% derates and the port shares are the same.
+``eco/revb_constraints.py`` writes it into ``constraints/revb/`` for the
+slice's functional mode and for every mode of the top, together with the
+design descriptions ``designs/esch_slice_revb.json`` and
+``designs/esch_revb.json``, which differ from Rev A's only in the period and
+the SDC. The testbench therefore runs at 1.0667 ns in Rev B. The slice's shift
+SDC does not depend on the functional period and serves both revisions.
+
+Touched instances
+~~~~~~~~~~~~~~~~~
+
+An instance is touched by a round if the round added it, removed it, gave it
+another master (a resize or a threshold swap) or moved or turned it. The
+round's database is compared with its input, instance by instance, and each
+instance counts once. The share is taken of the instances of the frozen
+database of the same level, with fill, decap and tap cells left out of both.
+``eco/touched.tcl`` prints the count and share of each kind and the count
+against the frozen database over all rounds so far, and it fails when a
+round's share is over its limit.
+
+.. list-table:: Limits of a Rev B round
+   :header-rows: 1
+
+   * - Limit
+     - Slice
+     - Top
+   * - touched instances
+     - 4%
+     - 6% of the top's own instances
+   * - SLVT share of the cells, after the round
+     - 25%
+     - 25%
+   * - clock tree cells changed
+     - none
+     - none
+
+Rounds
+~~~~~~
+
+Round 0 is a copy of Rev A's final database. Each round reads the database of
+the round before it and runs these sessions:
+
+#. Threshold swaps. Setup is repaired by threshold swaps alone
+   (``repair_timing -sequence vt_swap``) against Rev B's functional SDC, then
+   the drivers of pins over their slew limit move one flavour faster, and the
+   cells on hold paths under 10 ps move to the SRAM threshold. Clock tree cells
+   are marked do-not-touch. The session fails if any wire, place or clock tree
+   cell changed, or if the SLVT share is over 25%.
+#. Sizing and buffers. These run only where the swaps leave setup under 0, or
+   hold under the 5 ps that the slice keeps for flat timing (0 in the top).
+   Only new, resized and moved cells are legalized, and only
+   the nets whose pins changed lose their wires and are routed again, in
+   clips, so the rest of the routing is kept.
+#. Extraction and one timing report a corner, with Rev B's functional SDC.
+#. The touched-instance count.
+
+``make revb-slice`` runs the slice's rounds from ``build/esch_slice/6_final.odb``
+into ``build/esch_slice_revb/`` and writes its final database and GDS, and
+``make revb-top`` does the same for the top on the Rev B slice's timing views
+and layout. One slice master serves all four placements, as in Rev A.
+
+Each level is signed off again with its own configuration
+(``signoff/esch_slice_revb.toml``, ``signoff/esch_revb.toml``): the same locked
+limits, Rev B's SDC and design description, a period goal of 1.0667 ns and a
+``[frozen]`` table whose start is Rev A's final database and which keeps the
+logic, pins, outline and clock tree. Equivalence is proved against Rev A's
+synthesized netlist, whose function Rev B keeps. ``make signoff`` builds and
+judges Rev B after Rev A.
 
 Status of this document
 -----------------------
