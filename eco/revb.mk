@@ -42,7 +42,7 @@ endef
 
 # slice
 REVB_SLICE_ENV = ESCH_BUILD=$(REVB_SLICE_BUILD) ESCH_VARS=$(SLICE_VARS) DONT_USE_CELLS="$(SLICE_DONT_USE)"
-REVB_SLICE_TCL = $(addprefix $(PROJECT_ROOT)/,eco/revb.tcl eco/slice_swap.tcl eco/slice_buffer.tcl eco/slice_report.tcl \
+REVB_SLICE_TCL = $(addprefix $(PROJECT_ROOT)/,eco/revb.tcl eco/slice_setup.tcl eco/slice_hold.tcl eco/slice_buffer.tcl eco/slice_report.tcl \
                  flow/slice/eco_extract.tcl flow/common/eco.tcl flow/common/stage.tcl flow/common/report.tcl \
                  flow/slice/settings.tcl flow/slice/route_settings.tcl constraints/revb/esch_slice.sdc constraints/esch_slice.env.tcl)
 
@@ -51,17 +51,18 @@ $(REVB_SLICE_BUILD)/round0.odb: $(SLICE_BUILD)/6_final.odb
 	cp $< $@
 	$(call revb_session,round0_extract,$(REVB_SLICE_ENV),flow/slice/eco_extract.tcl,ESCH_ECO_DB=round0 ESCH_ECO_SPEF=round0.spef,$@)
 
-# A round swaps thresholds for setup, slew and hold, keeping every wire, then
-# sizes and buffers only what the swaps left, extracts, reports each corner
-# and counts what it touched.
+# A round swaps thresholds for setup and slew at SS, then for hold at both
+# corners, keeping every wire, sizes and buffers only what the swaps left,
+# extracts, reports each corner and counts what it touched.
 define revb_slice_round
 $(REVB_SLICE_BUILD)/stamps/$(1): $(REVB_SLICE_BUILD)/$(2).odb $(REVB_BUILD)/generated FORCE
 	$$(call stamp,$$@,$(REVB_SLICE_BUILD)/$(2).odb $(REVB_SLICE_TCL) $(PROJECT_ROOT)/eco/touched.tcl,$(REVB_CORES))
 
 $(REVB_SLICE_BUILD)/$(1).odb: $(REVB_SLICE_BUILD)/stamps/$(1)
 	@echo "slice rev b $(1)"
-	@rm -f $(REVB_SLICE_BUILD)/$(1)_swap.odb $$@
-	$$(call revb_session,$(1)_swap,$(REVB_SLICE_ENV),eco/slice_swap.tcl,ESCH_ROUND_IN=$(2) ESCH_ROUND=$(1),$$@)
+	@rm -f $(REVB_SLICE_BUILD)/$(1)_setup.odb $(REVB_SLICE_BUILD)/$(1)_swap.odb $$@
+	$$(call revb_session,$(1)_setup,$(REVB_SLICE_ENV),eco/slice_setup.tcl,ESCH_ROUND_IN=$(2) ESCH_ROUND=$(1),$$@)
+	$$(call revb_session,$(1)_hold,$(REVB_SLICE_ENV),eco/slice_hold.tcl,ESCH_ROUND_IN=$(2) ESCH_ROUND=$(1),$$@)
 	$$(call revb_session,$(1)_buffer,$(REVB_SLICE_ENV),eco/slice_buffer.tcl,ESCH_ROUND_IN=$(2) ESCH_ROUND=$(1),$$@)
 	$$(call revb_session,$(1)_extract,$(REVB_SLICE_ENV),flow/slice/eco_extract.tcl,ESCH_ECO_DB=$(1) ESCH_ECO_SPEF=$(1).spef,$$@)
 	$$(call revb_session,$(1)_report_slow,$(REVB_SLICE_ENV),eco/slice_report.tcl,ESCH_ECO_DB=$(1) ESCH_CORNER=slow,$$@)

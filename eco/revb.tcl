@@ -90,10 +90,15 @@ proc revb_slew_swaps {clock_cells} {
   return $swaps
 }
 
-# Hold repair by swaps to the SRAM threshold, as in the Rev A ECO stage, with
-# the clock tree cells left out: a hold path's points run from the clock root.
-proc revb_hold_swaps {clock_cells suffix corners hold_margin setup_margin} {
+# Hold repair that keeps every wire, after the Rev A ECO stage's: each cell
+# that drives a path under the hold margin takes the slowest flavour that
+# leaves setup through it above its margin, trying SRAM, R and L in turn. Scan
+# flops take part, because the setup swaps move some of them to SLVT and most
+# short hold paths run from a flop's output straight into a scan input. Clock
+# gates, latches, ties and the frozen clock tree cells keep their masters.
+proc revb_hold_swaps {clock_cells corners hold_margin setup_margin} {
   set db [ord::get_db]
+  set slower {SL {SRAM R L} L {SRAM R} R {SRAM}}
   set swaps 0
   set tried $clock_cells
   for {set round 1} {$round <= 10} {incr round} {
@@ -119,24 +124,26 @@ proc revb_hold_swaps {clock_cells suffix corners hold_margin setup_margin} {
           set inst [get_cells -of_objects $pin]
           set inst_name [get_full_name $inst]
           set master [get_property $inst ref_name]
-          if {[dict exists $tried $inst_name] || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $master]} continue
+          if {[dict exists $tried $inst_name] || [regexp {^(DFF|ICG|DHL|DLL|TIE)} $master]} continue
           dict set tried $inst_name 1
-          set target [regsub {_ASAP7_75t_(R|L|SL)$} $master _ASAP7_75t_$suffix]
-          if {$target eq $master || [$db findMaster $target] eq "NULL"} continue
-          set library_cell [get_lib_cells -quiet */$target]
-          if {[llength $library_cell] == 0} continue
-          replace_cell $inst [lindex $library_cell 0]
-          set setup [get_property $pin slack_max]
-          if {[string is double -strict $setup] && $setup < $setup_margin} {
-            replace_cell $inst [lindex [get_lib_cells */$master] 0]
-            continue
+          if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour]} continue
+          foreach target [dict get $slower $flavour] {
+            set library_cell [get_lib_cells -quiet */$stem$target]
+            if {[$db findMaster $stem$target] eq "NULL" || [llength $library_cell] == 0} continue
+            replace_cell $inst [lindex $library_cell 0]
+            set setup [get_property $pin slack_max]
+            if {[string is double -strict $setup] && $setup < $setup_margin} {
+              replace_cell $inst [lindex [get_lib_cells */$master] 0]
+              continue
+            }
+            incr swaps
+            break
           }
-          incr swaps
         }
       }
     }
     set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "revb: hold round %d, %d swaps to %s in all, hold %.1f ps" $round $swaps $suffix $worst]
+    puts [format "revb: hold round %d, %d swaps in all, hold %.1f ps" $round $swaps $worst]
     if {$worst >= $hold_margin || $swaps == $before} break
   }
   return $swaps

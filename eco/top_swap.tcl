@@ -36,7 +36,7 @@ revb_slew_swaps $clock_cells
 
 # hold swaps
 set_dont_use $::env(DONT_USE_CELLS)
-revb_hold_swaps $clock_cells SRAM {fast slow} $revb_top_hold_margin $revb_top_setup_margin
+revb_hold_swaps $clock_cells {fast slow} $revb_top_hold_margin $revb_top_setup_margin
 
 revb_protect $clock_cells 0
 revb_check_clock_cells $clock_cells

@@ -5,15 +5,17 @@ source flow/common/eco.tcl
 source eco/revb.tcl
 set round_in $::env(ESCH_ROUND_IN)
 set round $::env(ESCH_ROUND)
-esch_open $round_in {slow fast}
-esch_eco_add_flavours {slow fast}
+# Setup and slew are repaired at SS alone, since FF loaded as well doubles the
+# timer's work in every repair step.
+esch_open $round_in slow
+esch_eco_add_flavours slow
 
 # Repair reads the functional SDC of Rev B and not the flow SDC, whose free
 # scan enable would spend the round's share of instances on paths that the
 # functional mode holds off. Shift runs at 10 ns and needs no setup repair.
-esch_eco_read_timing constraints/revb/esch_slice.sdc $build/$round_in.spef {slow fast}
+esch_eco_read_timing constraints/revb/esch_slice.sdc $build/$round_in.spef slow
 esch_set_rc
-esch_corner_report $build/reports/${round}_before.rpt {slow fast}
+esch_corner_report $build/reports/${round}_before.rpt slow
 
 # The scan flops may change flavour, since that keeps them in place.
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
@@ -41,19 +43,15 @@ rename design_is_routed {}
 rename esch_design_is_routed design_is_routed
 revb_slew_swaps $clock_cells
 
-# hold swaps
-set_dont_use $::env(DONT_USE_CELLS)
-revb_hold_swaps $clock_cells SRAM {fast slow} $eco_hold_margin $eco_setup_margin
-
 revb_protect $clock_cells 0
 revb_check_clock_cells $clock_cells
-esch_eco_check_swaps $cells $routes $opens $build/${round}_check.def $build/reports/${round}_swap_check.rpt
+esch_eco_check_swaps $cells $routes $opens $build/${round}_check.def $build/reports/${round}_setup_check.rpt
 set slvt_share [esch_eco_flavour_share SL]
 puts [format "revb: SLVT share %.2f%% of the cells" $slvt_share]
 if {$slvt_share > $revb_slvt_cap} {
   error [format "revb: SLVT share %.2f%% is over the cap of %.1f%%" $slvt_share $revb_slvt_cap]
 }
-esch_eco_touched $cells $build/reports/${round}_swap_changes.rpt
-esch_corner_report $build/reports/${round}_swap.rpt {slow fast}
+esch_eco_touched $cells $build/reports/${round}_setup_changes.rpt
+esch_corner_report $build/reports/${round}_setup.rpt slow
 
-esch_save ${round}_swap
+esch_save ${round}_setup
