@@ -1094,12 +1094,16 @@ Rounds
 Round 0 is a copy of Rev A's final database. Each round reads the database of
 the round before it and runs these sessions:
 
-#. Threshold swaps. Setup is repaired by threshold swaps alone
-   (``repair_timing -sequence vt_swap``) against Rev B's functional SDC, then
-   the drivers of pins over their slew limit move one flavour faster, and the
-   cells on hold paths under 10 ps move to the SRAM threshold. Clock tree cells
-   are marked do-not-touch. The session fails if any wire, place or clock tree
-   cell changed, or if the SLVT share is over 25%.
+#. Setup swaps at SS. Setup is repaired by threshold swaps alone
+   (``repair_timing -sequence vt_swap``) against Rev B's functional SDC, and
+   the drivers of pins over their slew limit move one flavour faster. Clock
+   tree cells are marked do-not-touch. The session fails if any wire, place or
+   clock tree cell changed, or if the SLVT share is over 25%.
+#. Hold swaps at SS and FF. Each cell that drives a path under 10 ps of hold
+   takes the slowest flavour (SRAM, R, then L) that leaves setup through it
+   above 10 ps. Scan flops are included, because the setup swaps put some of
+   them on SLVT and most short hold paths run from a flop's output straight
+   into a scan input. The same checks apply.
 #. Sizing and buffers. These run only where the swaps leave setup under 0, or
    hold under the 5 ps that the slice keeps for flat timing (0 in the top).
    Only new, resized and moved cells are legalized, and only
