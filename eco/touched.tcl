@@ -1,8 +1,3 @@
-# A round's touched instances are those that it added, removed, resized (any
-# change of master, threshold swaps included) or moved, against its input
-# database. Each counts once, in the first kind that applies, and the share is
-# taken of the frozen database's instances. Fill, decap and tap cells are left
-# out of both. The count against the frozen database adds up the rounds so far.
 source eco/revb.tcl
 
 proc revb_load {file} {
@@ -23,6 +18,8 @@ proc revb_load {file} {
   return [list $level $cells]
 }
 
+# Each cell counts once, in the first kind that applies. A resize is any change
+# of master, threshold swaps included.
 proc revb_changes {before after} {
   set counts [dict create added 0 removed 0 resized 0 moved 0 swapped 0]
   dict for {name record} $after {
@@ -71,7 +68,7 @@ if {$total == 0} {
   error "touched: $frozen_file holds no cells"
 }
 
-# this round
+# this round against its input, as a share of the frozen level
 set counts [revb_changes $before $round]
 set lines [list "round against $before_file, shares of the $total instances of $frozen_file"]
 foreach kind {added removed resized moved} {
@@ -84,7 +81,7 @@ set share [expr {100.0 * $touched / $total}]
 set verdict [expr {$share <= $limit ? "ok  " : "FAIL"}]
 lappend lines [format "%s touched %d of %d instances of %s (%.2f%%), limit %.1f%% a round" $verdict $touched $total $level $share $limit]
 
-# all rounds so far
+# all rounds so far, against the frozen level
 set rounds [revb_touched [revb_changes $frozen $round]]
 lappend lines [format "all rounds: %d of %d instances differ from the frozen database (%.2f%%)" $rounds $total [expr {100.0 * $rounds / $total}]]
 
