@@ -1103,7 +1103,8 @@ the round before it and runs these sessions:
    takes the slowest flavour (SRAM, R, then L) that leaves setup through it
    above 10 ps. Scan flops are included, because the setup swaps put some of
    them on SLVT and most short hold paths run from a flop's output straight
-   into a scan input. The same checks apply.
+   into a scan input. The same checks apply. The top, with a third of the
+   slice's instances, runs both swap steps in one session at both corners.
 #. Sizing and buffers. These run only where the swaps leave setup under 0, or
    hold under the 5 ps that the slice keeps for flat timing (0 in the top).
    Only new, resized and moved cells are legalized, and only

@@ -33,6 +33,7 @@ revb-constraints: $(REVB_BUILD)/generated
 # A failed session removes the round's database, so that make runs the round
 # again.
 define revb_session
+	@mkdir -p $(dir $(5))logs
 	@cd $(PROJECT_ROOT) && $(2) FLOW_HOME=$(FLOW_HOME) $(4) \
 	  /usr/bin/time -f "$(1): %e s, %M kB" -o $(dir $(5))logs/$(1).time \
 	  $(OPENROAD) -threads $(REVB_CORES) -no_init -no_splash -exit $(3) \
