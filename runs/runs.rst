@@ -384,6 +384,17 @@ with taps, without macros.
      - not run
      - 8,642 (cells and taps)
      - r32_slice_rtl_trial.rst
+   * - r34
+     - slice, Rev B round 1 trial on a copy of r31's final slice
+     - B3 (22e8378)
+     - Rev B round 1, final database, GDS, whole sign-off
+     - +10.1 (1,066.667 ps; -34.2 before the round)
+     - 0 (-9,899 before)
+     - 8.2 (FF)
+     - 0
+     - DRC and LVS pass; sign-off fails rtl (B3 layout) and record
+     - 7,336 (cells and taps, unchanged by swaps)
+     - r34_slice_revb_trial.rst
    * - r35
      - both levels, hand-off views of Rev A
      - layouts of r31 (slice) and r29 (top)
