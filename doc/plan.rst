@@ -1107,9 +1107,9 @@ the round before it and runs these sessions:
    slice's instances, runs both swap steps in one session at both corners.
 #. Sizing and buffers. These run only where the swaps leave setup under 0, or
    hold under the 5 ps that the slice keeps for flat timing (0 in the top).
-   Only new, resized and moved cells are legalized, and only
-   the nets whose pins changed lose their wires and are routed again, in
-   clips, so the rest of the routing is kept.
+   Only new, resized and moved cells are legalized, and only the nets whose
+   pins changed lose their wires and are routed again, in clips, so the rest
+   of the routing is kept.
 #. Extraction and one timing report a corner, with Rev B's functional SDC.
 #. The touched-instance count.
 
