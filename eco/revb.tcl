@@ -1,7 +1,7 @@
 # Rev B rounds
-# The clock period and the instance shares come from the specification's late
-# change. The SLVT cap is the specification's 25% at every level.
-set revb_period 1066.667
+# The instance shares a round may touch come from the specification's late
+# change, and the SLVT cap is the specification's 25% at every level. The
+# period is in the Rev B SDC.
 set revb_touch_limit [dict create esch_slice 4.0 esch 6.0]
 set revb_slvt_cap 25.0
 
