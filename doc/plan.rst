@@ -1054,7 +1054,7 @@ patch in ``eco/`` that make applies to a copy. None has been needed.
 Rev B's SDC is Rev A's with the period replaced, so the uncertainty (30 ps
 setup, 10 ps hold), the 5% and 10% derates and the port shares are the same.
 ``eco/revb_constraints.py`` writes it into ``constraints/revb/`` for the
-slice's functional mode and for every mode of the top, together with the
+slice's functional mode and for both modes of the top, together with the
 design descriptions ``designs/esch_slice_revb.json`` and
 ``designs/esch_revb.json``, which differ from Rev A's only in the period and
 the SDC. The testbench therefore runs at 1.0667 ns in Rev B. The slice's shift

@@ -10,20 +10,16 @@ REVB_TOP_BUILD = $(PROJECT_ROOT)/build/esch_revb
 REVB_SLICE_ROUNDS = round1
 REVB_TOP_ROUNDS = round1
 
-# constraints and design descriptions, generated from Rev A's
-REVB_GENERATED = constraints/revb/esch_slice.sdc constraints/revb/esch.sdc constraints/revb/esch.shift.sdc \
-                 constraints/revb/esch.flow.sdc designs/esch_slice_revb.json designs/esch_revb.json
-REVB_SOURCES = constraints/esch_slice.sdc constraints/esch.sdc constraints/esch.shift.sdc constraints/esch.flow.sdc \
-               designs/esch_slice.json design.json
+# constraints and design descriptions, written again from Rev A's into the
+# build folder, where the sign-off configurations' [[rebuilt]] entries compare
+# them with the committed ones
+REVB_SOURCES = constraints/esch_slice.sdc constraints/esch.sdc constraints/esch.shift.sdc designs/esch_slice.json design.json
 
 $(REVB_BUILD)/stamps/constraints: FORCE
 	$(call stamp,$@,$(addprefix $(PROJECT_ROOT)/,$(REVB_SOURCES)) $(PROJECT_ROOT)/eco/revb_constraints.py,)
 
 $(REVB_BUILD)/generated: $(REVB_BUILD)/stamps/constraints
 	cd $(PROJECT_ROOT) && python3 eco/revb_constraints.py $(REVB_BUILD)
-	@cd $(PROJECT_ROOT) && for file in $(REVB_GENERATED); do \
-	  cmp -s $$file $(REVB_BUILD)/$$file || { echo "$$file differs from its generator's output: run python3 eco/revb_constraints.py"; exit 1; }; \
-	done
 	@touch $@
 
 .PHONY: revb-constraints
