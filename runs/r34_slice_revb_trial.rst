@@ -15,8 +15,9 @@ The setup session and a first hold session ran under ``make revb-slice``.
 The hold swaps were then changed (see below), the hold session was run again,
 and the sessions after it were run by hand with the commands of make's recipe.
 ``make revb-slice`` then wrote the final database and the GDS. The scripts are
-those of commit 42b2f86; later commits change only comments and the creation
-of log folders.
+those of commit 42b2f86. Later commits change comments, log folders and the
+make rules around the generated constraints, and leave the slice's Rev B SDC
+and the round's sessions as they ran.
 
 Cause
 -----
