@@ -235,12 +235,60 @@ Liberty views in 229 s.
      - 7,336 um2
      - 7,336 um2
 
+The top's first round
+---------------------
+
+The top's round was tried on a copy of run r29's final top, whose Rev A
+slice is run r20's, with the Rev B slice's timing views above in place of
+that slice's. No Rev A top stands on run r31's slice, so these figures only
+show what the swaps reach at the top. Round 0 and its extraction ran under
+make, and the swap session, its extraction, one report a corner and the count
+were run by hand with the recipe's commands. The swap session took 96 s at
+2.4 GB::
+
+   [INFO RSZ-0094] Found 141 endpoints with setup violations.
+       final |       0 |     185 |        0 |      0 |     0 |    +0.0% |  -37.609 |   -33870.7 |      -72.0 |      3 | scan_out[23]
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   revb: hold round 1, 1 swaps in all, hold 10.1 ps
+   revb: 923 clock tree cells unchanged
+   eco: 0 of 20482 nets changed their routing
+   ok   touched 186 of 18932 instances of esch (0.98%), limit 6.0% a round
+
+.. list-table:: The top with Rev B's functional SDC, one corner a session
+   :header-rows: 1
+
+   * - Figure
+     - Run r29's top (round 0)
+     - After the swaps
+   * - setup WNS, SS
+     - -105.3 ps
+     - -36.9 ps
+   * - setup TNS, SS
+     - -3,251 ps
+     - -70.6 ps
+   * - hold WNS, FF
+     - +5.6 ps
+     - +9.3 ps
+   * - touched instances
+     -
+     - 186 of 18,932 (0.98%), limit 6%
+   * - SLVT share
+     - 0%
+     - 0.98%
+
+The three endpoints left are scan outputs in functional mode, led by
+``scan_out[23]`` from slice 2's ``scan_out[7]``: the slice's view gives 492 ps
+of clock-to-output, and the three wire buffers and the port buffer after it
+are already SLVT. Only sizing or buffers can shorten that route, which the
+round's next session does with a route of the changed nets. That session was
+not run, because the router's memory follows the die and the top's is six
+times the slice's.
+
 Not run
 -------
 
-* The top's Rev B round. The routed top of run r29 stands on run r20's slice,
-  and no Rev A top exists on run r31's, so there is no frozen top that the
-  Rev B slice of this run belongs to.
+* The top's sizing and buffer session, its route, final database, GDS and
+  sign-off run.
 * The sizing and buffer path of the round and its incremental route, since
   the swaps closed timing.
 * Flat timing of both levels and the clock arrival check at Rev B's period,

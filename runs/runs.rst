@@ -395,6 +395,17 @@ with taps, without macros.
      - DRC and LVS pass; sign-off fails rtl (B3 layout) and record
      - 7,336 (cells and taps, unchanged by swaps)
      - r34_slice_revb_trial.rst
+   * - r34
+     - top, Rev B round 1 swaps on a copy of r29's top with the r34 slice's views
+     - B3 slice views, top RTL of r29
+     - Rev B round 1 swap session, not routed
+     - -36.9 (1,066.667 ps; -105.3 before the round)
+     - -70.6 (-3,251 before)
+     - 9.3 (FF)
+     - 0
+     - not run
+     - not read
+     - r34_slice_revb_trial.rst
    * - r35
      - both levels, hand-off views of Rev A
      - layouts of r31 (slice) and r29 (top)
