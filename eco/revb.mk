@@ -93,13 +93,15 @@ $(REVB_SLICE_BUILD)/6_final.gds: $(REVB_SLICE_BUILD)/6_final.odb
 	  -rd tech_file=$(REVB_SLICE_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(REVB_SLICE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(REVB_SLICE_BUILD)/logs/gds.log; exit 1; }
 
-# timing views of the Rev B slice for the Rev B top, by Rev A's abstract script
+# timing views of the Rev B slice for the Rev B top, from its own SDC
 REVB_SLICE_ABSTRACT = $(REVB_SLICE_BUILD)/abstract
 
-$(REVB_SLICE_ABSTRACT)/esch_slice_%.lib: $(REVB_SLICE_BUILD)/6_final.odb $(PROJECT_ROOT)/flow/slice/abstract.tcl
+$(REVB_SLICE_ABSTRACT)/esch_slice_%.lib: $(REVB_SLICE_BUILD)/6_final.odb $(PROJECT_ROOT)/flow/slice/abstract.tcl \
+                                        $(PROJECT_ROOT)/constraints/revb/esch_slice.sdc
 	@mkdir -p $(dir $@)
 	$(call revb_session,abstract_$*,ESCH_BUILD=$(REVB_SLICE_BUILD) ESCH_VARS=$(SLICE_VARS),flow/slice/abstract.tcl,\
-	  ESCH_CORNER=$* ESCH_ABSTRACT_SOURCE=6_final ESCH_ABSTRACT_DIR=$(REVB_SLICE_ABSTRACT),$@)
+	  ESCH_CORNER=$* ESCH_ABSTRACT_SOURCE=6_final ESCH_ABSTRACT_DIR=$(REVB_SLICE_ABSTRACT) \
+	  ESCH_ABSTRACT_SDC=constraints/revb/esch_slice.sdc,$@)
 
 $(REVB_SLICE_ABSTRACT)/esch_slice.lef: $(REVB_SLICE_ABSTRACT)/esch_slice_slow.lib
 

@@ -15,7 +15,7 @@ The setup session and a first hold session ran under ``make revb-slice``.
 The hold swaps were then changed (see below), the hold session was run again,
 and the sessions after it were run by hand with the commands of make's recipe.
 ``make revb-slice`` then wrote the final database and the GDS. The scripts are
-those of commit 42b2f86. Later commits change comments, log folders and the
+those of commit 24793c2. Later commits change comments, log folders and the
 make rules around the generated constraints, and leave the slice's Rev B SDC
 and the round's sessions as they ran.
 
@@ -161,7 +161,7 @@ The whole sign-off run ``signoff run signoff/esch_slice_revb.toml -j 3``
 (``--out`` in the build folder) read the round's final database and GDS, run
 r31's ``1_synth.v`` as the synthesized netlist and run r31's final database
 as the frozen start, all from the copies above, with the RTL and testbench of
-this revision. It took 4,849 s, with a peak of 9.1 GB in one process::
+commit 7884a22. It took 4,849 s, with a peak of 9.1 GB in one process::
 
    PASS  rebuilt      2 of 2 items passed, 0 s
    PASS  frozen       4 of 4 items passed, 300 s
@@ -206,9 +206,11 @@ The bench ran at 1.0667 ns, the period of the Rev B design description.
    ok   SLVT 1.56% of 62034 cells, 1.93% of 7336 um2, cap 25.0%
 
 The check had failed the two SRAM-threshold cells as having no threshold
-suffix, and now counts them as a known flavour (commit f2dfe06).
+suffix, and now counts them as a known flavour (commit 318a36d).
 ``make revb-slice-abstract`` then wrote the Rev B slice's LEF and its three
-Liberty views in 229 s.
+Liberty views in 229 s, from Rev A's functional SDC. Written again from Rev
+B's, as the rule now does, the views are the same line for line but their
+dates.
 
 .. list-table:: Sign-off figures against run r31 at Rev A
    :header-rows: 1
