@@ -43,8 +43,11 @@ REVB_SLICE_TCL = $(addprefix $(PROJECT_ROOT)/,eco/revb.tcl eco/slice_setup.tcl e
                  flow/slice/eco_extract.tcl flow/common/eco.tcl flow/common/stage.tcl flow/common/report.tcl \
                  flow/slice/settings.tcl flow/slice/route_settings.tcl constraints/revb/esch_slice.sdc constraints/esch_slice.env.tcl)
 
+# The platform settings go with the database, where the hand-off views look
+# for them.
 $(REVB_SLICE_BUILD)/round0.odb: $(SLICE_BUILD)/6_final.odb
 	@mkdir -p $(REVB_SLICE_BUILD)/logs $(REVB_SLICE_BUILD)/reports
+	cp $(SLICE_VARS) $(REVB_SLICE_BUILD)/vars.tcl
 	cp $< $@
 	$(call revb_session,round0_extract,$(REVB_SLICE_ENV),flow/slice/eco_extract.tcl,ESCH_ECO_DB=round0 ESCH_ECO_SPEF=round0.spef,$@)
 
@@ -128,7 +131,8 @@ REVB_TOP_TCL = $(addprefix $(PROJECT_ROOT)/,eco/revb.tcl eco/top_swap.tcl eco/to
                $(REVB_SLICE_ABSTRACT)/esch_slice_slow.lib $(REVB_SLICE_ABSTRACT)/esch_slice_fast.lib
 
 $(REVB_TOP_BUILD)/round0.odb: $(TOP_BUILD)/6_final.odb | revb-slice-abstract
-	@mkdir -p $(REVB_TOP_BUILD)/logs $(REVB_TOP_BUILD)/reports
+	@mkdir -p $(REVB_TOP_BUILD)/logs $(REVB_TOP_BUILD)/reports $(dir $(subst $(TOP_BUILD),$(REVB_TOP_BUILD),$(TOP_VARS)))
+	cp $(TOP_VARS) $(subst $(TOP_BUILD),$(REVB_TOP_BUILD),$(TOP_VARS))
 	cp $< $@
 	$(call revb_session,round0_extract,$(REVB_TOP_ENV),eco/top_extract.tcl,ESCH_ECO_DB=round0 ESCH_ECO_SPEF=round0.spef,$@)
 
