@@ -62,8 +62,7 @@ swaps and left 4.4 ps, under the 5 ps that the slice keeps for flat timing::
 
 The sizing and buffer session then started the hold buffers. It was stopped
 in ``repair_timing -hold``, before its route, because the route of a handful
-of hold buffers on this slice passed 10 GB in run r30, over this run's memory
-budget. The hold swaps now take scan flops too, and give each cell the
+of hold buffers on this slice passed 10 GB in run r30. The hold swaps now take scan flops too, and give each cell the
 slowest flavour that leaves setup through it above 10 ps (SRAM, R, then L).
 In a separate session, moving ``queue_ecid[2][6]`` from SLVT back to LVT kept
 40.2 ps of setup at its output and raised that path's hold above the next
@@ -185,9 +184,8 @@ The frozen check found no change of logic, pins, outline or clock tree, and
 the same 644 resized cells as the project's count (``cells_resized 644``,
 nothing added, removed, moved or rerouted). Equivalence with run r31's
 synthesized netlist was proved in functional mode. The rtl check fails
-because the layout is of the B3 RTL and the design names this revision's RTL,
-with the background pass of review case S6, which is what that check finds
-first ("the layout is older than the RTL"). The record check fails because
+because the layout is of the B3 RTL, older than the RTL that the design names,
+which has the background pass of review case S6. The record check fails because
 ``runs/signoff.csv`` has no row for Rev B, and a trial on the B3 RTL was not
 recorded there. The figures::
 
@@ -278,9 +276,9 @@ were run by hand with the recipe's commands. The swap session took 96 s at
      - 0%
      - 0.98%
 
-The three endpoints left are scan outputs in functional mode, led by
-``scan_out[23]`` from slice 2's ``scan_out[7]``: the slice's view gives 492 ps
-of clock-to-output, and the three wire buffers and the port buffer after it
+Three endpoints are left. The worst is ``scan_out[23]`` in functional mode,
+from slice 2's ``scan_out[7]``: the slice's view gives 492 ps of
+clock-to-output, and the three wire buffers and the port buffer after it
 are already SLVT. Only sizing or buffers can shorten that route, which the
 round's next session does with a route of the changed nets. That session was
 not run, because the router's memory follows the die and the top's is six
@@ -291,8 +289,8 @@ Not run
 
 * The top's sizing and buffer session, its route, final database, GDS and
   sign-off run.
-* The sizing and buffer path of the round and its incremental route, since
-  the swaps closed timing.
+* The slice's sizing and buffer path and its incremental route, since the
+  swaps closed timing.
 * Flat timing of both levels and the clock arrival check at Rev B's period,
   and the scan shift simulation on the Rev B slice.
 * A sign-off run with ``--record``, since the trial stands on the B3 RTL.
