@@ -7,8 +7,6 @@ REVB_BUILD = $(PROJECT_ROOT)/build/revb
 REVB_CORES ?= $(NUM_CORES)
 REVB_SLICE_BUILD = $(PROJECT_ROOT)/build/esch_slice_revb
 REVB_TOP_BUILD = $(PROJECT_ROOT)/build/esch_revb
-REVB_SLICE_ROUNDS = round1
-REVB_TOP_ROUNDS = round1
 
 # constraints and design descriptions, written again from Rev A's into the
 # build folder, where the sign-off configurations' [[rebuilt]] entries compare
