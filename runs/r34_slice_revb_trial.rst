@@ -295,3 +295,6 @@ Not run
   and the scan shift simulation on the Rev B slice.
 * A sign-off run with ``--record``, since the trial stands on the B3 RTL.
 * A second round.
+* ``make revb-slice`` from round 0 to the GDS in one go. Such a run, into a
+  build folder of its own, was stopped in its setup session when the
+  machine's available memory fell to 5 GB.
