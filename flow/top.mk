@@ -74,7 +74,8 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 
 # placement and repair
 $(TOP_BUILD)/stamps/place: FORCE | $(TOP_BUILD)/floorplan.odb
-	$(call stamp,$@,$(TOP_BUILD)/floorplan.odb $(TOP_VARS) $(TOP_COMMON_TCL) $(TOP_SDC) $(PROJECT_ROOT)/flow/top/place.tcl $(PROJECT_ROOT)/flow/top/image.tcl,$(TOP_THREADS))
+	$(call stamp,$@,$(TOP_BUILD)/floorplan.odb $(TOP_VARS) $(TOP_COMMON_TCL) $(TOP_SDC) $(PROJECT_ROOT)/flow/top/corners.tcl $(PROJECT_ROOT)/flow/top/place.tcl \
+	  $(PROJECT_ROOT)/flow/top/image.tcl,$(TOP_THREADS))
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/stamps/place
 	$(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/logs/place.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/place.log; exit 1; }

@@ -17,6 +17,19 @@ proc esch_top_open {stage {corners slow}} {
   read_db $::build/$stage.odb
 }
 
+# wire model of the top
+# The platform's layer values come from a correlation on flat blocks. On the top, whose M5 to M7 carry the spine's
+# and the column's buses side by side, the extraction of run r29 read more capacitance per um than those values on
+# M3 and M5 to M7 (a least-squares fit over 16,652 routed nets: M6 19% and M7 36% more), and the slice's
+# packet-buffer outputs were 63% over their estimate. Those layers take the fitted values, so that repair sees the
+# loads that sign-off will extract, and the others keep the platform's.
+proc esch_top_set_rc {} {
+  esch_set_rc
+  foreach {layer capacitance} {M3 0.162 M5 0.174 M6 0.209 M7 0.200} {
+    set_layer_rc -layer $layer -capacitance $capacitance
+  }
+}
+
 proc esch_top_timing {file corners} {
   esch_report $file {
     foreach corner $corners {

@@ -3,7 +3,7 @@ source flow/top/corners.tcl
 esch_top_open balance {slow fast}
 set ::clock_tree_built 1
 esch_read_sdc constraints/esch.flow.sdc
-esch_set_rc
+esch_top_set_rc
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7

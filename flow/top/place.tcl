@@ -1,8 +1,9 @@
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/top/corners.tcl
 esch_open floorplan
 esch_read_sdc constraints/esch.flow.sdc
-esch_set_rc
+esch_top_set_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -14,6 +15,113 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the spine, and repair follows below.
 remove_buffers
 global_placement -density 0.45 -pad_left 1 -pad_right 1 -overflow 0.3
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# tracker memory inputs
+# The logic between the tracker's registers and its memories' inputs also feeds the fan-out registers beside the
+# north slices, and global placement put part of bank 0's write path in the spine beyond tracker memory 0. The write
+# data then crossed the memory twice, on wires driven by x1 and x2 cells, and missed by 61.0 ps on extracted wires
+# (run r29). Every combinational cell of a memory's input cone, back to the registers, that lies outside the
+# channel between the memories is moved into it, level with where it was, and legalization follows below.
+set channel_west 0
+set channel_east 1e12
+set channel_south 1e12
+set channel_north 0
+set memories [esch_macros fakeram7_2048x39]
+foreach memory $memories {
+  set box [$memory getBBox]
+  if {[$box xMin] + [$box xMax] < [[$block getDieArea] xMax]} {
+    set channel_west [expr {max($channel_west, [$box xMax])}]
+  } else {
+    set channel_east [expr {min($channel_east, [$box xMin])}]
+  }
+  set channel_south [expr {min($channel_south, [$box yMin])}]
+  set channel_north [expr {max($channel_north, [$box yMax])}]
+}
+
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  expr {![$master isBlock] && ![regexp {^(DFF|SDF|ICG|TIE)} [$master getName]]}
+}
+
+set cone [dict create]
+set nets {}
+foreach memory $memories {
+  foreach iterm [$memory getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+}
+while {[llength $nets] > 0} {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![is_logic $inst] || [dict exists $cone [$inst getName]]} continue
+    dict set cone [$inst getName] $inst
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend nets [$input getNet]
+      }
+    }
+  }
+}
+set moved 0
+set farthest 0
+dict for {name inst} $cone {
+  lassign [esch_center $inst] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set new_x [expr {max($channel_west + $width, min($channel_east - 2 * $width, $x))}]
+  set new_y [expr {max($channel_south, min($channel_north - $height, $y))}]
+  if {$new_x == $x && $new_y == $y} continue
+  set farthest [expr {max($farthest, abs($new_x - $x) + abs($new_y - $y))}]
+  $inst setLocation [expr {$new_x - $width / 2}] [expr {$new_y - $height / 2}]
+  incr moved
+}
+puts [format "place: %d of %d cells of the tracker memories' input cones moved into the channel, %.1f um at most" \
+  $moved [dict size $cone] [expr {$farthest / double($dbu)}]]
+
+# buffers at the slice outputs that leave the block
+# Slice 1's packet-buffer pins drove 34 fF of wire to their first buffer in the column, 55 um away, and
+# pb1_deq_data[15] missed its budget by 53.8 ps on extracted wires (run r29). Each such pin gets a buffer of its own
+# beside it, outside the slice, so that the slice drives only that buffer's input.
+set pin_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set pin_buffers 0
+foreach slice [esch_macros esch_slice] {
+  set slice_box [$slice getBBox]
+  set slice_middle [expr {([$slice_box xMin] + [$slice_box xMax]) / 2}]
+  foreach iterm [$slice getITerms] {
+    if {![$iterm isOutputSignal] || ![string match {pb_*} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set name [string map {/ _ [ _ ] _} "[$slice getName]_[[$iterm getMTerm] getName]"]
+    set buffer [odb::dbInst_create $block $pin_master pinbuf_$name]
+    set input [odb::dbNet_create $block pinnet_$name]
+    $iterm disconnect
+    $iterm connect $input
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    set box [$iterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - [$pin_master getHeight] / 2}]
+    if {[$box xMin] > $slice_middle} {
+      set x [$slice_box xMax]
+    } else {
+      set x [expr {[$slice_box xMin] - [$pin_master getWidth]}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr pin_buffers
+  }
+}
+puts "place: $pin_buffers slice outputs buffered at their pins"
+
+# The moved cells stand on one line at the channel's edge, so they are legalized before repair sees them.
+detailed_placement -max_displacement {1500 300}
 
 # scan chains
 # Chains stay within one clock. The core_clk registers take the block's chains after the slices' own, split into
