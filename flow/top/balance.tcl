@@ -25,8 +25,30 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [esch_slice_tree_range] slice_tree_min slice_tree_max
 set slice_middle [expr {($slice_tree_min + $slice_tree_max) / 2}]
-set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set delay_step 22.0
+
+# delay steps
+# Chains of BUFx12f, 22 ps a step, put 726 buffers in front of the branches (run r29), and some 60 clock buffers
+# stood in the tracker channel's rows beside tracker memory 0, where the VDD drop reached 2.07%. The chains are
+# built from the hold buffers instead, with about a fifteenth of a BUFx12f's switching energy a step. The resizer
+# keeps off these cells, which the platform bars for data paths, and the clock nets are not repaired. A step's delay
+# below is its delay in a chain at SS on global-route wires, 1.22 times the Liberty's figure into the next one's
+# input, and a branch's first chain costs 7 ps more, because its last cell drives the branch's buffer (fitted over
+# the 108 chains of a first trial of run r33, within 4 ps). A chain takes the longest steps first, as long as a step
+# overshoots what is left by less than half the shortest step.
+set delay_steps {HB4xp67_ASAP7_75t_L 72.0 HB3xp67_ASAP7_75t_L 56.9 HB2xp67_ASAP7_75t_L 43.2 HB1xp67_ASAP7_75t_L 30.4}
+set delay_tolerance 15.0
+set first_chain_delay 7.0
+
+proc delay_chain {needed} {
+  set chain {}
+  foreach {master delay} $::delay_steps {
+    while {$needed >= $delay - $::delay_tolerance} {
+      lappend chain $master
+      set needed [expr {$needed - $delay}]
+    }
+  }
+  return $chain
+}
 
 # The branches as {name input-pin arrival sinks}, the input pin being where a delay chain goes in.
 proc branches {} {
@@ -64,9 +86,16 @@ proc branches {} {
     }
     lappend found [list [$memory getName] [$driver findITerm A] [esch_clock_arrival [$memory getName]/clk] 1]
   }
+  # A slice's chain goes in front of its clock buffer, which drives the slice's 20 fF clock pin.
   foreach slice [esch_macros esch_slice] {
+    set driver ""
+    foreach iterm [[[$slice findITerm core_clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
     set arrival [expr {[esch_clock_arrival [$slice getName]/core_clk] + $::slice_middle}]
-    lappend found [list [$slice getName] [$slice findITerm core_clk] $arrival 4476]
+    lappend found [list [$slice getName] [$driver findITerm A] $arrival 4476]
   }
   return $found
 }
@@ -86,14 +115,19 @@ for {set round 1} {$round <= 3} {incr round} {
   set added 0
   foreach entry $measured {
     lassign $entry name pin arrival sinks
-    set count [expr {max(0, int(round(($target - $arrival) / $delay_step)))}]
+    set needed [expr {$target - $arrival}]
+    if {![string match clknet_balance_* [[$pin getNet] getName]]} {
+      set needed [expr {$needed - $first_chain_delay}]
+    }
+    set chain [delay_chain $needed]
+    set count [llength $chain]
     puts $details [format "round %d: %-40s %5d sinks at %6.1f ps, %d delay buffers" $round $name $sinks $arrival $count]
     if {$count == 0} continue
     set box [$pin getBBox]
     set net [$pin getNet]
     for {set index 0} {$index < $count} {incr index} {
       set buffer_name [string map {/ _ . _} $name]_${round}_$index
-      set buffer [odb::dbInst_create $block $delay_master clkbuf_balance_$buffer_name]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $chain $index]] clkbuf_balance_$buffer_name]
       set output [odb::dbNet_create $block clknet_balance_$buffer_name]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $net

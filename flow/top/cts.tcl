@@ -205,6 +205,47 @@ foreach inst [$block getInsts] {
   puts "cts: [$inst getName] on clkbuf_gate_$gates, its loads [format %.1f [expr {$farthest / double($dbu)}]] um away"
 }
 
+# leaves across a tracker memory
+# A register behind a clock gate cannot move to a leaf of the ungated tree. The leaf of u_fanout1's gated branch
+# stood at slice 1's corner and drove 12 registers on both sides of tracker memory 0, one of which had 66.7 ps of
+# clock slew at TT on extracted wires (run r29). The registers of any leaf that lie across a memory from it get a
+# buffer of their own in their midst, driven from the leaf's input net.
+set split 0
+foreach inst [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf_*] {
+  set leaf [$block findInst $inst]
+  set output [$leaf findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  lassign [pin_center [$leaf findITerm A]] leaf_x leaf_y
+  set across {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    lassign [pin_center $iterm] x y
+    if {[in_channel $x $y] != [in_channel $leaf_x $leaf_y]} {
+      lappend across $iterm
+    }
+  }
+  if {[llength $across] == 0} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $across {
+    lassign [pin_center $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_side_[incr split]]
+  set net [odb::dbNet_create $block clknet_side_$split]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $across {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $across]}] [expr {$sum_y / [llength $across]}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [llength $across] registers of $inst across a tracker memory on clkbuf_side_$split"
+}
+
 detailed_placement
 check_placement
 global_connect
