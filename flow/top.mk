@@ -106,24 +106,58 @@ $(eval $(call top_stage,postcts,cts,postcts))
 $(eval $(call top_stage,balance,postcts,balance))
 $(eval $(call top_stage,groute,balance,groute))
 $(eval $(call top_stage,droute,groute,droute))
-$(eval $(call top_stage,final,droute,6_final))
+$(eval $(call top_stage,final,eco,6_final))
+
+# ECO on the routed top
+# Threshold swaps for setup, slew and hold on the extracted wires, which keep
+# every wire, each step in a session of its own as in the slice: extraction,
+# setup and slew swaps, hold swaps, extraction of the result and one timing
+# report a corner.
+TOP_ECO_TCL = $(foreach session,eco_extract eco eco_hold eco_report,$(PROJECT_ROOT)/flow/top/$(session).tcl) \
+              $(PROJECT_ROOT)/flow/top/names.tcl $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/report.tcl
+
+define top_eco_session
+	@cd $(PROJECT_ROOT) && $(TOP_ENV) $(3) /usr/bin/time -f "$(1): %e s, %M kB" -o $(TOP_BUILD)/logs/$(1).time \
+	  $(OPENROAD) -threads $(TOP_THREADS) -no_init -no_splash -exit flow/top/$(2).tcl \
+	  > $(TOP_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/$(1).log; exit 1; }
+	@cat $(TOP_BUILD)/logs/$(1).time
+endef
+
+$(TOP_BUILD)/stamps/eco: FORCE | $(TOP_BUILD)/droute.odb
+	$(call stamp,$@,$(TOP_BUILD)/droute.odb $(TOP_VARS) $(TOP_STAGE_TCL) $(TOP_ECO_TCL) $(TOP_SDC) $(TOP_SLICE_FAST_LIB),$(TOP_THREADS))
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/stamps/eco
+	@echo "top eco"
+	@rm -f $(TOP_BUILD)/eco_swap.odb $@
+	$(call top_eco_session,eco_extract_before,eco_extract,ESCH_ECO_DB=droute ESCH_ECO_SPEF=eco_before.spef)
+	$(call top_eco_session,eco_swap,eco,)
+	$(call top_eco_session,eco_hold,eco_hold,)
+	$(call top_eco_session,eco_extract_after,eco_extract,ESCH_ECO_DB=eco ESCH_ECO_SPEF=eco_after.spef)
+	$(call top_eco_session,eco_report_slow,eco_report,ESCH_CORNER=slow)
+	$(call top_eco_session,eco_report_fast,eco_report,ESCH_CORNER=fast)
+	@cat $(TOP_BUILD)/reports/eco_changes.rpt
+	@head -2 $(TOP_BUILD)/reports/eco_after_slow.rpt $(TOP_BUILD)/reports/eco_after_fast.rpt
 
 # The router prints its overflow only to the log.
 $(TOP_BUILD)/reports/groute_overflow.txt: $(TOP_BUILD)/groute.odb
 	sed -n '/Final congestion report/,/^Total/p' $(TOP_BUILD)/logs/groute.log > $@
 $(TOP_BUILD)/stamps/droute: | $(TOP_BUILD)/reports/groute_overflow.txt
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-eco top-final
 top-cts: $(TOP_BUILD)/postcts.odb
 top-route: $(TOP_BUILD)/droute.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/6_final.odb
 
 # GDS
 # The slice's layout is merged from TOP_SLICE_GDS. The memories have no layout, neither the tracker memory nor the slice's.
 TOP_GDS_DIR = $(TOP_BUILD)/gds
+# The ECO stage's threshold swaps bring SLVT and SRAM-threshold cells.
 TOP_GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(abspath $(TOP_SLICE_LEF))
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(abspath $(TOP_SLICE_LEF))
 TOP_GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds \
   $(abspath $(TOP_SLICE_GDS))
 
 $(TOP_BUILD)/stamps/gds: FORCE | $(TOP_BUILD)/6_final.odb
@@ -143,7 +177,8 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds
 top-gds: $(TOP_BUILD)/6_final.gds
 
 # picture of the routed top, from its DEF with the slice's abstract
-TOP_PICTURE_LEFS = asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeram7_2048x39.lef
+TOP_PICTURE_LEFS = asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_SRAM_1x_220121a.lef fakeram7_2048x39.lef
 
 $(TOP_BUILD)/reports/esch_final.png: $(TOP_BUILD)/6_final.odb $(PROJECT_ROOT)/flow/common/picture.py
 	PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(TOP_PICTURE_LEFS) $(abspath $(TOP_SLICE_LEF))" \

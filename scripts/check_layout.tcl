@@ -105,7 +105,7 @@ foreach inst $cells {
     continue
   }
   set name [$master getName]
-  if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} {
+  if {![regexp {_ASAP7_75t_(R|L|SL|SRAM)$} $name -> vt]} {
     fail "vt: $name of [$inst getName] has no threshold suffix"
     continue
   }

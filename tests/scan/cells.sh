@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 # typical Liberty of every threshold voltage
 files=""
-for vt in RVT LVT SLVT; do
+for vt in RVT LVT SLVT SRAM; do
   for group in AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz OA_${vt}_TT_nldm_211120.lib.gz \
                SIMPLE_${vt}_TT_nldm_211120.lib.gz SEQ_${vt}_TT_nldm_220123.lib; do
     file="$liberty/asap7sc7p5t_$group"

@@ -1,0 +1,66 @@
+source flow/common/stage.tcl
+source flow/top/corners.tcl
+source flow/common/report.tcl
+source flow/common/eco.tcl
+source flow/top/names.tcl
+esch_top_open droute {slow fast}
+esch_top_plain_names
+
+# SLVT cells may serve the repair within the top's share of 10% at Rev A, and
+# the round may touch at most 6% of the top's instances.
+set eco_setup_margin 10
+set eco_slvt_share 10.0
+set eco_touched_share 6.0
+esch_eco_add_flavour SL SLVT {slow fast}
+
+esch_eco_read_timing constraints/esch.flow.sdc $build/eco_before.spef {slow fast}
+esch_top_set_rc
+esch_corner_report $build/reports/eco_before.rpt {slow fast}
+
+# Scan flops are barred from new use only, and a change of flavour keeps each
+# one where it is.
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+
+# layout before the swaps
+set cells [esch_eco_cells]
+esch_eco_write_cells $build/eco_cells.txt $cells
+set routes [esch_eco_routes $build/eco_check.def]
+set opens [esch_eco_opens]
+
+# threshold swaps
+# The repair is told that the design is not routed, so that it estimates the
+# nets of the cells it changes and never opens the global router, whose
+# callback crashed on the first swap of a routed design. A swap keeps the
+# cell's abstract, so its wires stay as routed.
+rename design_is_routed esch_design_is_routed
+proc design_is_routed {args} {
+  return 0
+}
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+  -sequence vt_swap -match_cell_footprint \
+  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp \
+  -verbose
+rename design_is_routed {}
+rename esch_design_is_routed design_is_routed
+esch_eco_slew_swaps
+esch_eco_check_swaps $cells $routes $opens $build/eco_check.def $build/reports/eco_swap_check.rpt
+
+# shares
+set slvt_share [esch_eco_flavour_share SL]
+puts [format "eco: SLVT share %.2f%% of the cells" $slvt_share]
+if {$slvt_share > $eco_slvt_share} {
+  error [format "eco: SLVT share %.2f%% is over the top's %.1f%%" $slvt_share $eco_slvt_share]
+}
+set touched [esch_eco_touched $cells $build/reports/eco_swap_changes.rpt]
+set total 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![esch_eco_is_fill [$inst getMaster]]} {
+    incr total
+  }
+}
+if {100.0 * $touched / $total > $eco_touched_share} {
+  error [format "eco: %d of %d instances touched, over %.1f%%" $touched $total $eco_touched_share]
+}
+esch_corner_report $build/reports/eco_swap.rpt {slow fast}
+
+esch_save eco_swap
