@@ -64,7 +64,21 @@ check-layout-top-bad:
 # clock tree across the levels
 FLAT_INPUTS = ESCH_TOP_OUT=$(FLAT_TOP_OUT) ESCH_SLICE_OUT=$(FLAT_SLICE_OUT)
 
-clock-tree:
+# Both checks read the sign-off outputs of both levels. A sign-off run empties
+# its output folder first, so a later partial run into the same folder leaves
+# no netlist or parasitics there; each input is therefore named if it is
+# missing or empty, before any timer starts.
+FLAT_SPEF_NAMES = $(foreach corner,$(FLAT_CORNERS),$(if $(filter slow,$(corner)),SS,$(if $(filter fast,$(corner)),FF,TT)))
+FLAT_INPUT_FILES = $(foreach out,$(FLAT_TOP_OUT) $(FLAT_SLICE_OUT),$(out)/layout/final.v \
+  $(foreach name,$(FLAT_SPEF_NAMES),$(out)/parasitics/$(name).spef))
+
+.PHONY: flat-inputs
+flat-inputs:
+	@missing=0; for file in $(FLAT_INPUT_FILES); do \
+	  if [ ! -s $$file ]; then echo "FAIL $$file is missing or empty"; missing=1; fi; \
+	done; exit $$missing
+
+clock-tree: flat-inputs
 	@mkdir -p $(CHECKS_BUILD)
 	@cd $(PROJECT_ROOT) && status=0; for corner in $(FLAT_CORNERS); do \
 	  $(FLAT_INPUTS) ESCH_CORNER=$$corner ESCH_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) ESCH_REPORTS=$(CHECKS_BUILD)/clock_tree \
@@ -81,7 +95,7 @@ clock-tree-bad:
 	$(call expect_failure,$(CLOCK_TREE_BAD),$(CHECKS_BUILD)/clock_tree_bad.log,^FAIL u_slice0/now.9.* has no propagated clock arrival)
 
 # flat timing
-flat-timing:
+flat-timing: flat-inputs
 	@mkdir -p $(CHECKS_BUILD)
 	@cd $(PROJECT_ROOT) && status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  $(FLAT_INPUTS) ESCH_CORNER=$$corner ESCH_MODE=$$mode ESCH_REPORTS=$(CHECKS_BUILD)/flat_timing \
