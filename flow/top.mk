@@ -114,7 +114,7 @@ $(eval $(call top_stage,final,eco,6_final))
 # setup and slew swaps, hold swaps, extraction of the result and one timing
 # report a corner.
 TOP_ECO_TCL = $(foreach session,eco_extract eco eco_hold eco_report,$(PROJECT_ROOT)/flow/top/$(session).tcl) \
-              $(PROJECT_ROOT)/flow/top/names.tcl $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/report.tcl
+              $(PROJECT_ROOT)/flow/top/names.tcl $(PROJECT_ROOT)/flow/top/eco_limits.tcl $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/report.tcl
 
 define top_eco_session
 	@cd $(PROJECT_ROOT) && $(TOP_ENV) $(3) /usr/bin/time -f "$(1): %e s, %M kB" -o $(TOP_BUILD)/logs/$(1).time \
@@ -142,6 +142,11 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/stamps/eco
 $(TOP_BUILD)/reports/groute_overflow.txt: $(TOP_BUILD)/groute.odb
 	sed -n '/Final congestion report/,/^Total/p' $(TOP_BUILD)/logs/groute.log > $@
 $(TOP_BUILD)/stamps/droute: | $(TOP_BUILD)/reports/groute_overflow.txt
+
+# The limits of a round must stop a round that touches 7% more of the top.
+.PHONY: eco-top-limits-bad
+eco-top-limits-bad: $(TOP_BUILD)/eco.odb
+	$(call expect_failure,$(TOP_ENV) $(OPENROAD) -no_init -no_splash -exit tests/cases/eco_top_limits.tcl,$(TOP_BUILD)/logs/eco_top_limits_bad.log,instances touched. over 6.0%)
 
 .PHONY: top-cts top-route top-eco top-final
 top-cts: $(TOP_BUILD)/postcts.odb

@@ -3,6 +3,7 @@ source flow/top/corners.tcl
 source flow/common/report.tcl
 source flow/common/eco.tcl
 source flow/top/names.tcl
+source flow/top/eco_limits.tcl
 esch_top_open droute {slow fast}
 esch_top_plain_names
 
@@ -45,22 +46,7 @@ rename esch_design_is_routed design_is_routed
 esch_eco_slew_swaps
 esch_eco_check_swaps $cells $routes $opens $build/eco_check.def $build/reports/eco_swap_check.rpt
 
-# shares
-set slvt_share [esch_eco_flavour_share SL]
-puts [format "eco: SLVT share %.2f%% of the cells" $slvt_share]
-if {$slvt_share > $eco_slvt_share} {
-  error [format "eco: SLVT share %.2f%% is over the top's %.1f%%" $slvt_share $eco_slvt_share]
-}
-set touched [esch_eco_touched $cells $build/reports/eco_swap_changes.rpt]
-set total 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![esch_eco_is_fill [$inst getMaster]]} {
-    incr total
-  }
-}
-if {100.0 * $touched / $total > $eco_touched_share} {
-  error [format "eco: %d of %d instances touched, over %.1f%%" $touched $total $eco_touched_share]
-}
+esch_top_eco_limits $cells $build/reports/eco_swap_changes.rpt $eco_slvt_share $eco_touched_share
 esch_corner_report $build/reports/eco_swap.rpt {slow fast}
 
 esch_save eco_swap

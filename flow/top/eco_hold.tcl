@@ -2,12 +2,14 @@ source flow/common/stage.tcl
 source flow/top/corners.tcl
 source flow/common/report.tcl
 source flow/common/eco.tcl
+source flow/top/eco_limits.tcl
 esch_top_open eco_swap {slow fast}
 esch_eco_add_flavours {slow fast}
 
 # The swaps kept every wire, so the parasitics extracted before them still hold.
 set eco_setup_margin 10
 set eco_hold_margin 10
+set eco_slvt_share 10.0
 set eco_touched_share 6.0
 esch_eco_read_timing constraints/esch.flow.sdc $build/eco_before.spef {slow fast}
 esch_top_set_rc
@@ -26,15 +28,6 @@ esch_eco_touched $cells $build/reports/eco_hold_changes.rpt
 puts [format "eco: hold %.1f ps after the swaps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # the whole round against the routed database
-set touched [esch_eco_touched [esch_eco_read_cells $build/eco_cells.txt] $build/reports/eco_round.rpt]
-set total 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![esch_eco_is_fill [$inst getMaster]]} {
-    incr total
-  }
-}
-if {100.0 * $touched / $total > $eco_touched_share} {
-  error [format "eco: %d of %d instances touched, over %.1f%%" $touched $total $eco_touched_share]
-}
+esch_top_eco_limits [esch_eco_read_cells $build/eco_cells.txt] $build/reports/eco_round.rpt $eco_slvt_share $eco_touched_share
 
 esch_save eco
