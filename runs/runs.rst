@@ -384,3 +384,14 @@ with taps, without macros.
      - not run
      - 8,642 (cells and taps)
      - r32_slice_rtl_trial.rst
+   * - r33
+     - top, routed views of run r31's slice
+     - this revision's top RTL (flow a055bbe)
+     - GDS, ECO stage and sign-off without DRC
+     - +7.2 (sign-off, ``scan_out[7]``)
+     - 0
+     - -0.8 (FF, sign-off, one shift path)
+     - 0
+     - 0 markers, LVS passes, DRC not run
+     - 2,589 (cells, check_layout.tcl)
+     - r33_top_route.rst
