@@ -392,18 +392,61 @@ earliest registers (slices 0 and 2 early, 1 and 3 late).
 run and of run r31's slice: shift through all 39 chains passes (613 s), and
 the hold run passes on all 39 chains (1,348 s).
 
-``make flat-timing`` on the same outputs, each session with one thread,
-was still running when this record was written; its lines so far::
+Flat timing reads each level's sign-off netlist and SPEF, by default from
+``build/signoff/esch``. In run r29's build the whole sign-off run wrote to a
+folder of its own, whose ``parasitics`` folder holds the SS, TT and FF SPEF,
+and ``build/signoff`` held only the slice's copied report, so the default
+folder had no parasitics to read. Both ``make flat-timing`` and ``make
+clock-tree`` now first name every netlist or SPEF that is missing or empty
+(commit 7661751), and fail on it. In this run they were given the folders
+explicitly (``FLAT_TOP_OUT``, ``FLAT_SLICE_OUT``).
+
+``make flat-timing`` on the same outputs and run r31's slice sign-off
+output, one session a mode and corner with one thread (``func`` at FF and
+``shift`` at SS side by side, each by the target's own command). The
+session of ``func`` at SS was stopped after its five checks had printed and
+before its closing line, when the remaining sessions were started side by
+side to finish in time. A first start beside the sign-off run had been
+stopped after five minutes to keep within this run's memory share::
 
    ok   parasitics: every loaded driver annotated from SS.spef (247 drivers without loads)
    FAIL setup func slow WNS -137.3 ps TNS -1545.8 ps, worst slack -137.3 ps
    ok   hold func slow WNS 0.0 ps TNS 0.0 ps, worst slack 26.3 ps
+   FAIL setup func slow across slice boundaries: worst slack -137.3 ps, scan_in[22] to u_slice2/u_config.cfg_rsp_data[15]$_DFFE_PP_/SI
+   ok   hold func slow across slice boundaries: worst slack 54.2 ps, pb2_enq_data[28] to u_slice2/u_ingress.message[28]$_DFFE_PP_/D
+   ok   parasitics: every loaded driver annotated from FF.spef (247 drivers without loads)
+   ok   setup func fast WNS 0.0 ps TNS 0.0 ps, worst slack 124.3 ps
+   FAIL hold func fast WNS -8.5 ps TNS -193.4 ps, worst slack -8.5 ps
+   ok   setup func fast across slice boundaries: worst slack 124.3 ps, scan_in[21] to u_slice2/u_config.parameter_write_data[31]$_DFFE_PP_/SI
+   ok   hold func fast across slice boundaries: worst slack 8.0 ps, pb2_enq_data[28] to u_slice2/u_ingress.message[28]$_DFFE_PP_/D
+   flat_timing: 1 failures in func at fast
+   ok   parasitics: every loaded driver annotated from SS.spef (247 drivers without loads)
+   ok   setup shift slow WNS 0.0 ps TNS 0.0 ps, worst slack 896.8 ps
+   ok   hold shift slow WNS 0.0 ps TNS 0.0 ps, worst slack 26.3 ps
+   ok   setup shift slow across slice boundaries: worst slack 3387.1 ps, core_rst_n to u_slice0/u_writeback.refill_entry[5]$_SDFF_PN0_/D
+   ok   hold shift slow across slice boundaries: worst slack 52.9 ps, pb2_enq_data[28] to u_slice2/u_ingress.message[28]$_DFFE_PP_/D
+   flat_timing: passed in shift at slow
 
-The worst endpoints are the scan inputs of slices 0 and 2 in functional
+   ok   parasitics: every loaded driver annotated from FF.spef (247 drivers without loads)
+   ok   setup shift fast WNS 0.0 ps TNS 0.0 ps, worst slack 1011.8 ps
+   FAIL hold shift fast WNS -7.2 ps TNS -128.5 ps, worst slack -7.2 ps
+   ok   setup shift fast across slice boundaries: worst slack 4029.4 ps, core_rst_n to u_slice0/u_writeback.refill_entry[5]$_SDFF_PN0_/D
+   ok   hold shift fast across slice boundaries: worst slack 9.3 ps, pb2_enq_data[28] to u_slice2/u_ingress.message[28]$_DFFE_PP_/D
+   flat_timing: 1 failures in shift at fast
+
+The setup misses at SS are the scan inputs of slices 0 and 2 in functional
 mode (``u_slice2/u_config.cfg_rsp_data[15]`` SI, -137.3 ps). The functional
 SDC takes the setup of exactly those paths off at the slices' scan pins, and
 in the flat netlist those pins are no endpoints (warning 1551 for each), so
-the exception does not apply there, as in run r18.
+the exception does not apply there, as in run r18. The hold miss at FF is
+the pause inputs into the tracker's message registers
+(``pause1_data[13]`` into ``u_pause.u_bank0.message_quanta[13]``, -8.5 ps):
+flat, the port delays count from the mean arrival of all registers, the
+slices' included (365.1 ps), and the tracker's registers are clocked at
+482.0 ps, late by the skew that fails the port skew check. The five worst
+hold endpoints are all such tracker registers, in both modes, and hold across the slice
+boundaries passes at both corners (+54.2 ps at SS, +8.0 ps at FF), where run
+r18 read -62.7 ps at SS and -50.4 ps at FF over the whole block.
 
 Not run or failed
 -----------------
@@ -414,6 +457,9 @@ Not run or failed
   levels (the slice's report is of the B3 RTL) and record (figures of run
   r17).
 - DRC was not run: it took about 104 minutes in r29, more than was left.
+- ``make flat-timing`` fails: setup at SS in functional mode on the slices'
+  scan inputs, whose exception does not reach the flat netlist, and hold at
+  FF on the tracker's pause inputs (-8.5 ps).
 - ``make clock-tree`` fails at both corners (151.1 and 152.8 ps against 111
   ps). The r31 slice alone spreads over 126.8 ps at SS.
 - The 207 underflow warnings of the global router's region adjustment
