@@ -132,9 +132,9 @@ stage's report (``eco_changes.rpt``, ``eco_after_slow.rpt`` and
    slow max worst slack 7.2
    fast min worst slack -0.8
 
-Of the 459 swaps, 117 went to SLVT for setup, 1 one flavour faster for slew and 341 to the SRAM
-threshold for hold. The swap check found 0 of 19,640 nets rerouted and no
-open net. The hold swaps left the shift path into
+Of the 459 swaps, 117 went to SLVT for setup, 1 one flavour faster for slew
+and 341 to the SRAM threshold for hold. The swap check found 0 of 19,640
+nets rerouted and no open net. The hold swaps left the shift path into
 ``u_config.request_issue[1]`` at -0.8 ps at FF: all four buffers on it are
 at the SRAM threshold, and the stage swaps no flop.
 
@@ -439,14 +439,14 @@ mode (``u_slice2/u_config.cfg_rsp_data[15]`` SI, -137.3 ps). The functional
 SDC takes the setup of exactly those paths off at the slices' scan pins, and
 in the flat netlist those pins are no endpoints (warning 1551 for each), so
 the exception does not apply there, as in run r18. The hold miss at FF is
-the pause inputs into the tracker's message registers
-(``pause1_data[13]`` into ``u_pause.u_bank0.message_quanta[13]``, -8.5 ps):
-flat, the port delays count from the mean arrival of all registers, the
-slices' included (365.1 ps), and the tracker's registers are clocked at
-482.0 ps, late by the skew that fails the port skew check. The five worst
-hold endpoints are all such tracker registers, in both modes, and hold across the slice
-boundaries passes at both corners (+54.2 ps at SS, +8.0 ps at FF), where run
-r18 read -62.7 ps at SS and -50.4 ps at FF over the whole block.
+the pause inputs into the tracker's message registers (``pause1_data[13]``
+into ``u_pause.u_bank0.message_quanta[13]``, -8.5 ps): flat, the port delays
+count from the mean arrival of all registers, the slices' included (365.1
+ps), and the tracker's registers are clocked at 482.0 ps, late by the skew
+that fails the port skew check. The five worst hold endpoints are all such
+tracker registers, in both modes, and hold across the slice boundaries
+passes at both corners (+54.2 ps at SS, +8.0 ps at FF), where run r18 read
+-62.7 ps at SS and -50.4 ps at FF over the whole block.
 
 Not run or failed
 -----------------
