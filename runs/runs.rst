@@ -439,3 +439,14 @@ with taps, without macros.
      - not run
      - not read
      - r37_top_ir_slices.rst
+   * - r33
+     - top, routed views of run r31's slice
+     - this revision's top RTL (flow a055bbe)
+     - GDS, ECO stage and sign-off without DRC
+     - +7.2 (sign-off, ``scan_out[7]``)
+     - 0
+     - -0.8 (FF, sign-off, one shift path)
+     - 0
+     - 0 markers, LVS passes, DRC not run
+     - 2,589 (cells, check_layout.tcl)
+     - r33_top_route.rst
