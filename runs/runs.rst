@@ -450,3 +450,14 @@ with taps, without macros.
      - 0 markers, LVS passes, DRC not run
      - 2,589 (cells, check_layout.tcl)
      - r33_top_route.rst
+   * - r38
+     - slice
+     - frozen RTL (d0aea77)
+     - GDS, ECO stage, sign-off
+     - +10.1 (-91.6 routed, before the ECO stage)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 markers, DRC and LVS pass
+     - 7,832 (cells and taps)
+     - r38_slice_route.rst

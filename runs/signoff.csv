@@ -22,24 +22,24 @@ esch,wire_length_um,678792
 esch_slice,bench_cycles,13000
 esch_slice,bench_decisions_per_cycle,1
 esch_slice,bench_frames_per_cycle,0.52
-esch_slice,bench_one_bank_decisions_per_cycle,0.969
+esch_slice,bench_one_bank_decisions_per_cycle,0.997
 esch_slice,bench_one_busy_decisions_per_cycle,1
-esch_slice,bench_one_frame_pairs_frames_per_cycle,1
-esch_slice,bench_one_frame_word_frames_per_cycle,0.945
+esch_slice,bench_one_frame_pairs_frames_per_cycle,0.976
+esch_slice,bench_one_frame_word_frames_per_cycle,0.97
 esch_slice,bench_pass_through_cycles,2
 esch_slice,bench_pause_bound_cycles,4
 esch_slice,bench_token_wakeup_commands_per_cycle,0.012
 esch_slice,bench_wakeup_delay_cycles,0
-esch_slice,cell_area_um2,7336.1
+esch_slice,cell_area_um2,7778.33
 esch_slice,core_area_um2,28246.7
 esch_slice,die_area_um2,29866.8
 esch_slice,excepted_endpoints,8
 esch_slice,exceptions,7
-esch_slice,hold_slack_ns,0.007277
+esch_slice,hold_slack_ns,0.006783
 esch_slice,max_delays_ns,0.5555
 esch_slice,period_ns,1.111
-esch_slice,power_mw,136.473
-esch_slice,setup_slack_ns,0.010144
-esch_slice,synth_cells,53312
-esch_slice,timed_endpoints,23593
-esch_slice,wire_length_um,560353
+esch_slice,power_mw,137.331
+esch_slice,setup_slack_ns,0.010135
+esch_slice,synth_cells,56584
+esch_slice,timed_endpoints,24765
+esch_slice,wire_length_um,597020

@@ -8,29 +8,29 @@ robin and issues at most one dequeue command per cycle. The top holds the
 configuration engine, the pause tracker, the shaper time base and a
 two-stage 640-bit pass-through bus. The block is built in ASAP7 for 900 MHz
 (Rev A), with OpenROAD-flow-scripts synthesis and the project's own Tcl
-stages. Rev B (937.5 MHz by timing ECO) is not started.
+stages. Rev B (937.5 MHz by timing ECO) has its rounds, constraints and
+configurations, so far tried on an earlier slice only (run r34).
 
-![Routed slice of run r31: the state banks along the north edge, the parameter memories on the west edge and the leaf memory on the south edge, with the standard cells between them](runs/r31_slice_final.png)
+![Routed slice of run r38: the state banks along the north edge, the parameter memories on the west edge and the leaf memory on the south edge, with the standard cells between them](runs/r38_slice_final.png)
 
-Rev A is **not signed off**. The slice of the B3 RTL (commit 22e8378) was
-routed and repaired by the ECO stage, which changes threshold flavours
-only and keeps every wire (run r31). Its whole sign-off run gives
-**SIGNOFF PASS esch_slice** (28 checks, timing, slew, drop, LVS, DRC,
-equivalence, bench, coverage and mutants included). That pass belongs to
-the B3 RTL; this revision's slice RTL (S6, below) is not yet routed, so it
-does not carry over. The top was routed clean on the views of
-the earlier routed slice of run r20 (run r29): hold, LVS,
-DRC and slew pass, setup misses by 61.0 ps inside the tracker and by 53.8 ps
-at slice 1's dequeue outputs, the VDD drop is 2.07% against 2.0% and one
-clock pin has 66.7 ps of slew against 60 ps.
+Rev A is **not signed off**. The RTL is frozen at commit d0aea77 (review
+cases B3 and S6 fixed, S3 and S1 open as listed misses). Its slice was
+routed and repaired by the ECO stage, which changes threshold flavours only
+and keeps every wire (run r38). Its whole sign-off run with `--record` gives
+**SIGNOFF PASS esch_slice** (28 checks: setup +10.1 ps at SS, hold +6.8 ps
+at FF, slew, drops of 0.86% and 0.88%, LVS, DRC, equivalence, bench,
+coverage and mutants), and its figures are in `runs/signoff.csv`. Its own
+utilization check fails (54.4% against 52% within 2 points).
 
-This revision's slice RTL adds the background pass of review case S6 (run
-r32a: one_bank 0.996 to 0.997 decisions per cycle, placed at -22.3 ps and
-53.0%), so its slice is not yet routed, and review cases S3 and S1 remain
-open (a third trial, run r32b, reached 1.000 for S1 but placed at -244.0 ps
-and 57.3%). The RTL is frozen again at commit d0aea77 with S3 and S1 open
-as listed misses. Every miss is
-listed in `signoff/pending`.
+The top was rebuilt with its fixes on the views of run r31's slice, the
+slice of the RTL before S6 (run r33). Setup is met in every mode, one shift
+path misses hold by 0.8 ps, the port registers spread over 64.5 ps against
+55.6 ps, and the drop is 13.59% (VDD) and 16.18% (VSS) against 2.0% now that
+each slice counts with its own 136.5 mW (run r37 traces it to how the
+analysis taps the slices' supply straps). The slice's pins follow its
+placement, so 267 of its 277 pins moved between runs r31 and r38, and the
+top must be built again on run r38's views before its `levels` check can
+pass. Every miss is listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -41,89 +41,109 @@ bench of this revision.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at placement, slice, SS, func | WNS no worse than -55 ps | -22.3 ps with the S6 pass (B3 RTL: -42.7 ps) | r32a (r28, r31) |
-| Setup at placement, top, SS, func | WNS no worse than -55 ps | -4.9 ps | r21, r22 |
-| Setup and hold at global route, top | WNS 0 | setup -4.6 ps at SS (`scan_out[7]`), hold +30.0 ps at FF | r29 |
-| Setup after routing, slice, SS, func | WNS 0 | +10.1 ps after the ECO stage (-48.5 ps routed, before it) | r31 |
-| Hold after routing, slice, FF | WNS 0, 5 ps kept for flat timing | +7.3 ps | r31 |
-| Slew, slice | at most 0.32 ns | 0.3195 ns, none over | r31 |
-| Static IR drop, slice | 1.0% (plan's share of 3%) | VDD 0.86%, VSS 0.88% | r31 (r25: 1.10% and 1.01%) |
-| Setup after routing, top, SS, func | WNS 0 | -61.0 ps, 19 endpoints (tracker memory 0's write data); outputs -53.8 ps at `pb1_deq_data[15]`, 37 endpoints | r29 |
-| Hold after routing, top, FF | WNS 0 | +3.8 ps | r29 |
-| Slew, top | at most 0.32 ns | 0.3128 ns, none over | r29 |
-| Static IR drop, top | 2.0% (plan's share of 3%) | VDD 2.07%, VSS 1.91% | r29 |
-| Clock pin slew, top, TT | at most 60 ps | 66.7 ps at one of 2,183 pins | r29 |
-| Clock arrival spread at the registers, both levels | 111 ps (10% of the period) | 142.7 ps at SS, 142.0 ps at FF (top's own registers 86.0 ps) | r29 |
-| Flat setup and hold, both levels, SS, func | WNS 0 | setup -169.7 ps, hold -62.7 ps (not run since) | r18 |
+| Setup at placement, slice, SS, func | WNS no worse than -55 ps | -19.2 ps | r38 |
+| Setup at placement, top, SS, func | WNS no worse than -55 ps | -2.5 ps | r33 |
+| Setup and hold at global route, top | WNS 0 | setup -46.2 ps at SS (the reset into `u_time.hold_count[2]`), hold +30.0 ps at FF | r33 |
+| Setup after routing, slice, SS, func | WNS 0 | +10.1 ps after the ECO stage (-91.6 ps routed, before it) | r38 |
+| Hold after routing, slice, FF | WNS 0, 5 ps kept for flat timing | +6.8 ps | r38 |
+| Slew, slice | at most 0.32 ns | 0.3195 ns, none over | r38 |
+| Static IR drop, slice | 1.0% (plan's share of 3%) | VDD 0.86%, VSS 0.88% | r38 |
+| Setup after routing, top, SS, func | WNS 0 | +10.1 ps, outputs +7.2 ps at `scan_out[7]`, after the top's ECO stage (-166.0 ps routed, before it) | r33 |
+| Hold after routing, top, FF | WNS 0 | -0.8 ps, 1 shift path into `u_config.request_issue[1]` | r33 |
+| Slew, top | at most 0.32 ns | none over | r33 |
+| Static IR drop, top | 2.0% (plan's share of 3%) | VDD 13.59%, VSS 16.18% with each slice at 136.5 mW (r29 counted the slices at 0 W: 2.07% and 1.91%); 1.64% and 1.94% in a trial on a copy with the slice pins in pieces | r33, r37 |
+| Clock pin slew, top, TT | at most 60 ps | 23.4 ps, none over | r33 |
+| Port register skew, top | 55.6 ps (5% of the period) | 64.5 ps at SS, 35 of 1,515 port registers | r33 |
+| Clock arrival spread at the registers, both levels | 111 ps (10% of the period) | 151.1 ps at SS, 152.8 ps at FF; run r31's slice alone 127.4 ps and 136.0 ps | r33 |
+| Flat setup and hold, both levels | WNS 0 | setup -137.3 ps at SS in func (scan inputs of the south slices), hold -8.5 ps at FF (pause inputs into the tracker) | r33 |
 | Sustained decisions per cycle, lowest slice | at least 1.0 | 1.000 | bench run workload |
-| One busy E-CID, decisions per cycle | 1.0 | 1.000; 200 of 200 seed runs pass | bench run one_busy, `make seeds` (r32a) |
+| One busy E-CID, decisions per cycle | 1.0 | 1.000; 200 of 200 seed runs pass | bench run one_busy, `make seeds` (r36) |
 | One 64-byte frame per E-CID, frames per cycle | 0.99 | 0.520 with one E-CID per leaf word, 0.962 to 0.974 all in one word, 0.958 to 0.976 two per word (trials: 0.997 in r26, 0.943 to 0.976 in r32b) | bench run one_frame |
-| Backlog in one state bank, decisions per cycle | 0.99 | 0.996 to 0.997 | bench run one_bank (r32a) |
+| Backlog in one state bank, decisions per cycle | 0.99 | 0.994 to 0.999 over seeds 1 to 40 at both periods | bench run one_bank (r36) |
 | E-CIDs without tokens leave the search (review case S1) | 0.99 commands per cycle | 0.012 (trials: 1.000 in r26 and r32b) | bench run token_wakeup |
 | Pause stops dequeues | within 10 cycles | 4 cycles at most | bench run pause, `scripts/bench_figures.py` |
 | Pass-through latency | exactly 2 cycles | 2 in every run | bench, `scripts/bench_figures.py` |
 | Coverage, lines and branches | 90% | top 99.9% and 99.7%, slice 99.9% and 99.7% | `make function`, `function-slice` |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 24 and 14, slice 26 and 16 | `make function`, `function-slice` |
-| Slice utilization | 52% within 2 points | 53.0% placed (r32a); 52.85% routed (r31) | r32a, r31 |
-| SLVT share, each level | at most 25% (slice 10% at Rev A) | slice 0.55% after the ECO stage, top 0% | r31, r29 |
-| Global-route overflow | 0 | 0 in the slice and the top | r31, r29 |
-| Router markers after detailed routing | 0 | 0 in the slice and the top | r31, r29 |
-| Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 56,605, top 8,076 | r32a, r21 |
-| Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r31 |
-| CI time | about 20 minutes | 36 min 24 s with two sign-off runs of 6 threads beside it (23 min 29 s alone, commit f02465c) | `.ci/run`, clean clone of commit 173f923 |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 26 and 14, slice 26 and 16 | `make function`, `function-slice` (r36) |
+| Slice utilization | 52% within 2 points | 54.4% routed (53.0% placed, r32a) | r38 |
+| SLVT share, each level | at most 25% (10% at Rev A) | slice 0.85% after the ECO stage, top 0.65% | r38, r33 |
+| Global-route overflow | 0 | 0 in the slice and the top | r38, r33 |
+| Router markers after detailed routing | 0 | 0 in the slice and the top | r38, r33 |
+| Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 56,605, top 8,076 | r38, r21 |
+| Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r38 |
+| CI time | about 20 minutes (25 at most) | 1,722 s (28 min 42 s) for commit 7884a22; since then the flow lane, with its checks side by side, passed alone in 1,527 s with other runs on the machine, and the top's bench lane has 6 threads (its time in CI not yet measured) | `.ci/run`; `make ci-flow` on a clean clone of commit 0d6fd3d |
 
 ## Status
 
 Closed:
 - Interface specification (`doc/interface.rst`), plan (`doc/plan.rst`),
-  review table (`doc/design_review.rst`) and integration notes.
-- Full RTL at full size: four slices with 21 macros each and the top with
-  two tracker macros, 86 in all. The slice RTL fixes review cases B1, B2, B3
-  and S6 and reaches 1.000 decisions per cycle in the sustained workload.
+  review table (`doc/design_review.rst`) and integration notes
+  (`doc/integration.rst`, with tables generated by
+  `scripts/integration_tables.py` from the hand-off of run r35).
+- Full RTL at full size, frozen at commit d0aea77: four slices with 21
+  macros each and the top with two tracker macros, 86 in all. The slice RTL
+  fixes review cases B1, B2, B3 and S6 and reaches 1.000 decisions per cycle
+  in the sustained workload.
 - Reference model and a self-checking testbench of twelve runs, which pass
   at both levels with 99.7% or more of branches covered, the rate checks of
   review cases S1, S3 and S6 against their pending rows, a seed sweep of
-  one_busy and one_frame (`make seeds`) and a four-state Icarus run.
+  one_busy and one_frame (`make seeds`, 200 of 200) and a four-state Icarus
+  run. Mutants: top 26 of 30 (14 of 20 in control logic), slice 26 and 16
+  (run r36). The one_bank miss at seed 2 was the bench's fixed starvation
+  bound, which now scales with the turns that a short deficit needs.
 - Constraints for the functional and scan shift modes at both levels, with
   the scan inputs out of functional timing and a scan hold run as its proof.
-- The ECO stage in the chain from the routed slice to the final database:
-  threshold swaps for setup, hold and slew that change no wire, checked by
-  script for every swapped pair of masters and every net (runs r30, r31).
-- The slice of the B3 RTL (commit 22e8378) routed and repaired: setup +10.1
-  ps at SS, hold +7.3 ps at FF, no slew over the limit, drops of 0.86% and
-  0.88%, 0.55% SLVT; SIGNOFF PASS from its whole sign-off run with
-  `--record` on commit 8120de1, whose figures are in `runs/signoff.csv` (run
-  r31).
-- The top routed clean to GDS with the gated branch's root buffer, the
-  slice outlines' open bands obstructed and every branch balanced; its
-  sign-off passes hold, LVS, DRC, slew, crossings and the scan runs (run
-  r29).
-- CI runs in four lanes side by side at pinned thread counts, and
-  `make signoff` runs every step, lists each verdict in
+- The ECO stage in the chain from the routed database to the final one at
+  both levels: threshold swaps for setup, hold and slew that change no wire,
+  checked by script for every swapped pair of masters and every net (runs
+  r30, r31, r38 for the slice, r33 for the top).
+- The slice of the frozen RTL routed and repaired (run r38, see above).
+- The top's fixes of run r33: the tracker memories' input cones pulled
+  into the channel, a buffer at every slice packet-buffer output, leaves
+  split where their registers lay across a tracker memory, balance chains
+  of hold buffers (134 cells where 726 stood), and the top's own wire
+  capacitance fitted to the extraction.
+- Rev B's rounds (`eco/`), touched-instance count with its bad case,
+  generated constraints at 1,066.667 ps and sign-off configurations with a
+  `[frozen]` table; round 1 on run r31's slice closed setup at +10.1 ps and
+  hold at +8.2 ps with 644 swaps (1.04%), equivalence and the frozen check
+  passing (run r34, a trial on the slice before S6).
+- The hand-off target (`make handoff`): GDS, LEF, Liberty a corner a
+  session, netlists, SPEF and SDC of both levels with load checks; 21 of 22
+  views of Rev A built from runs r31 and r29 (run r35).
+- CI runs in four lanes side by side at pinned thread counts, the slice's
+  checks and both early runs side by side once the placed slice exists, and
+  `make signoff` runs every step of both revisions, lists each verdict in
   `build/signoff/steps.txt` and fails unless all pass.
 
 Open (each with its figure in `signoff/pending` or in the table above):
-- The slice of this revision's RTL (S6): placed (run r32a), not routed or
-  signed off.
-- The top's routed setup (-61.0 ps inside the tracker, -53.8 ps at slice
-  1's dequeue outputs), its VDD drop (2.07%), one clock pin over 60 ps at
-  TT, and the clock arrival spread across both levels (142.7 ps against 111
-  ps), all on the views of run r20's slice (run r29). Its `levels` check
-  needs a top built on the signed-off slice, and its `record` check fails
-  until a sign-off run with `--record` rewrites `runs/signoff.csv`.
+- The slice's utilization: 54.4% against 52% within 2 points (run r38),
+  from the background pass's logic and more hold buffers, with the outline
+  at its area goal. The slice's memories are clocked about 60 ps ahead of
+  its registers, which costs setup into the memories and rules out the
+  spread across both levels.
+- The top on this revision's slice: run r33 stands on run r31's slice,
+  whose pins differ, so `levels` fails until the top is built on run r38's
+  views. On run r33: hold -0.8 ps at FF on one shift path, port register
+  skew 64.5 ps against 55.6 ps, drop 13.59% and 16.18% with the slices'
+  current (a trial with the slice's supply pins written in pieces and the
+  new grid of `flow/top/pdn.tcl` read 1.64% and 1.94%, run r37), the clock
+  arrival spread across both levels (151.1 ps against 111 ps, which the
+  slice's own tree, its memories clocked about 60 ps early, rules out),
+  flat timing (-137.3 ps setup on the scan inputs' exception, -8.5 ps hold),
+  DRC not run, and `record` until a run with `--record`.
 - Review cases S3 (one frame per E-CID, 0.520 frames per cycle) and S1
   (E-CIDs without tokens, 0.012 commands per cycle). The trial of run r26
   reached 0.997 and 1.000 but placed at -1,173 ps and 61.5% utilization;
   that of run r32b reached 1.000 for S1 and 0.943 to 0.976 for S3 and placed
   at -244.0 ps and 57.3%. Both broke the slice outline and its placed
   timing, so the RTL is frozen at commit d0aea77 with these two open.
-- one_bank fails at seed 2 at 1.0667 ns, outside CI, on this RTL as on the
-  one before it: E-CID 371 of link 1 gets no command for 6,001 cycles, for a
-  cause not yet found.
-- Mutants at the top: 24 of 30 against 26.
-- Flat timing on the current layouts, and `make signoff` run end to end in
-  one go.
-- Rev B, the hand-off views and release 1.0.
+- The hand-off's fast block view gives a clock insertion whose earliest
+  figure exceeds its latest (329.5 ps against 252.8 ps), because the block's
+  views leave out the slices' own trees (run r35); the block's GDS waits for
+  a top on the handed-over slice.
+- Rev B of this revision (no round has run on run r38's slice), `make
+  signoff` end to end in one go, and release 1.0.
 
 ## Tools
 
@@ -139,13 +159,14 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs four lanes side by side, each at `CI_THREADS` (4) threads and each
-logged to `build/ci/lanes`: the design, bench, coverage and mutant checks at
-each level with the bench figure check, the slice's flow through detailed
-placement with its constraint, macro, supply and floorplan checks, the
-floorplan check on a bad case and the early sign-off runs on the placed
-slice and the synthesized top, and a lane with the bench figure check's bad
-case and the four-state run. `make signoff`, outside CI,
+It runs four lanes side by side, each logged to `build/ci/lanes`: the
+design, bench, coverage and mutant checks at the top (6 threads) with the
+bench figure check, the same at the slice (`CI_THREADS`, 4), the slice's
+flow through detailed placement (4) followed, side by side, by its
+constraint, macro, supply and floorplan checks, the floorplan check on a
+bad case and the early sign-off runs on the placed slice and the
+synthesized top, and a lane with the bench figure check's bad case and the
+four-state run. `make signoff`, outside CI,
 builds both levels from a clean checkout to GDS and runs the sign-off command
 and the own checks on them.
 
@@ -166,11 +187,15 @@ and the own checks on them.
 | `make early` | `signoff run --early` at each level |
 | `make fourstate` | the four-state simulation |
 | `make seeds` | one_busy and one_frame over 50 seeds at both periods, outside CI |
+| `make top-eco` | the top's ECO stage on its routed database |
+| `make revb-slice`, `revb-slice-abstract`, `revb-top`, `revb-constraints`, `revb-touched-bad` | Rev B's rounds at each level, its views and generated files, and the touched-instance count on its bad case |
+| `make handoff HANDOFF_REV=a` (or `b`), `handoff-check`, `handoff-check-bad` | the hand-off views of a revision in `build/handoff/<rev>/` with a manifest, their load checks and the checks' bad case |
+| `make integration-tables` | the generated tables of the integration notes |
 
 Each stage saves a database and reruns only when the content of its inputs
-changes, the thread count included. Run r31 used `NUM_CORES=4` and
-`SLICE_CORES_droute=6` (the ECO stage takes the detailed route's count), run
-r29 `TOP_THREADS=4`. `make slice-eco` runs the ECO stage on the routed slice
+changes, the thread count included. Runs r31 and r38 used `NUM_CORES=4`
+and `SLICE_CORES_droute=6` (the ECO stage takes the detailed route's count),
+run r33 `TOP_THREADS=4`. `make slice-eco` runs the ECO stage on the routed slice
 in six sessions: extraction, threshold swaps for setup and slew, swaps for
 hold, extraction of the result and one timing report a corner. Hold buffers
 and their route are tried only if the swaps leave less than 5 ps of hold;
