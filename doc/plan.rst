@@ -1151,7 +1151,7 @@ at placement).
 
 The RTL is frozen again at commit d0aea77, with review cases S3 and S1 open.
 Both trials that met S3 and S1 broke the slice outline and its placed
-timing, so the slices of runs r33 and later are built from this RTL, and the
+timing, so the slice of run r38 and later ones are built from this RTL, and the
 two rates stand as listed misses (`Open cases`_).
 
 The slice outline is fixed from the measured areas of the routed slice (run
