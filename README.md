@@ -71,7 +71,7 @@ bench of this revision.
 | Router markers after detailed routing | 0 | 0 in the slice and the top | r38, r33 |
 | Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 56,605, top 8,076 | r38, r21 |
 | Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r38 |
-| CI time | about 20 minutes (25 at most) | 1,722 s (28 min 42 s) for commit 7884a22; since then the flow lane, with its checks side by side, passed alone in 1,527 s with other runs on the machine, and the top's bench lane has 6 threads (its time in CI not yet measured) | `.ci/run`; `make ci-flow` on a clean clone of commit 0d6fd3d |
+| CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s): lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s | `.ci/run` on a clean clone of commit 285e5ae |
 
 ## Status
 
