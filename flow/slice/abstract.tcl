@@ -34,5 +34,8 @@ if {$source_stage eq "6_final"} {
 
 write_timing_model -library_name esch_slice_$corner $abstract_dir/esch_slice_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $abstract_dir/esch_slice.lef
+  # The top's IR analysis draws a macro's current at the middle of each
+  # supply pin shape, so the straps are written as pieces of the top's pitch.
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/esch_slice.whole.lef
+  puts [exec python3 scripts/supply_pieces.py $abstract_dir/esch_slice.whole.lef $abstract_dir/esch_slice.lef 5.4]
 }
