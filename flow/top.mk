@@ -114,7 +114,7 @@ $(eval $(call top_stage,final,eco,6_final))
 # setup and slew swaps, hold swaps, extraction of the result and one timing
 # report a corner.
 TOP_ECO_TCL = $(foreach session,eco_extract eco eco_hold eco_report,$(PROJECT_ROOT)/flow/top/$(session).tcl) \
-              $(PROJECT_ROOT)/flow/top/names.tcl $(PROJECT_ROOT)/flow/top/eco_limits.tcl $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/report.tcl
+              $(PROJECT_ROOT)/flow/top/names.tcl $(PROJECT_ROOT)/flow/top/eco_limits.tcl $(PROJECT_ROOT)/flow/top/eco_clock.tcl $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/report.tcl
 
 define top_eco_session
 	@cd $(PROJECT_ROOT) && $(TOP_ENV) $(3) /usr/bin/time -f "$(1): %e s, %M kB" -o $(TOP_BUILD)/logs/$(1).time \

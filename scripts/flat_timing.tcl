@@ -100,6 +100,13 @@ if {$loaded + $partial_count > 0} {
 set ideal [expr {[info exists ::env(ESCH_IDEAL_CLOCKS)] && $::env(ESCH_IDEAL_CLOCKS)}]
 set ::clock_tree_built [expr {!$ideal}]
 esch_read_sdc [dict get {func constraints/esch.sdc shift constraints/esch.shift.sdc} $mode]
+
+# The functional SDC takes setup off the paths from the scan inputs at the
+# slices' scan pins, which are hierarchical pins and no endpoints here (STA-1551),
+# so the same exception is given through them.
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_in*] -through [get_pins u_slice*/scan_in*]
+}
 foreach macro {fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]

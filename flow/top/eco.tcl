@@ -4,6 +4,7 @@ source flow/common/report.tcl
 source flow/common/eco.tcl
 source flow/top/names.tcl
 source flow/top/eco_limits.tcl
+source flow/top/eco_clock.tcl
 esch_top_open droute {slow fast}
 esch_top_plain_names
 
@@ -27,6 +28,11 @@ set cells [esch_eco_cells]
 esch_eco_write_cells $build/eco_cells.txt $cells
 set routes [esch_eco_routes $build/eco_check.def]
 set opens [esch_eco_opens]
+
+# clock skew swaps
+# The port registers are brought within 35 ps of their mean, against the
+# sign-off's 55.6 ps, before the data paths are repaired on the new arrivals.
+esch_top_clock_swaps 35.0 $build/reports/eco_clock.rpt
 
 # threshold swaps
 # The repair is told that the design is not routed, so that it estimates the
