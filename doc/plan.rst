@@ -944,6 +944,17 @@ straps, which are its power pins. The top joins them from M7 and carries the
 M8 and M9 meshes, which are fed at bump positions. The sign-off configuration
 of the top lists those positions as power sources.
 
+The slice's LEF abstract gives each M6 strap as abutting pieces of 5.4 um
+(``scripts/supply_pieces.py``, called when the abstract is written). The
+metal is the same, but the top's static analysis draws a macro's current at
+the middle of each pin shape, and with one shape per strap it fed each slice
+through a single M7 strap and read 13.60% (VDD) and 16.19% (VSS) on the top
+of run r29 with the slices' power counted (run r37). With the pieces, the
+current enters along the strap at every crossing of the top's M7, as it does
+through the slice's own grid. The top's M8 and M9 straps are 2.0 um wide, and
+the tracker channel carries an M5 strap of each net 3.6 um to either side of
+its middle one.
+
 The specification's static IR limit is 3% per rail. The drops of the two
 levels add, so it is split into 1.0% for the slice and 2.0% for the top. The
 top has the larger share because its mesh carries the current of all four

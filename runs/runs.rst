@@ -461,3 +461,14 @@ with taps, without macros.
      - 0 markers, DRC and LVS pass
      - 7,832 (cells and taps)
      - r38_slice_route.rst
+   * - r41
+     - slice, Rev B round 1 on run r38 (1,066.667 ps)
+     - frozen RTL (d0aea77)
+     - ECO round, GDS, sign-off
+     - +9.2 (-34.2 before the round)
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 markers, DRC and LVS pass
+     - 7,778 (cells, sign-off)
+     - r41_slice_revb_round1.rst
