@@ -461,6 +461,17 @@ with taps, without macros.
      - 0 markers, DRC and LVS pass
      - 7,832 (cells and taps)
      - r38_slice_route.rst
+   * - r39
+     - slice, clock tree with each memory clock pin at the leaf level, on r38's placement
+     - frozen RTL (d0aea77)
+     - global route and its repair
+     - -52.2 (-81.4 in r38)
+     - -27,215
+     - +18.8 (FF)
+     - 0
+     - not run
+     - 7,808 (cells and taps)
+     - r39_slice_tree.rst
    * - r41
      - slice, Rev B round 1 on run r38 (1,066.667 ps)
      - frozen RTL (d0aea77)
