@@ -43,3 +43,27 @@ esch_slice,setup_slack_ns,0.010135
 esch_slice,synth_cells,56584
 esch_slice,timed_endpoints,24765
 esch_slice,wire_length_um,597020
+esch_slice_revb,bench_cycles,13017
+esch_slice_revb,bench_decisions_per_cycle,1
+esch_slice_revb,bench_frames_per_cycle,0.52
+esch_slice_revb,bench_one_bank_decisions_per_cycle,0.997
+esch_slice_revb,bench_one_busy_decisions_per_cycle,1
+esch_slice_revb,bench_one_frame_pairs_frames_per_cycle,0.958
+esch_slice_revb,bench_one_frame_word_frames_per_cycle,0.971
+esch_slice_revb,bench_pass_through_cycles,2
+esch_slice_revb,bench_pause_bound_cycles,4
+esch_slice_revb,bench_token_wakeup_commands_per_cycle,0.012
+esch_slice_revb,bench_wakeup_delay_cycles,0
+esch_slice_revb,cell_area_um2,7778.33
+esch_slice_revb,core_area_um2,28246.7
+esch_slice_revb,die_area_um2,29866.8
+esch_slice_revb,excepted_endpoints,8
+esch_slice_revb,exceptions,7
+esch_slice_revb,hold_slack_ns,0.006739
+esch_slice_revb,max_delays_ns,0.533333
+esch_slice_revb,period_ns,1.06667
+esch_slice_revb,power_mw,141.649
+esch_slice_revb,setup_slack_ns,0.009234
+esch_slice_revb,synth_cells,56584
+esch_slice_revb,timed_endpoints,24765
+esch_slice_revb,wire_length_um,597020
