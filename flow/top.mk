@@ -113,7 +113,7 @@ $(eval $(call top_stage,final,eco,6_final))
 # every wire, each step in a session of its own as in the slice: extraction,
 # setup and slew swaps, hold swaps, extraction of the result and one timing
 # report a corner.
-TOP_ECO_TCL = $(foreach session,eco_extract eco eco_hold eco_report,$(PROJECT_ROOT)/flow/top/$(session).tcl) \
+TOP_ECO_TCL = $(foreach session,eco_extract eco eco_setup eco_hold eco_report,$(PROJECT_ROOT)/flow/top/$(session).tcl) \
               $(PROJECT_ROOT)/flow/top/names.tcl $(PROJECT_ROOT)/flow/top/eco_limits.tcl $(PROJECT_ROOT)/flow/top/eco_clock.tcl $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/report.tcl
 
 define top_eco_session
@@ -131,6 +131,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/stamps/eco
 	@rm -f $(TOP_BUILD)/eco_swap.odb $@
 	$(call top_eco_session,eco_extract_before,eco_extract,ESCH_ECO_DB=droute ESCH_ECO_SPEF=eco_before.spef)
 	$(call top_eco_session,eco_swap,eco,)
+	$(call top_eco_session,eco_setup,eco_setup,)
 	$(call top_eco_session,eco_hold,eco_hold,)
 	$(call top_eco_session,eco_extract_after,eco_extract,ESCH_ECO_DB=eco ESCH_ECO_SPEF=eco_after.spef)
 	$(call top_eco_session,eco_report_slow,eco_report,ESCH_CORNER=slow)

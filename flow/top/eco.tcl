@@ -15,7 +15,11 @@ set eco_slvt_share 10.0
 set eco_touched_share 6.0
 esch_eco_add_flavour SL SLVT {slow fast}
 
-esch_eco_read_timing constraints/esch.flow.sdc $build/eco_before.spef {slow fast}
+# Setup is repaired against the functional sign-off SDC, whose port delays
+# and case analysis differ from the flow's (an input path 0.3 ps short at SS
+# in run r40 was over the margin on the flow's SDC). Hold keeps the flow's,
+# which leaves the scan enable free so that shift paths are repaired too.
+esch_eco_read_timing constraints/esch.sdc $build/eco_before.spef {slow fast}
 esch_top_set_rc
 esch_corner_report $build/reports/eco_before.rpt {slow fast}
 
@@ -49,6 +53,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
   -verbose
 rename design_is_routed {}
 rename esch_design_is_routed design_is_routed
+esch_top_slice_launch_swaps $eco_setup_margin 10.0 $build/reports/eco_slice_launch.rpt
 esch_eco_slew_swaps
 esch_eco_check_swaps $cells $routes $opens $build/eco_check.def $build/reports/eco_swap_check.rpt
 

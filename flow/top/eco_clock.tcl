@@ -94,6 +94,22 @@ proc esch_top_port_arrivals {registers} {
   return $arrivals
 }
 
+# worst offset from the mean among a branch's port registers
+proc esch_top_branch_offset {registers names mean} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  foreach name $names {
+    set offset [expr {[esch_pin_arrival [lindex [dict get $registers $name] 1]] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+# A swap of a delay cell in a chain moves its branch by 10 to 60 ps, so the
+# cells are swapped one at a time, each kept only if it brings the branch
+# nearer the mean, until the branch lies within the tolerance.
 proc esch_top_clock_swaps {tolerance report} {
   set db [ord::get_db]
   set faster {SRAM R R L L SL}
@@ -104,8 +120,7 @@ proc esch_top_clock_swaps {tolerance report} {
   }
   set out [open $report w]
   set swaps 0
-  set swapped [dict create]
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 3} {incr round} {
     sta::worst_slack_cmd max
     set arrivals [esch_top_port_arrivals $registers]
     set values [dict values $arrivals]
@@ -116,13 +131,15 @@ proc esch_top_clock_swaps {tolerance report} {
     puts "eco: clock $line"
     puts $out $line
 
-    # branches by leaf buffer, each with its worst register
+    # branches by leaf buffer, with their registers and worst offset
+    set members [dict create]
     set branches [dict create]
     dict for {name arrival} $arrivals {
       set leaf [esch_top_clock_driver [lindex [dict get $registers $name] 0]]
       if {$leaf eq ""} continue
       set offset [expr {$arrival - $mean}]
       set key [$leaf getName]
+      dict lappend members $key $name
       if {![dict exists $branches $key] || abs($offset) > abs([dict get $branches $key])} {
         dict set branches $key $offset
       }
@@ -132,24 +149,105 @@ proc esch_top_clock_swaps {tolerance report} {
       if {abs($offset) <= $tolerance} continue
       set steps [expr {$offset > 0 ? $faster : $slower}]
       foreach inst [esch_top_branch_cells [[ord::get_db_block] findInst $key]] {
+        if {abs($offset) <= $tolerance} break
         set master [[$inst getMaster] getName]
         if {![regexp {^(.*_ASAP7_75t_)(SRAM|R|L|SL)$} $master -> stem flavour]} continue
-        # a cell moves one way only, so that rounds cannot undo each other
-        set direction [expr {$offset > 0 ? "faster" : "slower"}]
-        if {[dict exists $swapped [$inst getName]] && [dict get $swapped [$inst getName]] ne $direction} continue
         if {![dict exists $steps $flavour] || [dict get $steps $flavour] eq $flavour} continue
         set target $stem[dict get $steps $flavour]
         set library_cell [get_lib_cells -quiet */$target]
         if {[$db findMaster $target] eq "NULL" || [llength $library_cell] == 0} continue
-        replace_cell [get_cells [$inst getName]] [lindex $library_cell 0]
-        dict set swapped [$inst getName] $direction
-        puts $out [format "  %s %+.1f ps: %s %s to %s" $key $offset [$inst getName] $master $target]
+        set cell [get_cells [$inst getName]]
+        replace_cell $cell [lindex $library_cell 0]
+        set moved [esch_top_branch_offset $registers [dict get $members $key] $mean]
+        if {abs($moved) >= abs($offset)} {
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+          continue
+        }
+        puts $out [format "  %s %+.1f to %+.1f ps: %s %s to %s" $key $offset $moved [$inst getName] $master $target]
+        set offset $moved
         incr swaps
       }
     }
     if {$swaps == $before} break
   }
+  sta::worst_slack_cmd max
+  set values [lsort -real [dict values [esch_top_port_arrivals $registers]]]
+  set line [format "after: mean %.1f ps, from %.1f to %.1f ps, %d swaps" \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values 0] [lindex $values end] $swaps]
+  puts "eco: clock $line"
+  puts $out $line
+  close $out
+  return $swaps
+}
+
+# worst setup slack at any pin of an instance, in and out
+proc esch_top_instance_slack {name} {
+  sta::worst_slack_cmd max
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set pin_slack [get_property $pin slack_max]
+    if {[string is double -strict $pin_slack] && ($worst eq "" || $pin_slack < $worst)} {
+      set worst $pin_slack
+    }
+  }
+  if {$worst eq ""} {
+    error "eco: no slack at the pins of $name"
+  }
+  return $worst
+}
+
+# Setup paths that start in a slice and still miss after the threshold swaps
+# (the slice's scan outputs to the block's ports) take the slice's clock
+# branch one threshold flavour faster, a cell at a time, as long as the
+# worst such path gains and hold keeps its margin or what it had.
+proc esch_top_slice_launch_swaps {setup_margin hold_margin report} {
+  set db [ord::get_db]
+  set faster {SRAM R R L L SL}
+  set out [open $report w]
+  set swaps 0
+  set slices [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    set cells [get_cells -quiet -of_objects $start]
+    if {[llength $cells] == 0} continue
+    set inst [sta::sta_to_db_inst $cells]
+    if {[[$inst getMaster] getName] ne "esch_slice"} continue
+    set slack [get_property $path slack]
+    if {![dict exists $slices [$inst getName]] || $slack < [dict get $slices [$inst getName]]} {
+      dict set slices [$inst getName] $slack
+    }
+  }
+  dict for {name slack} $slices {
+    set slack [esch_top_instance_slack $name]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set hold_floor [expr {min($hold, $hold_margin)}]
+    set slice [[ord::get_db_block] findInst $name]
+    set driver [esch_top_clock_driver [$slice findITerm core_clk]]
+    puts $out [format "%s: worst setup %.1f ps from it, hold %.1f ps" $name $slack $hold]
+    foreach inst [esch_top_branch_cells $driver] {
+      if {$slack >= $setup_margin} break
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(SRAM|R|L|SL)$} $master -> stem flavour] || ![dict exists $faster $flavour]} continue
+      set target $stem[dict get $faster $flavour]
+      set library_cell [get_lib_cells -quiet */$target]
+      if {$target eq $master || [$db findMaster $target] eq "NULL" || [llength $library_cell] == 0} continue
+      set cell [get_cells [$inst getName]]
+      replace_cell $cell [lindex $library_cell 0]
+      sta::worst_slack_cmd max
+      set worst [esch_top_instance_slack $name]
+      set now [sta::time_sta_ui [sta::worst_slack_cmd min]]
+      if {$worst <= $slack || $now < $hold_floor} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        puts $out [format "  %s %s to %s undone: setup %.1f ps, hold %.1f ps" [$inst getName] $master $target $worst $now]
+        continue
+      }
+      puts $out [format "  %s %s to %s: setup %.1f to %.1f ps, hold %.1f ps" [$inst getName] $master $target $slack $worst $now]
+      set slack $worst
+      incr swaps
+    }
+  }
   puts $out "$swaps swaps"
   close $out
+  puts "eco: slice launch swaps $swaps"
   return $swaps
 }
