@@ -483,3 +483,14 @@ with taps, without macros.
      - 0 markers, DRC and LVS pass
      - 7,778 (cells, sign-off)
      - r41_slice_revb_round1.rst
+   * - r40
+     - top, routed views of run r38's slice
+     - frozen RTL (d0aea77)
+     - GDS, ECO stage, sign-off
+     - +5.0 (-131.0 routed, before the ECO stage)
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0 markers, DRC and LVS pass
+     - 2,594 (cells, check_layout.tcl)
+     - r40_top_route.rst

@@ -1,24 +1,28 @@
 name,figure,value
 esch,bench_cycles,13000
-esch,bench_decisions_per_cycle,0.999
+esch,bench_decisions_per_cycle,1
 esch,bench_frames_per_cycle,0.52
-esch,bench_one_bank_decisions_per_cycle,0.969
+esch,bench_one_bank_decisions_per_cycle,0.997
 esch,bench_one_busy_decisions_per_cycle,1
+esch,bench_one_frame_pairs_frames_per_cycle,0.976
+esch,bench_one_frame_word_frames_per_cycle,0.97
 esch,bench_pass_through_cycles,2
 esch,bench_pause_bound_cycles,4
-esch,cell_area_um2,2436.3
+esch,bench_token_wakeup_commands_per_cycle,0.012
+esch,bench_wakeup_delay_cycles,0
+esch,cell_area_um2,2593.91
 esch,core_area_um2,179796
 esch,die_area_um2,179796
-esch,excepted_endpoints,252
-esch,exceptions,10
-esch,hold_slack_ns,-0.013531
+esch,excepted_endpoints,284
+esch,exceptions,11
+esch,hold_slack_ns,0.001183
 esch,max_delays_ns,6.111
 esch,period_ns,1.111
-esch,power_mw,28.3974
-esch,setup_slack_ns,-0.21253
+esch,power_mw,578.224
+esch,setup_slack_ns,0.00505
 esch,synth_cells,8070
-esch,timed_endpoints,11878
-esch,wire_length_um,678792
+esch,timed_endpoints,11846
+esch,wire_length_um,677297
 esch_slice,bench_cycles,13000
 esch_slice,bench_decisions_per_cycle,1
 esch_slice,bench_frames_per_cycle,0.52

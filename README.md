@@ -8,29 +8,27 @@ robin and issues at most one dequeue command per cycle. The top holds the
 configuration engine, the pause tracker, the shaper time base and a
 two-stage 640-bit pass-through bus. The block is built in ASAP7 for 900 MHz
 (Rev A), with OpenROAD-flow-scripts synthesis and the project's own Tcl
-stages. Rev B (937.5 MHz by timing ECO) has its rounds, constraints and
-configurations, so far tried on an earlier slice only (run r34).
+stages. Rev B (937.5 MHz) is built by timing ECO rounds on Rev A's routed
+databases.
 
-![Routed slice of run r38: the state banks along the north edge, the parameter memories on the west edge and the leaf memory on the south edge, with the standard cells between them](runs/r38_slice_final.png)
+![Routed block of run r40: the four slices in the corners, the two tracker memories in the column between the north slices, the spine and the column carrying the top's own cells](runs/r40_top_final.png)
 
-Rev A is **not signed off**. The RTL is frozen at commit d0aea77 (review
-cases B3 and S6 fixed, S3 and S1 open as listed misses). Its slice was
-routed and repaired by the ECO stage, which changes threshold flavours only
-and keeps every wire (run r38). Its whole sign-off run with `--record` gives
-**SIGNOFF PASS esch_slice** (28 checks: setup +10.1 ps at SS, hold +6.8 ps
-at FF, slew, drops of 0.86% and 0.88%, LVS, DRC, equivalence, bench,
-coverage and mutants), and its figures are in `runs/signoff.csv`. Its own
-utilization check fails (54.4% against 52% within 2 points).
+Rev A is **not signed off**: its own flat timing, clock arrival spread
+across the levels and slice utilization checks fail, and two throughput cases
+of the review stay open (see Status). The RTL is frozen at commit d0aea77
+(review cases B3 and S6 fixed, S3 and S1 open as listed misses). Its slice
+was routed and repaired by the ECO stage, which changes threshold flavours
+only and keeps every wire, and its whole sign-off run with `--record` gives
+**SIGNOFF PASS esch_slice** (run r38). The top was built again on run r38's
+views, with the slice's supply pins written as pieces, a clock skew step and
+a second setup pass in its ECO stage (run r40), and its whole sign-off run
+with `--record` gives **SIGNOFF PASS esch** (30 checks: setup +5.0 ps at SS,
+hold +1.2 ps at FF, port register skew 53.5 ps against 55.6 ps, drops of
+1.53% and 1.87%, LVS, DRC, equivalence and `levels` on run r38's report).
 
-The top was rebuilt with its fixes on the views of run r31's slice, the
-slice of the RTL before S6 (run r33). Setup is met in every mode, one shift
-path misses hold by 0.8 ps, the port registers spread over 64.5 ps against
-55.6 ps, and the drop is 13.59% (VDD) and 16.18% (VSS) against 2.0% now that
-each slice counts with its own 136.5 mW (run r37 traces it to how the
-analysis taps the slices' supply straps). The slice's pins follow its
-placement, so 267 of its 277 pins moved between runs r31 and r38, and the
-top must be built again on run r38's views before its `levels` check can
-pass. Every miss is listed in `signoff/pending`.
+Rev B (937.5 MHz) passed its first ECO round on run r38's slice with 847
+threshold swaps (1.29% of the slice) and gives **SIGNOFF PASS
+esch_slice_revb** (run r41). Its top round has not been completed.
 
 ## Targets and measured results
 
@@ -42,20 +40,20 @@ bench of this revision.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at placement, slice, SS, func | WNS no worse than -55 ps | -19.2 ps | r38 |
-| Setup at placement, top, SS, func | WNS no worse than -55 ps | -2.5 ps | r33 |
-| Setup and hold at global route, top | WNS 0 | setup -46.2 ps at SS (the reset into `u_time.hold_count[2]`), hold +30.0 ps at FF | r33 |
+| Setup at placement, top, SS, func | WNS no worse than -55 ps | -5.9 ps | r40 |
+| Setup and hold at global route, top | WNS 0 | setup -23.1 ps at SS in `core_clk` (-25.9 ps on the flow's own delay from `test_mode`), hold +30.0 ps at FF | r40 |
 | Setup after routing, slice, SS, func | WNS 0 | +10.1 ps after the ECO stage (-91.6 ps routed, before it) | r38 |
 | Hold after routing, slice, FF | WNS 0, 5 ps kept for flat timing | +6.8 ps | r38 |
 | Slew, slice | at most 0.32 ns | 0.3195 ns, none over | r38 |
 | Static IR drop, slice | 1.0% (plan's share of 3%) | VDD 0.86%, VSS 0.88% | r38 |
-| Setup after routing, top, SS, func | WNS 0 | +10.1 ps, outputs +7.2 ps at `scan_out[7]`, after the top's ECO stage (-166.0 ps routed, before it) | r33 |
-| Hold after routing, top, FF | WNS 0 | -0.8 ps, 1 shift path into `u_config.request_issue[1]` | r33 |
-| Slew, top | at most 0.32 ns | none over | r33 |
-| Static IR drop, top | 2.0% (plan's share of 3%) | VDD 13.59%, VSS 16.18% with each slice at 136.5 mW (r29 counted the slices at 0 W: 2.07% and 1.91%); 1.64% and 1.94% in a trial on a copy with the slice pins in pieces | r33, r37 |
-| Clock pin slew, top, TT | at most 60 ps | 23.4 ps, none over | r33 |
-| Port register skew, top | 55.6 ps (5% of the period) | 64.5 ps at SS, 35 of 1,515 port registers | r33 |
-| Clock arrival spread at the registers, both levels | 111 ps (10% of the period) | 151.1 ps at SS, 152.8 ps at FF; run r31's slice alone 127.4 ps and 136.0 ps | r33 |
-| Flat setup and hold, both levels | WNS 0 | setup -137.3 ps at SS in func (scan inputs of the south slices), hold -8.5 ps at FF (pause inputs into the tracker) | r33 |
+| Setup after routing, top, SS, func | WNS 0 | +5.0 ps after the top's ECO stage (-131.0 ps routed, before it, on slice 0's scan output to `scan_out[6]`) | r40 |
+| Hold after routing, top, FF | WNS 0 | +1.2 ps, the shift path into `u_config.request_issue[1]` | r40 |
+| Slew, top | at most 0.32 ns | none over | r40 |
+| Static IR drop, top | 2.0% (plan's share of 3%) | VDD 1.53%, VSS 1.87%, each slice at its own run's power, drawn along its supply straps (13.59% and 16.18% in r33 with the straps written whole) | r40 |
+| Clock pin slew, top, TT | at most 60 ps | 27.0 ps, none over | r40 |
+| Port register skew, top | 55.6 ps (5% of the period) | 53.5 ps at SS, 0 of 1,515 port registers over (64.5 ps in r33) | r40 |
+| Clock arrival spread at the registers, both levels | 111 ps (10% of the period) | 168.0 ps at SS, 144.9 ps at FF; each slice's own registers about 114 ps at FF | r40 |
+| Flat setup and hold, both levels | WNS 0 | func at SS: setup -74.3 ps on `core_rst_n` into a test-mode reset bypass input of slice 0 and -10.3 ps into its reset synchronizer, hold +22.4 ps; func at FF, shift at SS and FF pass (hold +1.2 ps) | r40 |
 | Sustained decisions per cycle, lowest slice | at least 1.0 | 1.000 | bench run workload |
 | One busy E-CID, decisions per cycle | 1.0 | 1.000; 200 of 200 seed runs pass | bench run one_busy, `make seeds` (r36) |
 | One 64-byte frame per E-CID, frames per cycle | 0.99 | 0.520 with one E-CID per leaf word, 0.962 to 0.974 all in one word, 0.958 to 0.976 two per word (trials: 0.997 in r26, 0.943 to 0.976 in r32b) | bench run one_frame |
@@ -66,10 +64,14 @@ bench of this revision.
 | Coverage, lines and branches | 90% | top 99.9% and 99.7%, slice 99.9% and 99.7% | `make function`, `function-slice` |
 | Mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 26 and 14, slice 26 and 16 | `make function`, `function-slice` (r36) |
 | Slice utilization | 52% within 2 points | 54.4% routed (53.0% placed, r32a) | r38 |
-| SLVT share, each level | at most 25% (10% at Rev A) | slice 0.85% after the ECO stage, top 0.65% | r38, r33 |
-| Global-route overflow | 0 | 0 in the slice and the top | r38, r33 |
-| Router markers after detailed routing | 0 | 0 in the slice and the top | r38, r33 |
-| Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 56,605, top 8,076 | r38, r21 |
+| SLVT share, each level | at most 25% (10% at Rev A) | slice 0.85% after the ECO stage, top 0.77% | r38, r40 |
+| Global-route overflow | 0 | 0 in the slice and the top | r38, r40 |
+| Router markers after detailed routing | 0 | 0 in the slice and the top | r38, r40 |
+| Rev B setup, slice, SS, func at 1,066.667 ps | WNS 0 | +9.2 ps after round 1 (-34.2 ps on Rev A's slice) | r41 |
+| Rev B hold, slice, FF | WNS 0 | +6.7 ps | r41 |
+| Rev B touched instances a round | slice 4%, top 6% | slice 847 (1.29%); top round 1 not finished (230 setup swaps reached -8.2 ps before its buffer session) | r41, r40 |
+| Rev B SLVT share | at most 25% | slice 2.15% | r41 |
+| Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 56,605, top 8,070 | r38, r40 |
 | Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r38 |
 | CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s): lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s | `.ci/run` on a clean clone of commit 285e5ae |
 
@@ -96,18 +98,25 @@ Closed:
 - The ECO stage in the chain from the routed database to the final one at
   both levels: threshold swaps for setup, hold and slew that change no wire,
   checked by script for every swapped pair of masters and every net (runs
-  r30, r31, r38 for the slice, r33 for the top).
+  r30, r31, r38 for the slice, r33 and r40 for the top). At the top it also
+  brings the port registers within 35 ps of their mean by single threshold
+  swaps in the clock branches, speeds up the clock of a slice whose outgoing
+  paths still miss, and repairs setup a second time at SS on the sign-off
+  SDC (run r40).
 - The slice of the frozen RTL routed and repaired (run r38, see above).
-- The top's fixes of run r33: the tracker memories' input cones pulled
-  into the channel, a buffer at every slice packet-buffer output, leaves
-  split where their registers lay across a tracker memory, balance chains
-  of hold buffers (134 cells where 726 stood), and the top's own wire
-  capacitance fitted to the extraction.
+- The top on run r38's views (run r40): setup +5.0 ps at SS, hold +1.2 ps
+  at FF, port register skew 53.5 ps, clock pin slew 27.0 ps, drops of 1.53%
+  and 1.87%, DRC and LVS, SIGNOFF PASS esch with `--record` (30 checks);
+  `make check-layout-top`, `scan-top` and `scan-hold-top` pass.
+- The slice's supply pins in its LEF abstract as 5.4 um pieces, with which
+  the top's static drop, counting each slice at its own power, reads 1.53%
+  (VDD) and 1.87% (VSS) against 2.0% (run r40).
 - Rev B's rounds (`eco/`), touched-instance count with its bad case,
   generated constraints at 1,066.667 ps and sign-off configurations with a
-  `[frozen]` table; round 1 on run r31's slice closed setup at +10.1 ps and
-  hold at +8.2 ps with 644 swaps (1.04%), equivalence and the frozen check
-  passing (run r34, a trial on the slice before S6).
+  `[frozen]` table. Round 1 on run r38's slice: setup -34.2 to +9.2 ps at
+  SS, hold +6.7 ps at FF, 847 threshold swaps (1.29%), SLVT 2.15%, SIGNOFF
+  PASS esch_slice_revb with `--record`, scan shift of 8 chains passing
+  (run r41).
 - The hand-off target (`make handoff`): GDS, LEF, Liberty a corner a
   session, netlists, SPEF and SDC of both levels with load checks; 21 of 22
   views of Rev A built from runs r31 and r29 (run r35).
@@ -119,19 +128,18 @@ Closed:
 Open (each with its figure in `signoff/pending` or in the table above):
 - The slice's utilization: 54.4% against 52% within 2 points (run r38),
   from the background pass's logic and more hold buffers, with the outline
-  at its area goal. The slice's memories are clocked about 60 ps ahead of
-  its registers, which costs setup into the memories and rules out the
-  spread across both levels.
-- The top on this revision's slice: run r33 stands on run r31's slice,
-  whose pins differ, so `levels` fails until the top is built on run r38's
-  views. On run r33: hold -0.8 ps at FF on one shift path, port register
-  skew 64.5 ps against 55.6 ps, drop 13.59% and 16.18% with the slices'
-  current (a trial with the slice's supply pins written in pieces and the
-  new grid of `flow/top/pdn.tcl` read 1.64% and 1.94%, run r37), the clock
-  arrival spread across both levels (151.1 ps against 111 ps, which the
-  slice's own tree, its memories clocked about 60 ps early, rules out),
-  flat timing (-137.3 ps setup on the scan inputs' exception, -8.5 ps hold),
-  DRC not run, and `record` until a run with `--record`.
+  at its area goal. A tree with every memory clock pin at the leaf level cut
+  the hold buffers at global route from 1,594 to 980 and the worst setup
+  there from -81.4 to -52.2 ps, but left 54.33% (run r39, global route
+  only, kept off the main flow).
+- Clock arrival across both levels: 168.0 ps at SS and 144.9 ps at FF
+  against 111 ps (run r40). Each slice's own registers spread over about
+  114 ps, and the top's ECO stage clocks slices 0 and 2 earlier to meet
+  setup on their scan outputs.
+- Flat timing at SS in functional mode: `core_rst_n` misses the block
+  SDC's 1,111 ps reset delay into slice 0 by 74.3 ps at an input of its
+  test-mode reset bypass and by 10.3 ps at its reset synchronizer (run
+  r40). The other three sessions pass.
 - Review cases S3 (one frame per E-CID, 0.520 frames per cycle) and S1
   (E-CIDs without tokens, 0.012 commands per cycle). The trial of run r26
   reached 0.997 and 1.000 but placed at -1,173 ps and 61.5% utilization;
@@ -140,10 +148,11 @@ Open (each with its figure in `signoff/pending` or in the table above):
   timing, so the RTL is frozen at commit d0aea77 with these two open.
 - The hand-off's fast block view gives a clock insertion whose earliest
   figure exceeds its latest (329.5 ps against 252.8 ps), because the block's
-  views leave out the slices' own trees (run r35); the block's GDS waits for
-  a top on the handed-over slice.
-- Rev B of this revision (no round has run on run r38's slice), `make
-  signoff` end to end in one go, and release 1.0.
+  views leave out the slices' own trees (run r35). The hand-off views were
+  not built again from runs r38 and r40.
+- Rev B's top round (stopped in its buffer session, see run r40's record),
+  its sign-off and flat timing at 1,066.667 ps, `make signoff` end to end in
+  one go, and release 1.0.
 
 ## Tools
 
@@ -195,7 +204,7 @@ and the own checks on them.
 Each stage saves a database and reruns only when the content of its inputs
 changes, the thread count included. Runs r31 and r38 used `NUM_CORES=4`
 and `SLICE_CORES_droute=6` (the ECO stage takes the detailed route's count),
-run r33 `TOP_THREADS=4`. `make slice-eco` runs the ECO stage on the routed slice
+runs r33 and r40 `TOP_THREADS=4`. `make slice-eco` runs the ECO stage on the routed slice
 in six sessions: extraction, threshold swaps for setup and slew, swaps for
 hold, extraction of the result and one timing report a corner. Hold buffers
 and their route are tried only if the swaps leave less than 5 ps of hold;
