@@ -20,6 +20,7 @@ proc handoff_open {level corner} {
   }
   read_liberty -corner $corner $::env(ESCH_SLICE_LIB)
   read_db $::build/6_final.odb
+  esch_eco_add_flavours $corner
 }
 
 # Every instance with signal pins needs a timing view, or its arcs would drop
