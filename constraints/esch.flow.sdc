@@ -11,7 +11,9 @@ unset_case_analysis [get_ports test_mode]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports test_mode]
 
 # With test_mode free, the flow also sees the reset bypass, which takes the resets from the pins straight to the
-# registers in test mode only, where the shift SDC bounds them to half the shift period. The functional paths, into
-# the reset synchronizers' stages and the slices' reset pins, keep the bound of one core_clk period.
+# registers in test mode only, where the shift SDC bounds them to half the shift period. The functional paths into
+# the reset synchronizers' stages keep the bound of one core_clk period. Each slice takes half of it from its own
+# reset pin, so the top's share up to the slices' pins is the other half.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {core_rst_n ts_rst_n}]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n ts_rst_n}] -to [get_pins {*meta_n*/RESETN u_slice*/core_rst_n}]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n ts_rst_n}] -to [get_pins {*meta_n*/RESETN}]
+set_max_delay 555.5 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_slice*/core_rst_n]

@@ -65,7 +65,9 @@ set_output_delay {*}$ts_outside -min 0 [get_ports {scan_out[38]}]
 set_false_path -setup -from [get_ports scan_in*] -to [get_pins u_slice*/scan_in*]
 
 # resets
-set_input_delay {*}$core_outside 0 [get_ports {core_rst_n ts_rst_n}]
+# The resets have no launching register, and their bound below ignores clock latency, so their input delay counts
+# from the clock edge at the pin rather than from the port registers' clock.
+set_input_delay -clock core_clk 0 [get_ports {core_rst_n ts_rst_n}]
 
 # the resets assert asynchronously and are released through reset synchronizers here and in each slice, so they
 # are bounded to one core_clk period from the pin

@@ -40,7 +40,9 @@ set_output_delay {*}$ts_outside -max [expr {0.50 * $shift_period}] [get_ports {s
 set_output_delay {*}$ts_outside -min 0 [get_ports {scan_out[38]}]
 
 # resets
-set_input_delay {*}$core_outside 0 [get_ports {core_rst_n ts_rst_n}]
+# The resets have no launching register, and their bound below ignores clock latency, so their input delay counts
+# from the clock edge at the pin rather than from the port registers' clock.
+set_input_delay -clock core_clk 0 [get_ports {core_rst_n ts_rst_n}]
 
 # In test mode the reset bypass takes the resets from the pins straight to the registers, and the tester changes them
 # at the shift rate, so they are bounded to half the shift period like the other inputs.
