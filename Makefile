@@ -130,6 +130,8 @@ signoff:
 	$(call signoff_step,revb-slice-signoff,$(SIGNOFF) run signoff/esch_slice_revb.toml -j $(NUM_CORES))
 	$(call signoff_step,revb-top-build,$(MAKE) revb-top)
 	$(call signoff_step,revb-top-signoff,$(SIGNOFF) run signoff/esch_revb.toml -j $(NUM_CORES))
+	$(call signoff_step,revb-clock-tree,$(MAKE) clock-tree-revb)
+	$(call signoff_step,revb-flat-timing,$(MAKE) flat-timing-revb)
 	$(call signoff_step,revb-check-layout-slice,$(MAKE) check-layout-slice LAYOUT_SLICE_DB=$(SIGNOFF_REVB_SLICE_DB))
 	$(call signoff_step,revb-check-layout-top,$(MAKE) check-layout-top LAYOUT_TOP_DB=$(SIGNOFF_REVB_TOP_DB))
 	$(call signoff_step,revb-scan-slice,$(MAKE) scan-slice SCAN_SLICE_DB=$(SIGNOFF_REVB_SLICE_DB))

@@ -990,6 +990,11 @@ Budgets
      - 35% outside the slice (389 ps)
      - fan-out register beside the slice
      - clock-to-output, a short route and skew between the trees
+   * - reset pins to the synchronizers
+     - half a period from the slice's pin (556 ps)
+     - half a period up to the slices' pins (556 ps), one period to its own
+       synchronizers
+     - one period from the block's pin, counted from the clock edge at the pin
    * - setup at placement
      - WNS within 5% of the period (-55 ps) at SS
      - the same

@@ -12,6 +12,7 @@ FLAT_SLICE_OUT ?= $(PROJECT_ROOT)/build/signoff/esch_slice
 FLAT_CORNERS ?= slow fast
 FLAT_MODES ?= func shift
 FLAT_IDEAL_CLOCKS ?= 0
+FLAT_SDC_DIR ?= constraints
 
 # The spread limit is 10% of the core_clk period, the band of 5% either side
 # of the mean in which sign-off holds each level's port registers, applied
@@ -20,7 +21,7 @@ CLOCK_SKEW_LIMIT ?= 111
 
 CHECKS_OPENROAD = $(OPENROAD) -no_init -no_splash -exit
 CHECKS_STA = ESCH_VARS=$(SLICE_VARS) ESCH_TOP_VARS=$(TOP_VARS) FLOW_HOME=$(FLOW_HOME) \
-  ESCH_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) $(STA) -no_init -threads $(CHECKS_THREADS) -exit
+  ESCH_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) ESCH_SDC_DIR=$(FLAT_SDC_DIR) $(STA) -no_init -threads $(CHECKS_THREADS) -exit
 CHECKS_LINES = grep -E '^(ok |FAIL |level |top |u_slice|all |[a-z_]+: )'
 
 # A bad case must fail its check with the expected message.
@@ -110,3 +111,14 @@ flat-timing-bad:
 	@mkdir -p $(CHECKS_BUILD)
 	cd $(PROJECT_ROOT) && ESCH_SLICE_OUT=$(FLAT_SLICE_OUT) ESCH_BAD_OUT=$(CHECKS_BUILD)/flat_slice_spef_hole tclsh tests/cases/flat_slice_spef_hole.tcl
 	$(call expect_failure,$(FLAT_TIMING_BAD),$(CHECKS_BUILD)/flat_timing_bad.log,^FAIL parasitics: [1-9][0-9]* loaded drivers unannotated)
+
+# Rev B across the levels, from both Rev B sign-off runs, at the Rev B period
+REVB_CHECKS = FLAT_TOP_OUT=$(PROJECT_ROOT)/build/signoff/esch_revb FLAT_SLICE_OUT=$(PROJECT_ROOT)/build/signoff/esch_slice_revb \
+  FLAT_SDC_DIR=constraints/revb CLOCK_SKEW_LIMIT=106.7 CHECKS_BUILD=$(PROJECT_ROOT)/build/checks_revb
+
+.PHONY: clock-tree-revb flat-timing-revb
+clock-tree-revb:
+	$(MAKE) --no-print-directory clock-tree $(REVB_CHECKS)
+
+flat-timing-revb:
+	$(MAKE) --no-print-directory flat-timing $(REVB_CHECKS)

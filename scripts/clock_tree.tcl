@@ -54,7 +54,7 @@ foreach slice $slices {
 # clocks
 # The SDC is read before the clocks are propagated, so that its port delays
 # skip the search for the mean arrival, which this report does not need.
-esch_read_sdc constraints/esch.sdc
+esch_read_sdc $::env(ESCH_SDC_DIR)/esch.sdc
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 

@@ -99,7 +99,7 @@ if {$loaded + $partial_count > 0} {
 # latency that say nothing about the layout.
 set ideal [expr {[info exists ::env(ESCH_IDEAL_CLOCKS)] && $::env(ESCH_IDEAL_CLOCKS)}]
 set ::clock_tree_built [expr {!$ideal}]
-esch_read_sdc [dict get {func constraints/esch.sdc shift constraints/esch.shift.sdc} $mode]
+esch_read_sdc $::env(ESCH_SDC_DIR)/[dict get {func esch.sdc shift esch.shift.sdc} $mode]
 
 # The functional SDC takes setup off the paths from the scan inputs at the
 # slices' scan pins, which are hierarchical pins and no endpoints here (STA-1551),
