@@ -1124,8 +1124,15 @@ the round before it and runs these sessions:
 #. Sizing and buffers. These run only where the swaps leave setup under 0, or
    hold under the 5 ps that the slice keeps for flat timing (0 in the top).
    Only new, resized and moved cells are legalized, and only the nets whose
-   pins changed lose their wires and are routed again, in clips, so the rest
-   of the routing is kept.
+   pins changed lose their wires. In the top these nets are routed in a
+   session of their own, on a copy of the design trimmed to one router clip
+   around their guides, and only the wires that changed are copied back. The
+   round fails if any other net's routing differs afterwards, or if a router
+   marker touches a net or cell that the round changed. Markers between
+   objects that the round left alone are listed apart (the router reads the
+   tapered pin paths of the clock nets, whose nondefault rule it then applies
+   at full spacing). The slice's rounds still route in clips over the whole
+   slice.
 #. Extraction and one timing report a corner, with Rev B's functional SDC.
 #. The touched-instance count.
 

@@ -119,13 +119,22 @@ revb-touched-bad: $(SLICE_BUILD)/6_final.odb
 	$(call expect_failure,ESCH_FROZEN_DB=$(SLICE_BUILD)/6_final.odb ESCH_DB=$(REVB_BUILD)/touched_over.odb \
 	  $(OPENROAD) -no_init -no_splash -exit eco/touched.tcl,$(REVB_BUILD)/touched_bad.log,^FAIL touched [0-9]+ of [0-9]+ instances of esch_slice \(4\.1[0-9]%\))
 
+# The ECO route must fail on a short between one of the round's new wires and
+# a net that kept its wires, and list markers between untouched objects apart.
+.PHONY: eco-route-markers-bad
+eco-route-markers-bad:
+	@mkdir -p $(REVB_BUILD)
+	$(call expect_failure,$(OPENROAD) -no_init -no_splash -exit tests/cases/eco_route_markers.tcl,$(REVB_BUILD)/eco_route_markers.log,^Error: .*left 0 nets unrouted and 1 markers)
+	@grep -q "1 router markers on the round's nets and cells, 2 on objects that the round left alone" $(REVB_BUILD)/eco_route_markers.log
+
 # top
 # The top's rounds read the Rev B slice's timing views, and its GDS takes the
 # Rev B slice's layout.
 REVB_TOP_ENV = ESCH_BUILD=$(REVB_TOP_BUILD) ESCH_VARS=$(TOP_VARS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
   ESCH_SLICE_LIB_SLOW=$(REVB_SLICE_ABSTRACT)/esch_slice_slow.lib ESCH_SLICE_LIB_FAST=$(REVB_SLICE_ABSTRACT)/esch_slice_fast.lib
 REVB_TOP_TCL = $(addprefix $(PROJECT_ROOT)/,eco/revb.tcl eco/top_swap.tcl eco/top_buffer.tcl eco/top_report.tcl eco/top_extract.tcl \
-               flow/common/eco.tcl flow/common/stage.tcl flow/top/corners.tcl constraints/revb/esch.sdc) \
+               eco/route.tcl eco/route_session.tcl flow/common/eco.tcl flow/common/stage.tcl flow/top/corners.tcl \
+               constraints/revb/esch.sdc) \
                $(REVB_SLICE_ABSTRACT)/esch_slice_slow.lib $(REVB_SLICE_ABSTRACT)/esch_slice_fast.lib
 
 $(REVB_TOP_BUILD)/round0.odb: $(TOP_BUILD)/6_final.odb | revb-slice-abstract

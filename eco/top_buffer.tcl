@@ -2,6 +2,7 @@ source flow/common/stage.tcl
 source flow/top/corners.tcl
 source flow/common/report.tcl
 source flow/common/eco.tcl
+source eco/route.tcl
 source eco/revb.tcl
 set round_in $::env(ESCH_ROUND_IN)
 set round $::env(ESCH_ROUND)

@@ -24,13 +24,17 @@ HANDOFF_SLICE_VARS ?= $(HANDOFF_SLICE)/vars.tcl
 HANDOFF_TOP_VARS ?= $(HANDOFF_TOP)/orfs/objects/asap7/esch/base/vars.tcl
 
 # constraints by level and mode
-# Rev B's rounds bring their own constraints for 937.5 MHz, so its files must
-# be named on the command line. A file that is not named stands in the rules
-# as a missing prerequisite that names the variable.
+# A file that is not named stands in the rules as a missing prerequisite that
+# names the variable. Rev B keeps the slice's shift constraints, whose period
+# does not change.
 HANDOFF_SDC_esch_slice_func_a ?= constraints/esch_slice.sdc
 HANDOFF_SDC_esch_slice_shift_a ?= constraints/esch_slice.shift.sdc
 HANDOFF_SDC_esch_func_a ?= constraints/esch.sdc
 HANDOFF_SDC_esch_shift_a ?= constraints/esch.shift.sdc
+HANDOFF_SDC_esch_slice_func_b ?= constraints/revb/esch_slice.sdc
+HANDOFF_SDC_esch_slice_shift_b ?= constraints/esch_slice.shift.sdc
+HANDOFF_SDC_esch_func_b ?= constraints/revb/esch.sdc
+HANDOFF_SDC_esch_shift_b ?= constraints/revb/esch.shift.sdc
 handoff_sdc = $(or $(HANDOFF_SDC_$(1)_$(2)_$(HANDOFF_REV)),unset-HANDOFF_SDC_$(1)_$(2)_$(HANDOFF_REV))
 
 HANDOFF_SLICE_ENV = ESCH_BUILD=$(HANDOFF_SLICE) ESCH_VARS=$(HANDOFF_SLICE_VARS) FLOW_HOME=$(FLOW_HOME)
@@ -76,13 +80,14 @@ $(HANDOFF_DIR)/esch.lef: $(HANDOFF_DIR)/esch_slow.lib
 # constraints
 # Each mode's SDC is written resolved from the extracted layout at the slow corner.
 $(HANDOFF_DIR)/esch_slice.%.sdc: $(HANDOFF_SLICE)/6_final.odb $(HANDOFF_SLICE)/6_final.spef \
-  $(PROJECT_ROOT)/flow/handoff/common.tcl $(PROJECT_ROOT)/flow/handoff/sdc.tcl $(SLICE_SDC)
+  $(PROJECT_ROOT)/flow/handoff/common.tcl $(PROJECT_ROOT)/flow/handoff/sdc.tcl $(SLICE_SDC) $(call handoff_sdc,esch_slice,func) $(call handoff_sdc,esch_slice,shift)
 	$(call handoff_session,esch_slice_$*_sdc,$(HANDOFF_SLICE_ENV) ESCH_LEVEL=esch_slice \
 	  ESCH_SDC=$(call handoff_sdc,esch_slice,$*) ESCH_SDC_OUT=$@,flow/handoff/sdc.tcl)
 	$(call handoff_source,$@,write_sdc after $(call handoff_sdc,esch_slice,$*) on $(HANDOFF_SLICE)/6_final.odb with 6_final.spef at the slow corner)
 
 $(HANDOFF_DIR)/esch.%.sdc: $(HANDOFF_DIR)/esch_slice_slow.lib $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.spef \
-  $(PROJECT_ROOT)/flow/handoff/common.tcl $(PROJECT_ROOT)/flow/handoff/sdc.tcl $(TOP_SDC) $(PROJECT_ROOT)/constraints/esch.shift.sdc
+  $(PROJECT_ROOT)/flow/handoff/common.tcl $(PROJECT_ROOT)/flow/handoff/sdc.tcl $(TOP_SDC) $(PROJECT_ROOT)/constraints/esch.shift.sdc \
+  $(call handoff_sdc,esch,func) $(call handoff_sdc,esch,shift)
 	$(call handoff_session,esch_$*_sdc,$(HANDOFF_TOP_ENV) ESCH_LEVEL=esch ESCH_SLICE_LIB=$(HANDOFF_DIR)/esch_slice_slow.lib \
 	  ESCH_SDC=$(call handoff_sdc,esch,$*) ESCH_SDC_OUT=$@,flow/handoff/sdc.tcl)
 	$(call handoff_source,$@,write_sdc after $(call handoff_sdc,esch,$*) on $(HANDOFF_TOP)/6_final.odb with 6_final.spef at the slow corner)
