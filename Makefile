@@ -89,7 +89,7 @@ endef
 $(eval $(call ci_lane,ci-function,function FUNCTION_THREADS=$(CI_FUNCTION_THREADS)))
 $(eval $(call ci_lane,ci-function-slice,function-slice FUNCTION_THREADS=$(CI_THREADS)))
 $(eval $(call ci_lane,ci-flow,ci-flow-steps NUM_CORES=$(CI_THREADS)))
-$(eval $(call ci_lane,ci-small,bench-figures-bad eco-route-markers-bad fourstate))
+$(eval $(call ci_lane,ci-small,bench-figures-bad eco-route-markers-bad eco-route-edge-bad eco-route-copy-bad fourstate))
 
 .PHONY: ci-flow-steps
 ci-flow-steps:

@@ -127,6 +127,21 @@ eco-route-markers-bad:
 	$(call expect_failure,$(OPENROAD) -no_init -no_splash -exit tests/cases/eco_route_markers.tcl,$(REVB_BUILD)/eco_route_markers.log,^Error: .*left 0 nets unrouted and 1 markers)
 	@grep -q "1 router markers on the round's nets and cells, 2 on objects that the round left alone" $(REVB_BUILD)/eco_route_markers.log
 
+# The router's session must fail when a changed net's new shapes come within
+# one tile of the edge of its copy.
+.PHONY: eco-route-edge-bad
+eco-route-edge-bad:
+	@mkdir -p $(REVB_BUILD)
+	$(call expect_failure,$(OPENROAD) -no_init -no_splash -exit tests/cases/eco_route_edge.tcl,$(REVB_BUILD)/eco_route_edge.log,^Error: .*the router put 6 shapes near the edge of its copy)
+
+# The copy-back must fail when a net that the router left alone has other
+# routing, and when a changed net does not read as in the router's copy.
+.PHONY: eco-route-copy-bad
+eco-route-copy-bad:
+	@mkdir -p $(REVB_BUILD)
+	$(call expect_failure,ESCH_CASE=outside $(OPENROAD) -no_init -no_splash -exit tests/cases/eco_route_copy.tcl,$(REVB_BUILD)/eco_route_copy_outside.log,^Error: .*routing of net1923 changed outside the router.s copy \(1 faults\))
+	$(call expect_failure,ESCH_CASE=differs $(OPENROAD) -no_init -no_splash -exit tests/cases/eco_route_copy.tcl,$(REVB_BUILD)/eco_route_copy_differs.log,^Error: .*routing of net3337 differs from the router.s copy \(1 faults\))
+
 # top
 # The top's rounds read the Rev B slice's timing views, and its GDS takes the
 # Rev B slice's layout.

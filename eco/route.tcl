@@ -125,22 +125,7 @@ proc esch_eco_route {drc_report clip} {
     esch_eco_put_route $net [dict get $routed "NETS $name"]
   }
   file delete $work/design.odb
-  set after [esch_eco_routes $work/after.def]
-  set faults {}
-  foreach key [esch_eco_changed_routes $before $after] {
-    set name [esch_eco_key_name $key]
-    if {![string match "NETS *" $key] || $name ni $changed} {
-      lappend faults "routing of $name changed outside the router's copy"
-    }
-  }
-  foreach name $changed {
-    if {[dict get $after "NETS $name"] ne [dict get $routed "NETS $name"]} {
-      lappend faults "routing of $name differs from the router's copy"
-    }
-  }
-  if {[llength $faults] > 0} {
-    error "eco: [lindex $faults 0] ([llength $faults] faults)"
-  }
+  esch_eco_route_copied $before [esch_eco_routes $work/after.def] $routed $changed
 
   set unrouted 0
   foreach net [$block getNets] {
@@ -168,6 +153,26 @@ proc esch_eco_route {drc_report clip} {
   set rerouted [expr {[llength $changed] - [llength $open_nets]}]
   puts "eco: [llength $changed] nets took new wires, $rerouted of them had wires before"
   esch_eco_route_check $drc_report $touched $unrouted
+}
+
+# Only the nets that the router changed may differ from the design's routing
+# before the route, and each must now read exactly as in the router's copy.
+proc esch_eco_route_copied {before after routed changed} {
+  set faults {}
+  foreach key [esch_eco_changed_routes $before $after] {
+    set name [esch_eco_key_name $key]
+    if {![string match "NETS *" $key] || $name ni $changed} {
+      lappend faults "routing of $name changed outside the router's copy"
+    }
+  }
+  foreach name $changed {
+    if {[dict get $after "NETS $name"] ne [dict get $routed "NETS $name"]} {
+      lappend faults "routing of $name differs from the router's copy"
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "eco: [lindex $faults 0] ([llength $faults] faults)"
+  }
 }
 
 # A marker between a net and a cell that the round left as they were, wires
@@ -355,6 +360,29 @@ proc esch_eco_route_outside {tiles tile before after} {
     }
   }
   return $outside
+}
+
+# Nets of the router's copy whose shapes moved, by name. The router drops the
+# taper of the pin paths of every clock net (nondefault rule) that it writes
+# again, so such a net comes back with the same shapes but other DEF records,
+# and is left as it was in the design.
+proc esch_eco_route_changed {tiles tile before after} {
+  set changed {}
+  set outside 0
+  foreach key [esch_eco_changed_routes $before $after] {
+    if {![string match "NETS *" $key]} {
+      error "eco: the router changed the special net [esch_eco_key_name $key]"
+    }
+    set old_shapes [lsort [esch_eco_route_shapes [dict get $before $key]]]
+    set new_shapes [lsort [esch_eco_route_shapes [dict get $after $key]]]
+    if {$old_shapes eq $new_shapes} continue
+    lappend changed [esch_eco_key_name $key]
+    incr outside [esch_eco_route_outside $tiles $tile [dict get $before $key] [dict get $after $key]]
+  }
+  if {$outside > 0} {
+    error "eco: the router put $outside shapes near the edge of its copy, where the design holds more than the copy"
+  }
+  return $changed
 }
 
 proc esch_eco_meets {tiles tile x0 y0 x1 y1} {

@@ -26,27 +26,9 @@ foreach {offset shape_cost marker_cost fixed_cost} [list 0 8 32 16 -[expr {$eco_
 }
 drt::step_end
 
-# Only nets whose shapes moved go back. The router drops the taper of the pin
-# paths of every clock net (nondefault rule) that it writes again, so such a
-# net comes back with the same shapes but other DEF records, and is left as it
-# was in the design.
+# only nets whose shapes moved go back
 write_def $work/routed.def
-set after [esch_eco_def_routes $work/routed.def]
-set changed {}
-set outside 0
-foreach key [esch_eco_changed_routes $before $after] {
-  if {![string match "NETS *" $key]} {
-    error "eco: the router changed the special net [esch_eco_key_name $key]"
-  }
-  set old_shapes [lsort [esch_eco_route_shapes [dict get $before $key]]]
-  set new_shapes [lsort [esch_eco_route_shapes [dict get $after $key]]]
-  if {$old_shapes eq $new_shapes} continue
-  lappend changed [esch_eco_key_name $key]
-  incr outside [esch_eco_route_outside $tiles $tile [dict get $before $key] [dict get $after $key]]
-}
-if {$outside > 0} {
-  error "eco: the router put $outside shapes near the edge of its copy, where the design holds more than the copy"
-}
+set changed [esch_eco_route_changed $tiles $tile $before [esch_eco_def_routes $work/routed.def]]
 set out [open $work/changed.txt w]
 puts $out [join $changed \n]
 close $out
