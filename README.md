@@ -171,10 +171,10 @@ bench figure check, the same at the slice (`CI_THREADS`, 4), the slice's
 flow through detailed placement (4) followed, side by side, by its
 constraint, macro, supply and floorplan checks, the floorplan check on a
 bad case and the early sign-off runs on the placed slice and the
-synthesized top, and a lane with the bench figure check's bad case and the
-four-state run. `make signoff`, outside CI,
-builds both levels from a clean checkout to GDS and runs the sign-off command
-and the own checks on them.
+synthesized top, and a lane with the bad cases of the bench figure check and
+of the ECO route's marker, edge and copy-back checks, and the four-state
+run. `make signoff`, outside CI, builds both levels from a clean checkout to
+GDS and runs the sign-off command and the own checks on them.
 
 | Target | What it builds or checks |
 |---|---|
@@ -195,6 +195,7 @@ and the own checks on them.
 | `make seeds` | one_busy and one_frame over 50 seeds at both periods, outside CI |
 | `make top-eco` | the top's ECO stage on its routed database |
 | `make revb-slice`, `revb-slice-abstract`, `revb-top`, `revb-constraints`, `revb-touched-bad` | Rev B's rounds at each level, its views and generated files, and the touched-instance count on its bad case |
+| `make eco-route-markers-bad`, `eco-route-edge-bad`, `eco-route-copy-bad` | the ECO route's checks on hand-written markers and DEF records: markers on the round's objects, new shapes within one tile of the edge of the router's copy, and copy-back that changes another net or differs from the router's copy |
 | `make handoff HANDOFF_REV=a` (or `b`), `handoff-check`, `handoff-check-bad` | the hand-off views of a revision in `build/handoff/<rev>/` with a manifest, their load checks and the checks' bad case |
 | `make integration-tables` | the generated tables of the integration notes |
 
