@@ -1133,7 +1133,11 @@ the round before it and runs these sessions:
    tapered pin paths of the clock nets, whose nondefault rule it then applies
    at full spacing). The slice's rounds still route in clips over the whole
    slice.
-#. Extraction and one timing report a corner, with Rev B's functional SDC.
+#. Extraction, and in the top a last setup pass of threshold swaps at SS
+   alone on the extracted wires. With both corners in one session the port
+   delays count from another reference register than sign-off picks at SS,
+   so the swap session can read a path as met that misses at SS.
+#. One timing report a corner, with Rev B's functional SDC.
 #. The touched-instance count.
 
 ``make revb-slice`` runs the slice's rounds from ``build/esch_slice/6_final.odb``

@@ -147,7 +147,7 @@ eco-route-copy-bad:
 # Rev B slice's layout.
 REVB_TOP_ENV = ESCH_BUILD=$(REVB_TOP_BUILD) ESCH_VARS=$(TOP_VARS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
   ESCH_SLICE_LIB_SLOW=$(REVB_SLICE_ABSTRACT)/esch_slice_slow.lib ESCH_SLICE_LIB_FAST=$(REVB_SLICE_ABSTRACT)/esch_slice_fast.lib
-REVB_TOP_TCL = $(addprefix $(PROJECT_ROOT)/,eco/revb.tcl eco/top_swap.tcl eco/top_buffer.tcl eco/top_report.tcl eco/top_extract.tcl \
+REVB_TOP_TCL = $(addprefix $(PROJECT_ROOT)/,eco/revb.tcl eco/top_swap.tcl eco/top_buffer.tcl eco/top_setup.tcl eco/top_report.tcl eco/top_extract.tcl \
                eco/route.tcl eco/route_session.tcl flow/common/eco.tcl flow/common/stage.tcl flow/top/corners.tcl \
                constraints/revb/esch.sdc) \
                $(REVB_SLICE_ABSTRACT)/esch_slice_slow.lib $(REVB_SLICE_ABSTRACT)/esch_slice_fast.lib
@@ -168,6 +168,7 @@ $(REVB_TOP_BUILD)/$(1).odb: $(REVB_TOP_BUILD)/stamps/$(1)
 	$$(call revb_session,$(1)_swap,$(REVB_TOP_ENV),eco/top_swap.tcl,ESCH_ROUND_IN=$(2) ESCH_ROUND=$(1),$$@)
 	$$(call revb_session,$(1)_buffer,$(REVB_TOP_ENV),eco/top_buffer.tcl,ESCH_ROUND_IN=$(2) ESCH_ROUND=$(1),$$@)
 	$$(call revb_session,$(1)_extract,$(REVB_TOP_ENV),eco/top_extract.tcl,ESCH_ECO_DB=$(1) ESCH_ECO_SPEF=$(1).spef,$$@)
+	$$(call revb_session,$(1)_setup,$(REVB_TOP_ENV),eco/top_setup.tcl,ESCH_ROUND=$(1),$$@)
 	$$(call revb_session,$(1)_report_slow,$(REVB_TOP_ENV),eco/top_report.tcl,ESCH_ECO_DB=$(1) ESCH_CORNER=slow,$$@)
 	$$(call revb_session,$(1)_report_fast,$(REVB_TOP_ENV),eco/top_report.tcl,ESCH_ECO_DB=$(1) ESCH_CORNER=fast,$$@)
 	$$(call revb_session,$(1)_touched,,eco/touched.tcl,ESCH_FROZEN_DB=$(TOP_BUILD)/6_final.odb ESCH_BEFORE_DB=$(REVB_TOP_BUILD)/$(2).odb \
