@@ -2,6 +2,7 @@ source flow/common/stage.tcl
 source flow/top/corners.tcl
 source flow/common/report.tcl
 source flow/common/eco.tcl
+source flow/top/eco_clock.tcl
 source eco/revb.tcl
 set round $::env(ESCH_ROUND)
 
@@ -31,6 +32,7 @@ repair_timing -setup -setup_margin $revb_top_setup_margin -repair_tns 100 \
   -verbose
 rename design_is_routed {}
 rename esch_design_is_routed design_is_routed
+revb_leaf_load_swaps 50.0 $revb_top_setup_margin $build/reports/${round}_leaf_load.txt
 revb_protect $clock_cells 0
 revb_check_clock_cells $clock_cells
 
