@@ -147,7 +147,7 @@ eco-route-copy-bad:
 # Rev B slice's layout.
 REVB_TOP_ENV = ESCH_BUILD=$(REVB_TOP_BUILD) ESCH_VARS=$(TOP_VARS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
   ESCH_SLICE_LIB_SLOW=$(REVB_SLICE_ABSTRACT)/esch_slice_slow.lib ESCH_SLICE_LIB_FAST=$(REVB_SLICE_ABSTRACT)/esch_slice_fast.lib
-REVB_TOP_TCL = $(addprefix $(PROJECT_ROOT)/,eco/revb.tcl eco/top_swap.tcl eco/top_buffer.tcl eco/top_setup.tcl eco/top_report.tcl eco/top_extract.tcl \
+REVB_TOP_TCL = $(addprefix $(PROJECT_ROOT)/,eco/revb.tcl eco/top_swap.tcl eco/top_buffer.tcl eco/top_setup.tcl eco/top_leaf.tcl eco/top_report.tcl eco/top_extract.tcl \
                eco/route.tcl eco/route_session.tcl flow/common/eco.tcl flow/common/stage.tcl flow/top/corners.tcl flow/top/eco_clock.tcl \
                constraints/revb/esch.sdc) \
                $(REVB_SLICE_ABSTRACT)/esch_slice_slow.lib $(REVB_SLICE_ABSTRACT)/esch_slice_fast.lib

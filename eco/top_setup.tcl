@@ -4,6 +4,7 @@ source flow/common/report.tcl
 source flow/common/eco.tcl
 source flow/top/eco_clock.tcl
 source eco/revb.tcl
+source eco/top_leaf.tcl
 set round $::env(ESCH_ROUND)
 
 # Setup once more at SS alone on the round's extracted wires, as sign-off times
