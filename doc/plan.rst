@@ -1136,7 +1136,12 @@ the round before it and runs these sessions:
 #. Extraction, and in the top a last setup pass of threshold swaps at SS
    alone on the extracted wires. With both corners in one session the port
    delays count from another reference register than sign-off picks at SS,
-   so the swap session can read a path as met that misses at SS.
+   so the swap session can read a path as met that misses at SS. The same
+   session lightens the leaf buffers of the latest port registers, because
+   the frozen tree leaves them 53.5 ps after the mean at SS, over 5% of Rev
+   B's period. The other sinks of each leaf that clocks a port register more
+   than 50 ps after the mean take the SRAM flavour, whose clock pin is the
+   lightest, where setup through them keeps its 10 ps margin.
 #. One timing report a corner, with Rev B's functional SDC.
 #. The touched-instance count.
 

@@ -494,3 +494,25 @@ with taps, without macros.
      - 0 markers, DRC and LVS pass
      - 2,594 (cells, check_layout.tcl)
      - r40_top_route.rst
+   * - r43
+     - top, routed views of run r38's slice, reset bound from the pin
+     - frozen RTL (d0aea77)
+     - GDS, ECO stage, sign-off
+     - +5.0 (-131.0 routed, before the ECO stage)
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0 markers, DRC and LVS pass
+     - 2,594 (cells, check_layout.tcl)
+     - r43_top_reset.rst
+   * - r44
+     - top, Rev B round 1 on run r43 (1,066.667 ps)
+     - frozen RTL (d0aea77)
+     - ECO round, GDS, sign-off
+     - +10.0 (-33.1 before the round)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 markers on the round's nets
+     - 2,594 (cells, check_layout.tcl)
+     - r44_revb_top_round1.rst

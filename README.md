@@ -13,22 +13,36 @@ databases.
 
 ![Routed block of run r40: the four slices in the corners, the two tracker memories in the column between the north slices, the spine and the column carrying the top's own cells](runs/r40_top_final.png)
 
-Rev A is **not signed off**: its own flat timing, clock arrival spread
-across the levels and slice utilization checks fail, and two throughput cases
-of the review stay open (see Status). The RTL is frozen at commit d0aea77
-(review cases B3 and S6 fixed, S3 and S1 open as listed misses). Its slice
-was routed and repaired by the ECO stage, which changes threshold flavours
-only and keeps every wire, and its whole sign-off run with `--record` gives
-**SIGNOFF PASS esch_slice** (run r38). The top was built again on run r38's
-views, with the slice's supply pins written as pieces, a clock skew step and
-a second setup pass in its ECO stage (run r40), and its whole sign-off run
-with `--record` gives **SIGNOFF PASS esch** (30 checks: setup +5.0 ps at SS,
-hold +1.2 ps at FF, port register skew 53.5 ps against 55.6 ps, drops of
-1.53% and 1.87%, LVS, DRC, equivalence and `levels` on run r38's report).
+## Sign-off status
 
-Rev B (937.5 MHz) passed its first ECO round on run r38's slice with 847
-threshold swaps (1.29% of the slice) and gives **SIGNOFF PASS
-esch_slice_revb** (run r41). Its top round has not been completed.
+| Level | Rev A (900 MHz) | Rev B (937.5 MHz) |
+|---|---|---|
+| `esch_slice` | **SIGNOFF PASS** (run r38) | **SIGNOFF PASS** (run r41) |
+| `esch` | **SIGNOFF PASS** (run r43) | not judged in full (run r44): every check that ran passes (28, slack, clocks, frozen, equivalence, LVS, IR, routing and `levels` among them); DRC, mutants and goals did not run, because the whole run was killed when memory ran out |
+| own checks | flat timing passes; clock arrival spread, slice utilization and review cases S3 and S1 fail | flat timing passes at 1,066.667 ps (the fourth session as far as it ran); clock arrival spread and slice utilization fail |
+
+Neither revision is signed off, because the project's own checks above still
+fail (pending rows `clock_arrival_spread`, `slice_utilization`,
+`frames_per_cycle` and `search_tokens_wakeup`, which cover both revisions), and
+Rev B's top has not had a whole sign-off run. Release 1.0 is not
+named: `make signoff` has not yet been run end to end from a clean checkout.
+It takes about 10 hours on this machine (the slice alone about 4.5 hours),
+longer than one working session, and its stamps let a second call go on from
+the last saved stage.
+
+The RTL is frozen at commit d0aea77 (review cases B3 and S6 fixed, S3 and S1
+open as listed misses). The slice was routed and repaired by the ECO stage,
+which changes threshold flavours only and keeps every wire (run r38). The top
+was built again on run r38's views after the resets' input delay was made to
+count from the pin (run r43, the same layout and figures as run r40): setup
++5.0 ps at SS, hold +1.2 ps at FF, port register skew 53.5 ps against
+55.6 ps, drops of 1.53% and 1.87%, DRC, LVS, equivalence and `levels` pass.
+Flat timing of both levels now passes in all four sessions.
+
+Rev B is a chain of ECO rounds on Rev A's final databases. Round 1 passed at
+the slice with 847 threshold swaps (1.29%, run r41) and at the top with 381
+threshold swaps and 3 upsized cells (2.11%, run r44): setup +10.0 ps at SS
+and hold +10.8 ps at FF at 1,066.667 ps.
 
 ## Targets and measured results
 
@@ -40,18 +54,18 @@ bench of this revision.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at placement, slice, SS, func | WNS no worse than -55 ps | -19.2 ps | r38 |
-| Setup at placement, top, SS, func | WNS no worse than -55 ps | -5.9 ps | r40 |
-| Setup and hold at global route, top | WNS 0 | setup -23.1 ps at SS in `core_clk` (-25.9 ps on the flow's own delay from `test_mode`), hold +30.0 ps at FF | r40 |
+| Setup at placement, top, SS, func | WNS no worse than -55 ps | -5.9 ps | r43 (as r40) |
+| Setup and hold at global route, top | WNS 0 | setup -23.1 ps at SS in `core_clk` (-25.9 ps on the flow's own delay from `test_mode`), hold +30.0 ps at FF, overflow 0 | r43 (as r40) |
 | Setup after routing, slice, SS, func | WNS 0 | +10.1 ps after the ECO stage (-91.6 ps routed, before it) | r38 |
 | Hold after routing, slice, FF | WNS 0, 5 ps kept for flat timing | +6.8 ps | r38 |
 | Slew, slice | at most 0.32 ns | 0.3195 ns, none over | r38 |
 | Static IR drop, slice | 1.0% (plan's share of 3%) | VDD 0.86%, VSS 0.88% | r38 |
-| Setup after routing, top, SS, func | WNS 0 | +5.0 ps after the top's ECO stage (-131.0 ps routed, before it, on slice 0's scan output to `scan_out[6]`) | r40 |
-| Hold after routing, top, FF | WNS 0 | +1.2 ps, the shift path into `u_config.request_issue[1]` | r40 |
-| Slew, top | at most 0.32 ns | none over | r40 |
-| Static IR drop, top | 2.0% (plan's share of 3%) | VDD 1.53%, VSS 1.87%, each slice at its own run's power, drawn along its supply straps (13.59% and 16.18% in r33 with the straps written whole) | r40 |
-| Clock pin slew, top, TT | at most 60 ps | 27.0 ps, none over | r40 |
-| Port register skew, top | 55.6 ps (5% of the period) | 53.5 ps at SS, 0 of 1,515 port registers over (64.5 ps in r33) | r40 |
+| Setup after routing, top, SS, func | WNS 0 | +5.0 ps after the top's ECO stage (-131.0 ps routed, before it, on slice 0's scan output to `scan_out[6]`) | r43 (as r40) |
+| Hold after routing, top, FF | WNS 0 | +1.2 ps, the shift path into `u_config.request_issue[1]` | r43 (as r40) |
+| Slew, top | at most 0.32 ns | none over | r43 |
+| Static IR drop, top | 2.0% (plan's share of 3%) | VDD 1.53%, VSS 1.87%, each slice at its own run's power, drawn along its supply straps (13.59% and 16.18% in r33 with the straps written whole) | r43 (as r40) |
+| Clock pin slew, top, TT | at most 60 ps | 27.0 ps, none over | r43 |
+| Port register skew, top | 55.6 ps (5% of the period) | 53.5 ps at SS, 0 of 1,515 port registers over (64.5 ps in r33) | r43 (as r40) |
 | Clock arrival spread at the registers, both levels | 111 ps (10% of the period) | 168.0 ps at SS, 144.9 ps at FF; each slice's own registers about 114 ps at FF | r40 |
 | Flat setup and hold, both levels | WNS 0 | func at SS: setup -74.3 ps on `core_rst_n` into a test-mode reset bypass input of slice 0 and -10.3 ps into its reset synchronizer, hold +22.4 ps; func at FF, shift at SS and FF pass (hold +1.2 ps) | r40 |
 | Sustained decisions per cycle, lowest slice | at least 1.0 | 1.000 | bench run workload |
@@ -69,8 +83,11 @@ bench of this revision.
 | Router markers after detailed routing | 0 | 0 in the slice and the top | r38, r40 |
 | Rev B setup, slice, SS, func at 1,066.667 ps | WNS 0 | +9.2 ps after round 1 (-34.2 ps on Rev A's slice) | r41 |
 | Rev B hold, slice, FF | WNS 0 | +6.7 ps | r41 |
-| Rev B touched instances a round | slice 4%, top 6% | slice 847 (1.29%); top round 1 not finished (230 setup swaps reached -8.2 ps before its buffer session) | r41, r40 |
-| Rev B SLVT share | at most 25% | slice 2.15% | r41 |
+| Rev B setup, top, SS, func at 1,066.667 ps | WNS 0 | +10.0 ps after round 1 (-33.1 ps on Rev A's top, -8.2 ps after its swaps) | r44 |
+| Rev B hold, top, FF | WNS 0 | +10.8 ps | r44 |
+| Rev B port register skew, top | 53.3 ps (5% of the period) | 53.31 ps at SS, 0 of 1,515 port registers over (53.5 ps on Rev A's frozen tree before the leaf load swaps) | r44 |
+| Rev B touched instances a round | slice 4%, top 6% | slice 847 (1.29%), top 384 (2.11%: 381 threshold swaps, 3 upsized) | r41, r44 |
+| Rev B SLVT share | at most 25% | slice 2.15%, top 2.30% | r41, r44 |
 | Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 56,605, top 8,070 | r38, r40 |
 | Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r38 |
 | CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s) on a quiet machine: lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s; a clean clone of commit e0da1c6 passed in 1,904 s beside the top's sign-off run and flat timing sessions | `.ci/run` on clean clones of commits 285e5ae and e0da1c6 |
@@ -104,10 +121,16 @@ Closed:
   paths still miss, and repairs setup a second time at SS on the sign-off
   SDC (run r40).
 - The slice of the frozen RTL routed and repaired (run r38, see above).
-- The top on run r38's views (run r40): setup +5.0 ps at SS, hold +1.2 ps
-  at FF, port register skew 53.5 ps, clock pin slew 27.0 ps, drops of 1.53%
-  and 1.87%, DRC and LVS, SIGNOFF PASS esch with `--record` (30 checks);
-  `make check-layout-top`, `scan-top` and `scan-hold-top` pass.
+- The top on run r38's views (run r40, built again as run r43 after the
+  reset constraint change with the same figures): setup +5.0 ps at SS, hold
+  +1.2 ps at FF, port register skew 53.5 ps, clock pin slew 27.0 ps, drops
+  of 1.53% and 1.87%, DRC and LVS, SIGNOFF PASS esch with `--record` (30
+  checks); `make check-layout-top`, `scan-top` and `scan-hold-top` pass.
+- Flat timing of both levels (run r43 with run r38's slice): the resets'
+  input delay now counts from the clock edge at the pin, as their bound of
+  one period ignores clock latency, and the top's flow gives the slices half
+  of it. Flat timing now passes at SS and FF in both modes (setup +5.3 ps
+  and hold +1.2 ps in the whole block, run r43).
 - The slice's supply pins in its LEF abstract as 5.4 um pieces, with which
   the top's static drop, counting each slice at its own power, reads 1.53%
   (VDD) and 1.87% (VSS) against 2.0% (run r40).
@@ -116,40 +139,49 @@ Closed:
   `[frozen]` table. Round 1 on run r38's slice: setup -34.2 to +9.2 ps at
   SS, hold +6.7 ps at FF, 847 threshold swaps (1.29%), SLVT 2.15%, SIGNOFF
   PASS esch_slice_revb with `--record`, scan shift of 8 chains passing
-  (run r41).
+  (run r41). Round 1 on run r43's top: setup -33.1 to +10.0 ps at SS, hold
+  +10.8 ps at FF, 384 instances touched (2.11%), SLVT 2.30%, the changed
+  nets routed in a trimmed copy of the design (674 s, 5.9 GB, where a
+  whole-die pass had been stopped at 23 GB), flat timing passing at
+  1,066.667 ps, every sign-off check that ran passing, DRC, mutants and goals
+  not yet run on it (run r44).
 - The hand-off target (`make handoff`): GDS, LEF, Liberty a corner a
   session, netlists, SPEF and SDC of both levels with load checks. All 22
   views of Rev A were built from runs r38 and r40 and pass their checks
-  (run r42), and the integration notes' tables are generated from them.
+  (run r42), and the integration notes' tables are generated from them. All
+  22 views of Rev B were built from runs r41 and r44 and pass their checks
+  (run r45).
 - CI runs in four lanes side by side at pinned thread counts, the slice's
   checks and both early runs side by side once the placed slice exists, and
   `make signoff` runs every step of both revisions, lists each verdict in
   `build/signoff/steps.txt` and fails unless all pass.
 
 Open (each with its figure in `signoff/pending` or in the table above):
-- The slice's utilization: 54.4% against 52% within 2 points (run r38),
-  from the background pass's logic and more hold buffers, with the outline
-  at its area goal. A tree with every memory clock pin at the leaf level cut
-  the hold buffers at global route from 1,594 to 980 and the worst setup
-  there from -81.4 to -52.2 ps, but left 54.33% (run r39, global route
-  only, kept off the main flow).
+- The slice's utilization: 54.4% against 52% within 2 points (runs r38 and
+  r41), from the background pass's logic and more hold buffers, with the
+  outline at its area goal. A tree with every memory clock pin at the leaf
+  level cut the hold buffers at global route from 1,594 to 980 and the worst
+  setup there from -81.4 to -52.2 ps, but left 54.33% (run r39, global
+  route only, kept off the main flow).
 - Clock arrival across both levels: 168.0 ps at SS and 144.9 ps at FF
-  against 111 ps (run r40). Each slice's own registers spread over about
-  114 ps, and the top's ECO stage clocks slices 0 and 2 earlier to meet
-  setup on their scan outputs.
-- Flat timing at SS in functional mode: `core_rst_n` misses the block
-  SDC's 1,111 ps reset delay into slice 0 by 74.3 ps at an input of its
-  test-mode reset bypass and by 10.3 ps at its reset synchronizer (run
-  r40). The other three sessions pass.
+  against 111 ps (run r43, as run r40). Each slice's own
+  registers spread over about 114 ps, and the top's ECO stage clocks slices 0
+  and 2 earlier to meet setup on their scan outputs. Rev B keeps the tree,
+  with 168.0 ps at SS against its 106.7 ps (run r44).
 - Review cases S3 (one frame per E-CID, 0.520 frames per cycle) and S1
   (E-CIDs without tokens, 0.012 commands per cycle). The trial of run r26
   reached 0.997 and 1.000 but placed at -1,173 ps and 61.5% utilization;
   that of run r32b reached 1.000 for S1 and 0.943 to 0.976 for S3 and placed
   at -244.0 ps and 57.3%. Both broke the slice outline and its placed
   timing, so the RTL is frozen at commit d0aea77 with these two open.
-- Rev B's top round (stopped in its buffer session, see run r40's record),
-  its sign-off and flat timing at 1,066.667 ps, `make signoff` end to end in
-  one go, and release 1.0.
+- `make signoff` end to end from a clean checkout (about 10 hours, longer
+  than one working session), and with it release 1.0. The Rev B slice's
+  `round1.odb` in this machine's build folder was deleted by a stopped make
+  call (run r44), so make will build the Rev B slice's round again.
+- The setup swap block is repeated in the ECO scripts of both levels and
+  revisions, and the Rev B top's route procs replace those of
+  `flow/common/eco.tcl` from `eco/route.tcl`. Merging them would make every
+  final database stale, so it waits for the next rebuild.
 
 ## Tools
 
@@ -187,6 +219,7 @@ GDS and runs the sign-off command and the own checks on them.
 | `make check-floorplan` | the floorplan and scan targets on the placed slice |
 | `make check-layout-slice`, `check-layout-top` | utilization, SLVT share, channels, pin sides and orientation on a routed level |
 | `make clock-tree`, `flat-timing` | clock arrival at every register, and timing of both levels together |
+| `make clock-tree-revb`, `flat-timing-revb` | the same on Rev B's sign-off outputs at 1,066.667 ps |
 | `make scan-slice`, `scan-top` | the scan shift simulation through every chain |
 | `make scan-hold-slice`, `scan-hold-top` | two copies in functional mode with opposite scan inputs, whose unloaded chains must agree |
 | `make function`, `function-slice` | `signoff run --only lock,design,bench,coverage,mutants` at each level |
