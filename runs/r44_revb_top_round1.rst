@@ -172,11 +172,11 @@ is not signed off at the top.
    flat_timing: passed in func at fast
    flat_timing: passed in shift at fast
 
-In shift at SS the whole block passed (setup +776.9 ps, hold +22.3 ps) and
-the session was still timing the paths across the slice boundaries when
-this record was written. One slice master in all four placements (R0 in the
-west, MY in the east, north and south) therefore meets Rev B's period in
-three sessions of four, and in the fourth as far as it ran.
+   flat_timing: passed in shift at slow
+
+One slice master in all four placements (R0 in the west, MY in the east,
+north and south) therefore meets Rev B's period at SS and FF in both modes,
+with hold +6.7 ps at FF (the slice's own 5 ps kept for flat timing).
 
 ``make check-layout-top`` passes on the final database (SLVT 2.30% of 18,224
 cells). ``make scan-top`` with run r41's slice shifts through every chain and passes (958 s).
