@@ -18,7 +18,7 @@ databases.
 | Level | Rev A (900 MHz) | Rev B (937.5 MHz) |
 |---|---|---|
 | `esch_slice` | **SIGNOFF PASS** (run r38) | **SIGNOFF PASS** (run r41) |
-| `esch` | **SIGNOFF PASS** (run r43) | not judged in full (run r44): every check that ran passes (28, slack, clocks, frozen, equivalence, LVS, IR, routing and `levels` among them); DRC, mutants and goals did not run, because the whole run was killed when memory ran out |
+| `esch` | **SIGNOFF PASS** (run r43) | not judged in full (run r44): all 28 checks that ran pass, among them slack, clocks, frozen, equivalence, LVS, IR, routing and `levels`; DRC, mutants and goals did not run, because the whole run was killed when memory ran out |
 | own checks | flat timing passes; clock arrival spread, slice utilization and review cases S3 and S1 fail | flat timing passes at 1,066.667 ps in all four sessions; clock arrival spread and slice utilization fail |
 
 Neither revision is signed off, because the project's own checks above still
@@ -66,8 +66,9 @@ bench of this revision.
 | Static IR drop, top | 2.0% (plan's share of 3%) | VDD 1.53%, VSS 1.87%, each slice at its own run's power, drawn along its supply straps (13.59% and 16.18% in r33 with the straps written whole) | r43 (as r40) |
 | Clock pin slew, top, TT | at most 60 ps | 27.0 ps, none over | r43 |
 | Port register skew, top | 55.6 ps (5% of the period) | 53.5 ps at SS, 0 of 1,515 port registers over (64.5 ps in r33) | r43 (as r40) |
-| Clock arrival spread at the registers, both levels | 111 ps (10% of the period) | 168.0 ps at SS, 144.9 ps at FF; each slice's own registers about 114 ps at FF | r40 |
-| Flat setup and hold, both levels | WNS 0 | func at SS: setup -74.3 ps on `core_rst_n` into a test-mode reset bypass input of slice 0 and -10.3 ps into its reset synchronizer, hold +22.4 ps; func at FF, shift at SS and FF pass (hold +1.2 ps) | r40 |
+| Clock arrival spread at the registers, both levels | 111 ps (10% of the period), 106.7 ps in Rev B | 168.0 ps at SS, 144.9 ps at FF; each slice's own registers about 114 ps at FF; 168.0 ps at SS in Rev B | r43, r44 |
+| Flat setup and hold, both levels | WNS 0 | func at SS: setup +5.3 ps, hold +22.4 ps; hold +1.2 ps at FF; shift passes at SS and FF (-74.3 ps on the reset into slice 0 in r40, before the reset's input delay counted from the pin) | r43 |
+| Flat setup and hold at 1,066.667 ps, Rev B | WNS 0 | func at SS: setup +5.8 ps; hold +6.7 ps at FF; shift passes at SS and FF; one slice master in all four placements | r44 |
 | Sustained decisions per cycle, lowest slice | at least 1.0 | 1.000 | bench run workload |
 | One busy E-CID, decisions per cycle | 1.0 | 1.000; 200 of 200 seed runs pass | bench run one_busy, `make seeds` (r36) |
 | One 64-byte frame per E-CID, frames per cycle | 0.99 | 0.520 with one E-CID per leaf word, 0.962 to 0.974 all in one word, 0.958 to 0.976 two per word (trials: 0.997 in r26, 0.943 to 0.976 in r32b) | bench run one_frame |
