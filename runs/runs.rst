@@ -626,3 +626,47 @@ with taps, without macros.
      - not run (router markers 0 on the round's nets)
      - not read
      - r55_revb_top_round2.rst
+   * - r56
+     - both levels and revisions, ``make signoff`` on a clean clone of commit 5b10951 (release 1.0), with run r50's slice and Rev A top databases kept by their stamps
+     - frozen RTL (d0aea77)
+     - sign-off of every level and revision; SIGNOFF PASS esch_slice, esch_slice_revb, esch and esch_revb; own checks fail as listed
+     - slice +10.1, Rev B slice +9.2, top +7.2, Rev B top +10.4
+     - 0
+     - slice +6.8, Rev B slice +6.7, top +10.3, Rev B top +10.3 (FF)
+     - 0
+     - passes in all four sign-off runs
+     - 7,832 (slice)
+     - r56_make_signoff.rst
+   * - r57
+     - slice, waiting for tokens and the activation buffer together, with design review rows V1 to V16 fixed and the state bank hashed (bench only, branch ``s14-rtl``)
+     - commit 95e7a7e
+     - bench at seeds 0 and 1 and both periods, seed sweep and four-state run; sign-off ``--only`` design, bench, coverage, mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r57_slice_s1_s3_rtl.rst
+   * - r58
+     - slice views timed again with derates over the input slew; the top's build repeated from one database; trial top on the new views (branch ``s14-views``)
+     - frozen RTL (d0aea77)
+     - views of run r38's slice; top from synthesis to GDS; sign-off ``--only`` slack, parasitics, clocks, electrical; flat timing and clock check
+     - +3.0 (flat +1.3)
+     - 0
+     - +9.1 (flat +2.0)
+     - 0
+     - not run (router markers 0)
+     - 7,832 (slice)
+     - r58_slice_views_derates.rst
+   * - r59
+     - slice bench and model for the joined waiting and activation buffer rules (branch ``s14-tb``), run on the RTL of branch ``s14-rtl``
+     - commits 013dc01, 598108f, 95e7a7e
+     - bench at seeds 0 to 9 and both periods, fault cases; sign-off ``--only`` design, bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r59_bench_s1_s3.rst

@@ -11,55 +11,54 @@ two-stage 640-bit pass-through bus. The block is built in ASAP7 for 900 MHz
 stages. Rev B (937.5 MHz) is built by timing ECO rounds on Rev A's routed
 databases.
 
-![Routed block of run r40: the four slices in the corners, the two tracker memories in the column between the north slices, the spine and the column carrying the top's own cells](runs/r40_top_final.png)
+![Routed block of run r56 (release 1.0): the four slices in the corners, the two tracker memories in the column between the north slices, the spine and the column carrying the top's own cells](runs/r56_top_final.png)
 
 ## Sign-off status
 
+Release 1.0 is commit 5b10951. `make signoff` on a clean clone of that
+commit (run r56, `runs/r56_make_signoff.rst`) judged both revisions at both
+levels:
+
 | Level | Rev A (900 MHz) | Rev B (937.5 MHz) |
 |---|---|---|
-| `esch_slice` | **SIGNOFF PASS** (run r38) | **SIGNOFF PASS** (run r41) |
-| `esch` | **SIGNOFF PASS** (run r43) | **SIGNOFF PASS** (run r44, 31 checks, with the bench of run r49; the bench before it caught 25 of 30 mutants at 1.0667 ns) |
-| own checks | flat timing passes; clock arrival spread, slice utilization and review cases S3 and S1 fail | flat timing passes at 1,066.667 ps in all four sessions; clock arrival spread and slice utilization fail |
+| `esch_slice` | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (30 checks) |
+| `esch` | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (31 checks) |
+| own checks | flat timing -8.4 ps at SS in func; clock arrival spread, slice utilization and review cases S3 and S1 fail | flat timing -16.2 ps at SS in func; clock arrival spread and slice utilization fail |
 
-Neither revision is signed off, because the project's own checks above still
-fail (pending rows `clock_arrival_spread`, `slice_utilization`,
-`frames_per_cycle` and `search_tokens_wakeup`, which cover both revisions).
-Every level of both revisions gives SIGNOFF PASS in the recorded runs
-(r38, r41, r43, r44). Release 1.0 is not named yet. `make signoff` from a
-clean checkout (run r50, `runs/r50_make_signoff.rst`) ran on a clone whose
-sources are those of commit 78192fb, up to all but Rev B's clock check and
-flat timing. It rebuilt the slice
-with run r38's figures (SIGNOFF PASS esch_slice and esch_slice_revb, utilization
-54.4% failing as listed) and built the top from synthesis, which gives
-SIGNOFF PASS esch (30 checks, 3,322 s). That top differs from run r43 from
-its balance stage on, for a reason not yet found, and Rev B's
-round 1 on it ends at -3.5 ps of setup at SS on a slice scan output to the
-block's `scan_out[19]` (run r44: +10.0 ps). The run's Rev B top therefore
-gives SIGNOFF FAIL esch_revb on slack alone (30 checks passed, DRC and LVS
-among them). Run r55 traced the path to three long nets on M3 and added a
-second Rev B round at the top, which routes such nets again on M4 to M7:
-+10.4 ps at SS and +10.3 ps at FF, 3 cells touched, on run r50's top. That
-round is in the main flow from this commit on, so the next call of
-`make signoff` judges every step again on it. On the same fresh top, flat
-timing misses by 8.4 ps at SS in functional mode (from `pb3_deq_ready` into
-slice 3, which that top clocks 13 ps later than run r43's), and the clock
-check reads 158.9 ps at SS and 141.0 ps at FF.
+Every level of both revisions gives SIGNOFF PASS, but neither revision is
+closed, because the project's own checks above still fail. Four of the
+misses stand as pending rows of the sign-off configurations
+(`clock_arrival_spread`, `slice_utilization`, `frames_per_cycle` and
+`search_tokens_wakeup`, which cover both revisions). The fifth is flat timing,
+which misses by 8.4 ps at Rev A (from `pb3_deq_ready` into slice 3, a path
+that the top's sign-off reads at +35.2 ps) and by 16.2 ps at Rev B: the slice's timing views leave the
+slice's own derates out and assume a sharp input edge (run r58). Views
+timed with the derates over the input slew read the path at -3.0 ps on the
+same top, so that the top's repair would see it; that change and a top
+built on it are on branch `s14-views` and not in the release.
+
+Run r56 kept the slice and Rev A top databases of run r50, which built them
+from an empty folder with the release's flow scripts, since their content
+stamps did not change; it built Rev B's top rounds and ran every sign-off
+step and own check again. A second build of the top from synthesis need not
+give the same database: the placer's mirroring step after the tree gives
+one of two results at 4 threads (run r58), which is why run r50's top
+differs from run r43's.
 
 The RTL is frozen at commit d0aea77 (review cases B3 and S6 fixed, S3 and S1
 open as listed misses). The slice was routed and repaired by the ECO stage,
-which changes threshold flavours only and keeps every wire (run r38). The top
-was built again on run r38's views after the resets' input delay was made to
-count from the pin (run r43, the same layout and figures as run r40): setup
-+5.0 ps at SS, hold +1.2 ps at FF, port register skew 53.5 ps against
-55.6 ps, drops of 1.53% and 1.87%, DRC, LVS, equivalence and `levels` pass.
-Flat timing of both levels now passes in all four sessions.
+which changes threshold flavours only and keeps every wire: setup +10.1 ps
+at SS and hold +6.8 ps at FF (run r38, rebuilt identically in run r50).
+The release's top: setup +7.2 ps at SS and hold +10.3 ps at FF after its ECO
+stage, port register skew 32.3 ps, drops of 1.52% and 1.87%, DRC, LVS,
+equivalence and `levels` pass (run r56).
 
-Rev B is a chain of ECO rounds on Rev A's final databases. Round 1 passed at
-the slice with 847 threshold swaps (1.29%, run r41) and at the top with 381
-threshold swaps and 3 upsized cells (2.11%, run r44): setup +10.0 ps at SS
-and hold +10.8 ps at FF at 1,066.667 ps. The top now has a second round,
-which routes the long nets of paths still under the setup margin again on
-M4 to M7 (run r55).
+Rev B is a chain of ECO rounds on Rev A's final databases. Round 1 passes
+at the slice with 847 threshold swaps (1.29%): setup +9.2 ps at SS and hold
++6.7 ps at FF at 1,066.667 ps. At the top, round 1 now also routes the long
+nets of paths still under the setup margin again on M4 to M7 (run r55): 211
+instances touched (1.14%), setup +10.4 ps at SS and hold +10.3 ps at FF,
+and round 2 has nothing left to do (run r56).
 
 ## Targets and measured results
 
@@ -71,21 +70,21 @@ bench of this revision.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at placement, slice, SS, func | WNS no worse than -55 ps | -19.2 ps | r38 |
-| Setup at placement, top, SS, func | WNS no worse than -55 ps | -5.9 ps | r43 (as r40) |
-| Setup and hold at global route, top | WNS 0 | setup -23.1 ps at SS in `core_clk` (-25.9 ps on the flow's own delay from `test_mode`), hold +30.0 ps at FF, overflow 0 | r43 (as r40) |
+| Setup at placement, top, SS, func | WNS no worse than -55 ps | -5.9 ps | r56 (built in r50) |
+| Setup and hold at global route, top | WNS 0 | setup -35.0 ps at SS on the top's configuration read path, hold +29.1 ps at FF, overflow 0 (run r43: -23.1 ps and +30.0 ps) | r56 (built in r50) |
 | Setup after routing, slice, SS, func | WNS 0 | +10.1 ps after the ECO stage (-91.6 ps routed, before it) | r38 |
 | Hold after routing, slice, FF | WNS 0, 5 ps kept for flat timing | +6.8 ps | r38 |
 | Slew, slice | at most 0.32 ns | 0.3195 ns, none over | r38 |
 | Static IR drop, slice | 1.0% (plan's share of 3%) | VDD 0.86%, VSS 0.88% | r38 |
-| Setup after routing, top, SS, func | WNS 0 | +5.0 ps after the top's ECO stage (-131.0 ps routed, before it, on slice 0's scan output to `scan_out[6]`) | r43 (as r40) |
-| Hold after routing, top, FF | WNS 0 | +1.2 ps, the shift path into `u_config.request_issue[1]` | r43 (as r40) |
-| Slew, top | at most 0.32 ns | none over | r43 |
-| Static IR drop, top | 2.0% (plan's share of 3%) | VDD 1.53%, VSS 1.87%, each slice at its own run's power, drawn along its supply straps (13.59% and 16.18% in r33 with the straps written whole) | r43 (as r40) |
-| Clock pin slew, top, TT | at most 60 ps | 27.0 ps, none over | r43 |
-| Port register skew, top | 55.6 ps (5% of the period) | 53.5 ps at SS, 0 of 1,515 port registers over (64.5 ps in r33) | r43 (as r40) |
-| Clock arrival spread at the registers, both levels | 111 ps (10% of the period), 106.7 ps in Rev B | 168.0 ps at SS, 144.9 ps at FF; each slice's own registers about 114 ps at FF; 168.0 ps at SS in Rev B; 158.9 ps and 141.0 ps on run r50's fresh top (trial: 109.4 ps at SS and 124.9 ps at FF with the slices aligned by the top's ECO stage, r51) | r43, r44, r50, r51 |
-| Flat setup and hold, both levels | WNS 0 | func at SS: setup +5.3 ps, hold +22.4 ps; hold +1.2 ps at FF; shift passes at SS and FF (-74.3 ps on the reset into slice 0 in r40, before the reset's input delay counted from the pin); on run r50's fresh top -8.4 ps at SS in func, from `pb3_deq_ready` into slice 3 | r43, r50 |
-| Flat setup and hold at 1,066.667 ps, Rev B | WNS 0 | func at SS: setup +5.8 ps; hold +6.7 ps at FF; shift passes at SS and FF; one slice master in all four placements | r44 |
+| Setup after routing, top, SS, func | WNS 0 | +7.2 ps after the top's ECO stage (-153.5 ps routed, before it) | r56 |
+| Hold after routing, top, FF | WNS 0 | +10.3 ps | r56 |
+| Slew, top | at most 0.32 ns | none over, worst 0.296 ns at SS | r56 |
+| Static IR drop, top | 2.0% (plan's share of 3%) | VDD 1.52%, VSS 1.87%, each slice at its own run's power, drawn along its supply straps (13.59% and 16.18% in r33 with the straps written whole) | r56 |
+| Clock pin slew, top, TT | at most 60 ps | 25.8 ps, none over | r56 |
+| Port register skew, top | 55.6 ps (5% of the period) | 32.3 ps at SS, 0 of 1,515 port registers over (53.5 ps in r43) | r56 |
+| Clock arrival spread at the registers, both levels | 111 ps (10% of the period), 106.7 ps in Rev B | 158.9 ps at SS, 141.0 ps at FF at both revisions; each slice's own registers about 114 ps at FF (run r43's top: 168.0 and 144.9 ps; trial: 109.4 ps at SS and 124.9 ps at FF with the slices aligned by the top's ECO stage, r51) | r56, r43, r51 |
+| Flat setup and hold, both levels | WNS 0 | func at SS: setup -8.4 ps from `pb3_deq_ready` into slice 3 (cause in r58), hold +22.4 ps; hold +6.8 ps at FF; shift passes at SS and FF (run r43's top: +5.3 ps at SS) | r56, r58 |
+| Flat setup and hold at 1,066.667 ps, Rev B | WNS 0 | func at SS: setup -16.2 ps from `pb1_enq_valid` into slice 1 (TNS -84.9 ps; cause in r58), hold +13.0 ps; hold +6.7 ps at FF; shift passes at SS and FF (run r44 on run r43's top: +5.8 ps at SS) | r56 |
 | Sustained decisions per cycle, lowest slice | at least 1.0 | 1.000 | bench run workload |
 | One busy E-CID, decisions per cycle | 1.0 | 1.000; 200 of 200 seed runs pass | bench run one_busy, `make seeds` (r36) |
 | One 64-byte frame per E-CID, frames per cycle | 0.99 | 0.520 with one E-CID per leaf word, 0.962 to 0.974 all in one word, 0.958 to 0.976 two per word (trials: 0.997 in r26, 0.943 to 0.976 in r32b, 0.999 to 1.000 in all three forms in r53, placed at 53.5% and -23.2 ps) | bench run one_frame, r53 |
@@ -94,18 +93,18 @@ bench of this revision.
 | Pause stops dequeues | within 10 cycles | 4 cycles at most | bench run pause, `scripts/bench_figures.py` |
 | Pass-through latency | exactly 2 cycles | 2 in every run | bench, `scripts/bench_figures.py` |
 | Coverage, lines and branches | 90% | top 99.9% and 99.7%, slice 99.9% and 99.7% | `make function`, `function-slice` |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 27 and 15 at both periods (Rev B's top read 25 of 30 with the bench before), slice 26 and 16 with the same bench | r49; `make function-slice` on commit 8d335ba |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 27 and 15 at both periods, slice 26 and 16 at both periods | r56 |
 | Slice utilization | 52% within 2 points | 54.4% routed (53.0% placed, r32a) | r38 |
-| SLVT share, each level | at most 25% (10% at Rev A) | slice 0.85% after the ECO stage, top 0.77% | r38, r40 |
-| Global-route overflow | 0 | 0 in the slice and the top | r38, r40 |
-| Router markers after detailed routing | 0 | 0 in the slice and the top | r38, r40 |
+| SLVT share, each level | at most 25% (10% at Rev A) | slice 0.85% after the ECO stage, top 1.14% | r56 |
+| Global-route overflow | 0 | 0 in the slice and the top | r38, r50 |
+| Router markers after detailed routing | 0 | 0 in the slice and the top | r38, r50 |
 | Rev B setup, slice, SS, func at 1,066.667 ps | WNS 0 | +9.2 ps after round 1 (-34.2 ps on Rev A's slice) | r41 |
 | Rev B hold, slice, FF | WNS 0 | +6.7 ps | r41 |
-| Rev B setup, top, SS, func at 1,066.667 ps | WNS 0 | +10.0 ps after round 1 (-33.1 ps on Rev A's top, -8.2 ps after its swaps); on run r50's fresh top -3.5 ps after round 1 and +10.4 ps after round 2 | r44, r50, r55 |
-| Rev B hold, top, FF | WNS 0 | +10.8 ps | r44 |
-| Rev B port register skew, top | 53.3 ps (5% of the period) | 53.31 ps at SS, 0 of 1,515 port registers over (53.5 ps on Rev A's frozen tree before the leaf load swaps) | r44 |
-| Rev B touched instances a round | slice 4%, top 6% | slice 847 (1.29%), top 384 (2.11%: 381 threshold swaps, 3 upsized) | r41, r44 |
-| Rev B SLVT share | at most 25% | slice 2.15%, top 2.30% | r41, r44 |
+| Rev B setup, top, SS, func at 1,066.667 ps | WNS 0 | +10.4 ps after round 1 with the long nets routed again on M4 to M7 (-3.5 ps after the swaps alone in r50) | r56, r55 |
+| Rev B hold, top, FF | WNS 0 | +10.3 ps | r56 |
+| Rev B port register skew, top | 53.3 ps (5% of the period) | 32.3 ps at SS, 0 of 1,515 port registers over | r56 |
+| Rev B touched instances a round | slice 4%, top 6% | slice 847 (1.29%), top 211 (1.14%) in round 1 and 0 in round 2 | r41, r56 |
+| Rev B SLVT share | at most 25% | slice 2.11%, top 2.25% | r56 |
 | Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 56,605, top 8,070 | r38, r40 |
 | Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r38 |
 | CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s) on a quiet machine: lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s; a clean clone of commit e0da1c6 passed in 1,904 s beside the top's sign-off run and flat timing sessions, one of commit d1e0924 in 1,658 s beside flat timing and sign-off runs, and one of commit 8fd35f0 in 882 s beside a slice's global route (lanes of 883, 847, 769 and 10 s) | `.ci/run` on clean clones of commits 285e5ae, e0da1c6, d1e0924 and 8fd35f0 |
@@ -140,16 +139,14 @@ Closed:
   paths still miss, and repairs setup a second time at SS on the sign-off
   SDC (run r40).
 - The slice of the frozen RTL routed and repaired (run r38, see above).
-- The top on run r38's views (run r40, built again as run r43 after the
-  reset constraint change with the same figures): setup +5.0 ps at SS, hold
-  +1.2 ps at FF, port register skew 53.5 ps, clock pin slew 27.0 ps, drops
-  of 1.53% and 1.87%, DRC and LVS, SIGNOFF PASS esch with `--record` (30
-  checks); `make check-layout-top`, `scan-top` and `scan-hold-top` pass.
-- Flat timing of both levels (run r43 with run r38's slice): the resets'
-  input delay now counts from the clock edge at the pin, as their bound of
-  one period ignores clock latency, and the top's flow gives the slices half
-  of it. Flat timing now passes at SS and FF in both modes (setup +5.3 ps
-  and hold +1.2 ps in the whole block, run r43).
+- The top on run r38's views, built from synthesis in run r50 and judged in
+  run r56: setup +7.2 ps at SS, hold +10.3 ps at FF, port register skew
+  32.3 ps, clock pin slew 25.8 ps, drops of 1.52% and 1.87%, DRC and LVS,
+  SIGNOFF PASS esch (30 checks); `make check-layout-top`, `scan-top` and
+  `scan-hold-top` pass. Run r43's top (a build of the same scripts with the
+  other outcome of the mirroring step) passed flat timing at +5.3 ps.
+- `make signoff` from a clean checkout, with release 1.0 (run r56): SIGNOFF
+  PASS at all four levels, the own checks failing as listed below.
 - The slice's supply pins in its LEF abstract as 5.4 um pieces, with which
   the top's static drop, counting each slice at its own power, reads 1.53%
   (VDD) and 1.87% (VSS) against 2.0% (run r40).
@@ -200,20 +197,22 @@ Open (each with its figure in `signoff/pending` or in the table above):
   36 um). Routing them again in the ECO stage stalled on router markers
   between wires that the session left alone, so the next step is to route
   them ahead of the signal nets at global routing.
-- Clock arrival across both levels: 168.0 ps at SS and 144.9 ps at FF
-  against 111 ps (run r43, as run r40; Rev B 168.0 ps against 106.7 ps, run
-  r44). A trial of the top's ECO stage (run r51, branch `s13-clk`) aligns
+- Clock arrival across both levels: 158.9 ps at SS and 141.0 ps at FF
+  against 111 ps at Rev A and 106.7 ps at Rev B (run r56; run r43's top
+  168.0 and 144.9 ps). A trial of the top's ECO stage (run r51, branch
+  `s13-clk`) aligns
   the four slices by threshold swaps in front of their clock pins instead of
   clocking slices 0 and 2 early, and repairs slice 0's scan output by sizing
-  two cells: 109.4 ps at SS within 111 ps and 124.9 ps at FF, with setup
-  +5.1 ps, hold +1.2 ps and flat timing passing. FF cannot pass from the top
+  two cells: on run r43's top 109.4 ps at SS within 111 ps and 124.9 ps at
+  FF, with setup +5.1 ps, hold +1.2 ps and flat timing passing; on the
+  release's top flat timing then misses by 4.5 ps at SS, from
+  `pb1_enq_valid` into slice 1 (run r58). FF cannot pass from the top
   alone, since each slice's own registers spread over up to 114.6 ps. Run
   r54 traced that spread to two tails: about 150 registers behind the
   search's two clock gates arrive 20 ps before the rest, and the detoured
   memory clock nets put banks 2 and 11 up to 24 ps (SS) and 39 ps (FF) after
   the latest register. Without both tails the slice would spread over about
-  60 ps at SS. Neither change is in the main flow, whose databases the
-  clean run r50 judges.
+  60 ps at SS. Neither change is in the release.
 - Review cases S3 (one frame per E-CID, 0.520 frames per cycle) and S1
   (E-CIDs without tokens, 0.012 commands per cycle), open in the frozen RTL.
   The trials of runs r26 and r32b broke the slice outline and its placed
@@ -241,20 +240,35 @@ Open (each with its figure in `signoff/pending` or in the table above):
     unobservable through the stated rules (run r52c).
   Neither lands yet. The review of both changed documents found one critical
   fault (V1: with one E-CID per leaf word at one offset, all 64 fall in one
-  state bank and its idle words cost slots) and nine major ones, all open in
-  `doc/design_review.rst`. Each change also needs detailed routing and the
-  ECO stage, and a new build and sign-off of every level and revision. The S3
-  change adds about 0.6 points to the slice's utilization at global route,
-  and the S1 change none, against a
+  state bank and its idle words cost slots) and nine major ones, open in
+  `doc/design_review.rst` for the main line. Branch `s14-rtl` joins the two
+  changes and fixes rows V1 to V16 in the plan, the interface and the RTL,
+  with the state bank hashed from the word bits (run r57): one_frame 0.998 to
+  1.000, one_bank 0.996 to 0.999 and token_wakeup 1.000 at seeds 0 and 1
+  and both periods, and 200 of 200 seed runs pass, on the bench of the main
+  line. Shaping then fails at all four points, because an E-CID that waits
+  for tokens loses what it earns above its burst until the pass visits it.
+  The bench brought to the revised documents (run r59, branch `s14-tb`,
+  written from the documents alone) also fails one_busy at every point and
+  config at one, and reads 0.961 in a new one_frame form with a stepping
+  offset and 0.966 with one one-frame E-CID per leaf word in one bank. Each
+  change also needs placement, routing and the ECO stage, and a new build
+  and sign-off of every level and revision; the S3 change added about 0.6
+  points to the slice's utilization at global route (run r53c), against a
   utilization that is already a listed miss.
-- `make signoff` end to end from a clean checkout, and with it release 1.0.
-  Run r50 (see above) gave SIGNOFF PASS at both slice revisions and the
-  Rev A top and SIGNOFF FAIL at the Rev B top on one path, which round 2
-  (run r55) repairs. The next call runs every step again on this commit;
-  drc, ir and the bench's checks were not yet run on round 2's top.
-- A fresh build of the top does not reproduce run r43's database (run r50,
-  from the balance stage on), so the recorded top runs are not rebuilt by
-  `make` exactly, and the fresh top misses flat timing by 8.4 ps at SS.
+- Flat timing of Rev A: -8.4 ps at SS in functional mode on the release's
+  top, from `pb3_deq_ready` into slice 3 (run r56). The slice's views,
+  written by `write_timing_model`, leave out the slice's 5% derates and
+  assume a sharp edge at each input, so the top's own timing and sign-off
+  read boundary paths up to about 40 ps better than flat timing (run r58).
+  Branch `s14-views` times each input's setup and hold again with the
+  derates over five input slews, checked against the view's own values
+  without them, and builds the top on those views. Rev B's flat timing
+  misses by 16.2 ps at SS for the same reason (run r56).
+- A second build of the top from synthesis may not reproduce the release's
+  top: `optimize_mirroring` after the tree's repair gives one of two
+  databases at 4 threads (8 and 5 of 13 runs; every other step of that stage
+  and the next stage gave one). Branch `s14-views` drops the step.
 - The setup swap block is repeated in the ECO scripts of both levels and
   revisions, and the Rev B top's route procs replace those of
   `flow/common/eco.tcl` from `eco/route.tcl`. Merging them would make every
