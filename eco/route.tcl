@@ -1,6 +1,6 @@
 # These replace the procs of the same names in flow/common/eco.tcl for the Rev B
-# top's rounds. Rev A's ECO stages keep the earlier ones, so that their final
-# databases stay as built.
+# top's rounds and the buffer session of Rev A's top. The slice's ECO stages
+# keep the earlier ones, so that their final databases stay as built.
 
 # Routing of every net as the DEF writes it, by net name. The NETS and
 # SPECIALNETS sections hold the pins and every wire and via of each net, and

@@ -111,10 +111,11 @@ $(eval $(call top_stage,final,eco,6_final))
 # ECO on the routed top
 # Threshold swaps for setup, slew and hold on the extracted wires, which keep
 # every wire, each step in a session of its own as in the slice: extraction,
-# setup and slew swaps, hold swaps, extraction of the result and one timing
-# report a corner.
-TOP_ECO_TCL = $(foreach session,eco_extract eco eco_setup eco_hold eco_report,$(PROJECT_ROOT)/flow/top/$(session).tcl) \
-              $(PROJECT_ROOT)/flow/top/names.tcl $(PROJECT_ROOT)/flow/top/eco_limits.tcl $(PROJECT_ROOT)/flow/top/eco_clock.tcl $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/report.tcl
+# clock, setup and slew swaps, sizing and buffers where the swaps fall short
+# with their nets routed again, extraction, setup and hold swaps, extraction of
+# the result and one timing report a corner.
+TOP_ECO_TCL = $(foreach session,eco_extract eco eco_buffer eco_setup eco_hold eco_report,$(PROJECT_ROOT)/flow/top/$(session).tcl) \
+              $(PROJECT_ROOT)/eco/route.tcl $(PROJECT_ROOT)/eco/route_session.tcl $(PROJECT_ROOT)/flow/top/names.tcl $(PROJECT_ROOT)/flow/top/eco_limits.tcl $(PROJECT_ROOT)/flow/top/eco_clock.tcl $(PROJECT_ROOT)/flow/common/eco.tcl $(PROJECT_ROOT)/flow/common/report.tcl
 
 define top_eco_session
 	@cd $(PROJECT_ROOT) && $(TOP_ENV) $(3) /usr/bin/time -f "$(1): %e s, %M kB" -o $(TOP_BUILD)/logs/$(1).time \
@@ -131,6 +132,8 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/stamps/eco
 	@rm -f $(TOP_BUILD)/eco_swap.odb $@
 	$(call top_eco_session,eco_extract_before,eco_extract,ESCH_ECO_DB=droute ESCH_ECO_SPEF=eco_before.spef)
 	$(call top_eco_session,eco_swap,eco,)
+	$(call top_eco_session,eco_buffer,eco_buffer,)
+	$(call top_eco_session,eco_extract_buffer,eco_extract,ESCH_ECO_DB=eco_swap ESCH_ECO_SPEF=eco_buffer.spef)
 	$(call top_eco_session,eco_setup,eco_setup,)
 	$(call top_eco_session,eco_hold,eco_hold,)
 	$(call top_eco_session,eco_extract_after,eco_extract,ESCH_ECO_DB=eco ESCH_ECO_SPEF=eco_after.spef)

@@ -38,6 +38,16 @@ set opens [esch_eco_opens]
 # sign-off's 55.6 ps, before the data paths are repaired on the new arrivals.
 esch_top_clock_swaps 35.0 $build/reports/eco_clock.rpt
 
+# slice clock alignment
+# A slice's registers arrive, late, at their middle 241.1 ps (SS) and 170.1 ps
+# (FF) after the edge at its clock pin, plus a fifth of the pin's slew (flat
+# timing of run r43, pin slews of 17 to 43 ps). The tree delays of the slice's
+# view are early at their low end and start from an ideal edge, so the middle
+# that they give lies 21 ps early at SS.
+set slice_register_middle {slow 241.1 fast 170.1}
+set slice_slew_factor 0.2
+esch_top_slice_align $slice_register_middle $slice_slew_factor $build/reports/eco_slice_align.rpt
+
 # threshold swaps
 # The repair is told that the design is not routed, so that it estimates the
 # nets of the cells it changes and never opens the global router, whose
@@ -53,7 +63,6 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
   -verbose
 rename design_is_routed {}
 rename esch_design_is_routed design_is_routed
-esch_top_slice_launch_swaps $eco_setup_margin 10.0 $build/reports/eco_slice_launch.rpt
 esch_eco_slew_swaps
 esch_eco_check_swaps $cells $routes $opens $build/eco_check.def $build/reports/eco_swap_check.rpt
 

@@ -180,74 +180,155 @@ proc esch_top_clock_swaps {tolerance report} {
   return $swaps
 }
 
-# worst setup slack at any pin of an instance, in and out
-proc esch_top_instance_slack {name} {
-  sta::worst_slack_cmd max
-  set worst ""
-  foreach pin [get_pins -of_objects [get_cells $name]] {
-    set pin_slack [get_property $pin slack_max]
-    if {[string is double -strict $pin_slack] && ($worst eq "" || $pin_slack < $worst)} {
-      set worst $pin_slack
+# late arrival of the rising edge at a pin, at one corner, from one clock
+proc esch_top_corner_arrival {pin corner clock} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner path_clock]
+        && $path_corner eq $corner && $path_clock eq $clock} {
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
     }
   }
-  if {$worst eq ""} {
-    error "eco: no slack at the pins of $name"
-  }
-  return $worst
+  $paths finish
+  return $latest
 }
 
-# Setup paths that start in a slice and still miss after the threshold swaps
-# (the slice's scan outputs to the block's ports) take the slice's clock
-# branch one threshold flavour faster, a cell at a time, as long as the
-# worst such path gains and hold keeps its margin or what it had.
-proc esch_top_slice_launch_swaps {setup_margin hold_margin report} {
-  set db [ord::get_db]
-  set faster {SRAM R R L L SL}
+proc esch_top_corner_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -corner $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+)} $text -> slew]} {
+    error "eco: no rising slew at [get_full_name $pin] at $corner"
+  }
+  return $slew
+}
+
+# earliest and latest core_clk arrival among the top's own registers
+proc esch_top_register_range {corner} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set arrival [esch_top_corner_arrival $pin $corner core_clk]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "eco: no core_clk register arrival at $corner"
+  }
+  set sorted [lsort -real $arrivals]
+  return [list [lindex $sorted 0] [lindex $sorted end]]
+}
+
+# middle of a slice's registers, from its clock pin
+proc esch_top_slice_middle {slice corner offset slew_factor} {
+  set pin [get_pins $slice/core_clk]
+  set arrival [esch_top_corner_arrival $pin $corner core_clk]
+  if {$arrival eq ""} {
+    error "eco: no core_clk arrival at $slice/core_clk at $corner"
+  }
+  return [expr {$arrival + $offset + $slew_factor * [esch_top_corner_slew $pin $corner]}]
+}
+
+# Every slice's registers are brought to the middle of the top's own at each
+# corner, by threshold flavours of the cells in front of its clock pin. Every
+# choice among R, L and SLVT is timed, and the one with the least offset summed
+# over the corners is kept, each changed cell counting as 0.5 ps so that a
+# change must gain that much. A swap moves a branch about three times as far at
+# SS as at FF, while the wires that set the slices apart move it about 1.3
+# times as far, so the sum favours SS.
+proc esch_top_slice_align {offsets slew_factor report} {
+  set flavours {R L SL}
   set out [open $report w]
+  set corners [dict keys $offsets]
+  sta::worst_slack_cmd max
+  set targets [dict create]
+  foreach corner $corners {
+    lassign [esch_top_register_range $corner] low high
+    dict set targets $corner [expr {($low + $high) / 2}]
+    set line [format "%s: top registers from %.1f to %.1f ps, slices aimed at %.1f ps" $corner $low $high \
+      [dict get $targets $corner]]
+    puts "eco: slice align $line"
+    puts $out $line
+  }
   set swaps 0
-  set slices [dict create]
-  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
-    set start [get_property $path startpoint]
-    set cells [get_cells -quiet -of_objects $start]
-    if {[llength $cells] == 0} continue
-    set inst [sta::sta_to_db_inst $cells]
-    if {[[$inst getMaster] getName] ne "esch_slice"} continue
-    set slack [get_property $path slack]
-    if {![dict exists $slices [$inst getName]] || $slack < [dict get $slices [$inst getName]]} {
-      dict set slices [$inst getName] $slack
-    }
-  }
-  dict for {name slack} $slices {
-    set slack [esch_top_instance_slack $name]
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    set hold_floor [expr {min($hold, $hold_margin)}]
-    set slice [[ord::get_db_block] findInst $name]
-    set driver [esch_top_clock_driver [$slice findITerm core_clk]]
-    puts $out [format "%s: worst setup %.1f ps from it, hold %.1f ps" $name $slack $hold]
-    foreach inst [esch_top_branch_cells $driver] {
-      if {$slack >= $setup_margin} break
+  foreach slice [esch_macros esch_slice] {
+    set name [$slice getName]
+    set cells {}
+    set stems {}
+    set masters {}
+    foreach inst [esch_top_branch_cells [esch_top_clock_driver [$slice findITerm core_clk]]] {
       set master [[$inst getMaster] getName]
-      if {![regexp {^(.*_ASAP7_75t_)(SRAM|R|L|SL)$} $master -> stem flavour] || ![dict exists $faster $flavour]} continue
-      set target $stem[dict get $faster $flavour]
-      set library_cell [get_lib_cells -quiet */$target]
-      if {$target eq $master || [$db findMaster $target] eq "NULL" || [llength $library_cell] == 0} continue
-      set cell [get_cells [$inst getName]]
-      replace_cell $cell [lindex $library_cell 0]
-      sta::worst_slack_cmd max
-      set worst [esch_top_instance_slack $name]
-      set now [sta::time_sta_ui [sta::worst_slack_cmd min]]
-      if {$worst <= $slack || $now < $hold_floor} {
-        replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        puts $out [format "  %s %s to %s undone: setup %.1f ps, hold %.1f ps" [$inst getName] $master $target $worst $now]
-        continue
+      if {![regexp {^(.*_ASAP7_75t_)(SRAM|R|L|SL)$} $master -> stem flavour]} continue
+      lappend cells [get_cells [$inst getName]]
+      lappend stems $stem
+      lappend masters $master
+    }
+    set before {}
+    sta::worst_slack_cmd max
+    foreach corner $corners {
+      lappend before [expr {[esch_top_slice_middle $name $corner [dict get $offsets $corner] $slew_factor] - [dict get $targets $corner]}]
+    }
+
+    # every choice, counted in base 3 over the cells
+    set best ""
+    set current $masters
+    set count [expr {int(pow([llength $flavours], [llength $cells]))}]
+    for {set code 0} {$code < $count} {incr code} {
+      set choice {}
+      set rest $code
+      foreach stem $stems {
+        lappend choice $stem[lindex $flavours [expr {$rest % [llength $flavours]}]]
+        set rest [expr {$rest / [llength $flavours]}]
       }
-      puts $out [format "  %s %s to %s: setup %.1f to %.1f ps, hold %.1f ps" [$inst getName] $master $target $slack $worst $now]
-      set slack $worst
-      incr swaps
+      foreach cell $cells old $current new $choice {
+        if {$old ne $new} {
+          replace_cell $cell [lindex [get_lib_cells */$new] 0]
+        }
+      }
+      set current $choice
+      sta::worst_slack_cmd max
+      set cost 0.0
+      set offsets_now {}
+      foreach corner $corners {
+        set offset [expr {[esch_top_slice_middle $name $corner [dict get $offsets $corner] $slew_factor] - [dict get $targets $corner]}]
+        lappend offsets_now $offset
+        set cost [expr {$cost + abs($offset)}]
+      }
+      foreach old $masters new $choice {
+        if {$old ne $new} {
+          set cost [expr {$cost + 0.5}]
+        }
+      }
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $choice $offsets_now]
+      }
+    }
+    lassign $best cost choice after
+    foreach cell $cells old $current new $choice {
+      if {$old ne $new} {
+        replace_cell $cell [lindex [get_lib_cells */$new] 0]
+      }
+    }
+    puts $out [format "%s: %s ps from the middle, after the swaps %s ps" $name \
+      [join [lmap corner $corners offset $before {format "%s %+.1f" $corner $offset}] ", "] \
+      [join [lmap corner $corners offset $after {format "%s %+.1f" $corner $offset}] ", "]]
+    foreach cell $cells old $masters new $choice {
+      if {$old ne $new} {
+        puts $out "  [get_full_name $cell] $old to $new"
+        incr swaps
+      }
     }
   }
+  sta::worst_slack_cmd max
   puts $out "$swaps swaps"
   close $out
-  puts "eco: slice launch swaps $swaps"
+  puts "eco: slice align swaps $swaps"
   return $swaps
 }

@@ -6,12 +6,13 @@ source flow/top/eco_limits.tcl
 esch_top_open eco_swap {slow fast}
 esch_eco_add_flavours {slow fast}
 
-# The swaps kept every wire, so the parasitics extracted before them still hold.
+# Threshold swaps keep every wire, so the parasitics extracted after the buffer
+# session still hold.
 set eco_setup_margin 10
 set eco_hold_margin 10
 set eco_slvt_share 10.0
 set eco_touched_share 6.0
-esch_eco_read_timing constraints/esch.flow.sdc $build/eco_before.spef {slow fast}
+esch_eco_read_timing constraints/esch.flow.sdc $build/eco_buffer.spef {slow fast}
 esch_top_set_rc
 set_dont_use $::env(DONT_USE_CELLS)
 

@@ -12,7 +12,7 @@ esch_eco_add_flavours slow
 set eco_setup_margin 5
 set eco_slvt_share 10.0
 set eco_touched_share 6.0
-esch_eco_read_timing constraints/esch.sdc $build/eco_before.spef slow
+esch_eco_read_timing constraints/esch.sdc $build/eco_buffer.spef slow
 esch_top_set_rc
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
 
