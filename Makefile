@@ -41,6 +41,20 @@ bench-figures-bad:
 	  { cat build/ci/bench_rates_bad.txt; echo "bench_figures did not reject the rate case"; exit 1; }
 	@echo "bench_figures rejected both bad cases as expected"
 
+# The view's constraints are rewritten only when the same timing without
+# derates gives the view's own values: a table whose fall setup of
+# pb_deq_ready is 23.5 ps off must be rejected, and the true one taken.
+.PHONY: view-constraints-bad
+view-constraints-bad:
+	@mkdir -p build/ci
+	@python3 scripts/view_constraints.py tests/cases/view_constraints_bad/view.lib tests/cases/view_constraints_bad/good.tsv \
+	  build/ci/view_constraints_good.lib > build/ci/view_constraints_good.txt || { cat build/ci/view_constraints_good.txt; exit 1; }
+	@python3 scripts/view_constraints.py tests/cases/view_constraints_bad/view.lib tests/cases/view_constraints_bad/table.tsv \
+	  build/ci/view_constraints_bad.lib > build/ci/view_constraints_bad.txt 2>&1; \
+	  test $$? -ne 0 && grep -q "pb_deq_ready fall setup: view 128.1069 ps, timed 104.595 ps" build/ci/view_constraints_bad.txt || \
+	  { cat build/ci/view_constraints_bad.txt; echo "view_constraints did not reject the bad table"; exit 1; }
+	@echo "view_constraints rejected the bad table as expected"
+
 # constraints and taps before routing
 early-slice: build/esch_slice/dplace.odb
 	$(SIGNOFF) run signoff/esch_slice.toml --early build/esch_slice/dplace.odb -j $(NUM_CORES) --out build/ci/esch_slice.early
@@ -48,7 +62,7 @@ early-slice: build/esch_slice/dplace.odb
 # The top's early run takes the slice's views from its placed database, so that
 # CI need not route the slice.
 early-top:
-	$(MAKE) slice-abstract top-synth SLICE_ABSTRACT_SOURCE=dplace
+	$(MAKE) slice-abstract top-synth SLICE_ABSTRACT_SOURCE=dplace SLICE_VIEW_SLEWS='0 320'
 	$(SIGNOFF) run signoff/esch.toml --early build/esch/synth.v -j $(NUM_CORES) --out build/ci/esch.early
 
 early: early-slice early-top
@@ -89,7 +103,7 @@ endef
 $(eval $(call ci_lane,ci-function,function FUNCTION_THREADS=$(CI_FUNCTION_THREADS)))
 $(eval $(call ci_lane,ci-function-slice,function-slice FUNCTION_THREADS=$(CI_THREADS)))
 $(eval $(call ci_lane,ci-flow,ci-flow-steps NUM_CORES=$(CI_THREADS)))
-$(eval $(call ci_lane,ci-small,bench-figures-bad eco-route-markers-bad eco-route-edge-bad eco-route-copy-bad fourstate))
+$(eval $(call ci_lane,ci-small,bench-figures-bad view-constraints-bad eco-route-markers-bad eco-route-edge-bad eco-route-copy-bad fourstate))
 
 .PHONY: ci-flow-steps
 ci-flow-steps:

@@ -206,10 +206,13 @@ slice-place: $(SLICE_BUILD)/reports/place_timing.rpt
 SLICE_ABSTRACT_SOURCE ?= 6_final
 SLICE_ABSTRACT_DIR ?= $(SLICE_BUILD)/abstract
 SLICE_CORNERS = slow typical fast
+# input slews of the views' setup and hold tables, in ps
+SLICE_VIEW_SLEWS ?= 0 40 80 160 320
 
-$(SLICE_ABSTRACT_DIR)/esch_slice_%.lib: $(SLICE_BUILD)/$(SLICE_ABSTRACT_SOURCE).odb $(PROJECT_ROOT)/flow/slice/abstract.tcl $(SLICE_SDC)
+$(SLICE_ABSTRACT_DIR)/esch_slice_%.lib: $(SLICE_BUILD)/$(SLICE_ABSTRACT_SOURCE).odb $(PROJECT_ROOT)/flow/slice/abstract.tcl $(SLICE_SDC) \
+  $(PROJECT_ROOT)/flow/slice/view_constraints.tcl $(PROJECT_ROOT)/scripts/view_constraints.py
 	@mkdir -p $(dir $@)
-	$(SLICE_RUN) ESCH_CORNER=$* ESCH_ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) ESCH_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) \
+	$(SLICE_RUN) ESCH_CORNER=$* ESCH_ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) ESCH_ABSTRACT_DIR=$(SLICE_ABSTRACT_DIR) ESCH_VIEW_SLEWS='$(SLICE_VIEW_SLEWS)' \
 	  $(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit flow/slice/abstract.tcl \
 	  > $(SLICE_BUILD)/logs/abstract_$*.log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/abstract_$*.log; exit 1; }
 

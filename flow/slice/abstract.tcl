@@ -32,10 +32,20 @@ if {$source_stage eq "6_final"} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name esch_slice_$corner $abstract_dir/esch_slice_$corner.lib
+write_timing_model -library_name esch_slice_$corner $abstract_dir/esch_slice_$corner.model.lib
 if {$corner eq "slow"} {
   # The top's IR analysis draws a macro's current at the middle of each
   # supply pin shape, so the straps are written as pieces of the top's pitch.
   write_abstract_lef -bloat_occupied_layers $abstract_dir/esch_slice.whole.lef
   puts [exec python3 scripts/supply_pieces.py $abstract_dir/esch_slice.whole.lef $abstract_dir/esch_slice.lef 5.4]
 }
+
+# derated constraints
+source flow/slice/view_constraints.tcl
+set slews {0 40 80 160 320}
+if {[info exists ::env(ESCH_VIEW_SLEWS)]} {
+  set slews $::env(ESCH_VIEW_SLEWS)
+}
+esch_view_constraints $abstract_dir/esch_slice_$corner.constraints.tsv $slews
+puts [exec python3 scripts/view_constraints.py $abstract_dir/esch_slice_$corner.model.lib \
+  $abstract_dir/esch_slice_$corner.constraints.tsv $abstract_dir/esch_slice_$corner.lib]
