@@ -195,7 +195,6 @@ repair_design -max_wire_length 120
 # Global placement leaves some cells over the slices and memories, up to 43 um from a free site (run r19), and with
 # other slice views one cell lay beyond the default reach of 27 um.
 detailed_placement -max_displacement {1500 300}
-optimize_mirroring
 check_placement -verbose
 
 esch_save place

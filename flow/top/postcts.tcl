@@ -21,8 +21,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 15
 
+# No mirroring here: from one database at 4 threads it flipped two cells in
+# about half the runs, and the top's tree and routes differed from there on.
 detailed_placement
-optimize_mirroring
 check_placement
 global_connect
 esch_save postcts
