@@ -62,7 +62,7 @@ early-slice: build/esch_slice/dplace.odb
 # The top's early run takes the slice's views from its placed database, so that
 # CI need not route the slice.
 early-top:
-	$(MAKE) slice-abstract top-synth SLICE_ABSTRACT_SOURCE=dplace SLICE_VIEW_SLEWS='0 320'
+	$(MAKE) slice-abstract top-synth SLICE_ABSTRACT_SOURCE=dplace SLICE_VIEW_SLEWS=
 	$(SIGNOFF) run signoff/esch.toml --early build/esch/synth.v -j $(NUM_CORES) --out build/ci/esch.early
 
 early: early-slice early-top

@@ -1017,6 +1017,16 @@ round, three whole rounds of Vt swaps stay under the SLVT cap (10% + 3 x 4% =
 equivalent to the frozen netlist, and one slice master must pass in all four
 placements.
 
+The slice's timing views carry its own 5% derates, which the model writer
+leaves out, at each data input. After the view is written, each input's
+worst setup and hold are timed in the same session with the derates at input
+slews of 0, 40, 80, 160 and 320 ps and written as tables over the slew. The
+same timing without derates at no slew must give the view's own values. The
+derates add 15 to 28 ps to the setup and 15 to 22 ps to the hold values at
+no slew, and the top then reads its paths into the slices as flat timing
+does (run r58). The views of a placed slice, read only by the top's early
+run, keep the model writer's values.
+
 Test
 ----
 

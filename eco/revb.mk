@@ -98,6 +98,7 @@ $(REVB_SLICE_BUILD)/6_final.gds: $(REVB_SLICE_BUILD)/6_final.odb
 REVB_SLICE_ABSTRACT = $(REVB_SLICE_BUILD)/abstract
 
 $(REVB_SLICE_ABSTRACT)/esch_slice_%.lib: $(REVB_SLICE_BUILD)/6_final.odb $(PROJECT_ROOT)/flow/slice/abstract.tcl \
+                                        $(PROJECT_ROOT)/flow/slice/view_constraints.tcl $(PROJECT_ROOT)/scripts/view_constraints.py \
                                         $(PROJECT_ROOT)/constraints/revb/esch_slice.sdc
 	@mkdir -p $(dir $@)
 	$(call revb_session,abstract_$*,ESCH_BUILD=$(REVB_SLICE_BUILD) ESCH_VARS=$(SLICE_VARS),flow/slice/abstract.tcl,\

@@ -57,10 +57,11 @@ handoff_source = @mkdir -p $(HANDOFF_WORK) && echo '$(2)' > $(HANDOFF_WORK)/$(no
 # One corner a session, since with several loaded every view gets the slow
 # clock-to-output. The slow session also writes the LEF.
 $(HANDOFF_DIR)/esch_slice_%.lib: $(HANDOFF_SLICE)/6_final.odb $(HANDOFF_SLICE)/6_final.spef \
-  $(PROJECT_ROOT)/flow/slice/abstract.tcl $(call handoff_sdc,esch_slice,func)
+  $(PROJECT_ROOT)/flow/slice/abstract.tcl $(PROJECT_ROOT)/flow/slice/view_constraints.tcl \
+  $(PROJECT_ROOT)/scripts/view_constraints.py $(call handoff_sdc,esch_slice,func)
 	$(call handoff_session,esch_slice_$*,$(HANDOFF_SLICE_ENV) ESCH_CORNER=$* ESCH_ABSTRACT_SOURCE=6_final \
 	  ESCH_ABSTRACT_DIR=$(HANDOFF_DIR) ESCH_ABSTRACT_SDC=$(call handoff_sdc,esch_slice,func),flow/slice/abstract.tcl)
-	$(call handoff_source,$@,write_timing_model on $(HANDOFF_SLICE)/6_final.odb with 6_final.spef and $(call handoff_sdc,esch_slice,func) without driving cells)
+	$(call handoff_source,$@,write_timing_model on $(HANDOFF_SLICE)/6_final.odb with 6_final.spef and $(call handoff_sdc,esch_slice,func) without driving cells$(,) setup and hold timed again with derates over the input slew)
 	$(if $(filter slow,$*),$(call handoff_source,esch_slice.lef,write_abstract_lef on $(HANDOFF_SLICE)/6_final.odb))
 
 $(HANDOFF_DIR)/esch_slice.lef: $(HANDOFF_DIR)/esch_slice_slow.lib

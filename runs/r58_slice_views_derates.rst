@@ -5,7 +5,7 @@ Run r50's fresh top misses flat timing by 8.4 ps at SS in functional mode,
 from ``pb3_deq_ready`` into ``u_slice3/u_decision.removed_soon``, while the
 top's own sign-off on the slice's views reads +35.2 ps on the same pin. That
 top also differs from run r43's although no script changed. This run found
-the cause of both. The changes are on branch ``s14-views``. Release 1.0 (run r56) was judged
+the cause of both. The changes came into the main flow after release 1.0, which run r56 judged
 without them.
 
 Why the views read 44 ps better than flat timing

@@ -41,11 +41,18 @@ if {$corner eq "slow"} {
 }
 
 # derated constraints
-source flow/slice/view_constraints.tcl
+# The views of a placed slice, which only the top's early run reads, keep the
+# model's own constraints (ESCH_VIEW_SLEWS empty).
 set slews {0 40 80 160 320}
 if {[info exists ::env(ESCH_VIEW_SLEWS)]} {
   set slews $::env(ESCH_VIEW_SLEWS)
 }
-esch_view_constraints $abstract_dir/esch_slice_$corner.constraints.tsv $slews
-puts [exec python3 scripts/view_constraints.py $abstract_dir/esch_slice_$corner.model.lib \
-  $abstract_dir/esch_slice_$corner.constraints.tsv $abstract_dir/esch_slice_$corner.lib]
+set model $abstract_dir/esch_slice_$corner.model.lib
+set view $abstract_dir/esch_slice_$corner.lib
+if {[llength $slews] == 0} {
+  file copy -force $model $view
+} else {
+  source flow/slice/view_constraints.tcl
+  esch_view_constraints $abstract_dir/esch_slice_$corner.constraints.tsv $slews
+  puts [exec python3 scripts/view_constraints.py $model $abstract_dir/esch_slice_$corner.constraints.tsv $view]
+}

@@ -34,8 +34,12 @@ which misses by 8.4 ps at Rev A (from `pb3_deq_ready` into slice 3, a path
 that the top's sign-off reads at +35.2 ps) and by 16.2 ps at Rev B: the slice's timing views leave the
 slice's own derates out and assume a sharp input edge (run r58). Views
 timed with the derates over the input slew read the path at -3.0 ps on the
-same top, so that the top's repair would see it; that change and a top
-built on it are on branch `s14-views` and not in the release.
+same top, so that the top's repair would see it. That change is in the
+main flow after the release, with the top's mirroring step dropped and the
+slices aligned by the top's ECO stage (run r51). A top built from synthesis
+with all three passes flat timing in all four sessions and the clock check
+at SS (run r58); every level must be built and judged again before a next
+release.
 
 Run r56 kept the slice and Rev A top databases of run r50, which built them
 from an empty folder with the release's flow scripts, since their content
@@ -212,7 +216,9 @@ Open (each with its figure in `signoff/pending` or in the table above):
   search's two clock gates arrive 20 ps before the rest, and the detoured
   memory clock nets put banks 2 and 11 up to 24 ps (SS) and 39 ps (FF) after
   the latest register. Without both tails the slice would spread over about
-  60 ps at SS. Neither change is in the release.
+  60 ps at SS. The alignment is in the main flow after the release; on a
+  top built with the new views it gives 109.2 ps at SS and 122.5 ps at FF
+  (run r58).
 - Review cases S3 (one frame per E-CID, 0.520 frames per cycle) and S1
   (E-CIDs without tokens, 0.012 commands per cycle), open in the frozen RTL.
   The trials of runs r26 and r32b broke the slice outline and its placed
@@ -261,14 +267,18 @@ Open (each with its figure in `signoff/pending` or in the table above):
   written by `write_timing_model`, leave out the slice's 5% derates and
   assume a sharp edge at each input, so the top's own timing and sign-off
   read boundary paths up to about 40 ps better than flat timing (run r58).
-  Branch `s14-views` times each input's setup and hold again with the
+  Rev B's flat timing misses by 16.2 ps at SS for the same reason (run
+  r56). The main flow now times each input's setup and hold again with the
   derates over five input slews, checked against the view's own values
-  without them, and builds the top on those views. Rev B's flat timing
-  misses by 16.2 ps at SS for the same reason (run r56).
+  without them; a top built on those views passes flat timing in all four
+  sessions (run r58: +1.3 ps setup at SS, +2.0 ps hold at FF), but the next
+  `make signoff` has not yet run on it, nor Rev B's rounds.
 - A second build of the top from synthesis may not reproduce the release's
   top: `optimize_mirroring` after the tree's repair gives one of two
   databases at 4 threads (8 and 5 of 13 runs; every other step of that stage
-  and the next stage gave one). Branch `s14-views` drops the step.
+  and the next stage gave one). The main flow drops the step after the
+  release; whether the rest of the top's flow repeats exactly (global and
+  detailed routing at 4 threads) has not been tested.
 - The setup swap block is repeated in the ECO scripts of both levels and
   revisions, and the Rev B top's route procs replace those of
   `flow/common/eco.tcl` from `eco/route.tcl`. Merging them would make every
@@ -294,9 +304,9 @@ bench figure check, the same at the slice (`CI_THREADS`, 4), the slice's
 flow through detailed placement (4) followed, side by side, by its
 constraint, macro, supply and floorplan checks, the floorplan check on a
 bad case and the early sign-off runs on the placed slice and the
-synthesized top, and a lane with the bad cases of the bench figure check and
-of the ECO route's marker, edge and copy-back checks, and the four-state
-run. `make signoff`, outside CI, builds both levels from a clean checkout to
+synthesized top, and a lane with the bad cases of the bench figure check,
+of the views' constraint check and of the ECO route's marker, edge and
+copy-back checks, and the four-state run. `make signoff`, outside CI, builds both levels from a clean checkout to
 GDS and runs the sign-off command and the own checks on them, each step
 logged to `build/signoff/logs` (`SIGNOFF_JOBS`, 4 steps at a time;
 `SIGNOFF_THREADS`, 7 threads a sign-off run; the builds at `NUM_CORES=4`,
@@ -307,7 +317,7 @@ logged to `build/signoff/logs` (`SIGNOFF_JOBS`, 4 steps at a time;
 | `make slice-synth`, `slice-floorplan`, `slice-place` | the slice's synthesis and placement stages in `build/esch_slice` |
 | `make slice-cts`, `slice-route`, `slice-final`, `slice-gds` | the slice's clock tree, repair, routing, fill, final database and GDS |
 | `make slice-eco`, `eco-swap-bad` | the ECO stage on the routed slice, and its layout check on a bad case |
-| `make slice-abstract` | the slice's LEF and one Liberty view per corner, each in a session of its own |
+| `make slice-abstract`, `view-constraints-bad` | the slice's LEF and one Liberty view per corner, each in a session of its own, with setup and hold timed again with the derates over the input slew; the check of those values on a bad table |
 | `make top-synth`, `top-floorplan`, `top-place` | the top's synthesis and placement in `build/esch` |
 | `make top-cts`, `top-route`, `top-final`, `top-gds`, `top-picture` | the top's clock tree, repair, routing, final database, GDS and layout picture |
 | `make check-floorplan` | the floorplan and scan targets on the placed slice |
