@@ -670,3 +670,14 @@ with taps, without macros.
      - not run
      - not run
      - r59_bench_s1_s3.rst
+   * - r60
+     - slice, fixes to the joined waiting and activation buffer RTL on the revised bench (branch ``s14-rtl2``): held clears dropped from the search stages and the candidate queue, dead owners handed over with strays behind them, and the prefetch's burst headroom after a parameter write (bench only)
+     - commit a74ae6b
+     - bench at seeds 0 and 1 and both periods, seeds 2 to 9 of one_busy, one_frame, one_bank and token_wakeup; sign-off ``--only`` design, bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r60_slice_s1_s3_fixes.rst

@@ -257,7 +257,9 @@ Open (each with its figure in `signoff/pending` or in the table above):
   The bench brought to the revised documents (run r59, branch `s14-tb`,
   written from the documents alone) also fails one_busy at every point and
   config at one, and reads 0.961 in a new one_frame form with a stepping
-  offset and 0.966 with one one-frame E-CID per leaf word in one bank. Each
+  offset and 0.966 with one one-frame E-CID per leaf word in one bank. Run
+  r60 (branch `s14-rtl2`) fixed two faults and cut one_busy's misses from
+  174 to 222 a run to 19 to 28, but the same three runs still fail. Each
   change also needs placement, routing and the ECO stage, and a new build
   and sign-off of every level and revision; the S3 change added about 0.6
   points to the slice's utilization at global route (run r53c), against a
