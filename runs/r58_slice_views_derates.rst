@@ -157,8 +157,42 @@ which the stage reports and passes over as before. DRC, LVS, IR drop, the
 bench and the rest of the sign-off checks were not run on this top, nor the
 scan simulations.
 
+Rev B on that top
+-----------------
+
+Rev B's rounds then ran on that top with the Rev B slice's views written the
+same way. Round 1 touched 197 instances (1.08%) and round 2 none:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 1,066.667 ps
+     - Release 1.0 (run r56)
+     - Rev B on the new views
+   * - Setup at SS, hold at FF, top's own timing
+     - +10.4 ps, +10.3 ps
+     - +13.1 ps, +10.1 ps
+   * - Sign-off ``--only`` slack, parasitics, clocks, electrical, frozen, equiv
+     - pass
+     - pass
+   * - Flat timing, func at SS (setup) and FF (hold)
+     - -16.2 ps, +6.7 ps
+     - +2.8 ps, +1.2 ps
+   * - Flat timing, shift at SS and FF
+     - pass
+     - pass (hold +22.3 and +1.1 ps)
+   * - Clock arrival spread, SS and FF, against 106.7 ps
+     - 158.9 and 141.0 ps
+     - 109.3 and 122.5 ps
+
+Flat timing passes in all four sessions at both revisions on tops built
+from synthesis with the new views. The hold margins in flat timing are now
+small (+1.1 to +2.0 ps at FF), since the views no longer hide the slices'
+early clocks from the top's hold repair, which kept its own margin.
+
 Not run
 -------
 
-The Rev B rounds on this top, and a full ``make signoff``, which must build
-every level again because the views change the top from synthesis.
+DRC, LVS, IR drop, the bench checks and the scan simulations on either new
+top, and a full ``make signoff``, which must build every level again because
+the views change the top from synthesis.

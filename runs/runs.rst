@@ -651,7 +651,7 @@ with taps, without macros.
    * - r58
      - slice views timed again with derates over the input slew; the top's build repeated from one database; trial top on the new views (branch ``s14-views``)
      - frozen RTL (d0aea77)
-     - views of run r38's slice; top from synthesis to GDS; sign-off ``--only`` slack, parasitics, clocks, electrical; flat timing and clock check
+     - views of run r38's slice; top from synthesis to GDS and Rev B's rounds on it; sign-off ``--only`` slack, parasitics, clocks, electrical; flat timing (passes at both revisions) and clock check
      - +3.0 (flat +1.3)
      - 0
      - +9.1 (flat +2.0)

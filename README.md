@@ -218,7 +218,7 @@ Open (each with its figure in `signoff/pending` or in the table above):
   the latest register. Without both tails the slice would spread over about
   60 ps at SS. The alignment is in the main flow after the release; on a
   top built with the new views it gives 109.2 ps at SS and 122.5 ps at FF
-  (run r58).
+  (run r58), and 109.3 ps at SS against Rev B's 106.7 ps.
 - Review cases S3 (one frame per E-CID, 0.520 frames per cycle) and S1
   (E-CIDs without tokens, 0.012 commands per cycle), open in the frozen RTL.
   The trials of runs r26 and r32b broke the slice outline and its placed
@@ -273,8 +273,9 @@ Open (each with its figure in `signoff/pending` or in the table above):
   r56). The main flow now times each input's setup and hold again with the
   derates over five input slews, checked against the view's own values
   without them; a top built on those views passes flat timing in all four
-  sessions (run r58: +1.3 ps setup at SS, +2.0 ps hold at FF), but the next
-  `make signoff` has not yet run on it, nor Rev B's rounds.
+  sessions (run r58: +1.3 ps setup at SS, +2.0 ps hold at FF), and so does
+  Rev B's round on that top (+2.8 ps and +1.2 ps at 1,066.667 ps), but the
+  next `make signoff` has not yet run on them.
 - A second build of the top from synthesis may not reproduce the release's
   top: `optimize_mirroring` after the tree's repair gives one of two
   databases at 4 threads (8 and 5 of 13 runs; every other step of that stage
