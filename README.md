@@ -37,9 +37,10 @@ timed with the derates over the input slew read the path at -3.0 ps on the
 same top, so that the top's repair would see it. That change is in the
 main flow after the release, with the top's mirroring step dropped and the
 slices aligned by the top's ECO stage (run r51). A top built from synthesis
-with all three passes flat timing in all four sessions and the clock check
-at SS (run r58); every level must be built and judged again before a next
-release.
+with all three passes flat timing in all four sessions at both revisions
+and the clock check at SS at Rev A (run r58); every level must be built and
+judged again by `make signoff` before a next release. Unless a row says
+otherwise, the figures below are release 1.0's (run r56).
 
 Run r56 kept the slice and Rev A top databases of run r50, which built them
 from an empty folder with the release's flow scripts, since their content
