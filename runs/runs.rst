@@ -681,3 +681,14 @@ with taps, without macros.
      - not run
      - not run
      - r60_slice_s1_s3_fixes.rst
+   * - r61
+     - both levels and revisions, ``make handoff`` on release 1.0's final databases
+     - frozen RTL (d0aea77)
+     - 22 views a revision with their manifest; every load check passes
+     - as r56
+     - as r56
+     - as r56
+     - 0
+     - as r56
+     - 7,832 (slice)
+     - r61_handoff_release.rst

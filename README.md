@@ -175,7 +175,8 @@ Closed:
   views of Rev A were built from runs r38 and r40 and pass their checks
   (run r42), and the integration notes' tables are generated from them. All
   22 views of Rev B were built from runs r41 and r44 and pass their checks
-  (run r45).
+  (run r45). Both revisions' views of release 1.0 were built again from its
+  final databases and pass every load check (run r61).
 - CI runs in four lanes side by side at pinned thread counts, the slice's
   checks and both early runs side by side once the placed slice exists, and
   `make signoff` runs every step of both revisions, four at a time where
