@@ -140,6 +140,11 @@ Its sign-off run passed DRC, LVS, the frozen logic, pins, outline and clock
 tree, and equivalence to the synthesized netlist (2,183 registers, 848
 outputs and 782 macro inputs).
 
+.. figure:: r56_revb_top_final.png
+
+   Rev B's top after its last round (the layout picture of the routed DEF
+   with the slice's abstract).
+
 Own checks that fail
 --------------------
 
