@@ -692,3 +692,14 @@ with taps, without macros.
      - as r56
      - 7,832 (slice)
      - r61_handoff_release.rst
+   * - r66
+     - slice
+     - joined S1 and S3 RTL of run r60 (1b20855)
+     - detailed placement (chain limit raised to 601 outside the repository, since 4,806 scan flops do not fit 8 chains of 600)
+     - -170.8
+     - -282,928
+     -
+     -
+     -
+     - 8,070 (placed)
+     - r66_slice_s1_s3_placed.rst
