@@ -70,10 +70,11 @@ $(HANDOFF_DIR)/esch_slice.lef: $(HANDOFF_DIR)/esch_slice_slow.lib
 HANDOFF_TOP_TCL = $(PROJECT_ROOT)/flow/handoff/common.tcl $(PROJECT_ROOT)/flow/handoff/top_model.tcl
 
 $(HANDOFF_DIR)/esch_%.lib: $(HANDOFF_DIR)/esch_slice_%.lib $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.spef \
-  $(HANDOFF_TOP_TCL) $(call handoff_sdc,esch,func)
+  $(HANDOFF_TOP_TCL) $(PROJECT_ROOT)/flow/slice/view_constraints.tcl $(PROJECT_ROOT)/scripts/view_constraints.py \
+  $(call handoff_sdc,esch,func)
 	$(call handoff_session,esch_$*,$(HANDOFF_TOP_ENV) ESCH_CORNER=$* ESCH_SLICE_LIB=$(HANDOFF_DIR)/esch_slice_$*.lib \
 	  ESCH_HANDOFF_DIR=$(HANDOFF_DIR) ESCH_HANDOFF_WORK=$(HANDOFF_WORK) ESCH_SDC=$(call handoff_sdc,esch,func),flow/handoff/top_model.tcl)
-	$(call handoff_source,$@,write_timing_model on $(HANDOFF_TOP)/6_final.odb with 6_final.spef$(,) esch_slice_$*.lib and $(call handoff_sdc,esch,func) without its driving cell)
+	$(call handoff_source,$@,write_timing_model on $(HANDOFF_TOP)/6_final.odb with 6_final.spef$(,) esch_slice_$*.lib and $(call handoff_sdc,esch,func) without its driving cell$(,) setup and hold timed again with derates over the input slew)
 	$(if $(filter slow,$*),$(call handoff_source,esch.lef,write_abstract_lef on $(HANDOFF_TOP)/6_final.odb))
 
 $(HANDOFF_DIR)/esch.lef: $(HANDOFF_DIR)/esch_slow.lib

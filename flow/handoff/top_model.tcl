@@ -23,7 +23,15 @@ puts -nonewline $channel $text
 close $channel
 
 handoff_read_timing $copy
-write_timing_model -library_name esch_$corner $out/esch_$corner.lib
+set model $work/esch_$corner.model.lib
+write_timing_model -library_name esch_$corner $model
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/esch.lef
 }
+
+# derated constraints
+# As in the slice's views, the model's setup and hold at the data inputs are
+# timed again with the derates in place over the input slew.
+source flow/slice/view_constraints.tcl
+esch_view_constraints $work/esch_$corner.constraints.tsv {0 40 80 160 320} 0
+puts [exec python3 scripts/view_constraints.py $model $work/esch_$corner.constraints.tsv $out/esch_$corner.lib]

@@ -4,13 +4,18 @@
 # better than flat timing (run r56). Each input's worst setup and hold are
 # timed here with the derates in place at several input slews, and once
 # without them at no slew, which must give the view's own values.
-proc esch_view_constraints {file slews} {
-  set clock [get_clocks core_clk]
-  set period [get_property $clock period]
-  set_clock_uncertainty -setup 0 $clock
-  set_clock_uncertainty -hold 0 $clock
+proc esch_view_constraints {file slews {input_delays 1}} {
+  foreach clock [all_clocks] {
+    set_clock_uncertainty -setup 0 $clock
+    set_clock_uncertainty -hold 0 $clock
+  }
   set inputs [all_inputs -no_clocks]
-  set_input_delay 0 -clock $clock $inputs
+  # The top's SDC counts its input delays from a register's clock pin, which
+  # OpenSTA cannot replace, so each path is taken from its own launch time at
+  # the port, the clock edge of its own clock.
+  if {$input_delays} {
+    set_input_delay 0 -clock [get_clocks core_clk] $inputs
+  }
 
   set rows {}
   foreach derated {1 0} {
@@ -29,16 +34,25 @@ proc esch_view_constraints {file slews} {
               if {$endpoint_clock eq "NULL" || $endpoint_clock eq ""} {
                 continue
               }
+              set launch_clock [get_property $path startpoint_clock]
+              if {$launch_clock eq "NULL" || [get_name $launch_clock] ne [get_name $endpoint_clock]} {
+                continue
+              }
+              set launch [get_property [lindex [get_property $path points] 0] arrival]
               set slack [get_property $path slack]
-              if {$worst eq "" || $slack < $worst} {
-                set worst $slack
+              if {$side eq "max"} {
+                set value [expr {[get_property $endpoint_clock period] - $launch - $slack}]
+              } else {
+                set value [expr {$launch - $slack}]
+              }
+              if {$worst eq "" || $value > $worst} {
+                set worst $value
               }
             }
             if {$worst eq ""} {
               continue
             }
-            set value [expr {$side eq "max" ? $period - $worst : -$worst}]
-            lappend rows [join [list [get_full_name $port] $edge [dict get {max setup min hold} $side] $derated $slew [format %.5f $value]] \t]
+            lappend rows [join [list [get_full_name $port] $edge [dict get {max setup min hold} $side] $derated $slew [format %.5f $worst]] \t]
           }
         }
       }
