@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Rewrite the setup and hold arcs of a slice view from timed constraints.
+"""Rewrite the setup and hold arcs of a timing view from timed constraints.
 
 usage: view_constraints.py VIEW.lib TABLE.tsv OUT.lib
 
