@@ -703,3 +703,14 @@ with taps, without macros.
      -
      - 8,070 (placed)
      - r66_slice_s1_s3_placed.rst
+   * - r68
+     - top, ``make handoff HANDOFF_REV=a`` on run r58's trial top with release 1.0's slice
+     - frozen RTL (d0aea77)
+     - 22 views with the block's setup and hold derated over the input slew; every load check passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - r68_handoff_block_views.rst
