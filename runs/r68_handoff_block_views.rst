@@ -23,7 +23,7 @@ Run
 
 ``make handoff HANDOFF_REV=a`` at 4 threads, with the slice and top
 databases of run r58's trial top (the databases that run r65 judges, release
-1.0's slice), from the worktree of commit 824ce4c and d91b9e6. All 22 views
+1.0's slice), with the scripts of commits cbea3f4 and 3dd8c9d. All 22 views
 and the manifest were written and every load check passed (layout, slice,
 top and model at the three corners). The block's views at no slew against
 the model writer's values:
