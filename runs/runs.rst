@@ -692,6 +692,17 @@ with taps, without macros.
      - as r56
      - 7,832 (slice)
      - r61_handoff_release.rst
+   * - r64
+     - slice, clock balance stage after the tree (branch ``s15-cts``)
+     - frozen RTL (d0aea77)
+     - global route
+     - -92.6
+     - -91,984
+     - 19.6
+     - 0
+     -
+     -
+     - r64_slice_clock_balance.rst
    * - r66
      - slice
      - joined S1 and S3 RTL of run r60 (1b20855)
