@@ -692,6 +692,28 @@ with taps, without macros.
      - as r56
      - 7,832 (slice)
      - r61_handoff_release.rst
+   * - r62
+     - slice, closure of the revised bench on the joined waiting and activation buffer RTL: short prepared owners at the head handed over at a turn's end, a parameter memory map that spreads stepping offsets, fast E-CIDs near their head length kept in the search, and saturated packet counts kept in the round (bench only)
+     - commit ba9ff61
+     - bench at seeds 0 and 1 and both periods, seeds 2 to 9 of one_busy, one_frame, one_bank and token_wakeup, one_busy at seeds 10 to 39, seed sweep, four-state run; sign-off ``--only`` design, bench, coverage, and design, bench of the top
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r62_slice_s1_s3_closure.rst
+   * - r63
+     - slice, the reference model's token lower bound with the smaller rate and burst of a parameter write from its transfer until a turn after its answer, and two fault cases for parameter writes (bench only)
+     - commit a74ae6b
+     - bench at seeds 0 and 1 and both periods, seven fault cases, seeds script at 2 seeds; sign-off ``--only`` design, bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r63_bench_token_bound.rst
    * - r64
      - slice, clock balance stage after the tree (branch ``s15-cts``)
      - frozen RTL (d0aea77)
