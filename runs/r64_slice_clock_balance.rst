@@ -7,7 +7,7 @@ arrive late. On release 1.0's slice, read after the tree on placement wires,
 the registers spread over 60.2 ps at SS and 56.4 ps at FF, and 235 registers
 behind the six clock gates of the search arrived 25 to 40 ps ahead of the
 median at FF (13 to 36 ps at SS). The memories, each hung one level above its
-nearest leaf buffer so as to lead the registers, arrived at 344 to 366 ps at
+nearest leaf buffer so as to arrive ahead of the registers, arrived at 344 to 366 ps at
 SS against a median of 339 ps, because the banks stand 40 to 57 um from any
 leaf buffer along the north edge.
 
