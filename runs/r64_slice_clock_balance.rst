@@ -69,10 +69,28 @@ routed database with placement parasitics, the same way for both databases:
      - -81.4, TNS -61,643
      - -92.6, TNS -91,984
 
-The early tail is gone, but the memories still arrive up to 26 ps after the
+In this first run the early tail is gone, but the memories still arrive up to 26 ps after the
 latest register at FF, and setup lost 11 ps of WNS and 30 ns of TNS: the
 delayed branches launched into the memory inputs and the slice's outputs
 later, and their output budgets count from the registers' mean arrival.
+
+Second variant
+--------------
+
+Since the chains on early leaves of the free tree delayed registers that
+launch into the memories and the outputs, a second run chained only the six
+clock gates of the search, one chain each in front of the gate's clock pin
+(commit d511df1 on the same branch, 6 delay cells), with the memories hung
+as before. At global route the registers spread over 312.5 to 363.9 ps at
+SS (51.4 ps) and 176.5 to 207.4 ps at FF (30.9 ps), with the memories 56.4
+and 56.6 ps with them. Setup at global route read -156.8 ps (TNS -79,908
+ps), on the write address of bank 13 through a hold buffer that drives a
+long wire (83.9 ps of its delay), and the hold repair there inserted 37
+buffers and left -17.2 ps at FF, where the first run inserted 1,555 and
+left +19.6 ps. The clock change alone does not explain a path of that kind,
+so the repair stages' outcome on this database varies more than the clock
+balance moves it, and both runs would need routing and the ECO stage to be
+judged.
 
 Status
 ------
