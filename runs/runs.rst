@@ -725,6 +725,17 @@ with taps, without macros.
      -
      -
      - r64_slice_clock_balance.rst
+   * - r65
+     - both levels and revisions, ``make signoff`` on a clean clone of commit fabecbc (release 1.1)
+     - frozen RTL (d0aea77)
+     - SIGNOFF PASS at all four; flat timing passes at both revisions; clock arrival spread, slice utilization and two bench rates fail as listed
+     - +3.0 (top), +10.1 (slice)
+     - 0
+     - +9.1 (top), +6.8 (slice)
+     - 0
+     - 0
+     - 7,832 (slice)
+     - r65_make_signoff.rst
    * - r66
      - slice
      - joined S1 and S3 RTL of run r60 (1b20855)
@@ -736,6 +747,17 @@ with taps, without macros.
      -
      - 8,070 (placed)
      - r66_slice_s1_s3_placed.rst
+   * - r67
+     - slice, the joined S1 and S3 RTL with its wide compares and matches registered a cycle ahead (wake check, answer E-CID, queue head, banks and memories of the read port users, parameter write matches), paid for by flops taken out of the configuration, the leaf read copy, the write-back entries and the pass's write queue
+     - commit b94ff10
+     - detailed placement, 4 threads (start 9a9b41b placed with the chain limit raised outside the repository)
+     - -17.2
+     - -1,333
+     -
+     -
+     -
+     - 7,989 (placed)
+     - r67_slice_s1_s3_timing.rst
    * - r68
      - top, ``make handoff HANDOFF_REV=a`` on run r58's trial top with release 1.0's slice
      - frozen RTL (d0aea77)

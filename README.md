@@ -11,59 +11,53 @@ two-stage 640-bit pass-through bus. The block is built in ASAP7 for 900 MHz
 stages. Rev B (937.5 MHz) is built by timing ECO rounds on Rev A's routed
 databases.
 
-![Routed block of run r56 (release 1.0): the four slices in the corners, the two tracker memories in the column between the north slices, the spine and the column carrying the top's own cells](runs/r56_top_final.png)
+![Routed block of run r65 (release 1.1): the four slices in the corners, the two tracker memories in the column between the north slices, the spine and the column carrying the top's own cells](runs/r65_top_final.png)
 
 ## Sign-off status
 
-Release 1.0 is commit 5b10951. `make signoff` on a clean clone of that
-commit (run r56, `runs/r56_make_signoff.rst`) judged both revisions at both
+Release 1.1 is commit fabecbc. `make signoff` on a clean clone of that
+commit (run r65, `runs/r65_make_signoff.rst`) judged both revisions at both
 levels:
 
 | Level | Rev A (900 MHz) | Rev B (937.5 MHz) |
 |---|---|---|
 | `esch_slice` | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (30 checks) |
 | `esch` | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (31 checks) |
-| own checks | flat timing -8.4 ps at SS in func; clock arrival spread, slice utilization and review cases S3 and S1 fail | flat timing -16.2 ps at SS in func; clock arrival spread and slice utilization fail |
+| own checks | flat timing, scan and layout of the top pass; clock arrival spread at FF, slice utilization and review cases S3 and S1 fail | flat timing, scan and layout of the top pass; clock arrival spread (109.3 ps at SS) and slice utilization fail |
 
-Every level of both revisions gives SIGNOFF PASS, but neither revision is
-closed, because the project's own checks above still fail. Four of the
-misses stand as pending rows of the sign-off configurations
-(`clock_arrival_spread`, `slice_utilization`, `frames_per_cycle` and
-`search_tokens_wakeup`, which cover both revisions). The fifth is flat timing,
-which misses by 8.4 ps at Rev A (from `pb3_deq_ready` into slice 3, a path
-that the top's sign-off reads at +35.2 ps) and by 16.2 ps at Rev B: the slice's timing views leave the
-slice's own derates out and assume a sharp input edge (run r58). Views
-timed with the derates over the input slew read the path at -3.0 ps on the
-same top, so that the top's repair would see it. That change is in the
-main flow after the release, with the top's mirroring step dropped and the
-slices aligned by the top's ECO stage (run r51). A top built from synthesis
-with all three passes flat timing in all four sessions at both revisions
-and the clock check at SS at Rev A (run r58); every level must be built and
-judged again by `make signoff` before a next release. Unless a row says
-otherwise, the figures below are release 1.0's (run r56).
+Every level of both revisions gives SIGNOFF PASS, but Rev A is not signed
+off, and neither is Rev B, because four of the project's own checks still
+fail. Each stands as a pending row of the sign-off configurations, with its
+best figure, its cause and the attempts that missed it (see Open below):
+`clock_arrival_spread` (122.5 ps at FF against 111 ps), `slice_utilization`
+(54.41% against 52% within 2 points), `frames_per_cycle` (0.520 against
+0.99) and `search_tokens_wakeup` (0.012 against 0.99). Release 1.1 closes
+flat timing, which release 1.0 (commit 5b10951, run r56) missed by 8.4 ps
+at Rev A and 16.2 ps at Rev B: the slice's timing views now carry the
+slice's derates over the input slew (run r58). Unless a row says otherwise,
+the figures below are release 1.1's (run r65).
 
-Run r56 kept the slice and Rev A top databases of run r50, which built them
-from an empty folder with the release's flow scripts, since their content
-stamps did not change; it built Rev B's top rounds and ran every sign-off
-step and own check again. A second build of the top from synthesis need not
-give the same database: the placer's mirroring step after the tree gives
-one of two results at 4 threads (run r58), which is why run r50's top
-differs from run r43's.
+Run r65 kept the databases of run r58's trial, whose content stamps matched
+the release's sources: release 1.0's slice (built from an empty folder in
+run r50) and a top and Rev B rounds built from synthesis on the derated
+views. It wrote the slice's views again and ran every sign-off step and own
+check. The commits after the release add run records and the block's
+derated hand-off views (run r68), and change no database.
 
 The RTL is frozen at commit d0aea77 (review cases B3 and S6 fixed, S3 and S1
 open as listed misses). The slice was routed and repaired by the ECO stage,
 which changes threshold flavours only and keeps every wire: setup +10.1 ps
 at SS and hold +6.8 ps at FF (run r38, rebuilt identically in run r50).
-The release's top: setup +7.2 ps at SS and hold +10.3 ps at FF after its ECO
-stage, port register skew 32.3 ps, drops of 1.52% and 1.87%, DRC, LVS,
-equivalence and `levels` pass (run r56).
+The release's top: setup +3.0 ps at SS and hold +9.1 ps at FF after its ECO
+stage, port register skew 42.9 ps, drops of 1.53% and 1.87%, DRC, LVS,
+equivalence and `levels` pass (run r65).
 
 Rev B is a chain of ECO rounds on Rev A's final databases. Round 1 passes
 at the slice with 847 threshold swaps (1.29%): setup +9.2 ps at SS and hold
-+6.7 ps at FF at 1,066.667 ps. At the top, round 1 now also routes the long
-nets of paths still under the setup margin again on M4 to M7 (run r55): 211
-instances touched (1.14%), setup +10.4 ps at SS and hold +10.3 ps at FF,
-and round 2 has nothing left to do (run r56).
++6.7 ps at FF at 1,066.667 ps. At the top, round 1 also routes the long nets
+of paths still under the setup margin again on M4 to M7 (run r55): 197
+instances touched (1.08%), setup +13.1 ps at SS and hold +10.1 ps at FF,
+and round 2 has nothing left to do (run r65).
 
 ## Targets and measured results
 
@@ -75,21 +69,21 @@ bench of this revision.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at placement, slice, SS, func | WNS no worse than -55 ps | -19.2 ps | r38 |
-| Setup at placement, top, SS, func | WNS no worse than -55 ps | -5.9 ps | r56 (built in r50) |
-| Setup and hold at global route, top | WNS 0 | setup -35.0 ps at SS on the top's configuration read path, hold +29.1 ps at FF, overflow 0 (run r43: -23.1 ps and +30.0 ps) | r56 (built in r50) |
+| Setup at placement, top, SS, func | WNS no worse than -55 ps | -9.7 ps | r65 (built in r58) |
+| Setup and hold at global route, top | WNS 0 | setup -35.5 ps at SS, hold -1.2 ps at FF, overflow 0 (release 1.0: -35.0 ps and +29.1 ps) | r65 (built in r58) |
 | Setup after routing, slice, SS, func | WNS 0 | +10.1 ps after the ECO stage (-91.6 ps routed, before it) | r38 |
 | Hold after routing, slice, FF | WNS 0, 5 ps kept for flat timing | +6.8 ps | r38 |
 | Slew, slice | at most 0.32 ns | 0.3195 ns, none over | r38 |
 | Static IR drop, slice | 1.0% (plan's share of 3%) | VDD 0.86%, VSS 0.88% | r38 |
-| Setup after routing, top, SS, func | WNS 0 | +7.2 ps after the top's ECO stage (-153.5 ps routed, before it) | r56 |
-| Hold after routing, top, FF | WNS 0 | +10.3 ps | r56 |
-| Slew, top | at most 0.32 ns | none over, worst 0.296 ns at SS | r56 |
-| Static IR drop, top | 2.0% (plan's share of 3%) | VDD 1.52%, VSS 1.87%, each slice at its own run's power, drawn along its supply straps (13.59% and 16.18% in r33 with the straps written whole) | r56 |
-| Clock pin slew, top, TT | at most 60 ps | 25.8 ps, none over | r56 |
-| Port register skew, top | 55.6 ps (5% of the period) | 32.3 ps at SS, 0 of 1,515 port registers over (53.5 ps in r43) | r56 |
-| Clock arrival spread at the registers, both levels | 111 ps (10% of the period), 106.7 ps in Rev B | 158.9 ps at SS, 141.0 ps at FF at both revisions; each slice's own registers about 114 ps at FF (run r43's top: 168.0 and 144.9 ps; trial: 109.4 ps at SS and 124.9 ps at FF with the slices aligned by the top's ECO stage, r51) | r56, r43, r51 |
-| Flat setup and hold, both levels | WNS 0 | func at SS: setup -8.4 ps from `pb3_deq_ready` into slice 3 (cause in r58), hold +22.4 ps; hold +6.8 ps at FF; shift passes at SS and FF (run r43's top: +5.3 ps at SS) | r56, r58 |
-| Flat setup and hold at 1,066.667 ps, Rev B | WNS 0 | func at SS: setup -16.2 ps from `pb1_enq_valid` into slice 1 (TNS -84.9 ps; cause in r58), hold +13.0 ps; hold +6.7 ps at FF; shift passes at SS and FF (run r44 on run r43's top: +5.8 ps at SS) | r56 |
+| Setup after routing, top, SS, func | WNS 0 | +3.0 ps after the top's ECO stage (-160.5 ps routed, before it) | r65 |
+| Hold after routing, top, FF | WNS 0 | +9.1 ps | r65 |
+| Slew, top | at most 0.32 ns | none over, worst 0.312 ns at SS | r65 |
+| Static IR drop, top | 2.0% (plan's share of 3%) | VDD 1.53%, VSS 1.87%, each slice at its own run's power, drawn along its supply straps (13.59% and 16.18% in r33 with the straps written whole) | r65 |
+| Clock pin slew, top, TT | at most 60 ps | 29.4 ps, none over | r65 |
+| Port register skew, top | 55.6 ps (5% of the period) | 42.9 ps at SS, 0 of 1,515 port registers over (32.3 ps in release 1.0) | r65 |
+| Clock arrival spread at the registers, both levels | 111 ps (10% of the period), 106.7 ps in Rev B | 109.2 ps at SS and 122.5 ps at FF at Rev A, 109.3 and 122.5 ps at Rev B; each slice's own registers about 114 ps at FF (release 1.0: 158.9 and 141.0 ps; two variants of a clock balance stage in the slice narrow its registers at global route to 53.9 and 51.4 ps at SS (from 61.1) and 33.5 and 30.9 ps at FF (from 56.2), not routed, r64) | r65, r64 |
+| Flat setup and hold, both levels | WNS 0 | func: setup +1.3 ps at SS, hold +21.2 ps at SS and +2.0 ps at FF; shift: hold +22.4 ps at SS and +3.4 ps at FF (release 1.0: -8.4 ps at SS in func, cause in r58) | r65 |
+| Flat setup and hold at 1,066.667 ps, Rev B | WNS 0 | func: setup +2.8 ps at SS, hold +21.2 ps at SS and +1.2 ps at FF; shift: hold +22.3 ps at SS and +1.1 ps at FF (release 1.0: -16.2 ps at SS in func) | r65 |
 | Sustained decisions per cycle, lowest slice | at least 1.0 | 1.000 | bench run workload |
 | One busy E-CID, decisions per cycle | 1.0 | 1.000; 200 of 200 seed runs pass | bench run one_busy, `make seeds` (r36) |
 | One 64-byte frame per E-CID, frames per cycle | 0.99 | 0.520 with one E-CID per leaf word, 0.962 to 0.974 all in one word, 0.958 to 0.976 two per word (trials: 0.997 in r26, 0.943 to 0.976 in r32b, 0.999 to 1.000 in all three forms in r53, placed at 53.5% and -23.2 ps) | bench run one_frame, r53 |
@@ -98,18 +92,18 @@ bench of this revision.
 | Pause stops dequeues | within 10 cycles | 4 cycles at most | bench run pause, `scripts/bench_figures.py` |
 | Pass-through latency | exactly 2 cycles | 2 in every run | bench, `scripts/bench_figures.py` |
 | Coverage, lines and branches | 90% | top 99.9% and 99.7%, slice 99.9% and 99.7% | `make function`, `function-slice` |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 27 and 15 at both periods, slice 26 and 16 at both periods | r56 |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 27 and 15 at both periods, slice 26 and 16 at both periods | r65 |
 | Slice utilization | 52% within 2 points | 54.4% routed (53.0% placed, r32a) | r38 |
-| SLVT share, each level | at most 25% (10% at Rev A) | slice 0.85% after the ECO stage, top 1.14% | r56 |
+| SLVT share, each level | at most 25% (10% at Rev A) | slice 0.85% after the ECO stage, top 1.18% | r65 |
 | Global-route overflow | 0 | 0 in the slice and the top | r38, r50 |
 | Router markers after detailed routing | 0 | 0 in the slice and the top | r38, r50 |
 | Rev B setup, slice, SS, func at 1,066.667 ps | WNS 0 | +9.2 ps after round 1 (-34.2 ps on Rev A's slice) | r41 |
 | Rev B hold, slice, FF | WNS 0 | +6.7 ps | r41 |
-| Rev B setup, top, SS, func at 1,066.667 ps | WNS 0 | +10.4 ps after round 1 with the long nets routed again on M4 to M7 (-3.5 ps after the swaps alone in r50) | r56, r55 |
-| Rev B hold, top, FF | WNS 0 | +10.3 ps | r56 |
-| Rev B port register skew, top | 53.3 ps (5% of the period) | 32.3 ps at SS, 0 of 1,515 port registers over | r56 |
-| Rev B touched instances a round | slice 4%, top 6% | slice 847 (1.29%), top 211 (1.14%) in round 1 and 0 in round 2 | r41, r56 |
-| Rev B SLVT share | at most 25% | slice 2.11%, top 2.25% | r56 |
+| Rev B setup, top, SS, func at 1,066.667 ps | WNS 0 | +13.1 ps after round 1 with the long nets routed again on M4 to M7 (release 1.0: +10.4 ps) | r65 |
+| Rev B hold, top, FF | WNS 0 | +10.1 ps | r65 |
+| Rev B port register skew, top | 53.3 ps (5% of the period) | 42.9 ps at SS, 0 of 1,515 port registers over | r65 |
+| Rev B touched instances a round | slice 4%, top 6% | slice 847 (1.29%), top 197 (1.08%) in round 1 and 0 in round 2 | r41, r65 |
+| Rev B SLVT share | at most 25% | slice 2.11%, top 2.14% | r65 |
 | Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 56,605, top 8,070 | r38, r40 |
 | Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r38 |
 | CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s) on a quiet machine: lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s; a clean clone of commit e0da1c6 passed in 1,904 s beside the top's sign-off run and flat timing sessions, one of commit d1e0924 in 1,658 s beside flat timing and sign-off runs, one of commit 8fd35f0 in 882 s beside a slice's global route (lanes of 883, 847, 769 and 10 s), and one of commit dbe4fdc in 1,083 s beside Rev B top rounds and bench runs (lanes of 1,083, 925, 831 and 9 s) | `.ci/run` on clean clones of commits 285e5ae, e0da1c6, d1e0924, 8fd35f0 and dbe4fdc |
@@ -144,14 +138,15 @@ Closed:
   paths still miss, and repairs setup a second time at SS on the sign-off
   SDC (run r40).
 - The slice of the frozen RTL routed and repaired (run r38, see above).
-- The top on run r38's views, built from synthesis in run r50 and judged in
-  run r56: setup +7.2 ps at SS, hold +10.3 ps at FF, port register skew
-  32.3 ps, clock pin slew 25.8 ps, drops of 1.52% and 1.87%, DRC and LVS,
-  SIGNOFF PASS esch (30 checks); `make check-layout-top`, `scan-top` and
-  `scan-hold-top` pass. Run r43's top (a build of the same scripts with the
-  other outcome of the mirroring step) passed flat timing at +5.3 ps.
-- `make signoff` from a clean checkout, with release 1.0 (run r56): SIGNOFF
-  PASS at all four levels, the own checks failing as listed below.
+- The top on the derated views of run r38's slice, built from synthesis in
+  run r58 and judged in run r65: setup +3.0 ps at SS, hold +9.1 ps at FF,
+  port register skew 42.9 ps, clock pin slew 29.4 ps, drops of 1.53% and
+  1.87%, DRC and LVS, SIGNOFF PASS esch (30 checks); `make check-layout-top`,
+  `scan-top` and `scan-hold-top` pass, and flat timing passes in all four
+  sessions at both revisions.
+- `make signoff` from a clean checkout, with release 1.0 (run r56) and
+  release 1.1 (run r65): SIGNOFF PASS at all four levels, the own checks
+  failing as listed below.
 - The slice's supply pins in its LEF abstract as 5.4 um pieces, with which
   the top's static drop, counting each slice at its own power, reads 1.53%
   (VDD) and 1.87% (VSS) against 2.0% (run r40).
@@ -176,7 +171,9 @@ Closed:
   (run r42), and the integration notes' tables are generated from them. All
   22 views of Rev B were built from runs r41 and r44 and pass their checks
   (run r45). Both revisions' views of release 1.0 were built again from its
-  final databases and pass every load check (run r61).
+  final databases and pass every load check (run r61). The block's
+  Liberty views carry setup and hold timed again with its derates over the
+  input slew since run r68, as the slice's do.
 - CI runs in four lanes side by side at pinned thread counts, the slice's
   checks and both early runs side by side once the placed slice exists, and
   `make signoff` runs every step of both revisions, four at a time where
@@ -202,25 +199,27 @@ Open (each with its figure in `signoff/pending` or in the table above):
   to 76 um longer than their pins' half perimeter (bank 11's 111 um against
   36 um). Routing them again in the ECO stage stalled on router markers
   between wires that the session left alone, so the next step is to route
-  them ahead of the signal nets at global routing.
-- Clock arrival across both levels: 158.9 ps at SS and 141.0 ps at FF
-  against 111 ps at Rev A and 106.7 ps at Rev B (run r56; run r43's top
-  168.0 and 144.9 ps). A trial of the top's ECO stage (run r51, branch
-  `s13-clk`) aligns
-  the four slices by threshold swaps in front of their clock pins instead of
-  clocking slices 0 and 2 early, and repairs slice 0's scan output by sizing
-  two cells: on run r43's top 109.4 ps at SS within 111 ps and 124.9 ps at
-  FF, with setup +5.1 ps, hold +1.2 ps and flat timing passing; on the
-  release's top flat timing then misses by 4.5 ps at SS, from
-  `pb1_enq_valid` into slice 1 (run r58). FF cannot pass from the top
-  alone, since each slice's own registers spread over up to 114.6 ps. Run
-  r54 traced that spread to two tails: about 150 registers behind the
-  search's two clock gates arrive 20 ps before the rest, and the detoured
-  memory clock nets put banks 2 and 11 up to 24 ps (SS) and 39 ps (FF) after
-  the latest register. Without both tails the slice would spread over about
-  60 ps at SS. The alignment is in the main flow after the release; on a
-  top built with the new views it gives 109.2 ps at SS and 122.5 ps at FF
-  (run r58), and 109.3 ps at SS against Rev B's 106.7 ps.
+  them ahead of the signal nets at global routing. Release 1.1 keeps the
+  same slice (run r65). The clock balance stage of run r64 took 177 hold
+  buffers off at the tree and global-route stages, about 13 um2.
+- Clock arrival across both levels: 109.2 ps at SS, within 111 ps, and
+  122.5 ps at FF at Rev A, and 109.3 and 122.5 ps against Rev B's 106.7 ps
+  (run r65; release 1.0: 158.9 and 141.0 ps). The top's ECO stage aligns the
+  four slices to the middle of its registers by threshold swaps in front of
+  their clock pins (run r51), so what is left is each slice's own spread, up
+  to 114.6 ps at FF. Run r54 traced it to two tails: about 150 registers
+  behind the search's clock gates arrive 20 to 40 ps before the rest, and
+  the detoured memory clock nets put banks 2 and 11 up to 24 ps (SS) and
+  39 ps (FF) after the latest register. A clock balance stage after the
+  slice's tree (run r64, branch `s15-cts`) puts delay cells in front of the
+  early branches and hangs each memory from the nearest of several tree
+  nets: at global route the slice's registers narrow from 61.1 to 53.9 ps
+  at SS and from 56.2 to 33.5 ps at FF with chains on every early branch,
+  and to 51.4 and 30.9 ps with chains in front of the six clock gates alone.
+  The memories still end up to 26 ps after the latest register at FF, and
+  setup at global route read 11.2 ps and 75.4 ps worse than release 1.0's
+  slice, so neither variant is in the main flow; routing, the ECO stage and
+  short routes for the memory clock nets are the next steps.
 - Review cases S3 (one frame per E-CID, 0.520 frames per cycle) and S1
   (E-CIDs without tokens, 0.012 commands per cycle), open in the frozen RTL.
   The trials of runs r26 and r32b broke the slice outline and its placed
@@ -259,25 +258,27 @@ Open (each with its figure in `signoff/pending` or in the table above):
   The bench brought to the revised documents (run r59, branch `s14-tb`,
   written from the documents alone) also fails one_busy at every point and
   config at one, and reads 0.961 in a new one_frame form with a stepping
-  offset and 0.966 with one one-frame E-CID per leaf word in one bank. Run
-  r60 (branch `s14-rtl2`) fixed two faults and cut one_busy's misses from
-  174 to 222 a run to 19 to 28, but the same three runs still fail. Each
-  change also needs placement, routing and the ECO stage, and a new build
-  and sign-off of every level and revision; the S3 change added about 0.6
-  points to the slice's utilization at global route (run r53c), against a
-  utilization that is already a listed miss.
-- Flat timing of Rev A: -8.4 ps at SS in functional mode on the release's
-  top, from `pb3_deq_ready` into slice 3 (run r56). The slice's views,
-  written by `write_timing_model`, leave out the slice's 5% derates and
-  assume a sharp edge at each input, so the top's own timing and sign-off
-  read boundary paths up to about 40 ps better than flat timing (run r58).
-  Rev B's flat timing misses by 16.2 ps at SS for the same reason (run
-  r56). The main flow now times each input's setup and hold again with the
-  derates over five input slews, checked against the view's own values
-  without them; a top built on those views passes flat timing in all four
-  sessions (run r58: +1.3 ps setup at SS, +2.0 ps hold at FF), and so does
-  Rev B's round on that top (+2.8 ps and +1.2 ps at 1,066.667 ps), but the
-  next `make signoff` has not yet run on them.
+  offset and 0.966 with one one-frame E-CID per leaf word in one bank. Runs
+  r60 and r62 (branch `s14-rtl2`) fixed the faults behind one_busy, the
+  stepping offset and shaping: 112 of 112 bench runs and 400 of 400 seed
+  runs pass, one_frame reads 0.994 to 1.000 and token_wakeup 1.000, and
+  only one_bank's one-bank layout stays at 0.967 (a new form of the revised
+  bench; the frozen RTL's one_bank passes). The revised model's token bound
+  after a parameter write (run r63, branch `s15-tb`) was merged in, after
+  which shaping fails at seed 0 and 1.111 ns and 3 of 400 seed runs fail,
+  not yet traced. Synthesized and placed for the first time, the joined RTL
+  missed placement by 170.8 ps with 4,806 scan flops against 4,800 (run r66);
+  with its wide compares and matches registered a cycle ahead it places at
+  -17.2 ps with 4,763 (run r67, branch `s15-timing`), but 564 um2 above the
+  frozen RTL, about 2 points of slice utilization, which is already a listed
+  miss and which the placed check of CI holds to 54%. Landing it needs that
+  area back, the two new bench failures traced, and a new build and sign-off
+  of every level and revision.
+- Flat timing is closed in release 1.1 (run r65): the slice's views carry
+  setup and hold timed again with the slice's derates over the input slew,
+  so the top's repair sees the boundary paths that release 1.0 missed by
+  8.4 ps (Rev A) and 16.2 ps (Rev B). The block's own hand-off views carry
+  the same correction since run r68.
 - A second build of the top from synthesis may not reproduce the release's
   top: `optimize_mirroring` after the tree's repair gives one of two
   databases at 4 threads (8 and 5 of 13 runs; every other step of that stage
