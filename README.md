@@ -144,6 +144,11 @@ Closed:
   1.87%, DRC and LVS, SIGNOFF PASS esch (30 checks); `make check-layout-top`,
   `scan-top` and `scan-hold-top` pass, and flat timing passes in all four
   sessions at both revisions.
+- Flat timing of both levels at both revisions, in release 1.1 (run r65):
+  the slice's views carry setup and hold timed again with the slice's
+  derates over the input slew, so the top's repair sees the boundary paths
+  that release 1.0 missed by 8.4 ps (Rev A) and 16.2 ps (Rev B). The
+  block's own hand-off views carry the same correction since run r68.
 - `make signoff` from a clean checkout, with release 1.0 (run r56) and
   release 1.1 (run r65): SIGNOFF PASS at all four levels, the own checks
   failing as listed below.
@@ -274,16 +279,11 @@ Open (each with its figure in `signoff/pending` or in the table above):
   miss and which the placed check of CI holds to 54%. Landing it needs that
   area back, the two new bench failures traced, and a new build and sign-off
   of every level and revision.
-- Flat timing is closed in release 1.1 (run r65): the slice's views carry
-  setup and hold timed again with the slice's derates over the input slew,
-  so the top's repair sees the boundary paths that release 1.0 missed by
-  8.4 ps (Rev A) and 16.2 ps (Rev B). The block's own hand-off views carry
-  the same correction since run r68.
 - A second build of the top from synthesis may not reproduce the release's
   top: `optimize_mirroring` after the tree's repair gives one of two
   databases at 4 threads (8 and 5 of 13 runs; every other step of that stage
-  and the next stage gave one). The main flow drops the step after the
-  release; whether the rest of the top's flow repeats exactly (global and
+  and the next stage gave one). Release 1.1's flow has no such step
+  (its top was built once, in run r58); whether the rest of the top's flow repeats exactly (global and
   detailed routing at 4 threads) has not been tested.
 - The setup swap block is repeated in the ECO scripts of both levels and
   revisions, and the Rev B top's route procs replace those of
