@@ -106,7 +106,7 @@ bench of this revision.
 | Rev B SLVT share | at most 25% | slice 2.11%, top 2.14% | r65 |
 | Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 56,605, top 8,070 | r38, r40 |
 | Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r38 |
-| CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s) on a quiet machine: lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s; a clean clone of commit e0da1c6 passed in 1,904 s beside the top's sign-off run and flat timing sessions, one of commit d1e0924 in 1,658 s beside flat timing and sign-off runs, one of commit 8fd35f0 in 882 s beside a slice's global route (lanes of 883, 847, 769 and 10 s), and one of commit dbe4fdc in 1,083 s beside Rev B top rounds and bench runs (lanes of 1,083, 925, 831 and 9 s) | `.ci/run` on clean clones of commits 285e5ae, e0da1c6, d1e0924, 8fd35f0 and dbe4fdc |
+| CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s) on a quiet machine: lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s; a clean clone of commit e0da1c6 passed in 1,904 s beside the top's sign-off run and flat timing sessions, one of commit d1e0924 in 1,658 s beside flat timing and sign-off runs, one of commit 8fd35f0 in 882 s beside a slice's global route (lanes of 883, 847, 769 and 10 s), one of commit dbe4fdc in 1,083 s beside Rev B top rounds and bench runs (lanes of 1,083, 925, 831 and 9 s), and one of commit b352f4f in 826 s on a quiet machine (lanes of 826, 820, 735 and 9 s) | `.ci/run` on clean clones of commits 285e5ae, e0da1c6, d1e0924, 8fd35f0, dbe4fdc and b352f4f |
 
 ## Status
 
