@@ -43,9 +43,13 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_input_delay {*}$outside 0 [get_ports core_rst_n]
 
 # core_rst_n asserts asynchronously into the reset synchronizer and, through
-# the test-mode bypass, reaches every synchronous reset. Bound it to one period
-# and skip hold, because the functional release is resynchronized.
+# the test-mode bypass, reaches every synchronous reset. The bypass paths are
+# bounded to one period. The synchronizer's stages keep half a period, as in
+# the sign-off constraints, because the top's flow takes the other half up to
+# the slice's pin. Hold is skipped, because the functional release is
+# resynchronized.
 set_max_delay $period -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay [expr {0.5 * $period}] -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {*meta_n*/RESETN}]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # test_mode

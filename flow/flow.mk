@@ -237,19 +237,35 @@ slice-ci: $(SLICE_BUILD)/dplace.odb
 	  tail -1 $(SLICE_BUILD)/logs/ci_$$sdc.log; \
 	  layout=0; \
 	done
-	cd $(PROJECT_ROOT) && ESCH_DB=$(SLICE_BUILD)/dplace.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	cd $(PROJECT_ROOT) && ESCH_DB=$(SLICE_BUILD)/dplace.odb ESCH_STAGE=placed $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 SLICE_CHECK_DB ?= $(SLICE_BUILD)/dplace.odb
 check-floorplan: $(SLICE_CHECK_DB)
-	cd $(PROJECT_ROOT) && ESCH_DB=$(SLICE_CHECK_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	cd $(PROJECT_ROOT) && ESCH_DB=$(SLICE_CHECK_DB) ESCH_STAGE=placed $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The bad case moves one pin to the north edge, and the check must fail on it.
+# The bad cases move one pin to the north edge, put the utilization outside
+# its window with no pending row, and meet it while its row is listed. The
+# check must fail on each for its own reason.
 check-floorplan-bad: $(SLICE_BUILD)/dplace.odb
 	cd $(PROJECT_ROOT) && ESCH_DB=$(SLICE_BUILD)/dplace.odb ESCH_BAD_DB=$(SLICE_BUILD)/bad_pin.odb \
 	  $(OPENROAD) -no_init -no_splash -exit tests/cases/esch_slice_pin_north.tcl > $(SLICE_BUILD)/logs/bad_pin.log 2>&1
-	cd $(PROJECT_ROOT) && if ESCH_DB=$(SLICE_BUILD)/bad_pin.odb $(OPENROAD) -no_init -no_splash -exit \
+	cd $(PROJECT_ROOT) && if ESCH_DB=$(SLICE_BUILD)/bad_pin.odb ESCH_STAGE=placed $(OPENROAD) -no_init -no_splash -exit \
 	  scripts/check_floorplan.tcl > $(SLICE_BUILD)/logs/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a pin on the north edge"; exit 1; \
 	elif grep "^FAIL pins" $(SLICE_BUILD)/logs/check_floorplan_bad.log; then \
 	  echo "check_floorplan rejected the pin as expected"; \
 	else echo "check_floorplan failed, but not on the pin"; exit 1; fi
+	cd $(PROJECT_ROOT) && if ESCH_DB=$(SLICE_BUILD)/dplace.odb ESCH_STAGE=placed ESCH_SETTINGS=tests/cases/utilization_bad/below.tcl \
+	  ESCH_PENDING=tests/cases/utilization_bad/pending_none $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(SLICE_BUILD)/logs/check_floorplan_below.log 2>&1; then \
+	  echo "check_floorplan passed a utilization outside its window"; exit 1; \
+	elif grep "^FAIL utilization.*outside the placed window" $(SLICE_BUILD)/logs/check_floorplan_below.log; then \
+	  echo "check_floorplan rejected the utilization as expected"; \
+	else echo "check_floorplan failed, but not on the utilization"; exit 1; fi
+	cd $(PROJECT_ROOT) && if ESCH_DB=$(SLICE_BUILD)/dplace.odb ESCH_STAGE=routed ESCH_SETTINGS=tests/cases/utilization_bad/met.tcl \
+	  ESCH_PENDING=tests/cases/utilization_bad/pending_listed $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(SLICE_BUILD)/logs/check_floorplan_met.log 2>&1; then \
+	  echo "check_floorplan passed a met utilization whose row is still listed"; exit 1; \
+	elif grep "^FAIL utilization.*must leave" $(SLICE_BUILD)/logs/check_floorplan_met.log; then \
+	  echo "check_floorplan rejected the listed row as expected"; \
+	else echo "check_floorplan failed, but not on the listed row"; exit 1; fi

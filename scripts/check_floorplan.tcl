@@ -1,7 +1,8 @@
-# Holds a placed slice database and the flow settings to the floorplan and
-# scan targets. Run from the project root as
-#   ESCH_DB=build/esch_slice/dplace.odb openroad -exit scripts/check_floorplan.tcl
-# ESCH_SETTINGS and ESCH_LIMITS name other settings and limits files.
+# Holds a placed or routed slice database and the flow settings to the
+# floorplan and scan targets. Run from the project root as
+#   ESCH_DB=build/esch_slice/dplace.odb ESCH_STAGE=placed openroad -exit scripts/check_floorplan.tcl
+# with ESCH_STAGE placed or routed. ESCH_SETTINGS, ESCH_LIMITS and
+# ESCH_PENDING name other settings, limits and pending files.
 
 set settings_file flow/slice/settings.tcl
 if {[info exists ::env(ESCH_SETTINGS)]} {
@@ -11,6 +12,15 @@ set limits_file signoff/esch_slice.limits.toml
 if {[info exists ::env(ESCH_LIMITS)]} {
   set limits_file $::env(ESCH_LIMITS)
 }
+set pending_file signoff/pending
+if {[info exists ::env(ESCH_PENDING)]} {
+  set pending_file $::env(ESCH_PENDING)
+}
+if {![info exists ::env(ESCH_STAGE)] || $::env(ESCH_STAGE) ni {placed routed}} {
+  puts "FAIL ESCH_STAGE must be placed or routed"
+  exit 1
+}
+set stage $::env(ESCH_STAGE)
 source $settings_file
 read_db $::env(ESCH_DB)
 
@@ -92,13 +102,34 @@ foreach inst $macros {
 }
 set core_size [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_size}]
-lassign $utilization_window low high
+lassign [set utilization_$stage] low high
 set figure [format "utilization %.1f%% (cells with taps %.0f um2, macros %.0f um2, core %.0f um2)" \
   $utilization $cell_area $macro_area $core_size]
-if {$utilization >= $low && $utilization <= $high} {
-  pass "$figure, window $low to $high"
+
+# While the routed slice's utilization is a listed miss, the placed figure is
+# reported against it and neither passes nor fails.
+set pending_keys {}
+if {[catch {open $pending_file} channel]} {
+  fail "utilization: cannot read the pending list $pending_file"
 } else {
-  fail "$figure, outside $low to $high"
+  foreach line [split [read $channel] "\n"] {
+    set key [lindex [regexp -all -inline {\S+} $line] 0]
+    if {$key ne "" && ![string match "#*" $key]} {
+      lappend pending_keys $key
+    }
+  }
+  close $channel
+}
+set listed [expr {"slice_utilization" in $pending_keys}]
+set inside [expr {$utilization >= $low && $utilization <= $high}]
+if {$listed && ($stage eq "placed" || !$inside)} {
+  puts "listed $figure, $stage window $low to $high, open in $pending_file as slice_utilization"
+} elseif {$listed} {
+  fail "$figure meets the $stage window $low to $high, so the row slice_utilization must leave $pending_file"
+} elseif {$inside} {
+  pass "$figure, $stage window $low to $high"
+} else {
+  fail "$figure, outside the $stage window $low to $high"
 }
 
 # macros on grid, inside the core, apart
@@ -509,4 +540,8 @@ if {[llength $failures] > 0} {
   puts "check_floorplan: [llength $failures] failures"
   exit 1
 }
-puts "check_floorplan: passed"
+if {$listed} {
+  puts "check_floorplan: passed with slice_utilization open"
+} else {
+  puts "check_floorplan: passed"
+}

@@ -44,7 +44,7 @@ endef
 # not hide the layout script's items.
 check-layout-slice:
 	cd $(PROJECT_ROOT) && status=0; \
-	  ESCH_DB=$(LAYOUT_SLICE_DB) $(CHECKS_OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	  ESCH_DB=$(LAYOUT_SLICE_DB) ESCH_STAGE=routed $(CHECKS_OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	  ESCH_DB=$(LAYOUT_SLICE_DB) $(CHECKS_OPENROAD) scripts/check_layout.tcl || status=1; \
 	  exit $$status
 

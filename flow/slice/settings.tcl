@@ -44,7 +44,10 @@ set sync_first_stage_pattern *stage1*
 set place_density 0.55
 set max_routing_layer M6
 set min_routing_layer M2
-# The target is 52% within 2 points on the routed slice. The placed database
-# lacks the clock tree and hold buffers, about 1 point in run r05, so its
-# window starts 2 points lower.
-set utilization_window {48.0 54.0}
+# The target is 52% within 2 points on the routed slice. The clock tree and
+# hold buffers come after placement and added 1.4 points from run r32a (53.0%
+# placed) to run r38 (54.41% routed), so the placed window is the routed one
+# moved down by that growth.
+set utilization_routed {50.0 54.0}
+set utilization_growth 1.4
+set utilization_placed [lmap bound $utilization_routed {expr {$bound - $utilization_growth}}]
