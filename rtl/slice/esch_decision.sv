@@ -69,7 +69,7 @@ module esch_decision
   output logic [ECID_W-1:0]      refill_ecid,
   output logic [STAMP_W-1:0]     refill_from,
   output logic [STAMP_W-1:0]     refill_to,
-  output logic [ACC_W-1:0]       refill_amount,
+  output logic [ACC_W:0]         refill_amount,
 
   output logic                   issue_valid,
   output logic [ECID_W-1:0]      issue_ecid,
@@ -513,14 +513,13 @@ module esch_decision
   end
 
   // the cap is taken against the tokens at the launch, with the increment not
-  // yet folded into the register, as later commands only lower them
+  // yet folded into the register, as later commands only lower them, and
+  // tokens above the burst get a negative amount that brings them down to it
   always_comb begin
-    if (refill_headroom[ACC_W+1]) begin
-      refill_result = '0;
-    end else if ({1'b0, earned} < {2'b00, refill_headroom[ACC_W:0]}) begin
-      refill_result = earned[ACC_W:0];
-    end else begin
+    if (refill_headroom[ACC_W+1] || ({1'b0, earned} >= {2'b00, refill_headroom[ACC_W:0]})) begin
       refill_result = refill_headroom[ACC_W:0];
+    end else begin
+      refill_result = earned[ACC_W:0];
     end
   end
 
@@ -554,7 +553,7 @@ module esch_decision
       refill_ecid <= refill_source_ecid;
       refill_from <= refill_source_stamp;
       refill_to <= refill_source_time;
-      refill_amount <= refill_result[ACC_W-1:0];
+      refill_amount <= refill_result;
     end
   end
 
@@ -573,20 +572,22 @@ module esch_decision
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      pending_tokens <= {{(ACC_W - LEN_W){correction_next[LEN_W]}}, correction_next} + (refill_next ? {1'b0, refill_amount} : '0);
+      pending_tokens <= {{(ACC_W - LEN_W){correction_next[LEN_W]}}, correction_next} + (refill_next ? refill_amount : '0);
       pending_deficit <= enqueue_next ? '0 : correction_next;
     end else begin
-      pending_tokens <= {{(ACC_W - LEN_W){correction_current[LEN_W]}}, correction_current} + (refill_current ? {1'b0, refill_amount} : '0);
+      pending_tokens <= {{(ACC_W - LEN_W){correction_current[LEN_W]}}, correction_current} + (refill_current ? refill_amount : '0);
       pending_deficit <= enqueue_current ? '0 : correction_current;
     end
   end
 
   // a word at its burst earns nothing and its stamp follows now, because a
-  // later refill of that time would be granted after the charges that follow
+  // later refill of that time would be granted after the charges that follow,
+  // while a register above its burst keeps its stamp, so that the refill
+  // launched at the next tick is taken and brings the tokens down
   logic current_at_burst;
   logic next_at_burst;
 
-  assign current_at_burst = $signed(tokens_room[0]) >= $signed(burst_of(current_parameters));
+  assign current_at_burst = tokens_room[0] == burst_of(current_parameters);
   assign next_at_burst = $signed(next_tokens_room[0]) >= $signed(burst_of(next_parameters));
 
   // current register update

@@ -27,7 +27,7 @@ module esch_holder_update
   input  logic [ECID_W-1:0]       refill_ecid,
   input  logic [STAMP_W-1:0]      refill_from,
   input  logic [STAMP_W-1:0]      refill_to,
-  input  logic [ACC_W-1:0]        refill_amount,
+  input  logic [ACC_W:0]          refill_amount,
   input  logic                    pause_set_valid,
   input  logic [ECID_W-1:0]       pause_set_ecid,
   input  logic                    pause_clear_valid,
@@ -74,7 +74,7 @@ module esch_holder_update
 
   // accounting
   assign pending_wide = {{(SUM_W - LEN_W - 1){pending[LEN_W]}}, pending};
-  assign token_sum = {{3{tokens[ACC_W-1]}}, tokens} + pending_wide + {3'b000, token_increment} + (refill_hit ? {3'b000, refill_amount} : '0);
+  assign token_sum = {{3{tokens[ACC_W-1]}}, tokens} + pending_wide + {3'b000, token_increment} + (refill_hit ? {{2{refill_amount[ACC_W]}}, refill_amount} : '0);
 
   // an enqueue restarts the deficit, keeping a quantum already added for the turn
   always_comb begin

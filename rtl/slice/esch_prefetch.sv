@@ -25,7 +25,7 @@ module esch_prefetch
   input  logic [ECID_W-1:0]      refill_ecid,
   input  logic [STAMP_W-1:0]     refill_from,
   input  logic [STAMP_W-1:0]     refill_to,
-  input  logic [ACC_W-1:0]       refill_amount,
+  input  logic [ACC_W:0]         refill_amount,
   input  logic                   enqueue_valid,
   input  logic [ECID_W-1:0]      enqueue_ecid,
   input  logic [LEN_W-1:0]       enqueue_head,
@@ -439,8 +439,9 @@ module esch_prefetch
     .enqueue_hit      (s2_enqueue_hit)
   );
 
-  // the refill may not lift the tokens above the burst, and counts only if no
-  // refill of the current register reached the word on the way
+  // the refill leaves the tokens at most at the burst, lowering them when a
+  // write has lowered it, and counts only if no refill of the current register
+  // reached the word on the way
   // the headroom is taken from the S2 register and its correction, not from
   // the update, and the sums with the refill and at the burst are both formed
   // while the refill is compared with the headroom
@@ -451,7 +452,7 @@ module esch_prefetch
   logic [SUM_W-1:0] s3_at_burst;
 
   assign s3_own_refill = s3_refill && (s3_word[ST_STAMP_LSB +: STAMP_W] == s3_from);
-  assign s3_capped = {1'b0, earned} >= {2'b00, s3_headroom[ACC_W:0]};
+  assign s3_capped = s3_headroom[ACC_W+1] || ({1'b0, earned} >= {2'b00, s3_headroom[ACC_W:0]});
   assign s3_pending_wide = {{(SUM_W - LEN_W - 1){s3_pending[LEN_W]}}, s3_pending};
   assign s3_with_earned = {{3{s3_word[ST_TOKENS_LSB+ACC_W-1]}}, s3_word[ST_TOKENS_LSB +: ACC_W]} + s3_pending_wide + {1'b0, earned};
   assign s3_at_burst = {{(SUM_W - BURST_W - BURST_SHIFT){1'b0}}, s3_parameters[PRM_BURST_LSB +: BURST_W], {BURST_SHIFT{1'b0}}} + s3_pending_wide;
@@ -513,9 +514,7 @@ module esch_prefetch
     s3_refilled_word = s3_next_word;
     if (s3_own_refill) begin
       s3_refilled_word[ST_STAMP_LSB +: STAMP_W] = s3_time;
-      if (!s3_headroom[ACC_W+1]) begin
-        s3_refilled_word[ST_TOKENS_LSB +: ACC_W] = s3_capped ? saturate(s3_at_burst) : saturate(s3_with_earned);
-      end
+      s3_refilled_word[ST_TOKENS_LSB +: ACC_W] = s3_capped ? saturate(s3_at_burst) : saturate(s3_with_earned);
     end
   end
 
@@ -530,9 +529,13 @@ module esch_prefetch
     end
   end
 
+  // the headroom takes the burst from the parameters that S3 holds, this
+  // cycle's write included, because S3 applies that burst when it caps
+  logic [31:0]    s2_parameters_set;
   logic [ACC_W:0] s2_cap;
 
-  assign s2_cap = {2'b00, s2_parameters[PRM_BURST_LSB +: BURST_W], {BURST_SHIFT{1'b0}}};
+  assign s2_parameters_set = refresh(s2_ecid, s2_parameters, parameter_write_valid, parameter_write_ecid, parameter_write_data);
+  assign s2_cap = {2'b00, s2_parameters_set[PRM_BURST_LSB +: BURST_W], {BURST_SHIFT{1'b0}}};
 
   always_ff @(posedge clk) begin
     s2_ecid <= b_ecid;
@@ -557,7 +560,7 @@ module esch_prefetch
     end
 
     s3_ecid <= s2_ecid;
-    s3_parameters <= refresh(s2_ecid, s2_parameters, parameter_write_valid, parameter_write_ecid, parameter_write_data);
+    s3_parameters <= s2_parameters_set;
     s3_time <= s2_time;
     s3_from <= s2_from;
     s3_paused <= s2_next_paused;
@@ -587,7 +590,7 @@ module esch_prefetch
   logic                   fold_deficit;
   logic                   fold_quantum;
   logic [QUEUE_DEPTH-1:0] refill_entry;
-  logic [ACC_W-1:0]       refill_gain;
+  logic [ACC_W:0]         refill_gain;
 
   logic [ACC_W-1:0] fold_tokens_in;
   logic [ACC_W-1:0] fold_deficit_in;
@@ -619,7 +622,7 @@ module esch_prefetch
   assign fold_wide = {{(SUM_W - LEN_W - 1){fold_correction[LEN_W]}}, fold_correction};
   assign folded_tokens = saturate({{3{fold_tokens_in[ACC_W-1]}}, fold_tokens_in} + fold_wide);
   assign folded_deficit = saturate({{3{fold_deficit_in[ACC_W-1]}}, fold_deficit_in} + (fold_deficit ? fold_wide : '0) + (fold_quantum ? {{(SUM_W - LEN_W - 1){1'b0}}, fold_quantum_in} : '0));
-  assign refilled_tokens = saturate({{3{refill_tokens_in[ACC_W-1]}}, refill_tokens_in} + {3'b000, refill_gain});
+  assign refilled_tokens = saturate({{3{refill_tokens_in[ACC_W-1]}}, refill_tokens_in} + {{2{refill_gain[ACC_W]}}, refill_gain});
 
   // entry contents after this cycle
   logic [QUEUE_DEPTH-1:0] queue_answer_hit;

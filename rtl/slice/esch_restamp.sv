@@ -308,13 +308,12 @@ module esch_restamp
   assign headroom = {e2_cap[ACC_W], e2_cap} - {{2{e2_tokens[ACC_W-1]}}, e2_tokens};
   assign filled = {{3{e2_tokens[ACC_W-1]}}, e2_tokens} + {1'b0, earned};
 
+  // tokens above the burst are brought down to it
   always_comb begin
-    if (headroom[ACC_W+1]) begin
-      new_tokens = e2_tokens;
-    end else if ({1'b0, earned} < {2'b00, headroom[ACC_W:0]}) begin
-      new_tokens = filled[ACC_W-1:0];
-    end else begin
+    if (headroom[ACC_W+1] || ({1'b0, earned} >= {2'b00, headroom[ACC_W:0]})) begin
       new_tokens = e2_cap[ACC_W-1:0];
+    end else begin
+      new_tokens = filled[ACC_W-1:0];
     end
   end
 

@@ -357,7 +357,7 @@ module esch_slice
   logic [ECID_W-1:0]     refill_ecid;
   logic [STAMP_W-1:0]    refill_from;
   logic [STAMP_W-1:0]    refill_to;
-  logic [ACC_W-1:0]      refill_amount;
+  logic [ACC_W:0]        refill_amount;
   logic                  next_valid;
   logic                  next_owner;
   logic [ECID_W-1:0]     next_ecid;

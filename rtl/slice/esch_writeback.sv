@@ -32,7 +32,7 @@ module esch_writeback
   input  logic [ECID_W-1:0]      refill_ecid,
   input  logic [STAMP_W-1:0]     refill_from,
   input  logic [STAMP_W-1:0]     refill_to,
-  input  logic [ACC_W-1:0]       refill_amount,
+  input  logic [ACC_W:0]         refill_amount,
   input  logic                   enqueue_valid,
   input  logic [ECID_W-1:0]      enqueue_ecid,
   input  logic [LEN_W-1:0]       enqueue_head,
@@ -179,7 +179,7 @@ module esch_writeback
   // the two adders never write one entry together, and is dropped, stamp and
   // all, when the entry goes to the bank or to the prefetch in that cycle
   logic [DEPTH-1:0] refill_entry;
-  logic [ACC_W-1:0] refill_gain;
+  logic [ACC_W:0]   refill_gain;
   logic [DEPTH-1:0] refill_take;
   logic [DEPTH-1:0] write_here;
   logic [ACC_W-1:0] refill_tokens_in;
@@ -208,7 +208,7 @@ module esch_writeback
     end
   end
 
-  assign refilled_tokens = saturate({{3{refill_tokens_in[ACC_W-1]}}, refill_tokens_in} + {3'b000, refill_gain});
+  assign refilled_tokens = saturate({{3{refill_tokens_in[ACC_W-1]}}, refill_tokens_in} + {{2{refill_gain[ACC_W]}}, refill_gain});
 
   // entry contents after this cycle's fold, answer and enqueue
   logic [63:0] effective_word [DEPTH];
