@@ -61,6 +61,7 @@ module esch_decision
   output logic                   enqueue_held,
   output logic                   leave,
   output logic [63:0]            leave_word,
+  output logic [ACC_W-1:0]       forward_deficit,
   output logic signed [LEN_W:0]  leave_pending,
   output logic                   leave_pending_deficit,
   output logic [3:0]             leave_outstanding,
@@ -674,6 +675,10 @@ module esch_decision
     leave_word[ST_COUNT_LSB +: CNT_W] = count_current_set;
     leave_word[ST_STAMP_LSB +: STAMP_W] = current_stamp;
   end
+
+  // a follower that takes the word begins a turn, so its deficit comes with
+  // the quantum and the word can be chosen in the next cycle
+  assign forward_deficit = enqueue_current ? {{(ACC_W - LEN_W - 1){1'b0}}, stay_quantum} : saturate(self_room[0]);
 
   assign leave_pending = correction_current;
   assign leave_pending_deficit = !enqueue_current;

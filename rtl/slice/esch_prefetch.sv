@@ -48,6 +48,7 @@ module esch_prefetch
   input  logic [31:0]            current_parameters,
   input  logic                   leave,
   input  logic [63:0]            leave_word,
+  input  logic [ACC_W-1:0]       forward_deficit,
   input  logic signed [LEN_W:0]  leave_pending,
   input  logic                   leave_pending_deficit,
   input  logic [3:0]             leave_outstanding,
@@ -58,6 +59,8 @@ module esch_prefetch
   input  logic signed [LEN_W:0]  writeback_pending,
   input  logic                   writeback_pending_deficit,
   input  logic [3:0]             writeback_outstanding,
+  input  logic                   writeback_parameters_hit,
+  input  logic [31:0]            writeback_parameters,
   output logic                   writeback_take,
 
   output logic                   next_valid,
@@ -167,7 +170,6 @@ module esch_prefetch
   // queue of prepared candidates, entry 0 is the next one
   logic                  queue_valid [QUEUE_DEPTH];
   logic                  queue_owner [QUEUE_DEPTH];
-  logic                  queue_quantum [QUEUE_DEPTH];
   logic [ECID_W-1:0]     queue_ecid [QUEUE_DEPTH];
   logic [63:0]           queue_word [QUEUE_DEPTH];
   logic [3:0]            queue_outstanding [QUEUE_DEPTH];
@@ -238,14 +240,18 @@ module esch_prefetch
   assign to_a = leave && a_target;
   assign writeback_take = pop && !follower && writeback_hit;
 
-  // a follower copies the parameters of the copy it follows and reads no macro
+  // a follower copies the parameters of the copy it follows and reads no
+  // macro, and a word from the write-back queue comes with its parameters
   logic [31:0] held_parameters;
 
   assign needs_bank = !follower && !writeback_hit;
-  assign needs_parameters = !follower;
+  assign needs_parameters = !follower && !writeback_parameters_hit;
 
   always_comb begin
     held_parameters = (current_valid && (current_ecid == candidate_ecid)) ? current_parameters : '0;
+    if (!follower) begin
+      held_parameters = writeback_parameters;
+    end
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (queue_holds[i]) begin
         held_parameters = held_parameters | queue_parameters[i];
@@ -278,7 +284,7 @@ module esch_prefetch
   always_ff @(posedge clk) begin
     b_ecid <= candidate_ecid;
     b_owner <= to_a || !follower;
-    b_from_parameter_ram <= !follower;
+    b_from_parameter_ram <= needs_parameters;
     b_parameter_held <= refresh(candidate_ecid, held_parameters, parameter_write_valid, parameter_write_ecid, parameter_write_data);
     b_from_bank <= !follower && !writeback_hit;
     b_word <= to_a ? leave_word : writeback_word;
@@ -580,30 +586,26 @@ module esch_prefetch
   end
 
   // queue entries change only by field writes, except through one fold adder,
-  // which applies an answer's correction or a forwarded word's quantum, and one
-  // refill adder, each serving a single entry per cycle
+  // which applies an answer's correction or a forwarded word's, and one refill
+  // adder, each serving a single entry per cycle
   logic [QUEUE_DEPTH-1:0] fold_entry;
   logic signed [LEN_W:0]  fold_correction;
   logic                   fold_deficit;
-  logic                   fold_quantum;
   logic [QUEUE_DEPTH-1:0] refill_entry;
   logic [ACC_W-1:0]       refill_gain;
 
   logic [ACC_W-1:0] fold_tokens_in;
   logic [ACC_W-1:0] fold_deficit_in;
-  logic [LEN_W:0]   fold_quantum_in;
   logic [ACC_W-1:0] refill_tokens_in;
 
   always_comb begin
     fold_tokens_in = '0;
     fold_deficit_in = '0;
-    fold_quantum_in = '0;
     refill_tokens_in = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (fold_entry[i]) begin
         fold_tokens_in = fold_tokens_in | queue_word[i][ST_TOKENS_LSB +: ACC_W];
         fold_deficit_in = fold_deficit_in | queue_word[i][ST_DEFICIT_LSB +: ACC_W];
-        fold_quantum_in = fold_quantum_in | quantum_of(queue_parameters[i]);
       end
       if (refill_entry[i]) begin
         refill_tokens_in = refill_tokens_in | queue_word[i][ST_TOKENS_LSB +: ACC_W];
@@ -618,7 +620,7 @@ module esch_prefetch
 
   assign fold_wide = {{(SUM_W - LEN_W - 1){fold_correction[LEN_W]}}, fold_correction};
   assign folded_tokens = saturate({{3{fold_tokens_in[ACC_W-1]}}, fold_tokens_in} + fold_wide);
-  assign folded_deficit = saturate({{3{fold_deficit_in[ACC_W-1]}}, fold_deficit_in} + (fold_deficit ? fold_wide : '0) + (fold_quantum ? {{(SUM_W - LEN_W - 1){1'b0}}, fold_quantum_in} : '0));
+  assign folded_deficit = saturate({{3{fold_deficit_in[ACC_W-1]}}, fold_deficit_in} + (fold_deficit ? fold_wide : '0));
   assign refilled_tokens = saturate({{3{refill_tokens_in[ACC_W-1]}}, refill_tokens_in} + {3'b000, refill_gain});
 
   // entry contents after this cycle
@@ -626,7 +628,6 @@ module esch_prefetch
   logic [QUEUE_DEPTH-1:0] queue_enqueue_hit;
   logic [QUEUE_DEPTH-1:0] queue_refill_hit;
   logic [QUEUE_DEPTH-1:0] queue_refill_take;
-  logic [QUEUE_DEPTH-1:0] queue_quantum_done;
   logic [63:0]            queue_next_word [QUEUE_DEPTH];
   logic [3:0]             queue_next_outstanding [QUEUE_DEPTH];
   logic                   queue_next_paused [QUEUE_DEPTH];
@@ -635,7 +636,6 @@ module esch_prefetch
     assign queue_answer_hit[i] = queue_valid[i] && queue_owner[i] && answer_valid && (answer_ecid == queue_ecid[i]);
     assign queue_enqueue_hit[i] = queue_valid[i] && queue_owner[i] && enqueue_valid && (enqueue_ecid == queue_ecid[i]);
     assign queue_refill_hit[i] = queue_valid[i] && queue_owner[i] && refill_valid && (refill_ecid == queue_ecid[i]) && (refill_from == queue_word[i][ST_STAMP_LSB +: STAMP_W]);
-    assign queue_quantum_done[i] = queue_quantum[i] || (fold_entry[i] && fold_quantum);
   end
 
   always_comb begin
@@ -652,7 +652,7 @@ module esch_prefetch
         queue_next_word[i][ST_STAMP_LSB +: STAMP_W] = refill_to;
       end
       if (queue_enqueue_hit[i]) begin
-        queue_next_word[i][ST_DEFICIT_LSB +: ACC_W] = queue_quantum_done[i] ? {{(ACC_W - LEN_W - 1){1'b0}}, quantum_of(queue_parameters[i])} : '0;
+        queue_next_word[i][ST_DEFICIT_LSB +: ACC_W] = {{(ACC_W - LEN_W - 1){1'b0}}, quantum_of(queue_parameters[i])};
         queue_next_word[i][ST_HEAD_LSB +: LEN_W] = enqueue_head;
         queue_next_word[i][ST_COUNT_LSB +: CNT_W] = enqueue_count;
       end else if (queue_answer_hit[i] && answer_sets) begin
@@ -702,7 +702,7 @@ module esch_prefetch
       end
     end
 
-    assign dead[i] = queue_valid[i] && queue_owner[i] && queue_quantum[i] && !fold_entry[i] && !refill_entry[i] && short_kept[i] && !touched && !copied;
+    assign dead[i] = queue_valid[i] && queue_owner[i] && !fold_entry[i] && !refill_entry[i] && short_kept[i] && !touched && !copied;
   end
 
   // the first dead entry goes, and one behind the head only while the head
@@ -743,7 +743,6 @@ module esch_prefetch
   // contents that move into the queue, with the forward applied; index
   // QUEUE_DEPTH is the word arriving from S3
   logic                  move_owner [QUEUE_DEPTH+1];
-  logic                  move_quantum [QUEUE_DEPTH+1];
   logic [ECID_W-1:0]     move_ecid [QUEUE_DEPTH+1];
   logic [63:0]           move_word [QUEUE_DEPTH+1];
   logic [3:0]            move_outstanding [QUEUE_DEPTH+1];
@@ -764,7 +763,6 @@ module esch_prefetch
         move_paused[i] = queue_next_paused[i];
         move_parameters[i] = refresh(queue_ecid[i], queue_parameters[i], parameter_write_valid, parameter_write_ecid, parameter_write_data);
         move_owner[i] = queue_owner[i];
-        move_quantum[i] = queue_quantum_done[i];
         move_word[i] = queue_next_word[i];
         move_outstanding[i] = queue_next_outstanding[i];
       end else begin
@@ -772,39 +770,28 @@ module esch_prefetch
         move_paused[i] = s3_next_paused;
         move_parameters[i] = refresh(s3_ecid, s3_parameters, parameter_write_valid, parameter_write_ecid, parameter_write_data);
         move_owner[i] = s3_owner;
-        move_quantum[i] = s3_owner;
         move_word[i] = s3_refilled_word;
         move_outstanding[i] = s3_next_outstanding;
       end
       if (move_forward[i]) begin
         move_owner[i] = 1'b1;
-        move_quantum[i] = 1'b0;
         move_word[i] = leave_word;
+        move_word[i][ST_DEFICIT_LSB +: ACC_W] = forward_deficit;
         move_outstanding[i] = leave_outstanding;
       end
     end
   end
 
   // the next fold: this cycle's answer first, then a forwarded word with the
-  // correction it carries, then the oldest word still without its quantum
+  // correction it carries
   logic [QUEUE_DEPTH:0]  answer_fold;
-  logic [QUEUE_DEPTH:0]  quantum_wanted;
   logic [QUEUE_DEPTH:0]  fold_choice;
   logic signed [LEN_W:0] fold_correction_next;
   logic                  fold_deficit_next;
 
   assign answer_fold = {s3_valid && s3_answer_hit, queue_answer_hit};
 
-  for (genvar i = 0; i <= QUEUE_DEPTH; i++) begin : g_wanted
-    if (i < QUEUE_DEPTH) begin : g_entry
-      assign quantum_wanted[i] = queue_valid[i] && (move_forward[i] || (queue_owner[i] && !queue_quantum_done[i]));
-    end else begin : g_stage
-      assign quantum_wanted[i] = s3_valid && move_forward[i];
-    end
-  end
-
   always_comb begin
-    logic found;
     fold_choice = '0;
     fold_correction_next = '0;
     fold_deficit_next = 1'b1;
@@ -816,14 +803,6 @@ module esch_prefetch
       fold_choice = move_forward;
       fold_correction_next = leave_pending;
       fold_deficit_next = leave_pending_deficit;
-    end else begin
-      found = 1'b0;
-      for (int i = 0; i <= QUEUE_DEPTH; i++) begin
-        if (quantum_wanted[i] && !found) begin
-          fold_choice[i] = 1'b1;
-          found = 1'b1;
-        end
-      end
     end
   end
 
@@ -878,7 +857,6 @@ module esch_prefetch
   always_ff @(posedge clk) begin
     fold_correction <= fold_correction_next;
     fold_deficit <= fold_deficit_next;
-    fold_quantum <= (|answer_fold) ? (|(answer_fold & {1'b0, ~queue_quantum_done})) : 1'b1;
     refill_gain <= refill_amount;
   end
 
@@ -904,7 +882,6 @@ module esch_prefetch
     always_ff @(posedge clk) begin
       if (from_queue) begin
         queue_owner[i] <= move_owner[source];
-        queue_quantum[i] <= move_quantum[source];
         queue_ecid[i] <= move_ecid[source];
         queue_word[i] <= move_word[source];
         queue_outstanding[i] <= move_outstanding[source];
@@ -912,7 +889,6 @@ module esch_prefetch
         queue_parameters[i] <= move_parameters[source];
       end else begin
         queue_owner[i] <= move_owner[QUEUE_DEPTH];
-        queue_quantum[i] <= move_quantum[QUEUE_DEPTH];
         queue_ecid[i] <= move_ecid[QUEUE_DEPTH];
         queue_word[i] <= move_word[QUEUE_DEPTH];
         queue_outstanding[i] <= move_outstanding[QUEUE_DEPTH];
@@ -922,9 +898,8 @@ module esch_prefetch
     end
   end
 
-  // a forwarded word gets its quantum in the queue before it may be taken,
-  // and a word waits while its refill is added
-  assign next_valid = queue_valid[0] && (!queue_owner[0] || queue_quantum[0]) && !refill_entry[0];
+  // a word waits while its refill is added
+  assign next_valid = queue_valid[0] && !refill_entry[0];
   assign next_owner = queue_owner[0];
   assign next_ecid = queue_ecid[0];
   assign next_word = queue_word[0];

@@ -334,15 +334,11 @@ module esch_slice
   assign aux_conflict = (aux_bank && prefetch_needs_bank && (candidate_ecid[3:0] == aux_ecid[3:0])) || (prefetch_needs_parameters && ((candidate_ecid[1:0] ^ candidate_ecid[5:4] ^ candidate_ecid[9:8]) == (aux_ecid[1:0] ^ aux_ecid[5:4] ^ aux_ecid[9:8])));
   assign state_grant = reserved && config_state && !(restamp_takes && (config_ecid[3:0] == restamp_read_ecid[3:0]));
 
-  // The pop is blocked without looking at the write-back queue's lookup,
-  // because that comes late. An overdue visit was chosen in the cycle before,
-  // so the hold compares registers with the head, and it spares a follower,
-  // which reads no macro, so that a lone E-CID keeps every cycle and an
-  // overdue visit is never refused.
-  logic aux_collision;
-
-  assign aux_collision = (aux_bank && (candidate_ecid[3:0] == aux_ecid[3:0])) || ((candidate_ecid[1:0] ^ candidate_ecid[5:4] ^ candidate_ecid[9:8]) == (aux_ecid[1:0] ^ aux_ecid[5:4] ^ aux_ecid[9:8]));
-  assign pop_blocked = (((reserved && config_parameters_now) || (restamp_takes && prefetch_needs_parameters)) && aux_collision) || state_grant;
+  // An overdue visit was chosen in the cycle before, so the hold compares
+  // registers with the head. It holds only a candidate that reads the taken
+  // memory, and spares a follower and a word from the write-back queue, so
+  // that short turns keep every cycle and an overdue visit is never refused.
+  assign pop_blocked = (((reserved && config_parameters_now) || restamp_takes) && aux_conflict) || (state_grant && prefetch_needs_bank);
   // a state read of the configuration takes the read port of its bank, so the
   // background pass must not read the same bank in that cycle
   logic state_collision;
@@ -418,6 +414,7 @@ module esch_slice
   logic                  decision_enqueue_held;
   logic                  leave;
   logic [63:0]           leave_word;
+  logic [ACC_W-1:0]      forward_deficit;
   logic signed [LEN_W:0] leave_pending;
   logic                  leave_pending_deficit;
   logic [3:0]            leave_outstanding;
@@ -478,6 +475,7 @@ module esch_slice
     .enqueue_held        (decision_enqueue_held),
     .leave               (leave),
     .leave_word          (leave_word),
+    .forward_deficit     (forward_deficit),
     .leave_pending       (leave_pending),
     .leave_pending_deficit(leave_pending_deficit),
     .leave_outstanding   (leave_outstanding),
@@ -531,6 +529,8 @@ module esch_slice
   logic signed [LEN_W:0] writeback_pending;
   logic                  writeback_pending_deficit;
   logic [3:0]            writeback_outstanding;
+  logic                  writeback_parameters_hit;
+  logic [31:0]           writeback_parameters;
   logic                  writeback_take;
 
   esch_prefetch u_prefetch (
@@ -578,6 +578,7 @@ module esch_slice
     .current_parameters       (current_parameters),
     .leave                    (leave),
     .leave_word               (leave_word),
+    .forward_deficit          (forward_deficit),
     .leave_pending            (leave_pending),
     .leave_pending_deficit    (leave_pending_deficit),
     .leave_outstanding        (leave_outstanding),
@@ -587,6 +588,8 @@ module esch_slice
     .writeback_pending        (writeback_pending),
     .writeback_pending_deficit(writeback_pending_deficit),
     .writeback_outstanding    (writeback_outstanding),
+    .writeback_parameters_hit (writeback_parameters_hit),
+    .writeback_parameters     (writeback_parameters),
     .writeback_take           (writeback_take),
     .next_valid               (next_valid),
     .next_owner               (next_owner),
@@ -666,6 +669,9 @@ module esch_slice
     .refill_from           (refill_from),
     .refill_to             (refill_to),
     .refill_amount         (refill_amount),
+    .parameter_write_valid (parameter_write_valid),
+    .parameter_write_ecid  (parameter_write_ecid),
+    .parameter_write_data  (parameter_write_data),
     .enqueue_valid         (enqueue_valid),
     .enqueue_ecid          (enqueue_ecid),
     .enqueue_head          (enqueue_head),
@@ -678,6 +684,8 @@ module esch_slice
     .lookup_pending        (writeback_pending),
     .lookup_pending_deficit(writeback_pending_deficit),
     .lookup_outstanding    (writeback_outstanding),
+    .lookup_parameters_hit (writeback_parameters_hit),
+    .lookup_parameters     (writeback_parameters),
     .retime_valid          (writeback_retime_valid),
     .retime_ecid           (writeback_retime_ecid),
     .retime_stamp          (writeback_retime_stamp),

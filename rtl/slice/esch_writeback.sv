@@ -33,6 +33,9 @@ module esch_writeback
   input  logic [STAMP_W-1:0]     refill_from,
   input  logic [STAMP_W-1:0]     refill_to,
   input  logic [ACC_W-1:0]       refill_amount,
+  input  logic                   parameter_write_valid,
+  input  logic [ECID_W-1:0]      parameter_write_ecid,
+  input  logic [31:0]            parameter_write_data,
   input  logic                   enqueue_valid,
   input  logic [ECID_W-1:0]      enqueue_ecid,
   input  logic [LEN_W-1:0]       enqueue_head,
@@ -46,6 +49,8 @@ module esch_writeback
   output logic signed [LEN_W:0]  lookup_pending,
   output logic                   lookup_pending_deficit,
   output logic [3:0]             lookup_outstanding,
+  output logic                   lookup_parameters_hit,
+  output logic [31:0]            lookup_parameters,
 
   output logic                   retime_valid,
   output logic [ECID_W-1:0]      retime_ecid,
@@ -80,12 +85,23 @@ module esch_writeback
     end
   endfunction
 
-  // entries keep the rate and the burst, which the retiming alone uses
-  logic [DEPTH-1:0]        entry_valid;
-  logic [ECID_W-1:0]       entry_ecid [DEPTH];
-  logic [63:0]             entry_word [DEPTH];
-  logic [3:0]              entry_outstanding [DEPTH];
-  logic [31:PRM_BURST_LSB] entry_parameters [DEPTH];
+  // parameter writes reach the entries, which hand their parameters to the
+  // prefetch with the word
+  function automatic logic [31:0] refresh(
+    input logic [ECID_W-1:0] ecid,
+    input logic [31:0]       parameters,
+    input logic              change_valid,
+    input logic [ECID_W-1:0] change_ecid,
+    input logic [31:0]       change_data
+  );
+    return (change_valid && (change_ecid == ecid)) ? change_data : parameters;
+  endfunction
+
+  logic [DEPTH-1:0]  entry_valid;
+  logic [ECID_W-1:0] entry_ecid [DEPTH];
+  logic [63:0]       entry_word [DEPTH];
+  logic [3:0]        entry_outstanding [DEPTH];
+  logic [31:0]       entry_parameters [DEPTH];
 
   logic [DEPTH-1:0] answer_hit;
   logic [DEPTH-1:0] enqueue_hit;
@@ -361,6 +377,7 @@ module esch_writeback
   // write register while the bank still holds the older one
   // the taken word keeps its old stamp, because a refill taken in the same
   // cycle leaves with the entry, and the prefetch refills the word itself
+  // only an entry has parameters to give
   logic register_match;
 
   assign register_match = held && (write_ecid == lookup_ecid);
@@ -372,8 +389,10 @@ module esch_writeback
     lookup_pending = '0;
     lookup_pending_deficit = register_match;
     lookup_outstanding = '0;
+    lookup_parameters = '0;
     for (int i = 0; i < DEPTH; i++) begin
       if (lookup_match[i]) begin
+        lookup_parameters = lookup_parameters | entry_parameters[i];
         lookup_source = update_word[i];
         lookup_source[ST_STAMP_LSB +: STAMP_W] = entry_word[i][ST_STAMP_LSB +: STAMP_W];
         lookup_word = lookup_word | lookup_source;
@@ -385,6 +404,7 @@ module esch_writeback
   end
 
   assign lookup_hit = (|lookup_match) || register_match;
+  assign lookup_parameters_hit = |lookup_match;
 
   // words that wait long for their answers are offered to the refill of the
   // current register before their 11-bit stamps wrap
@@ -412,7 +432,7 @@ module esch_writeback
         retime_ecid = entry_ecid[i];
         retime_stamp = entry_word[i][ST_STAMP_LSB +: STAMP_W];
         retime_tokens = entry_word[i][ST_TOKENS_LSB +: ACC_W];
-        retime_parameters = {entry_parameters[i], {PRM_BURST_LSB{1'b0}}};
+        retime_parameters = entry_parameters[i];
       end
     end
   end
@@ -426,7 +446,7 @@ module esch_writeback
     logic [ECID_W-1:0] ecid;
     logic [63:0]       word;
     logic [3:0]        outstanding;
-    logic [31:PRM_BURST_LSB] parameters;
+    logic [31:0]       parameters;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -443,15 +463,16 @@ module esch_writeback
         ecid <= push_ecid;
         word <= push_word;
         outstanding <= push_outstanding;
-        parameters <= push_parameters[31:PRM_BURST_LSB];
+        parameters <= refresh(push_ecid, push_parameters, parameter_write_valid, parameter_write_ecid, parameter_write_data);
       end else if (drop_here[i]) begin
         ecid <= drop_ecid;
         word <= drop_word;
         outstanding <= drop_outstanding;
-        parameters <= drop_parameters[31:PRM_BURST_LSB];
+        parameters <= refresh(drop_ecid, drop_parameters, parameter_write_valid, parameter_write_ecid, parameter_write_data);
       end else begin
         word <= update_word[i];
         outstanding <= update_outstanding[i];
+        parameters <= refresh(ecid, parameters, parameter_write_valid, parameter_write_ecid, parameter_write_data);
       end
     end
 
