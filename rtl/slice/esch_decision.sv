@@ -470,6 +470,8 @@ module esch_decision
   // the result is offered for a few cycles to whichever copy holds the word,
   // and a copy takes it only while it still carries the stamp the refill
   // started from, so that it is counted once
+  // a launch need not wait for the offer to lapse, so that even a short turn
+  // meets one, and its result replaces the offer
   logic [19:0]        earned;
   logic [1:0]         refill_stage;
   logic [ECID_W-1:0]  refill_source_ecid;
@@ -478,6 +480,7 @@ module esch_decision
   logic [ACC_W+1:0]   refill_headroom;
   logic [2:0]         refill_age;
   logic               refill_idle;
+  logic               refill_current;
   logic               refill_launch;
   logic [ECID_W-1:0]  source_ecid;
   logic [STAMP_W-1:0] source_stamp;
@@ -487,8 +490,8 @@ module esch_decision
   logic [ACC_W:0]     burst_cap;
   logic [ACC_W:0]     refill_result;
 
-  assign refill_idle = (refill_stage == 2'd0) && !refill_valid;
-  assign refill_launch = refill_idle && (retime_valid || (current_valid && (current_stamp != now)));
+  assign refill_idle = refill_stage == 2'd0;
+  assign refill_launch = refill_idle && (retime_valid || (current_valid && (current_stamp != now) && !refill_current));
   assign source_ecid = retime_valid ? retime_ecid : current_ecid;
   assign source_stamp = retime_valid ? retime_stamp : current_stamp;
   assign source_tokens = retime_valid ? retime_tokens : current_tokens;
@@ -559,7 +562,6 @@ module esch_decision
     end
   end
 
-  logic refill_current;
   logic refill_next;
 
   assign refill_current = refill_valid && current_valid && (refill_ecid == current_ecid) && (refill_from == current_stamp);

@@ -587,7 +587,8 @@ module esch_prefetch
 
   // queue entries change only by field writes, except through one fold adder,
   // which applies an answer's correction or a forwarded word's, and one refill
-  // adder, each serving a single entry per cycle
+  // adder, each serving a single entry per cycle. A refill that meets a fold
+  // in its entry is added by the fold adder.
   logic [QUEUE_DEPTH-1:0] fold_entry;
   logic signed [LEN_W:0]  fold_correction;
   logic                   fold_deficit;
@@ -597,6 +598,9 @@ module esch_prefetch
   logic [ACC_W-1:0] fold_tokens_in;
   logic [ACC_W-1:0] fold_deficit_in;
   logic [ACC_W-1:0] refill_tokens_in;
+  logic             refill_folded;
+
+  assign refill_folded = |(fold_entry & refill_entry);
 
   always_comb begin
     fold_tokens_in = '0;
@@ -619,7 +623,7 @@ module esch_prefetch
   logic [ACC_W-1:0] refilled_tokens;
 
   assign fold_wide = {{(SUM_W - LEN_W - 1){fold_correction[LEN_W]}}, fold_correction};
-  assign folded_tokens = saturate({{3{fold_tokens_in[ACC_W-1]}}, fold_tokens_in} + fold_wide);
+  assign folded_tokens = saturate({{3{fold_tokens_in[ACC_W-1]}}, fold_tokens_in} + fold_wide + (refill_folded ? {3'b000, refill_gain} : '0));
   assign folded_deficit = saturate({{3{fold_deficit_in[ACC_W-1]}}, fold_deficit_in} + (fold_deficit ? fold_wide : '0));
   assign refilled_tokens = saturate({{3{refill_tokens_in[ACC_W-1]}}, refill_tokens_in} + {3'b000, refill_gain});
 
@@ -627,7 +631,6 @@ module esch_prefetch
   logic [QUEUE_DEPTH-1:0] queue_answer_hit;
   logic [QUEUE_DEPTH-1:0] queue_enqueue_hit;
   logic [QUEUE_DEPTH-1:0] queue_refill_hit;
-  logic [QUEUE_DEPTH-1:0] queue_refill_take;
   logic [63:0]            queue_next_word [QUEUE_DEPTH];
   logic [3:0]             queue_next_outstanding [QUEUE_DEPTH];
   logic                   queue_next_paused [QUEUE_DEPTH];
@@ -645,10 +648,10 @@ module esch_prefetch
         queue_next_word[i][ST_TOKENS_LSB +: ACC_W] = folded_tokens;
         queue_next_word[i][ST_DEFICIT_LSB +: ACC_W] = folded_deficit;
       end
-      if (refill_entry[i]) begin
+      if (refill_entry[i] && !fold_entry[i]) begin
         queue_next_word[i][ST_TOKENS_LSB +: ACC_W] = refilled_tokens;
       end
-      if (queue_refill_take[i]) begin
+      if (queue_refill_hit[i]) begin
         queue_next_word[i][ST_STAMP_LSB +: STAMP_W] = refill_to;
       end
       if (queue_enqueue_hit[i]) begin
@@ -806,9 +809,6 @@ module esch_prefetch
     end
   end
 
-  // a refill goes to an entry that the next fold leaves alone
-  assign queue_refill_take = queue_refill_hit & ~fold_choice[QUEUE_DEPTH-1:0];
-
   // queue shift: entry i takes entry i + 1 when the head is consumed or an
   // entry at or below it is dropped, S3 fills the tail
   logic                   removed;
@@ -831,10 +831,10 @@ module esch_prefetch
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (shift[i]) begin
         fold_entry_next[i] = (i + 1 < QUEUE_DEPTH) ? fold_choice[i+1] : 1'b0;
-        refill_entry_next[i] = (i + 1 < QUEUE_DEPTH) ? queue_refill_take[i+1] : 1'b0;
+        refill_entry_next[i] = (i + 1 < QUEUE_DEPTH) ? queue_refill_hit[i+1] : 1'b0;
       end else begin
         fold_entry_next[i] = fold_choice[i];
-        refill_entry_next[i] = queue_refill_take[i];
+        refill_entry_next[i] = queue_refill_hit[i];
       end
       if (tail == COUNT_W'(i)) begin
         fold_entry_next[i] = fold_entry_next[i] || fold_choice[QUEUE_DEPTH];
