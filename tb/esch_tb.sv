@@ -3429,6 +3429,131 @@ module esch_tb;
     print_figure("wakeup_delay_cycles", wake_high);
   endtask
 
+  // lowered burst
+
+  // Up to two commands decided before a window opens sit in the command
+  // buffer, already charged, and reach the port inside it.
+  localparam int BUFFERED_BYTES = 128;
+  localparam int LOWERED_SETTLE = 400;
+  localparam int LOWERED_WINDOW = 6000;
+  localparam int SLOW_RATE = 128;
+
+  function automatic cfg_request send_params(int l, int e, int rate, int burst, int quantum);
+    cfg_request r;
+    r = cfg.request(OP_WRITE, l, TABLE_PARAMS, e, 1, param_word(rate, burst, quantum));
+    send_cfg(r);
+    return r;
+  endfunction
+
+  task automatic wait_answered(cfg_request r, int limit, output int answer_cycle);
+    int start;
+    start = cycle;
+    while (!r.answered) begin
+      if (cycle > start + limit) begin
+        fail($sformatf("parameter write of link %0d E-CID %0d not answered in %0d cycles", r.target,
+                       r.ecid, limit));
+      end
+      cycles(1);
+    end
+    answer_cycle = cycle;
+  endtask
+
+  // bytes charged at 64 bytes a frame, and the most that the burst and the
+  // earnings between two times allow
+  function automatic void lowered_check(int l, int e, longint sent_from, longint sent_to,
+                                        longint ticks_from, longint ticks_to, int from_answer);
+    longint charged;
+    longint earned;
+    longint allowed;
+    charged = (sent_to - sent_from) * 64;
+    earned = refill_bytes(SLOW_RATE, ticks_from - SYNC_TICKS - DECISION_TICKS, ticks_to + SYNC_TICKS);
+    allowed = BURST_UNIT + earned + BUFFERED_BYTES;
+    $display("link %0d: E-CID %0d charged %0d bytes in %0d ticks from %0d cycles after the write of burst 1 at rate field %0d, allowed %0d",
+             l, e, charged, ticks_to - ticks_from, from_answer, SLOW_RATE, allowed);
+    if (charged > allowed) begin
+      fail($sformatf("link %0d: E-CID %0d charged %0d bytes in the %0d cycles from %0d cycles after the answer of its write of burst 1 at rate field %0d, where the 512-byte burst, %0d bytes of earnings and %0d bytes of buffered commands allow %0d",
+                     l, e, charged, LOWERED_WINDOW, from_answer, SLOW_RATE, earned, BUFFERED_BYTES,
+                     allowed));
+    end
+  endfunction
+
+  function automatic void blocked_check(int l, int e, longint sent_from, longint sent_to,
+                                        int from_answer);
+    $display("link %0d: E-CID %0d had %0d commands from %0d cycles after the write of burst 0", l, e,
+             sent_to - sent_from, from_answer);
+    if (sent_to != sent_from) begin
+      fail($sformatf("link %0d: E-CID %0d had %0d commands in the %0d cycles from %0d cycles after the answer of its write of burst 0, which blocks it from its next turn",
+                     l, e, sent_to - sent_from, LOWERED_WINDOW, from_answer));
+    end
+  endfunction
+
+  // Buckets filled to 130,560 bytes meet a write that lowers the burst to 0
+  // or to 512 bytes at 1 byte a tick: on links 1 and 2 while the E-CID is
+  // backlogged, on links 0 and 3 while it is idle, before its next frames.
+  task automatic run_lowered_burst();
+    int x [LINKS];
+    cfg_request writes [LINKS];
+    int answered [LINKS];
+    longint sent_from [LINKS];
+    longint ticks_from [LINKS];
+    longint filled_from;
+    watchdog_cycles = 40000;
+    bring_up();
+    for (int l = 0; l < LINKS; l++) begin
+      x[l] = pick_ecid(l, 0, ECIDS - 1);
+      setup_link_params(l, x[l], 16'hFFFF, 255, 0);
+    end
+    clean_reset();
+
+    // full buckets at 512 bytes a tick
+    filled_from = eff_ticks;
+    while (eff_ticks < filled_from + BURST_LIMIT / 512 + 64) begin
+      cycles(16);
+    end
+
+    // backlogged
+    for (int l = 1; l <= 2; l++) begin
+      traffic(l, x[l], PROFILE_DEEP, 8, MIX_FIXED, 64, 64);
+    end
+    cycles(300);
+    writes[1] = send_params(1, x[1], SLOW_RATE, 1, 0);
+    writes[2] = send_params(2, x[2], 16'hFFFF, 0, 0);
+    wait_answered(writes[1], 2000, answered[1]);
+    wait_answered(writes[2], 2000, answered[2]);
+    while (cycle < answered[2] + HEAD_STALE) begin
+      cycles(1);
+    end
+    sent_from[2] = slices[2].sent[x[2]];
+    while (cycle < answered[1] + LOWERED_SETTLE) begin
+      cycles(1);
+    end
+    sent_from[1] = slices[1].sent[x[1]];
+    ticks_from[1] = eff_ticks;
+    cycles(LOWERED_WINDOW);
+    blocked_check(2, x[2], sent_from[2], slices[2].sent[x[2]], HEAD_STALE);
+    lowered_check(1, x[1], sent_from[1], slices[1].sent[x[1]], ticks_from[1], eff_ticks,
+                  LOWERED_SETTLE);
+    cycles(1);
+
+    // idle
+    writes[0] = send_params(0, x[0], 16'hFFFF, 0, 0);
+    writes[3] = send_params(3, x[3], SLOW_RATE, 1, 0);
+    wait_answered(writes[0], 2000, answered[0]);
+    wait_answered(writes[3], 2000, answered[3]);
+    cycles(100);
+    for (int l = 0; l < LINKS; l += 3) begin
+      sent_from[l] = slices[l].sent[x[l]];
+      ticks_from[l] = eff_ticks;
+      traffic(l, x[l], PROFILE_DEEP, 8, MIX_FIXED, 64, 64);
+    end
+    cycles(LOWERED_WINDOW);
+    blocked_check(0, x[0], sent_from[0], slices[0].sent[x[0]], cycle - LOWERED_WINDOW - answered[0]);
+    lowered_check(3, x[3], sent_from[3], slices[3].sent[x[3]], ticks_from[3], eff_ticks,
+                  cycle - LOWERED_WINDOW - answered[3]);
+    drain(20000);
+    read_quiet_states(8);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -3443,6 +3568,7 @@ module esch_tb;
       "config": run_config();
       "core_reset": run_core_reset();
       "token_wakeup": run_token_wakeup();
+      "lowered_burst": run_lowered_burst();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
