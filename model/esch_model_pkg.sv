@@ -64,6 +64,9 @@ package esch_model_pkg;
   // pass-through latency and the release synchronizer add to the reset windows
   localparam int RELEASE_SYNC = 8;
 
+  // the plan's decision rate, 1.5 times the minimum-frame rate at 900 MHz
+  localparam real REQUIRED_RATE = 0.99;
+
   // configuration codes
   localparam int OP_WRITE = 8'h01;
   localparam int OP_READ = 8'h02;

@@ -3554,6 +3554,59 @@ module esch_tb;
     read_quiet_states(8);
   endtask
 
+  // short turns
+
+  // Two E-CIDs of one frame a turn on links 0 (answers after 1 cycle), two
+  // frames a turn on links 1 (1 cycle) and 3 (5 cycles), and eight E-CIDs at
+  // random on link 2, all backlogged with 64-byte frames.
+  localparam int SHORT_TURNS_WINDOW = 10000;
+
+  task automatic run_short_turns();
+    int pair [2];
+    int quanta [LINKS];
+    int latency [LINKS];
+    int e;
+    real lowest;
+    real rates [LINKS];
+    watchdog_cycles = 30000;
+    bring_up();
+    pair = '{376, 475};
+    quanta = '{0, 1, 0, 1};
+    latency = '{1, 1, 1, ANSWER_LATENCY};
+    for (int l = 0; l < LINKS; l++) begin
+      if (l == 2) begin
+        for (int k = 0; k < 8; k++) begin
+          setup_link_params(l, pick_ecid(l, 0, ECIDS - 1), 16'hFFFF, 255, quanta[l]);
+        end
+      end else begin
+        foreach (pair[k]) begin
+          setup_link_params(l, pair[k], 16'hFFFF, 255, quanta[l]);
+        end
+      end
+    end
+    wait_cfg(4000);
+    for (int l = 0; l < LINKS; l++) begin
+      qms[l].latency_low = latency[l];
+      qms[l].latency_high = latency[l];
+      foreach (watch_list[l][k]) begin
+        traffic(l, watch_list[l][k], PROFILE_DEEP, 10, MIX_FIXED, 64, 64);
+      end
+    end
+    cycles(400);
+    measure(SHORT_TURNS_WINDOW, lowest, rates);
+    $display("commands per cycle with short turns by link: %0.3f %0.3f %0.3f %0.3f", rates[0],
+             rates[1], rates[2], rates[3]);
+    print_figure("short_turns_commands_per_cycle", lowest);
+    for (int l = 0; l < LINKS; l++) begin
+      if (rates[l] < REQUIRED_RATE) begin
+        fail($sformatf("link %0d: %0d backlogged E-CIDs of quantum field %0d at an answer latency of %0d made %0.3f commands per cycle over %0d cycles, below %0.2f",
+                       l, watch_list[l].size(), quanta[l], latency[l], rates[l],
+                       SHORT_TURNS_WINDOW, REQUIRED_RATE));
+      end
+    end
+    drain(8000);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -3569,6 +3622,7 @@ module esch_tb;
       "core_reset": run_core_reset();
       "token_wakeup": run_token_wakeup();
       "lowered_burst": run_lowered_burst();
+      "short_turns": run_short_turns();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
