@@ -3607,6 +3607,88 @@ module esch_tb;
     drain(8000);
   endtask
 
+  // raised burst
+
+  // E-CIDs of link 0 wait at their burst of 512 bytes, earning 8 bytes a
+  // tick, and each gets two frames while a write raises its burst to 255
+  // with the rate unchanged. The write's last word is swept from 30 cycles
+  // before the enqueue to 30 after it, so that in one trial the write meets
+  // the prefetch of the E-CID's word.
+  localparam int RAISED_RATE = 16'h0400;
+  localparam int RAISED_SWEEP = 30;
+  localparam int RAISED_SPACING = 100;
+
+  task automatic run_raised_burst();
+    int trial [$];
+    int offset [$];
+    cfg_request writes [$];
+    cfg_request reads [$];
+    int e;
+    int gap;
+    int over;
+    longint reset_ticks;
+    longint earned;
+    longint allowed;
+    state_t state;
+    watchdog_cycles = 30000;
+    bring_up();
+    for (int k = 0; k <= 2 * RAISED_SWEEP; k++) begin
+      e = pick_ecid(0, 0, ECIDS - 1);
+      trial.push_back(e);
+      setup_link_params(0, e, RAISED_RATE, 1, 0);
+    end
+    wait_cfg(8000);
+    reset_ticks = eff_ticks;
+    clean_reset();
+
+    // every bucket at its burst
+    while (eff_ticks < reset_ticks + 4 * BURST_UNIT * 128 / RAISED_RATE) begin
+      cycles(16);
+    end
+
+    // one trial for each offset of the write from the enqueue
+    foreach (trial[k]) begin
+      e = trial[k];
+      gap = k - RAISED_SWEEP;
+      if (gap >= 0) begin
+        qms[0].add_frames(e, 2);
+        cycles(gap);
+        writes.push_back(send_params(0, e, RAISED_RATE, 255, 0));
+      end else begin
+        writes.push_back(send_params(0, e, RAISED_RATE, 255, 0));
+        cycles(-gap);
+        qms[0].add_frames(e, 2);
+      end
+      cycles(RAISED_SPACING);
+      offset.push_back(writes[k].sent_cycle - slices[0].enq_cycle[e]);
+    end
+    wait_cfg(4000);
+    cycles(QUIET_CYCLES + 8);
+
+    // tokens at rest against the earnings less the charges since the reset
+    foreach (trial[k]) begin
+      reads.push_back(capture_state(0, trial[k]));
+    end
+    wait_cfg(8000);
+    over = 0;
+    foreach (trial[k]) begin
+      e = trial[k];
+      state = state_decode(reads[k].answer_data);
+      earned = refill_bytes(RAISED_RATE, reset_ticks - SYNC_TICKS, ticks + SYNC_TICKS);
+      allowed = earned - 64 * slices[0].sent[e];
+      if (!reads[k].answered) begin
+        fail($sformatf("link 0: state read of E-CID %0d not answered", e));
+      end else if (state.tokens > allowed) begin
+        over++;
+        fail($sformatf("link 0: E-CID %0d reads %0d tokens at rest, where its earnings less its charges since the core reset are at most %0d; its burst was raised from 512 to %0d bytes by a write whose last word came %0d cycles after its enqueue",
+                       e, state.tokens, allowed, BURST_LIMIT, offset[k]));
+      end
+    end
+    $display("raised burst: writes from %0d to %0d cycles after the enqueue, %0d of %0d E-CIDs above their earnings",
+             offset[0], offset[$], over, trial.size());
+    drain(8000);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -3623,6 +3705,7 @@ module esch_tb;
       "token_wakeup": run_token_wakeup();
       "lowered_burst": run_lowered_burst();
       "short_turns": run_short_turns();
+      "raised_burst": run_raised_burst();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
