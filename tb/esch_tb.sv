@@ -3689,6 +3689,116 @@ module esch_tb;
     drain(8000);
   endtask
 
+  // alternating turns
+
+  // Two E-CIDs on each link with quantum fields 8 and 4, backlogged ten frames
+  // deep with 64-byte frames and answers after 1 to 5 cycles, from empty
+  // buckets. Each uses under half its rate. Whether the turns of a pair lock
+  // to the refill of the current register depends on their start, so each
+  // round takes new pairs.
+  localparam int ALTERNATING_ROUNDS = 8;
+  localparam int ALTERNATING_WINDOW = 5000;
+  localparam int ALTERNATING_READS = 200;
+
+  longint alternating_ticks = 0;
+  longint alternating_sent [LINKS][2];
+  int alternating_low = 0;
+  int alternating_checked = 0;
+
+  // A word refilled during the traffic holds more than a frame while the
+  // E-CID has used under half of its earnings, because the current register
+  // refills it at every tick and a turn spends less than it earns meanwhile.
+  // Words older than the traffic, which the bank may still hold, are left out.
+  function automatic void alternating_check(int l, int e, int k, cfg_request r);
+    state_t state;
+    longint refilled_at;
+    longint earned;
+    longint used;
+    state = state_decode(r.answer_data);
+    refilled_at = ticks - ((ticks + offset_high - state.stamp) & (STAMP_MOD - 1));
+    earned = refill_bytes(16'hFFFF, alternating_ticks, ticks);
+    used = 64 * (slices[l].sent[e] - alternating_sent[l][k]);
+    alternating_checked++;
+    if (r.answered && state.tokens < 64 && refilled_at > alternating_ticks + 64
+        && 2 * used < earned) begin
+      alternating_low++;
+      if (alternating_low == 1) begin
+        fail($sformatf("link %0d: E-CID %0d reads %0d tokens at stamp %0d, %0d ticks after its traffic began, though it has used only %0d of the %0d bytes that it earned",
+                       l, e, state.tokens, state.stamp, refilled_at - alternating_ticks, used,
+                       earned));
+      end
+    end
+  endfunction
+
+  task automatic alternating_background(int pair [LINKS][2]);
+    cfg_request reads [LINKS][2];
+    while (background_on) begin
+      cycles(ALTERNATING_READS);
+      read_time();
+      for (int l = 0; l < LINKS; l++) begin
+        foreach (pair[l][k]) begin
+          reads[l][k] = capture_state(l, pair[l][k]);
+        end
+      end
+      wait_cfg(2000);
+      if (now_known) begin
+        for (int l = 0; l < LINKS; l++) begin
+          foreach (pair[l][k]) begin
+            alternating_check(l, pair[l][k], k, reads[l][k]);
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic run_alternating_turns();
+    int pair [LINKS][2];
+    real lowest;
+    real overall;
+    real rates [LINKS];
+    watchdog_cycles = 80000;
+    bring_up();
+    overall = 1.0;
+    for (int round = 0; round < ALTERNATING_ROUNDS; round++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        pair[l][0] = pick_ecid(l, 0, ECIDS - 1);
+        setup_link_params(l, pair[l][0], 16'hFFFF, 255, 8);
+        pair[l][1] = pick_ecid(l, 0, ECIDS - 1);
+        setup_link_params(l, pair[l][1], 16'hFFFF, 255, 4);
+      end
+      wait_cfg(2000);
+      cycles(64);
+      alternating_ticks = eff_ticks;
+      for (int l = 0; l < LINKS; l++) begin
+        foreach (pair[l][k]) begin
+          alternating_sent[l][k] = slices[l].sent[pair[l][k]];
+          traffic(l, pair[l][k], PROFILE_DEEP, 10, MIX_FIXED, 64, 64);
+        end
+      end
+      background_on = 1'b1;
+      fork
+        alternating_background(pair);
+      join_none
+      cycles(400);
+      measure(ALTERNATING_WINDOW, lowest, rates);
+      background_on = 1'b0;
+      wait_cfg(4000);
+      $display("commands per cycle with alternating turns by link, round %0d: %0.3f %0.3f %0.3f %0.3f",
+               round, rates[0], rates[1], rates[2], rates[3]);
+      overall = lowest < overall ? lowest : overall;
+      for (int l = 0; l < LINKS; l++) begin
+        if (rates[l] < REQUIRED_RATE) begin
+          fail($sformatf("link %0d: E-CIDs %0d and %0d of quantum fields 8 and 4 made %0.3f commands per cycle over %0d cycles, below %0.2f",
+                         l, pair[l][0], pair[l][1], rates[l], ALTERNATING_WINDOW, REQUIRED_RATE));
+        end
+      end
+      drain(8000);
+    end
+    print_figure("alternating_commands_per_cycle", overall);
+    $display("alternating turns: %0d of %0d state reads below one frame", alternating_low,
+             alternating_checked);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -3706,6 +3816,7 @@ module esch_tb;
       "lowered_burst": run_lowered_burst();
       "short_turns": run_short_turns();
       "raised_burst": run_raised_burst();
+      "alternating_turns": run_alternating_turns();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
