@@ -889,7 +889,8 @@ package esch_model_pkg;
     endfunction
 
     // a parameter write is queued. Until its answer the design may use either
-    // word, so the bound takes the larger rate and burst of the two.
+    // word, so the bound takes the larger rate and burst of the two. A raised
+    // burst gives no tokens of its own, only room for later earnings.
     function void params_begin(int e, logic [31:0] word, longint now_ticks);
       refill(e, now_ticks + 1);
       if (params_known[e] && word != params[e]) begin
@@ -908,9 +909,6 @@ package esch_model_pkg;
       params_cycle[e] = cycle;
       params_pending[e]++;
       params_settling[e] = 1'b0;
-      if (bound[e] < longint'(param_burst(word)) * 128) begin
-        bound[e] = longint'(param_burst(word)) * 128;
-      end
     endfunction
 
     // the written word takes effect no later than the E-CID's next turn, so
@@ -1081,10 +1079,14 @@ package esch_model_pkg;
 
     // a lower bound on the tokens: the upper bound less the refill that a
     // decision may not have seen, the unseen losses, and the charges still
-    // outstanding, which a burst cap may have met before the refill
+    // outstanding, which a burst cap may have met before the refill. A refill
+    // brings tokens above the burst down to it, so the bound counts up to the
+    // burst only.
     function longint tokens_low(int e);
       longint sum;
-      sum = (bound[e] - slack(e)) / 128 + unseen_losses(e, cycle);
+      longint cap;
+      cap = longint'(param_burst(params[e]) < bound_burst[e] ? param_burst(params[e]) : bound_burst[e]) * 128;
+      sum = ((bound[e] < cap ? bound[e] : cap) - slack(e)) / 128 + unseen_losses(e, cycle);
       foreach (commands[k]) begin
         if (commands[k].ecid == e) begin
           sum -= commands[k].charge;

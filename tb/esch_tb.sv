@@ -1290,7 +1290,7 @@ module esch_tb;
 
   // idle E-CIDs, never enqueued, whose tokens follow the refill rule exactly
   // between two state reads: the earnings over the two stamps, capped at the
-  // burst. Tokens above the burst from older parameters may stay or drop to it.
+  // burst. Tokens above the burst from older parameters drop to it.
   int idle_ids [LINKS][$];
   cfg_request idle_reads [LINKS][$];
   int idle_checked = 0;
@@ -1344,7 +1344,7 @@ module esch_tb;
       if (delta + REFILL_INTERVAL + 64 >= elapsed) begin
         expected = longint'(a.tokens) + refill_bytes(rate, a.stamp, a.stamp + delta);
         expected = expected > burst ? burst : expected;
-        matched |= b.tokens == expected || (a.tokens > burst && b.tokens == a.tokens);
+        matched |= b.tokens == expected;
       end
     end
     if (!matched) begin
