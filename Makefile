@@ -125,7 +125,7 @@ ci-flow-steps:
 # The build steps always call their make targets, whose own stamps decide.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_THREADS ?= 7
-SIGNOFF_BUILD_VARS = NUM_CORES=4 SLICE_CORES_droute=6 TOP_THREADS=4 REVB_CORES=4
+SIGNOFF_BUILD_VARS = NUM_CORES=4 SLICE_CORES_droute=12 TOP_THREADS=4 REVB_CORES=4
 SIGNOFF_SLICE_DB = build/esch_slice/6_final.odb
 SIGNOFF_TOP_DB = build/esch/6_final.odb
 SIGNOFF_REVB_SLICE_DB = build/esch_slice_revb/6_final.odb
