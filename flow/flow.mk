@@ -243,9 +243,9 @@ SLICE_CHECK_DB ?= $(SLICE_BUILD)/dplace.odb
 check-floorplan: $(SLICE_CHECK_DB)
 	cd $(PROJECT_ROOT) && ESCH_DB=$(SLICE_CHECK_DB) ESCH_STAGE=placed $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The bad cases move one pin to the north edge, put the utilization outside
-# its window with no pending row, and meet it while its row is listed. The
-# check must fail on each for its own reason.
+# The bad cases move one pin to the north edge, and put the utilization and
+# the chain length over their limits with no pending row, or within them
+# while their rows are listed. The check must fail on each for its own reason.
 check-floorplan-bad: $(SLICE_BUILD)/dplace.odb
 	cd $(PROJECT_ROOT) && ESCH_DB=$(SLICE_BUILD)/dplace.odb ESCH_BAD_DB=$(SLICE_BUILD)/bad_pin.odb \
 	  $(OPENROAD) -no_init -no_splash -exit tests/cases/esch_slice_pin_north.tcl > $(SLICE_BUILD)/logs/bad_pin.log 2>&1
@@ -269,3 +269,17 @@ check-floorplan-bad: $(SLICE_BUILD)/dplace.odb
 	elif grep "^FAIL utilization.*must leave" $(SLICE_BUILD)/logs/check_floorplan_met.log; then \
 	  echo "check_floorplan rejected the listed row as expected"; \
 	else echo "check_floorplan failed, but not on the listed row"; exit 1; fi
+	cd $(PROJECT_ROOT) && if ESCH_DB=$(SLICE_BUILD)/dplace.odb ESCH_STAGE=placed ESCH_SETTINGS=tests/cases/scan_length_bad/short.tcl \
+	  ESCH_PENDING=tests/cases/scan_length_bad/pending_none $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(SLICE_BUILD)/logs/check_floorplan_chains.log 2>&1; then \
+	  echo "check_floorplan passed chains over their limit"; exit 1; \
+	elif grep "^FAIL scan: chain .* over 500" $(SLICE_BUILD)/logs/check_floorplan_chains.log; then \
+	  echo "check_floorplan rejected the chains as expected"; \
+	else echo "check_floorplan failed, but not on the chains"; exit 1; fi
+	cd $(PROJECT_ROOT) && if ESCH_DB=$(SLICE_BUILD)/dplace.odb ESCH_STAGE=placed ESCH_SETTINGS=tests/cases/scan_length_bad/long.tcl \
+	  ESCH_PENDING=tests/cases/scan_length_bad/pending_listed $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(SLICE_BUILD)/logs/check_floorplan_chains_met.log 2>&1; then \
+	  echo "check_floorplan passed met chains whose row is still listed"; exit 1; \
+	elif grep "^FAIL scan: every chain .* must leave" $(SLICE_BUILD)/logs/check_floorplan_chains_met.log; then \
+	  echo "check_floorplan rejected the listed chain row as expected"; \
+	else echo "check_floorplan failed, but not on the listed chain row"; exit 1; fi

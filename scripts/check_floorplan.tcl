@@ -122,8 +122,10 @@ if {[catch {open $pending_file} channel]} {
 }
 set listed [expr {"slice_utilization" in $pending_keys}]
 set inside [expr {$utilization >= $low && $utilization <= $high}]
+set open_rows {}
 if {$listed && ($stage eq "placed" || !$inside)} {
   puts "listed $figure, $stage window $low to $high, open in $pending_file as slice_utilization"
+  lappend open_rows slice_utilization
 } elseif {$listed} {
   fail "$figure meets the $stage window $low to $high, so the row slice_utilization must leave $pending_file"
 } elseif {$inside} {
@@ -461,6 +463,7 @@ proc skipped {name patterns} {
 set scan_faults 0
 set chained [dict create]
 set chain_lengths {}
+set long_chains {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   if {$in_port eq "NULL"} {
@@ -493,8 +496,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     incr scan_faults
   }
   if {$length > $scan_chain_limit} {
-    fail "scan: chain $chain has $length flops, over $scan_chain_limit"
-    incr scan_faults
+    lappend long_chains "chain $chain has $length flops"
   }
   if {[dict size $domains] != 1} {
     fail "scan: chain $chain mixes clocks [dict keys $domains]"
@@ -532,6 +534,20 @@ foreach inst $cells {
     incr scan_faults
   }
 }
+
+# While the chain length is a listed miss, chains over the limit neither pass
+# nor fail.
+set scan_listed [expr {"scan_chain_length" in $pending_keys}]
+if {[llength $long_chains] > 0 && $scan_listed} {
+  puts "listed scan: [join $long_chains {, }], over $scan_chain_limit, open in $pending_file as scan_chain_length"
+  lappend open_rows scan_chain_length
+} elseif {[llength $long_chains] > 0} {
+  fail "scan: [join $long_chains {, }], over $scan_chain_limit"
+  incr scan_faults
+} elseif {$scan_listed} {
+  fail "scan: every chain holds at most $scan_chain_limit flops, so the row scan_chain_length must leave $pending_file"
+  incr scan_faults
+}
 if {$scan_faults == 0} {
   pass "scan: $scan_chain_count chains of $chain_lengths flops, each on one clock, none ending on a first synchronizer stage, reset synchronizers left out"
 }
@@ -540,8 +556,8 @@ if {[llength $failures] > 0} {
   puts "check_floorplan: [llength $failures] failures"
   exit 1
 }
-if {$listed} {
-  puts "check_floorplan: passed with slice_utilization open"
+if {[llength $open_rows] > 0} {
+  puts "check_floorplan: passed with [join $open_rows {, }] open"
 } else {
   puts "check_floorplan: passed"
 }

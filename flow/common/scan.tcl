@@ -132,8 +132,10 @@ proc esch_scan_stitch {chain_count chain_limit first_stage_pattern {in_port scan
   set block [ord::get_db_block]
   set flops [esch_scan_flops]
   set count [llength $flops]
+  # Chains stay balanced when the flops outgrow the limit, so that the layout
+  # check reports the length against it.
   if {$count > $chain_count * $chain_limit} {
-    error "scan: $count flops do not fit $chain_count chains of $chain_limit"
+    puts "scan: $count flops do not fit $chain_count chains of $chain_limit"
   }
 
   set by_height [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [esch_center $inst] 1]}]]
