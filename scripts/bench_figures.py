@@ -16,6 +16,8 @@ RATES = {
     "frames_per_cycle": "frames_per_cycle",
     "one_bank_decisions_per_cycle": "one_bank_decisions_per_cycle",
     "token_wakeup_commands_per_cycle": "search_tokens_wakeup",
+    "short_turns_commands_per_cycle": "short_turns_commands_per_cycle",
+    "alternating_commands_per_cycle": "alternating_commands_per_cycle",
 }
 
 

@@ -3429,6 +3429,32 @@ module esch_tb;
     print_figure("wakeup_delay_cycles", wake_high);
   endtask
 
+  // the ports' timing back to its defaults, for a run that follows another
+  // in the same simulation
+  function automatic void plain_ports();
+    for (int l = 0; l < LINKS; l++) begin
+      qms[l].latency_low = 1;
+      qms[l].latency_high = ANSWER_LATENCY;
+      qms[l].late_percent = 0;
+      qms[l].hold_answers = 1'b0;
+      qms[l].quiet = 1'b0;
+      qms[l].enq_delay_low = 0;
+      qms[l].enq_delay_high = 0;
+      qms[l].empty_percent = 0;
+      qms[l].garbage = 1'b0;
+      qms[l].fixed_latency_ecid = -1;
+      qms[l].readd_low = 0;
+      qms[l].readd_high = 0;
+      deq_ready_percent[l] = 100;
+      deq_low_until[l] = 0;
+      starve_bound[l] = 0;
+    end
+    cfg_gap_percent = 0;
+    cfg_word_gap_percent = 0;
+    cfg_out_ready_percent = 100;
+    cfg_out_low_until = 0;
+  endfunction
+
   // lowered burst
 
   // Up to two commands decided before a window opens sit in the command
@@ -3497,8 +3523,11 @@ module esch_tb;
     longint sent_from [LINKS];
     longint ticks_from [LINKS];
     longint filled_from;
-    watchdog_cycles = 40000;
-    bring_up();
+    watchdog_cycles = cycle + 40000;
+    if (!clocks_on) begin
+      bring_up();
+    end
+    plain_ports();
     for (int l = 0; l < LINKS; l++) begin
       x[l] = pick_ecid(l, 0, ECIDS - 1);
       setup_link_params(l, x[l], 16'hFFFF, 255, 0);
@@ -3563,23 +3592,29 @@ module esch_tb;
 
   task automatic run_short_turns();
     int pair [2];
+    int chosen [LINKS][$];
     int quanta [LINKS];
     int latency [LINKS];
     int e;
     real lowest;
     real rates [LINKS];
-    watchdog_cycles = 30000;
-    bring_up();
+    watchdog_cycles = cycle + 30000;
+    if (!clocks_on) begin
+      bring_up();
+    end
+    plain_ports();
     pair = '{376, 475};
     quanta = '{0, 1, 0, 1};
     latency = '{1, 1, 1, ANSWER_LATENCY};
     for (int l = 0; l < LINKS; l++) begin
       if (l == 2) begin
         for (int k = 0; k < 8; k++) begin
-          setup_link_params(l, pick_ecid(l, 0, ECIDS - 1), 16'hFFFF, 255, quanta[l]);
+          chosen[l].push_back(pick_ecid(l, 0, ECIDS - 1));
+          setup_link_params(l, chosen[l][k], 16'hFFFF, 255, quanta[l]);
         end
       end else begin
         foreach (pair[k]) begin
+          chosen[l].push_back(pair[k]);
           setup_link_params(l, pair[k], 16'hFFFF, 255, quanta[l]);
         end
       end
@@ -3588,8 +3623,8 @@ module esch_tb;
     for (int l = 0; l < LINKS; l++) begin
       qms[l].latency_low = latency[l];
       qms[l].latency_high = latency[l];
-      foreach (watch_list[l][k]) begin
-        traffic(l, watch_list[l][k], PROFILE_DEEP, 10, MIX_FIXED, 64, 64);
+      foreach (chosen[l][k]) begin
+        traffic(l, chosen[l][k], PROFILE_DEEP, 10, MIX_FIXED, 64, 64);
       end
     end
     cycles(400);
@@ -3600,7 +3635,7 @@ module esch_tb;
     for (int l = 0; l < LINKS; l++) begin
       if (rates[l] < REQUIRED_RATE) begin
         fail($sformatf("link %0d: %0d backlogged E-CIDs of quantum field %0d at an answer latency of %0d made %0.3f commands per cycle over %0d cycles, below %0.2f",
-                       l, watch_list[l].size(), quanta[l], latency[l], rates[l],
+                       l, chosen[l].size(), quanta[l], latency[l], rates[l],
                        SHORT_TURNS_WINDOW, REQUIRED_RATE));
       end
     end
@@ -3630,8 +3665,11 @@ module esch_tb;
     longint earned;
     longint allowed;
     state_t state;
-    watchdog_cycles = 30000;
-    bring_up();
+    watchdog_cycles = cycle + 30000;
+    if (!clocks_on) begin
+      bring_up();
+    end
+    plain_ports();
     for (int k = 0; k <= 2 * RAISED_SWEEP; k++) begin
       e = pick_ecid(0, 0, ECIDS - 1);
       trial.push_back(e);
@@ -3756,8 +3794,11 @@ module esch_tb;
     real lowest;
     real overall;
     real rates [LINKS];
-    watchdog_cycles = 80000;
-    bring_up();
+    watchdog_cycles = cycle + 80000;
+    if (!clocks_on) begin
+      bring_up();
+    end
+    plain_ports();
     overall = 1.0;
     for (int round = 0; round < ALTERNATING_ROUNDS; round++) begin
       for (int l = 0; l < LINKS; l++) begin
@@ -3786,6 +3827,9 @@ module esch_tb;
       $display("commands per cycle with alternating turns by link, round %0d: %0.3f %0.3f %0.3f %0.3f",
                round, rates[0], rates[1], rates[2], rates[3]);
       overall = lowest < overall ? lowest : overall;
+      if (lowest < REQUIRED_RATE) begin
+        print_figure("alternating_commands_per_cycle", overall);
+      end
       for (int l = 0; l < LINKS; l++) begin
         if (rates[l] < REQUIRED_RATE) begin
           fail($sformatf("link %0d: E-CIDs %0d and %0d of quantum fields 8 and 4 made %0.3f commands per cycle over %0d cycles, below %0.2f",
@@ -3802,15 +3846,27 @@ module esch_tb;
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
-      "one_busy": run_one_busy();
+      "one_busy": begin
+        run_one_busy();
+        run_short_turns();
+      end
       "one_frame": run_one_frame();
       "one_bank": run_one_bank();
       "long_frames": run_long_frames();
       "search_race": run_search_race();
       "pause": run_pause();
-      "shaping": run_shaping();
-      "answers": run_answers();
-      "config": run_config();
+      "shaping": begin
+        run_shaping();
+        run_lowered_burst();
+      end
+      "answers": begin
+        run_answers();
+        run_alternating_turns();
+      end
+      "config": begin
+        run_config();
+        run_raised_burst();
+      end
       "core_reset": run_core_reset();
       "token_wakeup": run_token_wakeup();
       "lowered_burst": run_lowered_burst();
