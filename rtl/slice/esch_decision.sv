@@ -10,6 +10,8 @@ module esch_decision
   input  logic [ECID_W-1:0]      next_ecid,
   input  logic [63:0]            next_word,
   input  logic signed [LEN_W:0]  next_pending,
+  input  logic signed [ACC_W+1:0] next_pending_tokens,
+  input  logic                   next_refill_lowers,
   input  logic                   next_pending_deficit,
   input  logic [3:0]             next_outstanding,
   input  logic                   next_paused,
@@ -195,7 +197,9 @@ module esch_decision
   logic next_tokens_ok;
 
   assign next_deficit_ok = $signed(next_deficit) >= $signed({4'b0000, next_head});
-  assign next_tokens_ok = $signed(next_tokens) >= $signed({4'b0000, next_head});
+  // a refill that lowers the tokens to the burst is not yet in the word, so
+  // the word does not issue on its old tokens
+  assign next_tokens_ok = ($signed(next_tokens) >= $signed({4'b0000, next_head})) && !next_refill_lowers;
 
   // stay or advance
   logic current_eligible;
@@ -294,12 +298,14 @@ module esch_decision
 
   // next-state values for an advance
   logic [SUM_W-1:0] next_pending_wide;
+  logic [SUM_W-1:0] next_pending_tokens_wide;
   logic [ACC_W-1:0] next_tokens_loaded;
   logic [ACC_W-1:0] next_tokens_issued;
   logic [ACC_W-1:0] next_deficit_loaded;
   logic [ACC_W-1:0] next_deficit_issued;
 
   assign next_pending_wide = widen_correction(next_pending);
+  assign next_pending_tokens_wide = {next_pending_tokens[ACC_W+1], next_pending_tokens};
 
   // flags for every outcome
   // saturation never changes the sign of a sum less a head length, so the
@@ -388,8 +394,8 @@ module esch_decision
   assign next_self_room[1] = next_deficit_wide + next_deficit_pending_wide + advance_quantum_wide - next_charge;
   assign next_double_room[0] = next_deficit_wide + next_deficit_pending_wide + advance_double_wide;
   assign next_double_room[1] = next_deficit_wide + next_deficit_pending_wide + advance_double_wide - next_charge;
-  assign next_tokens_room[0] = next_tokens_wide + next_pending_wide;
-  assign next_tokens_room[1] = next_tokens_wide + next_pending_wide - next_charge;
+  assign next_tokens_room[0] = next_tokens_wide + next_pending_tokens_wide;
+  assign next_tokens_room[1] = next_tokens_wide + next_pending_tokens_wide - next_charge;
 
   // the next-state values come from the same sums
   assign stay_tokens = saturate(tokens_room[0]);

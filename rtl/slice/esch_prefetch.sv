@@ -68,6 +68,8 @@ module esch_prefetch
   output logic [ECID_W-1:0]      next_ecid,
   output logic [63:0]            next_word,
   output logic signed [LEN_W:0]  next_pending,
+  output logic signed [ACC_W+1:0] next_pending_tokens,
+  output logic                   next_refill_lowers,
   output logic                   next_pending_deficit,
   output logic [3:0]             next_outstanding,
   output logic                   next_paused,
@@ -857,10 +859,17 @@ module esch_prefetch
     end
   end
 
+  // the fold and the refill of one entry summed ahead, for the head
+  logic signed [LEN_W:0]    fold_source;
+  logic signed [ACC_W+1:0]  fold_refill_gain;
+
+  assign fold_source = (|answer_fold) ? answer_correction : leave_pending;
+
   always_ff @(posedge clk) begin
     fold_correction <= fold_correction_next;
     fold_deficit <= fold_deficit_next;
     refill_gain <= refill_amount;
+    fold_refill_gain <= {{(ACC_W - LEN_W + 1){fold_source[LEN_W]}}, fold_source} + {refill_amount[ACC_W], refill_amount};
   end
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
@@ -901,8 +910,19 @@ module esch_prefetch
     end
   end
 
-  // a word waits while its refill is added
-  assign next_valid = queue_valid[0] && !refill_entry[0];
+  // the head is offered while its fold and refill are being added, and the
+  // decision adds both to the tokens
+  always_comb begin
+    case ({fold_entry[0], refill_entry[0]})
+      2'b11:   next_pending_tokens = fold_refill_gain;
+      2'b10:   next_pending_tokens = {{(ACC_W - LEN_W + 1){fold_correction[LEN_W]}}, fold_correction};
+      2'b01:   next_pending_tokens = {refill_gain[ACC_W], refill_gain};
+      default: next_pending_tokens = '0;
+    endcase
+  end
+
+  assign next_refill_lowers = refill_entry[0] && refill_gain[ACC_W];
+  assign next_valid = queue_valid[0];
   assign next_owner = queue_owner[0];
   assign next_ecid = queue_ecid[0];
   assign next_word = queue_word[0];

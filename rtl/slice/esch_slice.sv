@@ -359,6 +359,8 @@ module esch_slice
   logic [ECID_W-1:0]     next_ecid;
   logic [63:0]           next_word;
   logic signed [LEN_W:0] next_pending;
+  logic signed [ACC_W+1:0] next_pending_tokens;
+  logic                  next_refill_lowers;
   logic                  next_pending_deficit;
   logic [3:0]            next_outstanding;
   logic                  next_paused;
@@ -428,6 +430,8 @@ module esch_slice
     .next_ecid           (next_ecid),
     .next_word           (next_word),
     .next_pending        (next_pending),
+    .next_pending_tokens (next_pending_tokens),
+    .next_refill_lowers  (next_refill_lowers),
     .next_pending_deficit(next_pending_deficit),
     .next_outstanding    (next_outstanding),
     .next_paused         (next_paused),
@@ -596,6 +600,8 @@ module esch_slice
     .next_ecid                (next_ecid),
     .next_word                (next_word),
     .next_pending             (next_pending),
+    .next_pending_tokens      (next_pending_tokens),
+    .next_refill_lowers       (next_refill_lowers),
     .next_pending_deficit     (next_pending_deficit),
     .next_outstanding         (next_outstanding),
     .next_paused              (next_paused),
