@@ -173,6 +173,16 @@ module esch_fourstate_tb;
     send_config({8'h02, 8'h11, 4'h0, 4'h1, 8'h0, 32'd5}, 1'b1);
     repeat (100) @(negedge core_clk);
 
+    // The tables power up unknown, and the background pass refills E-CID 5
+    // from them until its write lands, so its tokens are unknown until a core
+    // reset after the write sets them to zero.
+    core_rst_n = 1'b0;
+    repeat (10) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    released_at = edges;
+    wait_ready();
+    repeat (20) @(negedge core_clk);
+
     // enqueue two frames of 64 bytes, then pause and resume
     for (int l = 0; l < LINKS; l++) begin
       enq_data[l] = {1'b1, 1'b0, 11'd5, 14'd64, 3'd2, 34'h0};
