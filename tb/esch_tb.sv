@@ -3585,61 +3585,121 @@ module esch_tb;
 
   // short turns
 
-  // Two E-CIDs of one frame a turn on links 0 (answers after 1 cycle), two
-  // frames a turn on links 1 (1 cycle) and 3 (5 cycles), and eight E-CIDs at
-  // random on link 2, all backlogged with 64-byte frames.
+  // The first window keeps two E-CIDs of one frame a turn on link 0 (answers
+  // after 1 cycle), two frames a turn on links 1 (1 cycle) and 3 (5 cycles),
+  // and eight E-CIDs at random on link 2. The windows after it take every
+  // other case of 1 to 8 E-CIDs, quantum field 0 to 2 and answer latency 1 or
+  // 5, four at a time, with fresh E-CIDs and the links in turn. Every queue is
+  // kept 10 frames deep with 64-byte frames.
   localparam int SHORT_TURNS_WINDOW = 10000;
+  localparam int SHORT_CASE_WINDOW = 3000;
+  localparam int SHORT_SETTLE = 400;
+
+  int short_counts [$] = '{1, 2, 3, 4, 5, 6, 7, 8};
+  int short_quanta [$] = '{0, 1, 2};
+  int short_latencies [$] = '{1, ANSWER_LATENCY};
 
   task automatic run_short_turns();
     int pair [2];
     int chosen [LINKS][$];
-    int quanta [LINKS];
-    int latency [LINKS];
-    int e;
+    int count [$];
+    int quantum [$];
+    int latency [$];
+    int link [$];
+    int window [$];
+    real rate [$];
+    bit listed;
+    int windows;
     real lowest;
     real rates [LINKS];
-    watchdog_cycles = cycle + 30000;
+
+    // the first window's cases, then the rest of the grid
+    pair = '{376, 475};
+    count = '{2, 2, 8, 2};
+    quantum = '{0, 1, 0, 1};
+    latency = '{1, 1, 1, ANSWER_LATENCY};
+    link = '{0, 1, 2, 3};
+    window = '{0, 0, 0, 0};
+    foreach (short_counts[i]) begin
+      foreach (short_quanta[j]) begin
+        foreach (short_latencies[k]) begin
+          listed = 1'b0;
+          for (int c = 0; c < 4; c++) begin
+            listed |= count[c] == short_counts[i] && quantum[c] == short_quanta[j]
+                      && latency[c] == short_latencies[k];
+          end
+          if (!listed) begin
+            count.push_back(short_counts[i]);
+            quantum.push_back(short_quanta[j]);
+            latency.push_back(short_latencies[k]);
+          end
+        end
+      end
+    end
+    for (int c = 4; c < count.size(); c++) begin
+      window.push_back(c / 4);
+      link.push_back((c + c / 4) % 4);
+    end
+    windows = (count.size() + 3) / 4;
+
+    watchdog_cycles = cycle + SHORT_TURNS_WINDOW + windows * (SHORT_CASE_WINDOW + 3000) + 8000;
     if (!clocks_on) begin
       bring_up();
     end
     plain_ports();
-    pair = '{376, 475};
-    quanta = '{0, 1, 0, 1};
-    latency = '{1, 1, 1, ANSWER_LATENCY};
-    for (int l = 0; l < LINKS; l++) begin
-      if (l == 2) begin
-        for (int k = 0; k < 8; k++) begin
-          chosen[l].push_back(pick_ecid(l, 0, ECIDS - 1));
-          setup_link_params(l, chosen[l][k], 16'hFFFF, 255, quanta[l]);
-        end
-      end else begin
-        foreach (pair[k]) begin
-          chosen[l].push_back(pair[k]);
-          setup_link_params(l, pair[k], 16'hFFFF, 255, quanta[l]);
+    for (int w = 0; w < windows; w++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        chosen[l].delete();
+      end
+
+      // backlog the window's E-CIDs
+      foreach (count[c]) begin
+        if (window[c] == w) begin
+          for (int k = 0; k < count[c]; k++) begin
+            if (w == 0 && link[c] != 2) begin
+              chosen[link[c]].push_back(pair[k]);
+            end else begin
+              chosen[link[c]].push_back(pick_ecid(link[c], 0, ECIDS - 1));
+            end
+            setup_link_params(link[c], chosen[link[c]][k], 16'hFFFF, 255, quantum[c]);
+          end
         end
       end
-    end
-    wait_cfg(4000);
-    for (int l = 0; l < LINKS; l++) begin
-      qms[l].latency_low = latency[l];
-      qms[l].latency_high = latency[l];
-      foreach (chosen[l][k]) begin
-        traffic(l, chosen[l][k], PROFILE_DEEP, 10, MIX_FIXED, 64, 64);
+      wait_cfg(4000);
+      foreach (count[c]) begin
+        if (window[c] == w) begin
+          qms[link[c]].latency_low = latency[c];
+          qms[link[c]].latency_high = latency[c];
+          foreach (chosen[link[c]][k]) begin
+            traffic(link[c], chosen[link[c]][k], PROFILE_DEEP, 10, MIX_FIXED, 64, 64);
+          end
+        end
       end
+      cycles(SHORT_SETTLE);
+      measure(w == 0 ? SHORT_TURNS_WINDOW : SHORT_CASE_WINDOW, lowest, rates);
+      foreach (count[c]) begin
+        if (window[c] == w) begin
+          rate.push_back(rates[link[c]]);
+        end
+      end
+      drain(8000);
     end
-    cycles(400);
-    measure(SHORT_TURNS_WINDOW, lowest, rates);
-    $display("commands per cycle with short turns by link: %0.3f %0.3f %0.3f %0.3f", rates[0],
-             rates[1], rates[2], rates[3]);
+
+    // every case's rate, then the misses
+    lowest = 1.0e9;
+    foreach (count[c]) begin
+      $display("short turns on link %0d, E-CIDs %0d, quantum field %0d, answer latency %0d: %0.3f commands per cycle",
+               link[c], count[c], quantum[c], latency[c], rate[c]);
+      lowest = rate[c] < lowest ? rate[c] : lowest;
+    end
     print_figure("short_turns_commands_per_cycle", lowest);
-    for (int l = 0; l < LINKS; l++) begin
-      if (rates[l] < REQUIRED_RATE) begin
+    foreach (count[c]) begin
+      if (rate[c] < REQUIRED_RATE) begin
         fail($sformatf("link %0d: %0d backlogged E-CIDs of quantum field %0d at an answer latency of %0d made %0.3f commands per cycle over %0d cycles, below %0.2f",
-                       l, chosen[l].size(), quanta[l], latency[l], rates[l],
-                       SHORT_TURNS_WINDOW, REQUIRED_RATE));
+                       link[c], count[c], quantum[c], latency[c], rate[c],
+                       window[c] == 0 ? SHORT_TURNS_WINDOW : SHORT_CASE_WINDOW, REQUIRED_RATE));
       end
     end
-    drain(8000);
   endtask
 
   // raised burst
