@@ -3305,18 +3305,29 @@ module esch_tb;
   localparam int WAKE_LENGTH = 64;
 
   longint wake_stamp = 0;
+  longint wake_base [LINKS][ECIDS];
   int wake_cover [LINKS][ECIDS];
   longint wake_sent [LINKS][ECIDS];
   int wake_high = 0;
+  int wake_low = 1000000;
   int wake_checked = 0;
 
-  // the least the tokens can be: the earnings from the latest stamp that the
-  // sweep could set, to the oldest time that a decision may use, less one
-  // byte for the floors that the bench's own time base may shift
+  // The sweep stamps each word as it writes it, at any time before ready
+  // rises, so the bench reads every watched word at rest and keeps its tokens
+  // less the earnings up to its stamp, on the time base of now.
+  function automatic void wake_read(int l, int e, cfg_request r);
+    state_t state;
+    longint stamp;
+    state = state_decode(r.answer_data);
+    stamp = ticks + offset_high;
+    stamp -= (stamp - state.stamp) & (STAMP_MOD - 1);
+    wake_base[l][e] = state.tokens - refill_bytes(param_rate(slices[l].params[e]), 0, stamp);
+  endfunction
+
+  // the most the tokens can be, at the latest value that now can have
   function automatic longint wake_tokens(int l, int e);
-    return refill_bytes(param_rate(slices[l].params[e]), wake_stamp,
-                        eff_ticks - SYNC_TICKS - DECISION_TICKS)
-           - longint'(WAKE_LENGTH) * slices[l].sent[e] - 1;
+    return wake_base[l][e] + refill_bytes(param_rate(slices[l].params[e]), 0, ticks + offset_high)
+           - longint'(WAKE_LENGTH) * slices[l].sent[e];
   endfunction
 
   task automatic wake_watch(int l, int chosen [$]);
@@ -3331,6 +3342,7 @@ module esch_tb;
         if (slices[l].sent[e] != wake_sent[l][e]) begin
           delay = wake_cover[l][e] > 0 ? slices[l].last_command[e] - wake_cover[l][e] : 0;
           wake_high = delay > wake_high ? delay : wake_high;
+          wake_low = wake_cover[l][e] > 0 && delay < wake_low ? delay : wake_low;
           wake_checked++;
           wake_cover[l][e] = 0;
           wake_sent[l][e] = slices[l].sent[e];
@@ -3352,6 +3364,7 @@ module esch_tb;
   task automatic run_token_wakeup();
     int busy;
     int chosen [LINKS][$];
+    cfg_request reads [LINKS][$];
     int rates [LINKS];
     int number [LINKS];
     real lowest;
@@ -3381,6 +3394,17 @@ module esch_tb;
     wait_cfg(40000);
     clean_reset();
     wake_stamp = eff_ticks;
+    for (int l = 1; l < LINKS; l++) begin
+      foreach (chosen[l][k]) begin
+        reads[l].push_back(capture_state(l, chosen[l][k]));
+      end
+    end
+    wait_cfg(8000);
+    for (int l = 1; l < LINKS; l++) begin
+      foreach (chosen[l][k]) begin
+        wake_read(l, chosen[l][k], reads[l][k]);
+      end
+    end
 
     // every queue of link 0 backlogged, the unshaped one deepest
     for (int e = 0; e < ECIDS; e++) begin
@@ -3421,8 +3445,8 @@ module esch_tb;
     end
     background_on = 1'b0;
     cycles(16);
-    $display("commands of E-CIDs woken by their refill %0d, longest delay after the cover %0d cycles",
-             wake_checked, wake_high);
+    $display("commands of E-CIDs woken by their refill %0d, delay after the cover %0d to %0d cycles",
+             wake_checked, wake_low, wake_high);
     if (wake_checked == 0) begin
       fail("no E-CID was served after its refill covered its head length");
     end
