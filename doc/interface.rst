@@ -65,8 +65,9 @@ Reset of the core domain alone
 
 While the core domain is held in reset, ``pbN_enq_ready``, ``pauseN_ready``,
 ``cfg_in_ready``, ``pbN_deq_valid``, ``cfg_out_valid`` and
-``meta_out_valid`` are low. They are low at the latest from the fourth
-``core_clk`` edge after ``core_rst_n`` falls.
+``meta_out_valid`` are low. They can still be high at the fourth
+``core_clk`` edge after ``core_rst_n`` falls and are low after it. A transfer
+at that edge counts as one made before the reset.
 
 After the release, every slice and the top run an initialization sweep. The
 slice clears its leaf bitmap and writes every E-CID's state word to zero
@@ -75,8 +76,9 @@ to ``now``. The pause tracker clears every entry. The sweep takes at most
 2,200 cycles after the release. Each port's ready stays low until the sweep
 behind it has ended, and ready rising is the only sign of the end. The first
 transfer offered in the cycle in which ready rises is accepted and handled
-like any other. Parameter tables are not cleared by a reset. A core reset sets ``now`` to 0
-and clears every pause.
+like any other. Parameter tables are not cleared by a reset. A core reset
+sets ``now`` to 0 and clears every pause, and ``now`` starts to advance
+within 24 ``core_clk`` cycles after ``core_rst_n`` rises.
 
 A core reset drops every command outstanding. After it, the queue manager
 must drop the answers it still owes and send an enqueue for every queue that
@@ -518,7 +520,10 @@ Pass-through bus
 
 ``meta_out_valid`` and ``meta_out_data`` at edge t+2 equal ``meta_in_valid``
 and ``meta_in_data`` at edge t. There is no handshake. During a core reset
-``meta_out_valid`` is low, and the two cycles after it are low too.
+``meta_out_valid`` is low. ``meta_in`` is dropped until the release has
+passed the reset synchronizer, 4 or 5 ``core_clk`` edges after ``core_rst_n``
+rises, and ``meta_out_valid`` stays low for up to 7 cycles after
+``core_rst_n`` rises.
 
 Test
 ----
