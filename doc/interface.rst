@@ -11,9 +11,9 @@ reference for the testbench and the reference model.
 
 All transfers use valid/ready handshakes. A transfer takes place at a rising
 edge of ``core_clk`` at which both valid and ready are high. Once valid is
-high, the sender holds valid and data until the transfer, with the one
-exception given in `Command withdrawal`_. Reserved fields are sent as zero
-and ignored on receipt.
+high, the sender holds valid and data until the transfer. A core reset ends
+the hold, and `Command withdrawal`_ gives the one other exception. Reserved
+fields are sent as zero and ignored on receipt.
 
 Clocks and resets
 -----------------
@@ -82,7 +82,9 @@ within 24 ``core_clk`` cycles after ``core_rst_n`` rises.
 
 A core reset drops every command outstanding. After it, the queue manager
 must drop the answers it still owes and send an enqueue for every queue that
-is not empty, once ``pbN_enq_ready`` has risen.
+is not empty, once ``pbN_enq_ready`` has risen. The queue manager drops a
+message that it offers on ``pbN_enq`` and that carries an answer, and may
+drop any other.
 
 Reset of the time domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,12 +220,15 @@ One transfer on ``pbN_enq`` can carry an enqueue, an answer, or both.
 
 An enqueue is sent when a queue goes from empty to not empty, and after a
 core reset for every queue that is not empty. It is never sent for a queue
-whose last answer reported a count above 0. A message with neither flag set
-is accepted and ignored.
+whose last answer reported a count above 0. The fields of a part whose flag
+is 0 are ignored. A message with neither flag set is accepted and ignored.
 
 An answer is sent for every accepted dequeue command, in the order of the
-commands, and carries no E-CID. When one transfer carries an answer and an
-enqueue for the same E-CID, the answer is applied first.
+commands, and carries no E-CID. Its ``ans_count`` gives the packets left once
+the command's packet has left the queue, counting those that commands already
+sent will take. A packet that arrives later is counted by a later answer, or
+is sent as an enqueue if the queue was empty. When one transfer carries an
+answer and an enqueue for the same E-CID, the answer is applied first.
 
 Dequeue command
 ~~~~~~~~~~~~~~~
@@ -334,8 +339,8 @@ Command withdrawal
 
 A command that is offered and not yet accepted is withdrawn when a pause for
 its E-CID takes effect. ``pbN_deq_valid`` then falls without a transfer. This
-is the only case in which it does. The withdrawn command has no answer, and
-its charge is returned to the deficit and the tokens.
+is the only case outside a core reset in which it does. The withdrawn command
+has no answer, and its charge is returned to the deficit and the tokens.
 
 Pause interface
 ---------------
