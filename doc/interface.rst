@@ -308,17 +308,20 @@ The sum over all answers is therefore exact once every answer has arrived.
 Tokens are refilled from the time base. Between the times ``t1`` and ``t2``
 (in ticks of ``ts_clk``) an E-CID with rate field ``r`` earns
 ``floor(r * t2 / 128) - floor(r * t1 / 128)`` bytes, so rounding never
-accumulates. A refill never raises the tokens above the burst. Refill may be
-applied at any time, and a decision may use a value of ``now`` up to 8
-cycles old. Refill relies on every E-CID being refilled at least once in
-every 1,024 ticks, which the slice does in the background.
+accumulates. A refill after a parameter write may apply the old or the new
+rate to the whole interval since the E-CID's last refill. A refill leaves the
+tokens at most at the burst. Refill may be applied at any time, and a
+decision may use a value of ``now`` up to 8 cycles old. Refill relies on
+every E-CID being refilled at least once in every 1,024 ticks, which the
+slice does in the background.
 
 Order of service. Which active E-CID gets the next turn is free, with two
 bounds. Between two turns of an E-CID that stays active, not paused and
-with tokens and deficit enough for its head length, no other E-CID gets more
-than two turns. An E-CID that is the only one active, not paused and with
-tokens enough gets every cycle while ``pbN_deq_ready`` is high and its
-answers meet the latency above, except in two cases:
+with tokens enough for its head length and a deficit that covers it once a
+quantum is added, no other E-CID gets more than two turns. An E-CID that is
+the only one active, not paused and with tokens enough gets every cycle while
+``pbN_deq_ready`` is high and its answers meet the latency above, except in
+two cases:
 
 - its commands without an answer equal its packet count, which reports at
   most 7, while a command waits up to 7 cycles for its answer at the

@@ -406,9 +406,9 @@ bytes. The stamps are the low 11 bits of ``now``, so the slice computes
 r x 2,048 / 128 = 16r bytes, an integer. The floors therefore telescope over
 any number of refills, and no fraction of a token is lost, however small the
 rate. The rule holds while the time between two refills is under 2,048 ticks
-(13.1 us). The result is capped at the burst. The same rule refills the current
-E-CID whenever ``now`` changes. A decision may use a value of ``now`` up to 8
-cycles old.
+(13.1 us). A refill leaves the tokens at most at the burst. The same rule
+refills the current E-CID whenever ``now`` changes. A decision may use a value
+of ``now`` up to 8 cycles old.
 
 Every state word is refilled at least once in 1,024 ticks, half the wrap. A
 word that the pipeline holds is refilled there, by the current register at
