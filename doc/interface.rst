@@ -412,7 +412,7 @@ one answer packet for each, in order, on ``cfg_out``.
      - entry in the table
 
 A write has a second word with the data in bits 31:0. A read has only the
-header.
+header. Data bits that a table does not list are reserved.
 
 .. list-table:: Answer header
    :header-rows: 1
@@ -497,7 +497,8 @@ Slice tables
 The rate is in bytes per tick with 7 fraction bits, so 0xFFFF is almost
 512 bytes per tick (640 Gb/s). The burst is the field times 512 bytes, and 0
 blocks the E-CID. The quantum is the field plus one, times 64 bytes. A
-parameter write takes effect for an E-CID no later than its next turn.
+parameter write takes effect for an E-CID from its second turn that begins
+after the write's answer, at the latest.
 
 A state read returns the word last written to the E-CID's state bank. While
 the E-CID is in the scheduling pipeline, or has commands without an answer,
