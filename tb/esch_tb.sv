@@ -1290,7 +1290,7 @@ module esch_tb;
 
   // idle E-CIDs, never enqueued, whose tokens follow the refill rule exactly
   // between two state reads: the earnings over the two stamps, capped at the
-  // burst. Tokens above the burst from older parameters may stay or drop to it.
+  // burst. Tokens above the burst from older parameters drop to it.
   int idle_ids [LINKS][$];
   cfg_request idle_reads [LINKS][$];
   int idle_checked = 0;
@@ -1344,7 +1344,7 @@ module esch_tb;
       if (delta + REFILL_INTERVAL + 64 >= elapsed) begin
         expected = longint'(a.tokens) + refill_bytes(rate, a.stamp, a.stamp + delta);
         expected = expected > burst ? burst : expected;
-        matched |= b.tokens == expected || (a.tokens > burst && b.tokens == a.tokens);
+        matched |= b.tokens == expected;
       end
     end
     if (!matched) begin
@@ -3429,6 +3429,376 @@ module esch_tb;
     print_figure("wakeup_delay_cycles", wake_high);
   endtask
 
+  // lowered burst
+
+  // Up to two commands decided before a window opens sit in the command
+  // buffer, already charged, and reach the port inside it.
+  localparam int BUFFERED_BYTES = 128;
+  localparam int LOWERED_SETTLE = 400;
+  localparam int LOWERED_WINDOW = 6000;
+  localparam int SLOW_RATE = 128;
+
+  function automatic cfg_request send_params(int l, int e, int rate, int burst, int quantum);
+    cfg_request r;
+    r = cfg.request(OP_WRITE, l, TABLE_PARAMS, e, 1, param_word(rate, burst, quantum));
+    send_cfg(r);
+    return r;
+  endfunction
+
+  task automatic wait_answered(cfg_request r, int limit, output int answer_cycle);
+    int start;
+    start = cycle;
+    while (!r.answered) begin
+      if (cycle > start + limit) begin
+        fail($sformatf("parameter write of link %0d E-CID %0d not answered in %0d cycles", r.target,
+                       r.ecid, limit));
+      end
+      cycles(1);
+    end
+    answer_cycle = cycle;
+  endtask
+
+  // bytes charged at 64 bytes a frame, and the most that the burst and the
+  // earnings between two times allow
+  function automatic void lowered_check(int l, int e, longint sent_from, longint sent_to,
+                                        longint ticks_from, longint ticks_to, int from_answer);
+    longint charged;
+    longint earned;
+    longint allowed;
+    charged = (sent_to - sent_from) * 64;
+    earned = refill_bytes(SLOW_RATE, ticks_from - SYNC_TICKS - DECISION_TICKS, ticks_to + SYNC_TICKS);
+    allowed = BURST_UNIT + earned + BUFFERED_BYTES;
+    $display("link %0d: E-CID %0d charged %0d bytes in %0d ticks from %0d cycles after the write of burst 1 at rate field %0d, allowed %0d",
+             l, e, charged, ticks_to - ticks_from, from_answer, SLOW_RATE, allowed);
+    if (charged > allowed) begin
+      fail($sformatf("link %0d: E-CID %0d charged %0d bytes in the %0d cycles from %0d cycles after the answer of its write of burst 1 at rate field %0d, where the 512-byte burst, %0d bytes of earnings and %0d bytes of buffered commands allow %0d",
+                     l, e, charged, LOWERED_WINDOW, from_answer, SLOW_RATE, earned, BUFFERED_BYTES,
+                     allowed));
+    end
+  endfunction
+
+  function automatic void blocked_check(int l, int e, longint sent_from, longint sent_to,
+                                        int from_answer);
+    $display("link %0d: E-CID %0d had %0d commands from %0d cycles after the write of burst 0", l, e,
+             sent_to - sent_from, from_answer);
+    if (sent_to != sent_from) begin
+      fail($sformatf("link %0d: E-CID %0d had %0d commands in the %0d cycles from %0d cycles after the answer of its write of burst 0, which blocks it from its next turn",
+                     l, e, sent_to - sent_from, LOWERED_WINDOW, from_answer));
+    end
+  endfunction
+
+  // Buckets filled to 130,560 bytes meet a write that lowers the burst to 0
+  // or to 512 bytes at 1 byte a tick: on links 1 and 2 while the E-CID is
+  // backlogged, on links 0 and 3 while it is idle, before its next frames.
+  task automatic run_lowered_burst();
+    int x [LINKS];
+    cfg_request writes [LINKS];
+    int answered [LINKS];
+    longint sent_from [LINKS];
+    longint ticks_from [LINKS];
+    longint filled_from;
+    watchdog_cycles = 40000;
+    bring_up();
+    for (int l = 0; l < LINKS; l++) begin
+      x[l] = pick_ecid(l, 0, ECIDS - 1);
+      setup_link_params(l, x[l], 16'hFFFF, 255, 0);
+    end
+    clean_reset();
+
+    // full buckets at 512 bytes a tick
+    filled_from = eff_ticks;
+    while (eff_ticks < filled_from + BURST_LIMIT / 512 + 64) begin
+      cycles(16);
+    end
+
+    // backlogged
+    for (int l = 1; l <= 2; l++) begin
+      traffic(l, x[l], PROFILE_DEEP, 8, MIX_FIXED, 64, 64);
+    end
+    cycles(300);
+    writes[1] = send_params(1, x[1], SLOW_RATE, 1, 0);
+    writes[2] = send_params(2, x[2], 16'hFFFF, 0, 0);
+    wait_answered(writes[1], 2000, answered[1]);
+    wait_answered(writes[2], 2000, answered[2]);
+    while (cycle < answered[2] + HEAD_STALE) begin
+      cycles(1);
+    end
+    sent_from[2] = slices[2].sent[x[2]];
+    while (cycle < answered[1] + LOWERED_SETTLE) begin
+      cycles(1);
+    end
+    sent_from[1] = slices[1].sent[x[1]];
+    ticks_from[1] = eff_ticks;
+    cycles(LOWERED_WINDOW);
+    blocked_check(2, x[2], sent_from[2], slices[2].sent[x[2]], HEAD_STALE);
+    lowered_check(1, x[1], sent_from[1], slices[1].sent[x[1]], ticks_from[1], eff_ticks,
+                  LOWERED_SETTLE);
+    cycles(1);
+
+    // idle
+    writes[0] = send_params(0, x[0], 16'hFFFF, 0, 0);
+    writes[3] = send_params(3, x[3], SLOW_RATE, 1, 0);
+    wait_answered(writes[0], 2000, answered[0]);
+    wait_answered(writes[3], 2000, answered[3]);
+    cycles(100);
+    for (int l = 0; l < LINKS; l += 3) begin
+      sent_from[l] = slices[l].sent[x[l]];
+      ticks_from[l] = eff_ticks;
+      traffic(l, x[l], PROFILE_DEEP, 8, MIX_FIXED, 64, 64);
+    end
+    cycles(LOWERED_WINDOW);
+    blocked_check(0, x[0], sent_from[0], slices[0].sent[x[0]], cycle - LOWERED_WINDOW - answered[0]);
+    lowered_check(3, x[3], sent_from[3], slices[3].sent[x[3]], ticks_from[3], eff_ticks,
+                  cycle - LOWERED_WINDOW - answered[3]);
+    drain(20000);
+    read_quiet_states(8);
+  endtask
+
+  // short turns
+
+  // Two E-CIDs of one frame a turn on links 0 (answers after 1 cycle), two
+  // frames a turn on links 1 (1 cycle) and 3 (5 cycles), and eight E-CIDs at
+  // random on link 2, all backlogged with 64-byte frames.
+  localparam int SHORT_TURNS_WINDOW = 10000;
+
+  task automatic run_short_turns();
+    int pair [2];
+    int quanta [LINKS];
+    int latency [LINKS];
+    int e;
+    real lowest;
+    real rates [LINKS];
+    watchdog_cycles = 30000;
+    bring_up();
+    pair = '{376, 475};
+    quanta = '{0, 1, 0, 1};
+    latency = '{1, 1, 1, ANSWER_LATENCY};
+    for (int l = 0; l < LINKS; l++) begin
+      if (l == 2) begin
+        for (int k = 0; k < 8; k++) begin
+          setup_link_params(l, pick_ecid(l, 0, ECIDS - 1), 16'hFFFF, 255, quanta[l]);
+        end
+      end else begin
+        foreach (pair[k]) begin
+          setup_link_params(l, pair[k], 16'hFFFF, 255, quanta[l]);
+        end
+      end
+    end
+    wait_cfg(4000);
+    for (int l = 0; l < LINKS; l++) begin
+      qms[l].latency_low = latency[l];
+      qms[l].latency_high = latency[l];
+      foreach (watch_list[l][k]) begin
+        traffic(l, watch_list[l][k], PROFILE_DEEP, 10, MIX_FIXED, 64, 64);
+      end
+    end
+    cycles(400);
+    measure(SHORT_TURNS_WINDOW, lowest, rates);
+    $display("commands per cycle with short turns by link: %0.3f %0.3f %0.3f %0.3f", rates[0],
+             rates[1], rates[2], rates[3]);
+    print_figure("short_turns_commands_per_cycle", lowest);
+    for (int l = 0; l < LINKS; l++) begin
+      if (rates[l] < REQUIRED_RATE) begin
+        fail($sformatf("link %0d: %0d backlogged E-CIDs of quantum field %0d at an answer latency of %0d made %0.3f commands per cycle over %0d cycles, below %0.2f",
+                       l, watch_list[l].size(), quanta[l], latency[l], rates[l],
+                       SHORT_TURNS_WINDOW, REQUIRED_RATE));
+      end
+    end
+    drain(8000);
+  endtask
+
+  // raised burst
+
+  // E-CIDs of link 0 wait at their burst of 512 bytes, earning 8 bytes a
+  // tick, and each gets two frames while a write raises its burst to 255
+  // with the rate unchanged. The write's last word is swept from 30 cycles
+  // before the enqueue to 30 after it, so that in one trial the write meets
+  // the prefetch of the E-CID's word.
+  localparam int RAISED_RATE = 16'h0400;
+  localparam int RAISED_SWEEP = 30;
+  localparam int RAISED_SPACING = 100;
+
+  task automatic run_raised_burst();
+    int trial [$];
+    int offset [$];
+    cfg_request writes [$];
+    cfg_request reads [$];
+    int e;
+    int gap;
+    int over;
+    longint reset_ticks;
+    longint earned;
+    longint allowed;
+    state_t state;
+    watchdog_cycles = 30000;
+    bring_up();
+    for (int k = 0; k <= 2 * RAISED_SWEEP; k++) begin
+      e = pick_ecid(0, 0, ECIDS - 1);
+      trial.push_back(e);
+      setup_link_params(0, e, RAISED_RATE, 1, 0);
+    end
+    wait_cfg(8000);
+    reset_ticks = eff_ticks;
+    clean_reset();
+
+    // every bucket at its burst
+    while (eff_ticks < reset_ticks + 4 * BURST_UNIT * 128 / RAISED_RATE) begin
+      cycles(16);
+    end
+
+    // one trial for each offset of the write from the enqueue
+    foreach (trial[k]) begin
+      e = trial[k];
+      gap = k - RAISED_SWEEP;
+      if (gap >= 0) begin
+        qms[0].add_frames(e, 2);
+        cycles(gap);
+        writes.push_back(send_params(0, e, RAISED_RATE, 255, 0));
+      end else begin
+        writes.push_back(send_params(0, e, RAISED_RATE, 255, 0));
+        cycles(-gap);
+        qms[0].add_frames(e, 2);
+      end
+      cycles(RAISED_SPACING);
+      offset.push_back(writes[k].sent_cycle - slices[0].enq_cycle[e]);
+    end
+    wait_cfg(4000);
+    cycles(QUIET_CYCLES + 8);
+
+    // tokens at rest against the earnings less the charges since the reset
+    foreach (trial[k]) begin
+      reads.push_back(capture_state(0, trial[k]));
+    end
+    wait_cfg(8000);
+    over = 0;
+    foreach (trial[k]) begin
+      e = trial[k];
+      state = state_decode(reads[k].answer_data);
+      earned = refill_bytes(RAISED_RATE, reset_ticks - SYNC_TICKS, ticks + SYNC_TICKS);
+      allowed = earned - 64 * slices[0].sent[e];
+      if (!reads[k].answered) begin
+        fail($sformatf("link 0: state read of E-CID %0d not answered", e));
+      end else if (state.tokens > allowed) begin
+        over++;
+        fail($sformatf("link 0: E-CID %0d reads %0d tokens at rest, where its earnings less its charges since the core reset are at most %0d; its burst was raised from 512 to %0d bytes by a write whose last word came %0d cycles after its enqueue",
+                       e, state.tokens, allowed, BURST_LIMIT, offset[k]));
+      end
+    end
+    $display("raised burst: writes from %0d to %0d cycles after the enqueue, %0d of %0d E-CIDs above their earnings",
+             offset[0], offset[$], over, trial.size());
+    drain(8000);
+  endtask
+
+  // alternating turns
+
+  // Two E-CIDs on each link with quantum fields 8 and 4, backlogged ten frames
+  // deep with 64-byte frames and answers after 1 to 5 cycles, from empty
+  // buckets. Each uses under half its rate. Whether the turns of a pair lock
+  // to the refill of the current register depends on their start, so each
+  // round takes new pairs.
+  localparam int ALTERNATING_ROUNDS = 8;
+  localparam int ALTERNATING_WINDOW = 5000;
+  localparam int ALTERNATING_READS = 200;
+
+  longint alternating_ticks = 0;
+  longint alternating_sent [LINKS][2];
+  int alternating_low = 0;
+  int alternating_checked = 0;
+
+  // A word refilled during the traffic holds more than a frame while the
+  // E-CID has used under half of its earnings, because the current register
+  // refills it at every tick and a turn spends less than it earns meanwhile.
+  // Words older than the traffic, which the bank may still hold, are left out.
+  function automatic void alternating_check(int l, int e, int k, cfg_request r);
+    state_t state;
+    longint refilled_at;
+    longint earned;
+    longint used;
+    state = state_decode(r.answer_data);
+    refilled_at = ticks - ((ticks + offset_high - state.stamp) & (STAMP_MOD - 1));
+    earned = refill_bytes(16'hFFFF, alternating_ticks, ticks);
+    used = 64 * (slices[l].sent[e] - alternating_sent[l][k]);
+    alternating_checked++;
+    if (r.answered && state.tokens < 64 && refilled_at > alternating_ticks + 64
+        && 2 * used < earned) begin
+      alternating_low++;
+      if (alternating_low == 1) begin
+        fail($sformatf("link %0d: E-CID %0d reads %0d tokens at stamp %0d, %0d ticks after its traffic began, though it has used only %0d of the %0d bytes that it earned",
+                       l, e, state.tokens, state.stamp, refilled_at - alternating_ticks, used,
+                       earned));
+      end
+    end
+  endfunction
+
+  task automatic alternating_background(int pair [LINKS][2]);
+    cfg_request reads [LINKS][2];
+    while (background_on) begin
+      cycles(ALTERNATING_READS);
+      read_time();
+      for (int l = 0; l < LINKS; l++) begin
+        foreach (pair[l][k]) begin
+          reads[l][k] = capture_state(l, pair[l][k]);
+        end
+      end
+      wait_cfg(2000);
+      if (now_known) begin
+        for (int l = 0; l < LINKS; l++) begin
+          foreach (pair[l][k]) begin
+            alternating_check(l, pair[l][k], k, reads[l][k]);
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic run_alternating_turns();
+    int pair [LINKS][2];
+    real lowest;
+    real overall;
+    real rates [LINKS];
+    watchdog_cycles = 80000;
+    bring_up();
+    overall = 1.0;
+    for (int round = 0; round < ALTERNATING_ROUNDS; round++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        pair[l][0] = pick_ecid(l, 0, ECIDS - 1);
+        setup_link_params(l, pair[l][0], 16'hFFFF, 255, 8);
+        pair[l][1] = pick_ecid(l, 0, ECIDS - 1);
+        setup_link_params(l, pair[l][1], 16'hFFFF, 255, 4);
+      end
+      wait_cfg(2000);
+      cycles(64);
+      alternating_ticks = eff_ticks;
+      for (int l = 0; l < LINKS; l++) begin
+        foreach (pair[l][k]) begin
+          alternating_sent[l][k] = slices[l].sent[pair[l][k]];
+          traffic(l, pair[l][k], PROFILE_DEEP, 10, MIX_FIXED, 64, 64);
+        end
+      end
+      background_on = 1'b1;
+      fork
+        alternating_background(pair);
+      join_none
+      cycles(400);
+      measure(ALTERNATING_WINDOW, lowest, rates);
+      background_on = 1'b0;
+      wait_cfg(4000);
+      $display("commands per cycle with alternating turns by link, round %0d: %0.3f %0.3f %0.3f %0.3f",
+               round, rates[0], rates[1], rates[2], rates[3]);
+      overall = lowest < overall ? lowest : overall;
+      for (int l = 0; l < LINKS; l++) begin
+        if (rates[l] < REQUIRED_RATE) begin
+          fail($sformatf("link %0d: E-CIDs %0d and %0d of quantum fields 8 and 4 made %0.3f commands per cycle over %0d cycles, below %0.2f",
+                         l, pair[l][0], pair[l][1], rates[l], ALTERNATING_WINDOW, REQUIRED_RATE));
+        end
+      end
+      drain(8000);
+    end
+    print_figure("alternating_commands_per_cycle", overall);
+    $display("alternating turns: %0d of %0d state reads below one frame", alternating_low,
+             alternating_checked);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -3443,6 +3813,10 @@ module esch_tb;
       "config": run_config();
       "core_reset": run_core_reset();
       "token_wakeup": run_token_wakeup();
+      "lowered_burst": run_lowered_burst();
+      "short_turns": run_short_turns();
+      "raised_burst": run_raised_burst();
+      "alternating_turns": run_alternating_turns();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
