@@ -310,9 +310,10 @@ Tokens are refilled from the time base. Between the times ``t1`` and ``t2``
 ``floor(r * t2 / 128) - floor(r * t1 / 128)`` bytes, so rounding never
 accumulates. A refill after a parameter write may apply the old or the new
 rate to the whole interval since the E-CID's last refill. A refill leaves the
-tokens at most at the burst. Refill may be applied at any time, and a
-decision may use a value of ``now`` up to 8 cycles old. Refill relies on
-every E-CID being refilled at least once in every 1,024 ticks, which the
+tokens at most at the burst, and answers that arrive after it can lift them
+above the burst until the next refill. Refill may be applied at any time,
+and a decision may use a value of ``now`` up to 8 cycles old. Refill relies
+on every E-CID being refilled at least once in every 1,024 ticks, which the
 slice does in the background.
 
 Order of service. Which active E-CID gets the next turn is free, with two

@@ -318,15 +318,24 @@ Scheduling pipeline
    E-CID. Between two turns of an eligible E-CID no other E-CID gets more than
    two turns.
 #. Prefetch. The state word and the parameters of the candidate at the head of
-   the queue are read. The refill (two cycles) and the quantum are kept beside
-   the word as increments, and the bypasses keep the word current.
+   the queue are read, refilled over two cycles and given the quantum of the
+   turn, and the bypasses keep the word current. Every word in the prefetch
+   queue therefore holds its quantum and can begin its turn in the next cycle.
+   A candidate that an entry of the write-back queue holds takes its word and
+   its parameters from the entry, and one whose word the pipeline already
+   holds (a follower) copies them, so neither reads a memory. A candidate
+   found only in the queue's write register takes its word there and reads
+   its parameters.
 #. Decide. The current E-CID is held in flops and its tokens are refilled at
    every tick. In each cycle the slice stays with it if the E-CID is active and
    not paused, its deficit and its tokens are not below the charge, and its
    packet count exceeds its commands without an answer. Otherwise it advances
-   to the prefetched word plus its increments, or, when the next turn belongs
-   to the current E-CID, to the current state plus the quantum. This choice is
-   an 18-bit compare and a select from flops and sets the clock, so everything
+   to the prefetched word plus the corrections still pending for it, or, when
+   the next turn belongs to the current E-CID, to the current state plus the
+   quantum. A word that leaves the current register while a follower waits in
+   the prefetch is forwarded to the follower with the quantum of its next turn
+   added, so the follower can be chosen in the next cycle. This choice is an
+   18-bit compare and a select from flops and sets the clock, so everything
    else is computed a cycle ahead.
 #. Command and write-back. The decision loads the two-entry command buffer,
    whose head is the dequeue command offered on the port, and pushes the
@@ -351,15 +360,18 @@ Scheduling pipeline
    decision counts that removal one edge later. The write-back queue holds
    the word until its answers have arrived, merges them and writes the bank
    once. A newer word for the same E-CID replaces the older one, so each
-   decision costs one bank write.
+   decision costs one bank write. Each entry also keeps the E-CID's 32
+   parameter bits, which follow parameter writes, and hands them to the
+   prefetch with the word.
 
 The quantum, (field + 1) x 64 bytes, is added at the start of each turn. An
 enqueue sets the deficit to 0. The prefetch has the read port of each bank and
 the write-back queue its write port. The background pass takes a read port
 only where the prefetch leaves it free, except when a bank is overdue
 (`Background pass`_). Configuration reads take the prefetch port in one cycle
-in 16. An enqueue for a word that no holder has is a masked write, which goes
-ahead of the write-back queue on its bank.
+in 16 and hold only a candidate that needs that bank. An enqueue for a word
+that no holder has is a masked write, which goes ahead of the write-back queue
+on its bank.
 
 Queue manager contract
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -393,7 +405,8 @@ Each answer corrects by at least -16,383, so the lowest value is -7 x 16,383 =
 -114,681, inside the 18-bit signed range that reaches -131,072. The upper end
 (131,071) can be reached only when charges are returned to tokens that a
 refill has brought to the burst (at most 255 x 512 = 130,560 bytes), and the
-saturation covers that case.
+saturation covers that case. Returned charges can keep the tokens above the
+burst until the next refill brings them down.
 
 Refill
 ~~~~~~
@@ -406,9 +419,27 @@ bytes. The stamps are the low 11 bits of ``now``, so the slice computes
 r x 2,048 / 128 = 16r bytes, an integer. The floors therefore telescope over
 any number of refills, and no fraction of a token is lost, however small the
 rate. The rule holds while the time between two refills is under 2,048 ticks
-(13.1 us). A refill leaves the tokens at most at the burst. The same rule
-refills the current E-CID whenever ``now`` changes. A decision may use a value
-of ``now`` up to 8 cycles old.
+(13.1 us). A refill leaves the tokens at most at the burst. The cap is taken
+against the tokens and the corrections pending when the refill starts, and
+tokens above the burst, as after a write that lowers it, get a negative
+amount that brings them down to the burst. A correction that arrives after
+that point is added on top. The cap and the burst that it applies come from
+the same parameters, a write in the same cycle included. A decision may use
+a value of ``now`` up to 8 cycles old.
+
+The current register launches a refill whenever its three refill stages are
+free, so at most once in 3 cycles. It refills its own word whenever ``now``
+has moved past the word's stamp, and a word of the prefetch queue or the
+write-back queue whose stamp is 512 ticks old goes first. The result is
+offered for 4 cycles to whichever copy holds the word with the stamp that the
+refill started from, and a newer result replaces the offer. The register does
+not launch for its own word in the cycle in which that word takes a result. A
+word exactly at its burst earns nothing and its stamp follows ``now``, while a
+word above its burst keeps its stamp, so the refill of the next tick is taken
+and lowers the tokens. A prefetch queue entry takes a result also in a cycle
+in which the queue's correction adder serves it, because that adder then adds
+the refill as well. A write-back queue entry refuses a result in the cycle of
+an answer for it, and the prefetch refills the word when it reads it back.
 
 Every state word is refilled at least once in 1,024 ticks, half the wrap. A
 word that the pipeline holds is refilled there, by the current register at
@@ -434,10 +465,11 @@ visit. The choice follows these rules in turn, each by a find-first from a
 rotating start:
 
 #. A bank whose age has reached 26 cycles is overdue. The first overdue bank
-   is visited whatever the prefetch does. A candidate at the head that is not
-   a follower and reads the same bank or parameter memory waits one cycle. A
-   follower reads no memory and is popped as usual, so an overdue visit is
-   never refused. The visit also goes ahead of a configuration access.
+   is visited whatever the prefetch does. A candidate at the head that reads
+   the same bank or parameter memory waits one cycle. A follower and a
+   candidate that the write-back queue holds read no memory and are popped
+   as usual, so an overdue visit is never refused. The visit also goes ahead
+   of a configuration access.
 #. Otherwise the pass visits a bank whose age is at least 20 cycles, or else
    one whose age is at least 14 cycles, among the banks whose read port and
    parameter memory that candidate leaves free. The pass thus makes about one
@@ -497,6 +529,29 @@ words loses up to one slot in 29 cycles while the pointer crosses them. With
 one-frame queues spread over all banks the candidate changes in every cycle,
 the choice's guess of the free ports is often wrong, and some banks become
 overdue.
+
+Lost decision slots
+~~~~~~~~~~~~~~~~~~~
+
+A change of turn costs no slot, because every prefetched word holds its
+quantum, a forwarded word carries it, and a candidate that the pipeline or an
+entry of the write-back queue holds reads no memory. A pop is held only when
+its candidate reads the bank or the parameter memory that an overdue visit or
+a configuration access takes. Backlogged E-CIDs with turns of one or two
+64-byte frames, two on a link or eight, make 1.000 commands per cycle at
+answer latencies of 1 and 5 cycles (bench run short_turns), and so do two
+E-CIDs that alternate with turns of 9 and 5 frames (bench run
+alternating_turns).
+
+Slots are still lost in these cases:
+
+- an overdue visit meets a candidate that reads its memory while the
+  prefetch has no word to spare (`Background pass`_),
+- a candidate found only in the write register of the write-back queue reads
+  the parameter memory and can be held in the same way, which the bench runs
+  have not shown,
+- a candidate whose word shows it inactive is dropped (`Coherence rules`_),
+- E-CIDs without tokens and queues of one frame (`Open cases`_).
 
 Coherence rules
 ~~~~~~~~~~~~~~~
