@@ -304,6 +304,10 @@ at the first cycle in which any of these does not hold:
 Each answer adds the charge of its command minus the true length to the
 deficit and to the tokens, and sets the head length and the packet count.
 The sum over all answers is therefore exact once every answer has arrived.
+While ``pbN_deq_ready`` is high, the packet count of an answer counts for
+the E-CID's commands transferred from the second ``core_clk`` edge after the
+answer's acceptance, its head length from the third edge, and its correction
+of the deficit and the tokens from the fourth edge.
 
 Tokens are refilled from the time base. Between the times ``t1`` and ``t2``
 (in ticks of ``ts_clk``) an E-CID with rate field ``r`` earns

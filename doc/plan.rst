@@ -384,16 +384,18 @@ the head length and the packet count. A command is not sent while the list is
 full.
 
 A busy E-CID gets a command at every edge. Each command is decided one edge
-before its transfer, because the command buffer stands between the
-decision and the port, and an answer counts for the decision one edge after
-it is accepted. When answers are accepted L cycles after their commands'
-transfers, each decision is therefore made while L + 1 commands of the E-CID
-have no answer. The E-CID stays only while its packet count exceeds that
-number, and the count saturates at 7, so L may be at most 5. The longest
-answer latency is therefore 5 cycles. A later answer is handled correctly and
-only lowers the rate. At that latency a slice has at most six commands
-without an answer and one offered, so the 8 entries never stop a queue
-manager that keeps the contract.
+before its transfer, because the command buffer stands between the decision
+and the port. An answer's packet count counts for the decision one edge after
+the answer is accepted, its head length two edges after it, and its correction
+of the deficit and the tokens three edges after it, once the correction has
+passed the pending register beside the current word. When answers are accepted
+L cycles after their commands' transfers, each decision is therefore made
+while L + 1 commands of the E-CID have no answer. The E-CID stays only while
+its packet count exceeds that number, and the count saturates at 7, so L may
+be at most 5. The longest answer latency is therefore 5 cycles. A later answer
+is handled correctly and only lowers the rate. At that latency a slice has at
+most six commands without an answer and one offered, so the 8 entries never
+stop a queue manager that keeps the contract.
 
 Tokens and deficit
 ~~~~~~~~~~~~~~~~~~
