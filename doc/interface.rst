@@ -342,6 +342,11 @@ For an E-CID that is the only one active, a command that the slice removes
 before offering it, because an answer has changed the head length, is never
 transferred and does not count among its commands without an answer.
 
+An E-CID that is the only one active and not paused, and that waits only for
+its tokens, gets its next command at the latest at the 13th ``core_clk``
+edge after the ``ts_clk`` edge at which its tokens come to cover its head
+length, while ``pbN_deq_ready`` is high.
+
 Command withdrawal
 ~~~~~~~~~~~~~~~~~~
 
