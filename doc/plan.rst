@@ -647,22 +647,28 @@ An active E-CID whose tokens do not cover its head length stays eligible in
 the search, so it is prefetched and passed over again and again, and each pass
 costs a decision slot. The planned rule takes such an E-CID out of the search
 and restores it by a timed wake-up when its refill will cover the head length.
-This rule is future work.
-The RTL of run r26 kept a waiting flag for each E-CID in the leaf memory,
-and a bench run with 2,047 shaped E-CIDs reached 1.000 commands per cycle on
-it. It was not taken because of its placement, which is given with the next
-case. Bench run token_wakeup measures the case on the RTL of this revision:
-2,047 shaped E-CIDs of one link that have no tokens, beside one unshaped
-E-CID with a deep queue of 64-byte frames, leave that E-CID 0.012 commands
-per cycle. The waiting rule and its wake-up bound are not part of the
-interface yet, so the bench and the reference model apply them only to a run
-given the plusarg ``+wait_for_tokens``.
+This rule is future work. The RTL of run r26 kept a waiting flag for each
+E-CID in the leaf memory, and a bench run with 2,047 shaped E-CIDs reached
+1.000 commands per cycle on it. It was not taken because of its placement,
+which is given with the next case. Bench run token_wakeup measures the case on
+the RTL of this revision: 2,047 shaped E-CIDs of one link that have no tokens,
+beside one unshaped E-CID with a quantum of 1,536 bytes and a deep queue of
+64-byte frames, leave that E-CID 0.008 to 0.012 commands per cycle over
+windows of 6,000 cycles. The figure does not depend on the unshaped E-CID's
+index, and 0.008 is measured at every index in some windows. The waiting rule
+and its wake-up bound are not part of the interface yet, so the bench and the
+reference model apply them only to a run given the plusarg
+``+wait_for_tokens``.
 
 A queue that holds one frame costs two leaf writes per frame, a set at its
 enqueue and a clear at the answer that empties it, on the one write port of
-the leaf. One-frame traffic is then held to half a frame per cycle. The
-planned fix is an update buffer that merges sets and clears by leaf word into
-one masked write.
+the leaf. One-frame traffic is then held to half a frame per cycle. Bench
+run one_frame, over windows of 3,000 cycles, measures 0.518 to 0.535 frames
+per cycle with one E-CID per leaf word and answers 1 cycle after each
+command, and 0.520 to 0.522 with answers after 5 cycles. With two E-CIDs per
+leaf word it measures 0.951 to 0.972 and 0.954 to 0.972 at the same
+latencies. The planned fix is an update buffer that merges sets and clears by
+leaf word into one masked write.
 Run r26 kept the active flags in 2,048 flops, and bench run one_frame
 reached 0.997 to 1.000 frames per cycle on its RTL. It was not taken, because
 its slice (73,907 cells and 15,770 um2 with macros at synthesis) placed at
