@@ -11,9 +11,9 @@ reference for the testbench and the reference model.
 
 All transfers use valid/ready handshakes. A transfer takes place at a rising
 edge of ``core_clk`` at which both valid and ready are high. Once valid is
-high, the sender holds valid and data until the transfer, with the one
-exception given in `Command withdrawal`_. Reserved fields are sent as zero
-and ignored on receipt.
+high, the sender holds valid and data until the transfer. A core reset ends
+the hold, and `Command withdrawal`_ gives the one other exception. Reserved
+fields are sent as zero and ignored on receipt.
 
 Clocks and resets
 -----------------
@@ -65,8 +65,9 @@ Reset of the core domain alone
 
 While the core domain is held in reset, ``pbN_enq_ready``, ``pauseN_ready``,
 ``cfg_in_ready``, ``pbN_deq_valid``, ``cfg_out_valid`` and
-``meta_out_valid`` are low. They are low at the latest from the fourth
-``core_clk`` edge after ``core_rst_n`` falls.
+``meta_out_valid`` are low. They can still be high at the fourth
+``core_clk`` edge after ``core_rst_n`` falls and are low after it. A transfer
+at that edge counts as one made before the reset.
 
 After the release, every slice and the top run an initialization sweep. The
 slice clears its leaf bitmap and writes every E-CID's state word to zero
@@ -75,12 +76,15 @@ to ``now``. The pause tracker clears every entry. The sweep takes at most
 2,200 cycles after the release. Each port's ready stays low until the sweep
 behind it has ended, and ready rising is the only sign of the end. The first
 transfer offered in the cycle in which ready rises is accepted and handled
-like any other. Parameter tables are not cleared by a reset. A core reset sets ``now`` to 0
-and clears every pause.
+like any other. Parameter tables are not cleared by a reset. A core reset
+sets ``now`` to 0 and clears every pause, and ``now`` starts to advance
+within 24 ``core_clk`` cycles after ``core_rst_n`` rises.
 
 A core reset drops every command outstanding. After it, the queue manager
 must drop the answers it still owes and send an enqueue for every queue that
-is not empty, once ``pbN_enq_ready`` has risen.
+is not empty, once ``pbN_enq_ready`` has risen. The queue manager drops a
+message that it offers on ``pbN_enq`` and that carries an answer, and may
+drop any other.
 
 Reset of the time domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,12 +220,15 @@ One transfer on ``pbN_enq`` can carry an enqueue, an answer, or both.
 
 An enqueue is sent when a queue goes from empty to not empty, and after a
 core reset for every queue that is not empty. It is never sent for a queue
-whose last answer reported a count above 0. A message with neither flag set
-is accepted and ignored.
+whose last answer reported a count above 0. The fields of a part whose flag
+is 0 are ignored. A message with neither flag set is accepted and ignored.
 
 An answer is sent for every accepted dequeue command, in the order of the
-commands, and carries no E-CID. When one transfer carries an answer and an
-enqueue for the same E-CID, the answer is applied first.
+commands, and carries no E-CID. Its ``ans_count`` gives the packets left once
+the command's packet has left the queue, counting those that commands already
+sent will take. A packet that arrives later is counted by a later answer, or
+is sent as an enqueue if the queue was empty. When one transfer carries an
+answer and an enqueue for the same E-CID, the answer is applied first.
 
 Dequeue command
 ~~~~~~~~~~~~~~~
@@ -297,21 +304,29 @@ at the first cycle in which any of these does not hold:
 Each answer adds the charge of its command minus the true length to the
 deficit and to the tokens, and sets the head length and the packet count.
 The sum over all answers is therefore exact once every answer has arrived.
+While ``pbN_deq_ready`` is high, the packet count of an answer counts for
+the E-CID's commands transferred from the second ``core_clk`` edge after the
+answer's acceptance, its head length from the third edge, and its correction
+of the deficit and the tokens from the fourth edge.
 
 Tokens are refilled from the time base. Between the times ``t1`` and ``t2``
 (in ticks of ``ts_clk``) an E-CID with rate field ``r`` earns
 ``floor(r * t2 / 128) - floor(r * t1 / 128)`` bytes, so rounding never
-accumulates. A refill never raises the tokens above the burst. Refill may be
-applied at any time, and a decision may use a value of ``now`` up to 8
-cycles old. Refill relies on every E-CID being refilled at least once in
-every 1,024 ticks, which the slice does in the background.
+accumulates. A refill after a parameter write may apply the old or the new
+rate to the whole interval since the E-CID's last refill. A refill leaves the
+tokens at most at the burst, and answers that arrive after it can lift them
+above the burst until the next refill. Refill may be applied at any time,
+and a decision may use a value of ``now`` up to 8 cycles old. Refill relies
+on every E-CID being refilled at least once in every 1,024 ticks, which the
+slice does in the background.
 
 Order of service. Which active E-CID gets the next turn is free, with two
 bounds. Between two turns of an E-CID that stays active, not paused and
-with tokens and deficit enough for its head length, no other E-CID gets more
-than two turns. An E-CID that is the only one active, not paused and with
-tokens enough gets every cycle while ``pbN_deq_ready`` is high and its
-answers meet the latency above, except in two cases:
+with tokens enough for its head length and a deficit that covers it once a
+quantum is added, no other E-CID gets more than two turns. An E-CID that is
+the only one active, not paused and with tokens enough gets every cycle while
+``pbN_deq_ready`` is high and its answers meet the latency above, except in
+two cases:
 
 - its commands without an answer equal its packet count, which reports at
   most 7, while a command waits up to 7 cycles for its answer at the
@@ -327,13 +342,18 @@ For an E-CID that is the only one active, a command that the slice removes
 before offering it, because an answer has changed the head length, is never
 transferred and does not count among its commands without an answer.
 
+An E-CID that is the only one active and not paused, and that waits only for
+its tokens, gets its next command at the latest at the 13th ``core_clk``
+edge after the ``ts_clk`` edge at which its tokens come to cover its head
+length, while ``pbN_deq_ready`` is high.
+
 Command withdrawal
 ~~~~~~~~~~~~~~~~~~
 
 A command that is offered and not yet accepted is withdrawn when a pause for
 its E-CID takes effect. ``pbN_deq_valid`` then falls without a transfer. This
-is the only case in which it does. The withdrawn command has no answer, and
-its charge is returned to the deficit and the tokens.
+is the only case outside a core reset in which it does. The withdrawn command
+has no answer, and its charge is returned to the deficit and the tokens.
 
 Pause interface
 ---------------
@@ -402,7 +422,7 @@ one answer packet for each, in order, on ``cfg_out``.
      - entry in the table
 
 A write has a second word with the data in bits 31:0. A read has only the
-header.
+header. Data bits that a table does not list are reserved.
 
 .. list-table:: Answer header
    :header-rows: 1
@@ -487,7 +507,8 @@ Slice tables
 The rate is in bytes per tick with 7 fraction bits, so 0xFFFF is almost
 512 bytes per tick (640 Gb/s). The burst is the field times 512 bytes, and 0
 blocks the E-CID. The quantum is the field plus one, times 64 bytes. A
-parameter write takes effect for an E-CID no later than its next turn.
+parameter write takes effect for an E-CID from its second turn that begins
+after the write's answer, at the latest.
 
 A state read returns the word last written to the E-CID's state bank. While
 the E-CID is in the scheduling pipeline, or has commands without an answer,
@@ -518,7 +539,10 @@ Pass-through bus
 
 ``meta_out_valid`` and ``meta_out_data`` at edge t+2 equal ``meta_in_valid``
 and ``meta_in_data`` at edge t. There is no handshake. During a core reset
-``meta_out_valid`` is low, and the two cycles after it are low too.
+``meta_out_valid`` is low. ``meta_in`` is dropped until the release has
+passed the reset synchronizer, 4 or 5 ``core_clk`` edges after ``core_rst_n``
+rises, and ``meta_out_valid`` stays low for up to 7 cycles after
+``core_rst_n`` rises.
 
 Test
 ----
