@@ -76,7 +76,10 @@ to ``now``. The pause tracker clears every entry. The sweep takes at most
 2,200 cycles after the release. Each port's ready stays low until the sweep
 behind it has ended, and ready rising is the only sign of the end. The first
 transfer offered in the cycle in which ready rises is accepted and handled
-like any other. Parameter tables are not cleared by a reset. A core reset
+like any other. Parameter tables are not cleared by a reset, and they hold
+unknown values after power-up. Until an E-CID's parameters are written, its
+refills use those values, so its tokens are undefined until a core reset that
+follows the write sets them to zero. A core reset
 sets ``now`` to 0 and clears every pause, and ``now`` starts to advance
 within 24 ``core_clk`` cycles after ``core_rst_n`` rises.
 

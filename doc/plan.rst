@@ -537,13 +537,16 @@ Lost decision slots
 
 A change of turn costs no slot, because every prefetched word holds its
 quantum, a forwarded word carries it, and a candidate that the pipeline or an
-entry of the write-back queue holds reads no memory. A pop is held only when
-its candidate reads the bank or the parameter memory that an overdue visit or
-a configuration access takes. Backlogged E-CIDs with turns of one or two
-64-byte frames, two on a link or eight, make 1.000 commands per cycle at
-answer latencies of 1 and 5 cycles (bench run short_turns), and so do two
-E-CIDs that alternate with turns of 9 and 5 frames (bench run
-alternating_turns).
+entry of the write-back queue holds reads no memory. The head of the prefetch
+queue is offered in the cycle in which a refill is added to it, and the
+decision adds that refill to the head's tokens beside the pending correction.
+Only a refill that lowers the head's tokens to its burst holds an issue, for
+that one advance. A pop is held only when its candidate reads the bank or the
+parameter memory that an overdue visit or a configuration access takes. One
+to eight backlogged E-CIDs with turns of one to three 64-byte frames make
+1.000 commands per cycle at answer latencies of 1 and 5 cycles (bench run
+short_turns), and so do two E-CIDs that alternate with turns of 9 and 5
+frames (bench run alternating_turns).
 
 Slots are still lost in these cases:
 
