@@ -540,8 +540,7 @@ quantum, a forwarded word carries it, and a candidate that the pipeline or an
 entry of the write-back queue holds reads no memory. The head of the prefetch
 queue is offered in the cycle in which a refill is added to it, and the
 decision adds that refill to the head's tokens beside the pending correction.
-Only a refill that lowers the head's tokens to its burst holds an issue, for
-that one advance. A pop is held only when its candidate reads the bank or the
+A pop is held only when its candidate reads the bank or the
 parameter memory that an overdue visit or a configuration access takes. One
 to eight backlogged E-CIDs with turns of one to three 64-byte frames make
 1.000 commands per cycle at answer latencies of 1 and 5 cycles (bench run
@@ -555,6 +554,8 @@ Slots are still lost in these cases:
 - a candidate found only in the write register of the write-back queue reads
   the parameter memory and can be held in the same way, which the bench runs
   have not shown,
+- a refill that brings the head's tokens down to a lowered burst holds the
+  issue of the advance that takes the head,
 - a candidate whose word shows it inactive is dropped (`Coherence rules`_),
 - E-CIDs without tokens and queues of one frame (`Open cases`_).
 
