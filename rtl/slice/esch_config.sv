@@ -24,6 +24,7 @@ module esch_config
   input  logic [63:0]            bank_data,
   input  logic [63:0]            parameter_data,
 
+  output logic                   parameter_write_next,
   output logic                   parameter_write_valid,
   output logic [ECID_W-1:0]      parameter_write_ecid,
   output logic [31:0]            parameter_write_data,
@@ -62,11 +63,13 @@ module esch_config
   // copies of the parameters are refreshed a cycle after the macro write,
   // which is safe because a read of the same macro cannot meet the write, so
   // every copy read before it is still in the pipeline then
+  assign parameter_write_next = (state == PARAMETER_WRITE) && aux_grant;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       parameter_write_valid <= 1'b0;
     end else begin
-      parameter_write_valid <= (state == PARAMETER_WRITE) && aux_grant;
+      parameter_write_valid <= parameter_write_next;
     end
   end
 

@@ -47,7 +47,7 @@ module esch_decision
   input  logic                   removing_valid,
   input  logic [ECID_W-1:0]      removing_ecid,
 
-  input  logic                   parameter_write_valid,
+  input  logic                   parameter_write_next,
   input  logic [ECID_W-1:0]      parameter_write_ecid,
   input  logic [31:0]            parameter_write_data,
 
@@ -271,18 +271,36 @@ module esch_decision
     end
   end
 
+  // A parameter write is matched with both owners a cycle ahead, because its
+  // valid is loaded by every copy of the parameters and comes late. The
+  // index of a write holds from the cycle before it is reported.
+  logic write_current;
+  logic write_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_current <= 1'b0;
+      write_next <= 1'b0;
+    end else begin
+      write_current <= parameter_write_next && (advance ? (parameter_write_ecid == next_ecid) : (parameter_write_ecid == current_ecid));
+      write_next <= parameter_write_next && (next_consume ? (parameter_write_ecid == next_following_ecid) : (parameter_write_ecid == next_kept_ecid));
+    end
+  end
+
   // parameters after this cycle
   logic [31:0]    stay_parameters;
   logic [31:0]    next_parameters_set;
   logic [LEN_W:0] current_quantum;
+  logic [LEN_W:0] written_quantum;
   logic [LEN_W:0] stay_quantum;
   logic [LEN_W:0] advance_quantum;
 
-  assign stay_parameters = (parameter_write_valid && (parameter_write_ecid == current_ecid)) ? parameter_write_data : current_parameters;
-  assign next_parameters_set = (parameter_write_valid && (parameter_write_ecid == next_ecid)) ? parameter_write_data : next_parameters;
+  assign stay_parameters = write_current ? parameter_write_data : current_parameters;
+  assign next_parameters_set = write_next ? parameter_write_data : next_parameters;
   assign current_quantum = quantum_of(current_parameters);
-  assign stay_quantum = quantum_of(stay_parameters);
-  assign advance_quantum = quantum_of(next_parameters_set);
+  assign written_quantum = quantum_of(parameter_write_data);
+  assign stay_quantum = write_current ? written_quantum : current_quantum;
+  assign advance_quantum = write_next ? written_quantum : next_quantum;
 
   // next-state values for a stay, with and without the quantum of a new turn
   logic [ACC_W-1:0] stay_tokens;

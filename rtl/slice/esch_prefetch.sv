@@ -9,6 +9,7 @@ module esch_prefetch
   input  logic                   candidate_valid,
   input  logic [ECID_W-1:0]      candidate_ecid,
   output logic                   candidate_pop,
+  output logic                   pop_ready,
   output logic                   needs_bank,
   output logic                   needs_parameters,
   input  logic                   pop_blocked,
@@ -182,7 +183,8 @@ module esch_prefetch
   logic             pop;
 
   assign in_flight = {3'b000, b_valid} + {3'b000, s2_valid} + {3'b000, s3_valid} + {1'b0, queue_count};
-  assign pop = running && candidate_valid && (in_flight < (COUNT_W + 1)'(QUEUE_DEPTH)) && !pop_blocked;
+  assign pop_ready = running && candidate_valid && (in_flight < (COUNT_W + 1)'(QUEUE_DEPTH));
+  assign pop = pop_ready && !pop_blocked;
   assign candidate_pop = pop;
 
   // forward of the word that leaves the current register, to the oldest follower
@@ -204,7 +206,10 @@ module esch_prefetch
   assign s3_follows = s3_valid && !s3_owner && (s3_ecid == current_ecid);
   assign s2_follows = s2_valid && !s2_owner && (s2_ecid == current_ecid);
   assign b_follows = b_valid && !b_owner && (b_ecid == current_ecid);
-  assign a_follows = pop && (candidate_ecid == current_ecid);
+  // A follower of the current word reads no memory and is never held, so the
+  // forward takes the pop before the hold, which waits for the write-back
+  // lookup.
+  assign a_follows = pop_ready && (candidate_ecid == current_ecid);
 
   always_comb begin
     logic found;
@@ -238,7 +243,9 @@ module esch_prefetch
 
   assign follower = (current_valid && (current_ecid == candidate_ecid)) || (|queue_holds) || (s3_valid && (s3_ecid == candidate_ecid)) || (s2_valid && (s2_ecid == candidate_ecid)) || (b_valid && (b_ecid == candidate_ecid));
   assign to_a = leave && a_target;
-  assign writeback_take = pop && !follower && writeback_hit;
+  // an entry that the lookup meets reads no memory either, so the write-back
+  // queue frees it on its own match
+  assign writeback_take = pop_ready && !follower;
 
   // a follower copies the parameters of the copy it follows and reads no
   // macro, and a word from the write-back queue comes with its parameters

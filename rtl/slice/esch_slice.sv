@@ -224,6 +224,7 @@ module esch_slice
   logic [ECID_W-1:0] config_ecid;
   logic [63:0]       config_write_data;
   logic              config_grant;
+  logic              parameter_write_next;
   logic              parameter_write_valid;
   logic [ECID_W-1:0] parameter_write_ecid;
   logic [31:0]       parameter_write_data;
@@ -253,6 +254,7 @@ module esch_slice
     .aux_grant            (config_grant),
     .bank_data            (prefetch_bank_data),
     .parameter_data       (aux_parameter_data),
+    .parameter_write_next (parameter_write_next),
     .parameter_write_valid(parameter_write_valid),
     .parameter_write_ecid (parameter_write_ecid),
     .parameter_write_data (parameter_write_data),
@@ -290,7 +292,7 @@ module esch_slice
     .now           (now),
     .candidate_valid(candidate_valid),
     .candidate_ecid(candidate_ecid),
-    .prefetch_read (candidate_pop && prefetch_needs_bank),
+    .prefetch_read (bank_read),
     .read_request  (restamp_read),
     .read_urgent   (restamp_urgent),
     .read_ecid     (restamp_read_ecid),
@@ -320,9 +322,15 @@ module esch_slice
   logic              aux_request;
   logic              aux_bank;
   logic [ECID_W-1:0] aux_ecid;
+  logic              aux_first;
+  logic              bank_clash;
+  logic              macro_clash;
   logic              aux_conflict;
   logic              aux_grant;
+  logic              pop_ready;
   logic              pop_blocked;
+  logic              bank_read;
+  logic              parameter_read;
 
   assign config_state = config_request && config_bank;
   assign config_parameters = config_request && config_parameter;
@@ -331,20 +339,33 @@ module esch_slice
   assign aux_request = config_parameters_now || restamp_read;
   assign aux_bank = !config_parameters_now;
   assign aux_ecid = config_parameters_now ? config_ecid : restamp_read_ecid;
-  assign aux_conflict = (aux_bank && prefetch_needs_bank && (candidate_ecid[3:0] == aux_ecid[3:0])) || (prefetch_needs_parameters && ((candidate_ecid[1:0] ^ candidate_ecid[5:4] ^ candidate_ecid[9:8]) == (aux_ecid[1:0] ^ aux_ecid[5:4] ^ aux_ecid[9:8])));
+  assign aux_first = (reserved && config_parameters_now) || restamp_takes;
+  assign bank_clash = aux_bank && (candidate_ecid[3:0] == aux_ecid[3:0]);
+  assign macro_clash = (candidate_ecid[1:0] ^ candidate_ecid[5:4] ^ candidate_ecid[9:8]) == (aux_ecid[1:0] ^ aux_ecid[5:4] ^ aux_ecid[9:8]);
+  assign aux_conflict = (prefetch_needs_bank && bank_clash) || (prefetch_needs_parameters && macro_clash);
   assign state_grant = reserved && config_state && !(restamp_takes && (config_ecid[3:0] == restamp_read_ecid[3:0]));
 
   // An overdue visit was chosen in the cycle before, so the hold compares
   // registers with the head. It holds only a candidate that reads the taken
   // memory, and spares a follower and a word from the write-back queue, so
   // that short turns keep every cycle and an overdue visit is never refused.
-  assign pop_blocked = (((reserved && config_parameters_now) || restamp_takes) && aux_conflict) || (state_grant && prefetch_needs_bank);
+  assign pop_blocked = (prefetch_needs_bank && ((aux_first && bank_clash) || state_grant)) || (prefetch_needs_parameters && aux_first && macro_clash);
+
+  // The reads and the grant below repeat the hold for the needs that they
+  // already imply, so that the write-back lookup reaches them through one
+  // gate and not through the pop. A candidate that needs a bank also needs
+  // the parameters.
+  assign bank_read = pop_ready && prefetch_needs_bank && !(aux_first && (bank_clash || macro_clash)) && !state_grant;
+  assign parameter_read = pop_ready && prefetch_needs_parameters && !(prefetch_needs_bank && ((aux_first && bank_clash) || state_grant)) && !(aux_first && macro_clash);
+
   // a state read of the configuration takes the read port of its bank, so the
   // background pass must not read the same bank in that cycle
   logic state_collision;
+  logic aux_refused;
 
   assign state_collision = state_grant && !config_parameters_now && (config_ecid[3:0] == restamp_read_ecid[3:0]);
-  assign aux_grant = aux_request && !(candidate_pop && aux_conflict) && !state_collision;
+  assign aux_refused = pop_ready && aux_conflict && !aux_first && !(state_grant && prefetch_needs_bank);
+  assign aux_grant = aux_request && !aux_refused && !state_collision;
   assign config_grant = config_parameters ? (config_parameters_now && aux_grant) : state_grant;
   assign restamp_grant = !config_parameters_now && aux_grant;
 
@@ -463,7 +484,7 @@ module esch_slice
     .second_removed_ecid (second_withdraw_ecid),
     .removing_valid      (tail_removing),
     .removing_ecid       (tail_removing_ecid),
-    .parameter_write_valid(parameter_write_valid),
+    .parameter_write_next (parameter_write_next),
     .parameter_write_ecid(parameter_write_ecid),
     .parameter_write_data(parameter_write_data),
     .list_space          (list_space),
@@ -541,6 +562,7 @@ module esch_slice
     .candidate_valid          (candidate_valid),
     .candidate_ecid           (candidate_ecid),
     .candidate_pop            (candidate_pop),
+    .pop_ready                (pop_ready),
     .needs_bank               (prefetch_needs_bank),
     .needs_parameters         (prefetch_needs_parameters),
     .pop_blocked              (pop_blocked),
@@ -758,7 +780,7 @@ module esch_slice
   // memories
   esch_state_banks u_state_banks (
     .clk          (core_clk),
-    .prefetch_read((candidate_pop && prefetch_needs_bank) || state_grant),
+    .prefetch_read(bank_read || state_grant),
     .prefetch_ecid(state_grant ? config_ecid : candidate_ecid),
     .prefetch_data(prefetch_bank_data),
     .aux_read     (restamp_grant),
@@ -781,7 +803,7 @@ module esch_slice
 
   esch_param_tables u_param_tables (
     .clk           (core_clk),
-    .prefetch_read (candidate_pop && prefetch_needs_parameters),
+    .prefetch_read (parameter_read),
     .prefetch_ecid (candidate_ecid),
     .prefetch_data (prefetch_parameter_data),
     .aux_access    (aux_grant),
