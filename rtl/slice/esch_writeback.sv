@@ -115,8 +115,7 @@ module esch_writeback
     assign refill_hit[i] = entry_valid[i] && refill_valid && (refill_ecid == entry_ecid[i]) && (refill_from == entry_word[i][ST_STAMP_LSB +: STAMP_W]);
   end
 
-  // free entry for a push, which a dropped candidate takes in a cycle without
-  // one, behind the pushed word in the entry's input select
+  // free entry for a push, or for a dropped candidate in a cycle without one
   logic [DEPTH-1:0] free_first;
   logic [DEPTH-1:0] push_here;
   logic [DEPTH-1:0] drop_here;
@@ -440,6 +439,20 @@ module esch_writeback
   assign retime_age = now - retime_stamp;
   assign retime_valid = retime_held && (retime_age[STAMP_W-1:STAMP_W-2] != '0);
 
+  // A free entry takes the arriving word in every cycle, since nothing reads
+  // it until it is valid, so that the late push sets the valid bit alone. A
+  // push and a drop never meet, because a drop comes only while the current
+  // E-CID stays.
+  logic [ECID_W-1:0] arrive_ecid;
+  logic [63:0]       arrive_word;
+  logic [3:0]        arrive_outstanding;
+  logic [31:0]       arrive_parameters;
+
+  assign arrive_ecid = drop_valid ? drop_ecid : push_ecid;
+  assign arrive_word = drop_valid ? drop_word : push_word;
+  assign arrive_outstanding = drop_valid ? drop_outstanding : push_outstanding;
+  assign arrive_parameters = drop_valid ? refresh(drop_ecid, drop_parameters, parameter_write_valid, parameter_write_ecid, parameter_write_data) : refresh(push_ecid, push_parameters, parameter_write_valid, parameter_write_ecid, parameter_write_data);
+
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic              valid;
@@ -459,16 +472,11 @@ module esch_writeback
     end
 
     always_ff @(posedge clk) begin
-      if (push_here[i]) begin
-        ecid <= push_ecid;
-        word <= push_word;
-        outstanding <= push_outstanding;
-        parameters <= refresh(push_ecid, push_parameters, parameter_write_valid, parameter_write_ecid, parameter_write_data);
-      end else if (drop_here[i]) begin
-        ecid <= drop_ecid;
-        word <= drop_word;
-        outstanding <= drop_outstanding;
-        parameters <= refresh(drop_ecid, drop_parameters, parameter_write_valid, parameter_write_ecid, parameter_write_data);
+      if (!valid) begin
+        ecid <= arrive_ecid;
+        word <= arrive_word;
+        outstanding <= arrive_outstanding;
+        parameters <= arrive_parameters;
       end else begin
         word <= update_word[i];
         outstanding <= update_outstanding[i];
