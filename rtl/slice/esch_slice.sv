@@ -284,6 +284,7 @@ module esch_slice
   logic              config_parameters;
   logic              prefetch_needs_bank;
   logic              prefetch_needs_parameters;
+  logic              bank_read;
 
   esch_restamp u_restamp (
     .clk           (core_clk),
@@ -329,7 +330,6 @@ module esch_slice
   logic              aux_grant;
   logic              pop_ready;
   logic              pop_blocked;
-  logic              bank_read;
   logic              parameter_read;
 
   assign config_state = config_request && config_bank;
