@@ -15,6 +15,14 @@ databases.
 
 ## Sign-off status
 
+The head of the repository is not signed off. Its slice RTL mends four
+faults that showed at the block's ports (see RTL at the head below), and its
+slice flow holds the placed utilization and the reset pin to their targets.
+A new layout of both levels, Rev B's rounds on it and a new `make signoff`
+from a clean checkout are open. Release 1.1's databases, and every figure in
+this section and in the table of targets unless a row says otherwise, come
+from the earlier RTL (commit d0aea77), which has those four faults.
+
 Release 1.1 is commit fabecbc. `make signoff` on a clean clone of that
 commit (run r65, `runs/r65_make_signoff.rst`) judged both revisions at both
 levels:
@@ -44,7 +52,7 @@ views. It wrote the slice's views again and ran every sign-off step and own
 check. The commits after the release add run records and the block's
 derated hand-off views (run r68), and change no database.
 
-The RTL is frozen at commit d0aea77 (review cases B3 and S6 fixed, S3 and S1
+Release 1.1's RTL is commit d0aea77 (review cases B3 and S6 fixed, S3 and S1
 open as listed misses). The slice was routed and repaired by the ECO stage,
 which changes threshold flavours only and keeps every wire: setup +10.1 ps
 at SS and hold +6.8 ps at FF (run r38, rebuilt identically in run r50).
@@ -58,6 +66,29 @@ at the slice with 847 threshold swaps (1.29%): setup +9.2 ps at SS and hold
 of paths still under the setup margin again on M4 to M7 (run r55): 197
 instances touched (1.08%), setup +13.1 ps at SS and hold +10.1 ps at FF,
 and round 2 has nothing left to do (run r65).
+
+### RTL at the head
+
+The slice RTL at the head mends four faults of release 1.1's RTL. Each has a
+bench run that fails on release 1.1's RTL and passes on the head's. The runs
+are nested in listed runs, because a design takes at most twelve.
+
+| Fault at the ports | Mend | Bench run (nested in) |
+|---|---|---|
+| A lowered burst, or burst 0, left an E-CID its tokens above the new burst | every refill leaves the tokens at most at the burst, with a negative amount where they are above it | lowered_burst (shaping) |
+| A burst raised while the E-CID's word was in the prefetch refill gave it tokens that it had not earned | the prefetch's cap and the burst that it applies come from one parameter word | raised_burst (config) |
+| Backlogged E-CIDs with short turns lost decision slots (0.500 commands per cycle with two one-frame E-CIDs, 0.907 with three two-frame ones, 0.937 with eight) | a forwarded word carries its quantum, write-back entries keep the parameters so that their candidates read no memory, a pop is held only when its candidate reads the memory that is taken, and the prefetch head is offered while a refill is added to it | short_turns (one_busy), 48 cases at 1.000 |
+| An E-CID that alternated with one other lost its refills until its tokens ran out (0.757 commands per cycle) | the current register launches a refill whenever its stages are free, and a prefetch queue entry takes a refill while its correction adder serves it | alternating_turns (answers), 1.000 |
+
+All sixteen runs pass at 1.111 and 1.0667 ns, and 40 of 40 seed runs of
+one_busy and one_frame pass (`make seeds` with 10 seeds). The plan's section
+on lost decision slots lists the slots that are still lost.
+
+The head's slice places at WNS -19.3 ps and TNS -1,972 ps at SS (release
+1.1's RTL: -22.3 ps and -2,671 ps) and at 53.5% utilization (53.0%), with
+4,862 scan flops in chains of 607 and 608 against the plan's 600, which
+`scan_chain_length` lists (run r69). Its tree, routing and ECO stage, the
+top built on it, Rev B's rounds and the sign-off of both levels are open.
 
 ## Targets and measured results
 
@@ -86,9 +117,9 @@ bench of this revision.
 | Flat setup and hold at 1,066.667 ps, Rev B | WNS 0 | func: setup +2.8 ps at SS, hold +21.2 ps at SS and +1.2 ps at FF; shift: hold +22.3 ps at SS and +1.1 ps at FF (release 1.0: -16.2 ps at SS in func) | r65 |
 | Sustained decisions per cycle, lowest slice | at least 1.0 | 1.000 | bench run workload |
 | One busy E-CID, decisions per cycle | 1.0 | 1.000; 200 of 200 seed runs pass | bench run one_busy, `make seeds` (r36) |
-| One 64-byte frame per E-CID, frames per cycle | 0.99 | 0.520 with one E-CID per leaf word, 0.962 to 0.974 all in one word, 0.958 to 0.976 two per word (trials: 0.997 in r26, 0.943 to 0.976 in r32b, 0.999 to 1.000 in all three forms in r53, placed at 53.5% and -23.2 ps) | bench run one_frame, r53 |
+| One 64-byte frame per E-CID, frames per cycle | 0.99 | one E-CID per leaf word: 0.518 to 0.535 with answers 1 cycle after each command, 0.520 to 0.522 with answers after 5 cycles; two per leaf word: 0.951 to 0.972 and 0.954 to 0.972 (seeds 1 to 10, windows of 3,000 cycles, both periods; trials in the Open list) | bench run one_frame, r69 |
 | Backlog in one state bank, decisions per cycle | 0.99 | 0.994 to 0.999 over seeds 1 to 40 at both periods | bench run one_bank (r36) |
-| E-CIDs without tokens leave the search (review case S1) | 0.99 commands per cycle | 0.012 (trials: 1.000 in r26, r32b and r52, r52 placed at 53.2% and -42.7 ps) | bench run token_wakeup, r52 |
+| E-CIDs without tokens leave the search (review case S1) | 0.99 commands per cycle | 0.008 to 0.012 with 2,047 E-CIDs without tokens and one unshaped E-CID with a 1,536-byte quantum and 64-byte frames, over windows of 6,000 cycles at every index of the unshaped E-CID (trials in the Open list) | bench run token_wakeup, r69 |
 | Pause stops dequeues | within 10 cycles | 4 cycles at most | bench run pause, `scripts/bench_figures.py` |
 | Pass-through latency | exactly 2 cycles | 2 in every run | bench, `scripts/bench_figures.py` |
 | Coverage, lines and branches | 90% | top 99.9% and 99.7%, slice 99.9% and 99.7% | `make function`, `function-slice` |
@@ -115,18 +146,16 @@ Closed:
   review table (`doc/design_review.rst`) and integration notes
   (`doc/integration.rst`, with tables generated by
   `scripts/integration_tables.py` from the hand-off of run r42).
-- Full RTL at full size, frozen at commit d0aea77: four slices with 21
-  macros each and the top with two tracker macros, 86 in all. The slice RTL
-  fixes review cases B1, B2, B3 and S6 and reaches 1.000 decisions per cycle
-  in the sustained workload.
-- Reference model and a self-checking testbench of twelve runs, which pass
-  at both levels with 99.7% or more of branches covered, the rate checks of
+- Full RTL at full size: four slices with 21 macros each and the top with
+  two tracker macros, 86 in all. The slice RTL fixes review cases B1, B2, B3
+  and S6 and reaches 1.000 decisions per cycle in the sustained workload.
+  Release 1.1 was built from commit d0aea77, and the head mends four more
+  faults of the slice (see RTL at the head).
+- Reference model and a self-checking testbench of twelve listed runs, with
+  four more nested in them, which pass at both levels, the rate checks of
   review cases S1, S3 and S6 against their pending rows, a seed sweep of
-  one_busy and one_frame (`make seeds`, 200 of 200) and a four-state Icarus
-  run. Mutants: top 27 of 30 (15 of 20 in control logic) at both periods
-  (run r49), slice 26 and 16 with the same bench (`make function-slice` on
-  commit 8d335ba). The one_bank miss at seed 2 was the bench's fixed starvation
-  bound, which now scales with the turns that a short deficit needs.
+  one_busy and one_frame (`make seeds`) and a four-state Icarus run. On the
+  head (CI_RUN): CI_FIGURES
 - Constraints for the functional and scan shift modes at both levels, with
   the scan inputs out of functional timing and a scan hold run as its proof.
 - The ECO stage in the chain from the routed database to the final one at
@@ -216,7 +245,7 @@ Open (each with its figure in `signoff/pending` or in the table above):
   behind the search's clock gates arrive 20 to 40 ps before the rest, and
   the detoured memory clock nets put banks 2 and 11 up to 24 ps (SS) and
   39 ps (FF) after the latest register. A clock balance stage after the
-  slice's tree (run r64, branch `s15-cts`) puts delay cells in front of the
+  slice's tree (run r64, a trial stage kept out of the main flow) puts delay cells in front of the
   early branches and hangs each memory from the nearest of several tree
   nets: at global route the slice's registers narrow from 61.1 to 53.9 ps
   at SS and from 56.2 to 33.5 ps at FF with chains on every early branch,
@@ -225,60 +254,24 @@ Open (each with its figure in `signoff/pending` or in the table above):
   setup at global route read 11.2 ps and 75.4 ps worse than release 1.0's
   slice, so neither variant is in the main flow; routing, the ECO stage and
   short routes for the memory clock nets are the next steps.
-- Review cases S3 (one frame per E-CID, 0.520 frames per cycle) and S1
-  (E-CIDs without tokens, 0.012 commands per cycle), open in the frozen RTL.
-  The trials of runs r26 and r32b broke the slice outline and its placed
-  timing. Third trials, each alone on the frozen RTL, meet their rates in
-  the bench and the placement targets:
-  - S3 (run r53, branch `s13-s3`): revocable clears in the activation
-    buffer, commands held while more than 5 leaf updates wait, and a
-    predicted candidate for the background pass. one_frame 0.999 to 1.000 in
-    all three forms (0.997 or better over seeds 1 to 50), every default run,
-    the seed sweep and the four-state run pass, mutants 26 of 30 at the
-    slice and 27 of 30 at the top. Placed at 53.5% and -23.2 ps; 54.2% and
-    -42.9 ps after the tree and hold repair; 55.0% (8,000 um2 against run
-    r38's 7,832) and -105.3 ps at global route, hold -4.7 ps at FF there
-    (run r53c). The bench's check of a lone
-    busy E-CID does not yet count the held commands as an exception, though
-    no current run meets that case.
-  - S1 (run r52, branch `s13-s1`): the write-back queue's bank write tests
-    for waiting, the leaf bit is cleared a cycle later and the background
-    pass sets it again, within 5,674 cycles of the tokens covering the head.
-    token_wakeup 1.000 at seeds 0 to 7 and both periods, every default run
-    passes, placed at 53.2% and -42.7 ps, and at global route 54.4% (7,833
-    um2 of cells against run r38's 7,832) and -92.1 ps before the ECO
-    stage (run r52e). The slice's mutant check gives 25
-    of 30 against 26, with survivor 6 in the new logic shown to be
-    unobservable through the stated rules (run r52c).
-  Neither lands yet. The review of both changed documents found one critical
-  fault (V1: with one E-CID per leaf word at one offset, all 64 fall in one
-  state bank and its idle words cost slots) and nine major ones, open in
-  `doc/design_review.rst` for the main line. Branch `s14-rtl` joins the two
-  changes and fixes rows V1 to V16 in the plan, the interface and the RTL,
-  with the state bank hashed from the word bits (run r57): one_frame 0.998 to
-  1.000, one_bank 0.996 to 0.999 and token_wakeup 1.000 at seeds 0 and 1
-  and both periods, and 200 of 200 seed runs pass, on the bench of the main
-  line. Shaping then fails at all four points, because an E-CID that waits
-  for tokens loses what it earns above its burst until the pass visits it.
-  The bench brought to the revised documents (run r59, branch `s14-tb`,
-  written from the documents alone) also fails one_busy at every point and
-  config at one, and reads 0.961 in a new one_frame form with a stepping
-  offset and 0.966 with one one-frame E-CID per leaf word in one bank. Runs
-  r60 and r62 (branch `s14-rtl2`) fixed the faults behind one_busy, the
-  stepping offset and shaping: 112 of 112 bench runs and 400 of 400 seed
-  runs pass, one_frame reads 0.994 to 1.000 and token_wakeup 1.000, and
-  only one_bank's one-bank layout stays at 0.967 (a new form of the revised
-  bench; the frozen RTL's one_bank passes). The revised model's token bound
-  after a parameter write (run r63, branch `s15-tb`) was merged in, after
-  which shaping fails at seed 0 and 1.111 ns and 3 of 400 seed runs fail,
-  not yet traced. Synthesized and placed for the first time, the joined RTL
-  missed placement by 170.8 ps with 4,806 scan flops against 4,800 (run r66);
-  with its wide compares and matches registered a cycle ahead it places at
-  -17.2 ps with 4,763 (run r67, branch `s15-timing`), but 564 um2 above the
-  frozen RTL, about 2 points of slice utilization, which is already a listed
-  miss and which the placed check of CI holds to 54%. Landing it needs that
-  area back, the two new bench failures traced, and a new build and sign-off
-  of every level and revision.
+- Review cases S3 (one frame per E-CID) and S1 (E-CIDs without tokens).
+  On the head's RTL, bench run one_frame reads 0.518 to 0.535 frames per
+  cycle with one E-CID per leaf word and answers 1 cycle after each command,
+  0.520 to 0.522 with answers after 5 cycles, and 0.951 to 0.972 with two
+  E-CIDs per leaf word; token_wakeup reads 0.008 to 0.012 commands per cycle
+  over windows of 6,000 cycles, at every index of the unshaped E-CID (run
+  r69).
+  Trials that met the rates in the bench did not land, because they broke
+  the slice's outline or placed timing or added area to a slice whose
+  utilization is already a listed miss: runs r26 and r32b; S3 alone in run
+  r53 (0.999 to 1.000, 55.0% at global route) and S1 alone in run r52
+  (1.000, -92.1 ps at global route before the ECO stage); the two joined,
+  with the review's rows V1 to V16 fixed in the documents, in runs r57, r60
+  and r62 (one_frame 0.994 to 1.000, token_wakeup 1.000, one_bank's one-bank
+  form 0.967), placed at -170.8 ps (run r66) and, with its wide compares
+  registered a cycle ahead, at -17.2 ps and 564 um2 above the frozen RTL (run
+  r67). Those trials' branches were not kept; their records in `runs/` give
+  the changes.
 - A second build of the top from synthesis may not reproduce the release's
   top: `optimize_mirroring` after the tree's repair gives one of two
   databases at 4 threads (8 and 5 of 13 runs; every other step of that stage
@@ -316,7 +309,7 @@ copy-back checks, and the four-state run. `make signoff`, outside CI, builds bot
 GDS and runs the sign-off command and the own checks on them, each step
 logged to `build/signoff/logs` (`SIGNOFF_JOBS`, 4 steps at a time;
 `SIGNOFF_THREADS`, 7 threads a sign-off run; the builds at `NUM_CORES=4`,
-`SLICE_CORES_droute=6`, `TOP_THREADS=4` and `REVB_CORES=4`).
+`SLICE_CORES_droute=12`, `TOP_THREADS=4` and `REVB_CORES=4`).
 
 | Target | What it builds or checks |
 |---|---|
