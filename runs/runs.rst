@@ -769,3 +769,36 @@ with taps, without macros.
      -
      -
      - r68_handoff_block_views.rst
+   * - r69
+     - slice, the first mend of the token cap, the short turns and the refills of alternating E-CIDs
+     - commit 4c0c246
+     - detailed placement, 4 threads (chains balanced over the limit)
+     - -59.4
+     - -54,143
+     -
+     -
+     -
+     - 7,856 (placed)
+     - r69_slice_mended_rtl.rst
+   * - r69
+     - slice, the same with the pop's hold and the parameter write off the long paths and free write-back entries taking the arriving word
+     - commit 2725a4c
+     - detailed placement, 4 threads
+     - -26.2
+     - -8,402
+     -
+     -
+     -
+     -
+     - r69_slice_mended_rtl.rst
+   * - r69
+     - slice, the head's RTL with the prefetch head offered while its refill is added
+     - commit db54a9a
+     - detailed placement, 4 threads
+     - -19.3
+     - -1,972
+     -
+     -
+     -
+     - 7,565 (placed)
+     - r69_slice_mended_rtl.rst
