@@ -124,7 +124,7 @@ bench of this revision.
 | Pass-through latency | exactly 2 cycles | 2 in every run | bench, `scripts/bench_figures.py` |
 | Coverage, lines and branches | 90% | top 99.9% and 99.7%, slice 99.9% and 99.7% | `make function`, `function-slice` |
 | Mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 27 and 15 at both periods, slice 26 and 16 at both periods | r65 |
-| Slice utilization | 52% within 2 points | 54.4% routed (53.0% placed, r32a) | r38 |
+| Slice utilization | 52% within 2 points routed, 48.6% to 52.6% placed (less the 1.4 points that the tree and hold buffers add) | release 1.1: 54.4% routed (53.0% placed, r32a); head: 53.5% placed, listed | r38, r69 |
 | SLVT share, each level | at most 25% (10% at Rev A) | slice 0.85% after the ECO stage, top 1.18% | r65 |
 | Global-route overflow | 0 | 0 in the slice and the top | r38, r50 |
 | Router markers after detailed routing | 0 | 0 in the slice and the top | r38, r50 |
@@ -135,6 +135,7 @@ bench of this revision.
 | Rev B port register skew, top | 53.3 ps (5% of the period) | 42.9 ps at SS, 0 of 1,515 port registers over | r65 |
 | Rev B touched instances a round | slice 4%, top 6% | slice 847 (1.29%), top 197 (1.08%) in round 1 and 0 in round 2 | r41, r65 |
 | Rev B SLVT share | at most 25% | slice 2.11%, top 2.14% | r65 |
+| Scan chain length, slice | at most 600 flops (plan), 8 chains | release 1.1: 595 and 596; head: 607 and 608 (4,862 flops), listed as `scan_chain_length` | r65, r69 |
 | Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 56,605, top 8,070 | r38, r40 |
 | Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r38 |
 | CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s) on a quiet machine: lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s; a clean clone of commit e0da1c6 passed in 1,904 s beside the top's sign-off run and flat timing sessions, one of commit d1e0924 in 1,658 s beside flat timing and sign-off runs, one of commit 8fd35f0 in 882 s beside a slice's global route (lanes of 883, 847, 769 and 10 s), one of commit dbe4fdc in 1,083 s beside Rev B top rounds and bench runs (lanes of 1,083, 925, 831 and 9 s), and one of commit b352f4f in 826 s on a quiet machine (lanes of 826, 820, 735 and 9 s) | `.ci/run` on clean clones of commits 285e5ae, e0da1c6, d1e0924, 8fd35f0, dbe4fdc and b352f4f |
@@ -218,6 +219,16 @@ Closed:
   run; a failed step runs again.
 
 Open (each with its figure in `signoff/pending` or in the table above):
+- The layout of the head's RTL: the slice's tree, routing and ECO stage,
+  its views, the top built on them, Rev B's rounds on both, and `make
+  signoff` from a clean checkout. The slice places at -19.3 ps (run r69).
+  The ECO scripts of release 1.1 stay in `eco/` and `flow/`, and run at
+  commit fabecbc; which of them the new layout still needs is known only
+  once it is routed.
+- The slice's scan chains: 607 and 608 flops against the plan's 600 on the
+  head's RTL (4,862 flops, run r69), because each write-back entry now keeps
+  the 8 quantum bits that let a candidate taken from it skip the parameter
+  memory.
 - The slice's utilization: 54.4% against 52% within 2 points (runs r38,
   r41 and r50), from the background pass's logic and more hold buffers, with
   the outline at its area goal. A tree with every memory clock pin at the
@@ -235,7 +246,8 @@ Open (each with its figure in `signoff/pending` or in the table above):
   between wires that the session left alone, so the next step is to route
   them ahead of the signal nets at global routing. Release 1.1 keeps the
   same slice (run r65). The clock balance stage of run r64 took 177 hold
-  buffers off at the tree and global-route stages, about 13 um2.
+  buffers off at the tree and global-route stages, about 13 um2. The head's
+  RTL places at 53.5% against the placed window's 52.6% (run r69).
 - Clock arrival across both levels: 109.2 ps at SS, within 111 ps, and
   122.5 ps at FF at Rev A, and 109.3 and 122.5 ps against Rev B's 106.7 ps
   (run r65; release 1.0: 158.9 and 141.0 ps). The top's ECO stage aligns the
