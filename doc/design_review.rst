@@ -142,7 +142,7 @@ in the documents.
        leaf memory, reached 1.000 commands per cycle with 2,047 shaped E-CIDs
        in the bench and is not taken, because run r26 missed its outline and
        setup (see S3).
-     - bench run token_wakeup (0.012 commands per cycle on this revision)
+     - bench run token_wakeup (0.008 to 0.012 commands per cycle on this revision, over windows of 6,000 cycles)
    * - S2
      - An E-CID with a rate of 0.5 bytes per tick, refilled at every tick,
        earns nothing because each refill drops its fraction. Any rate with a
@@ -160,8 +160,10 @@ in the documents.
      - major
      - Open. The search merges pending sets and clears by leaf word in a
        16-entry buffer. The run gives 0.945 frames per cycle with all 32
-       E-CIDs of one leaf word and 1.000 with two E-CIDs in each of 32 words,
-       but with one E-CID per leaf word nothing merges and it measures 0.520.
+       E-CIDs of one leaf word and 0.951 to 0.972 with two E-CIDs in each
+       of 32 words, but with one E-CID per leaf word nothing merges and it
+       measures 0.518 to 0.535 (answers after 1 cycle) and 0.520 to 0.522
+       (answers after 5 cycles).
        The trial of run r26, active flags in flops, reached 0.997 to 1.000
        frames per cycle in one_frame and is not taken. Its slice placed at
        61.5% utilization with -1,173 ps of setup slack at the slow corner.
