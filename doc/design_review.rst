@@ -159,7 +159,7 @@ in the documents.
        0.5 frames per cycle against 0.99.
      - major
      - Open. The search merges pending sets and clears by leaf word in a
-       16-entry buffer. The run gives 0.945 frames per cycle with all 32
+       16-entry buffer. The run gives 0.962 to 0.982 frames per cycle with all 32
        E-CIDs of one leaf word and 0.951 to 0.972 with two E-CIDs in each
        of 32 words, but with one E-CID per leaf word nothing merges and it
        measures 0.518 to 0.535 (answers after 1 cycle) and 0.520 to 0.522
