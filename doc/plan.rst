@@ -1273,10 +1273,16 @@ r26 held the active flags in flops and the waiting flags in the leaf memory
 r32b, which kept a register per leaf word (57.3% utilization and -244.0 ps
 at placement).
 
-The RTL is frozen again at commit d0aea77, with review cases S3 and S1 open.
+The RTL was frozen again at commit d0aea77, with review cases S3 and S1 open.
 Both trials that met S3 and S1 broke the slice outline and its placed
-timing, so the slice of run r38 and later ones are built from this RTL, and the
-two rates stand as listed misses (`Open cases`_).
+timing, so the slice of run r38 and release 1.1 are built from that RTL, and
+the two rates stand as listed misses (`Open cases`_). The freeze was reopened
+for four faults seen at the block's ports: the token cap after a lowered
+burst, the cap decided on one parameter version and applied from another,
+decision slots lost with short turns, and refills lost by an E-CID that
+alternates with one other. The slice RTL of this revision mends them
+(`Refill`_, `Lost decision slots`_), with 98 more flops, and placed at -19.3
+ps and 53.5% utilization (run r69). Its layout is not yet complete.
 
 The slice outline is fixed from the measured areas of the routed slice (run
 r10): 7,035 um2 of standard cells with taps, clock tree and repair buffers,
