@@ -1122,6 +1122,8 @@ stitched by placement order after global placement.
      - the time counter and its Gray register
 
 The 8 chains of a slice hold up to 4,800 flops, 300 above the planned count.
+The slice of this revision has 4,862 scan flops, so its chains hold 607 and
+608, a listed miss (run r69).
 The block has 32 + 6 + 1 = 39 chains, and a load takes at most 600 shift
 cycles (6 us at 100 MHz).
 
