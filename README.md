@@ -122,8 +122,8 @@ bench of this revision.
 | E-CIDs without tokens leave the search (review case S1) | 0.99 commands per cycle | 0.008 to 0.012 with 2,047 E-CIDs without tokens and one unshaped E-CID with a 1,536-byte quantum and 64-byte frames, over windows of 6,000 cycles at every index of the unshaped E-CID (trials in the Open list) | bench run token_wakeup, r69 |
 | Pause stops dequeues | within 10 cycles | 4 cycles at most | bench run pause, `scripts/bench_figures.py` |
 | Pass-through latency | exactly 2 cycles | 2 in every run | bench, `scripts/bench_figures.py` |
-| Coverage, lines and branches | 90% | top 99.9% and 99.7%, slice 99.9% and 99.7% | `make function`, `function-slice` |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | top 27 and 15 at both periods, slice 26 and 16 at both periods | r65 |
+| Coverage, lines and branches | 90% | head: top 99.9% and 99.9%, slice 99.9% and 99.8% | `.ci/run` on commit 4148127 |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | head: 27 and 15 at both levels (release 1.1: top 27 and 15, slice 26 and 16) | `.ci/run` on commit 4148127, r65 |
 | Slice utilization | 52% within 2 points routed, 48.6% to 52.6% placed (less the 1.4 points that the tree and hold buffers add) | release 1.1: 54.4% routed (53.0% placed, r32a); head: 53.5% placed, listed | r38, r69 |
 | SLVT share, each level | at most 25% (10% at Rev A) | slice 0.85% after the ECO stage, top 1.18% | r65 |
 | Global-route overflow | 0 | 0 in the slice and the top | r38, r50 |
@@ -138,7 +138,7 @@ bench of this revision.
 | Scan chain length, slice | at most 600 flops (plan), 8 chains | release 1.1: 595 and 596; head: 607 and 608 (4,862 flops), listed as `scan_chain_length` | r65, r69 |
 | Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 56,605, top 8,070 | r38, r40 |
 | Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r38 |
-| CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s) on a quiet machine: lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s; a clean clone of commit e0da1c6 passed in 1,904 s beside the top's sign-off run and flat timing sessions, one of commit d1e0924 in 1,658 s beside flat timing and sign-off runs, one of commit 8fd35f0 in 882 s beside a slice's global route (lanes of 883, 847, 769 and 10 s), one of commit dbe4fdc in 1,083 s beside Rev B top rounds and bench runs (lanes of 1,083, 925, 831 and 9 s), and one of commit b352f4f in 826 s on a quiet machine (lanes of 826, 820, 735 and 9 s) | `.ci/run` on clean clones of commits 285e5ae, e0da1c6, d1e0924, 8fd35f0, dbe4fdc and b352f4f |
+| CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s) on a quiet machine: lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s; a clean clone of commit e0da1c6 passed in 1,904 s beside the top's sign-off run and flat timing sessions, one of commit d1e0924 in 1,658 s beside flat timing and sign-off runs, one of commit 8fd35f0 in 882 s beside a slice's global route (lanes of 883, 847, 769 and 10 s), one of commit dbe4fdc in 1,083 s beside Rev B top rounds and bench runs (lanes of 1,083, 925, 831 and 9 s), and one of commit b352f4f in 826 s on a quiet machine (lanes of 826, 820, 735 and 9 s) , and one of commit 4148127 (the head's RTL) in 985 s beside a slice build and a placement run (lanes of 714, 936, 986 and 10 s) | `.ci/run` on clean clones of commits 285e5ae, e0da1c6, d1e0924, 8fd35f0, dbe4fdc, b352f4f and 4148127 |
 
 ## Status
 
@@ -156,7 +156,9 @@ Closed:
   four more nested in them, which pass at both levels, the rate checks of
   review cases S1, S3 and S6 against their pending rows, a seed sweep of
   one_busy and one_frame (`make seeds`) and a four-state Icarus run. On the
-  head (CI_RUN): CI_FIGURES
+  head (`.ci/run` on a clean clone of commit 4148127): lines and branches
+  99.9% at the top and 99.9% and 99.8% at the slice, mutants 27 of 30 and
+  15 of 20 in control logic at both levels.
 - Constraints for the functional and scan shift modes at both levels, with
   the scan inputs out of functional timing and a scan hold run as its proof.
 - The ECO stage in the chain from the routed database to the final one at
