@@ -246,40 +246,18 @@ check-floorplan: $(SLICE_CHECK_DB)
 # The bad cases move one pin to the north edge, and put the utilization and
 # the chain length over their limits with no pending row, or within them
 # while their rows are listed. The check must fail on each for its own reason.
+FLOORPLAN_CHECK = ESCH_DB=$(SLICE_BUILD)/dplace.odb
+FLOORPLAN_RUN = $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
 check-floorplan-bad: $(SLICE_BUILD)/dplace.odb
 	cd $(PROJECT_ROOT) && ESCH_DB=$(SLICE_BUILD)/dplace.odb ESCH_BAD_DB=$(SLICE_BUILD)/bad_pin.odb \
 	  $(OPENROAD) -no_init -no_splash -exit tests/cases/esch_slice_pin_north.tcl > $(SLICE_BUILD)/logs/bad_pin.log 2>&1
-	cd $(PROJECT_ROOT) && if ESCH_DB=$(SLICE_BUILD)/bad_pin.odb ESCH_STAGE=placed $(OPENROAD) -no_init -no_splash -exit \
-	  scripts/check_floorplan.tcl > $(SLICE_BUILD)/logs/check_floorplan_bad.log 2>&1; then \
-	  echo "check_floorplan passed a pin on the north edge"; exit 1; \
-	elif grep "^FAIL pins" $(SLICE_BUILD)/logs/check_floorplan_bad.log; then \
-	  echo "check_floorplan rejected the pin as expected"; \
-	else echo "check_floorplan failed, but not on the pin"; exit 1; fi
-	cd $(PROJECT_ROOT) && if ESCH_DB=$(SLICE_BUILD)/dplace.odb ESCH_STAGE=placed ESCH_SETTINGS=tests/cases/utilization_bad/below.tcl \
-	  ESCH_PENDING=tests/cases/utilization_bad/pending_none $(OPENROAD) -no_init -no_splash -exit \
-	  scripts/check_floorplan.tcl > $(SLICE_BUILD)/logs/check_floorplan_below.log 2>&1; then \
-	  echo "check_floorplan passed a utilization outside its window"; exit 1; \
-	elif grep "^FAIL utilization.*outside the placed window" $(SLICE_BUILD)/logs/check_floorplan_below.log; then \
-	  echo "check_floorplan rejected the utilization as expected"; \
-	else echo "check_floorplan failed, but not on the utilization"; exit 1; fi
-	cd $(PROJECT_ROOT) && if ESCH_DB=$(SLICE_BUILD)/dplace.odb ESCH_STAGE=routed ESCH_SETTINGS=tests/cases/utilization_bad/met.tcl \
-	  ESCH_PENDING=tests/cases/utilization_bad/pending_listed $(OPENROAD) -no_init -no_splash -exit \
-	  scripts/check_floorplan.tcl > $(SLICE_BUILD)/logs/check_floorplan_met.log 2>&1; then \
-	  echo "check_floorplan passed a met utilization whose row is still listed"; exit 1; \
-	elif grep "^FAIL utilization.*must leave" $(SLICE_BUILD)/logs/check_floorplan_met.log; then \
-	  echo "check_floorplan rejected the listed row as expected"; \
-	else echo "check_floorplan failed, but not on the listed row"; exit 1; fi
-	cd $(PROJECT_ROOT) && if ESCH_DB=$(SLICE_BUILD)/dplace.odb ESCH_STAGE=placed ESCH_SETTINGS=tests/cases/scan_length_bad/short.tcl \
-	  ESCH_PENDING=tests/cases/scan_length_bad/pending_none $(OPENROAD) -no_init -no_splash -exit \
-	  scripts/check_floorplan.tcl > $(SLICE_BUILD)/logs/check_floorplan_chains.log 2>&1; then \
-	  echo "check_floorplan passed chains over their limit"; exit 1; \
-	elif grep "^FAIL scan: chain .* over 500" $(SLICE_BUILD)/logs/check_floorplan_chains.log; then \
-	  echo "check_floorplan rejected the chains as expected"; \
-	else echo "check_floorplan failed, but not on the chains"; exit 1; fi
-	cd $(PROJECT_ROOT) && if ESCH_DB=$(SLICE_BUILD)/dplace.odb ESCH_STAGE=placed ESCH_SETTINGS=tests/cases/scan_length_bad/long.tcl \
-	  ESCH_PENDING=tests/cases/scan_length_bad/pending_listed $(OPENROAD) -no_init -no_splash -exit \
-	  scripts/check_floorplan.tcl > $(SLICE_BUILD)/logs/check_floorplan_chains_met.log 2>&1; then \
-	  echo "check_floorplan passed met chains whose row is still listed"; exit 1; \
-	elif grep "^FAIL scan: every chain .* must leave" $(SLICE_BUILD)/logs/check_floorplan_chains_met.log; then \
-	  echo "check_floorplan rejected the listed chain row as expected"; \
-	else echo "check_floorplan failed, but not on the listed chain row"; exit 1; fi
+	$(call expect_failure,ESCH_DB=$(SLICE_BUILD)/bad_pin.odb ESCH_STAGE=placed $(FLOORPLAN_RUN),$(SLICE_BUILD)/logs/check_floorplan_bad.log,^FAIL pins)
+	$(call expect_failure,$(FLOORPLAN_CHECK) ESCH_STAGE=placed ESCH_SETTINGS=tests/cases/utilization_bad/below.tcl \
+	  ESCH_PENDING=tests/cases/utilization_bad/pending_none $(FLOORPLAN_RUN),$(SLICE_BUILD)/logs/check_floorplan_below.log,^FAIL utilization.*outside the placed window)
+	$(call expect_failure,$(FLOORPLAN_CHECK) ESCH_STAGE=routed ESCH_SETTINGS=tests/cases/utilization_bad/met.tcl \
+	  ESCH_PENDING=tests/cases/utilization_bad/pending_listed $(FLOORPLAN_RUN),$(SLICE_BUILD)/logs/check_floorplan_met.log,^FAIL utilization.*must leave)
+	$(call expect_failure,$(FLOORPLAN_CHECK) ESCH_STAGE=placed ESCH_SETTINGS=tests/cases/scan_length_bad/short.tcl \
+	  ESCH_PENDING=tests/cases/scan_length_bad/pending_none $(FLOORPLAN_RUN),$(SLICE_BUILD)/logs/check_floorplan_chains.log,^FAIL scan: chain .* over 500)
+	$(call expect_failure,$(FLOORPLAN_CHECK) ESCH_STAGE=placed ESCH_SETTINGS=tests/cases/scan_length_bad/long.tcl \
+	  ESCH_PENDING=tests/cases/scan_length_bad/pending_listed $(FLOORPLAN_RUN),$(SLICE_BUILD)/logs/check_floorplan_chains_met.log,^FAIL scan: every chain .* must leave)
