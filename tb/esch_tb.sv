@@ -1764,6 +1764,53 @@ module esch_tb;
     return (e ^ (e >> 4) ^ (e >> 8)) & 3;
   endfunction
 
+  // shaped E-CIDs of one bank that run short of tokens, so that their words
+  // keep passing through the write-back queue, while parameter writes for
+  // idle E-CIDs of the same bank carry the full rate. A written word that
+  // reached an entry of another E-CID would raise that E-CID's refill, and
+  // the token bound of its commands would fail.
+  task automatic written_neighbours();
+    int bank [LINKS];
+    int shaped [LINKS][$];
+    int idle [LINKS][$];
+    int e;
+    int l;
+    int start;
+    for (int l = 0; l < LINKS; l++) begin
+      bank[l] = random.below(16);
+      for (int k = 0; k < 12; k++) begin
+        do begin
+          e = 16 * random.below(ECIDS / 16) + bank[l];
+        end while (watching[l][e] || e inside {shaped[l]});
+        shaped[l].push_back(e);
+        setup_link_params(l, e, 16'h0800, 255, 0);
+      end
+      for (int k = 0; k < 24; k++) begin
+        do begin
+          e = 16 * random.below(ECIDS / 16) + bank[l];
+        end while (watching[l][e] || e inside {shaped[l]} || e inside {idle[l]});
+        idle[l].push_back(e);
+      end
+    end
+    clean_reset();
+    watchdog_cycles = cycle + 16000;
+    for (int l = 0; l < LINKS; l++) begin
+      starve_bound[l] = 0;
+      foreach (shaped[l][k]) begin
+        traffic(l, shaped[l][k], PROFILE_DEEP, 10, MIX_FIXED, 64, 64);
+      end
+    end
+    start = cycle;
+    while (cycle < start + 3000) begin
+      if (cfg_idle()) begin
+        l = random.below(LINKS);
+        write_params(l, idle[l][random.below(idle[l].size())], 16'hFFFF, 255, random.below(4));
+      end
+      cycles(1);
+    end
+    drain(8000);
+  endtask
+
   task automatic run_one_bank();
     int bank [LINKS];
     int number;
@@ -1900,6 +1947,66 @@ module esch_tb;
   endtask
 
   localparam int TURNING_ECIDS = 10;
+
+  // eight E-CIDs of one frame each take one command, their answers are held
+  // and each is paused, so that the write-back queue keeps all eight words,
+  // one in each of its first eight entries, for longer than the wrap of the
+  // last refill time. Tokens stay below the burst, so that a word that no
+  // refill met in that time shows the lost earnings in the exact count.
+  task automatic paused_held_words();
+    int held [LINKS][$];
+    cfg_request first [LINKS][$];
+    cfg_request last [LINKS][$];
+    longint from;
+    int e;
+    for (int l = 0; l < LINKS; l++) begin
+      for (int k = 0; k < 8; k++) begin
+        e = pick_ecid(l, 0, ECIDS - 1);
+        watch(l, e);
+        held[l].push_back(e);
+        write_params(l, e, 16'h1000, 255, 0);
+      end
+    end
+    clean_reset();
+    watchdog_cycles = cycle + 40000;
+    for (int l = 0; l < LINKS; l++) begin
+      starve_bound[l] = 0;
+      qms[l].hold_answers = 1'b1;
+      foreach (held[l][k]) begin
+        first[l].push_back(exact_begin(l, held[l][k]));
+      end
+    end
+    wait_cfg(2000);
+    for (int l = 0; l < LINKS; l++) begin
+      foreach (held[l][k]) begin
+        traffic(l, held[l][k], PROFILE_ONE, 1, MIX_FIXED, 64, 64);
+      end
+    end
+    cycles(100);
+    for (int l = 0; l < LINKS; l++) begin
+      foreach (held[l][k]) begin
+        send_pause(l, held[l][k], 16'hFFFF, 0);
+      end
+    end
+    wait_pauses(400);
+    from = eff_ticks;
+    while (eff_ticks < from + STAMP_MOD + 64) begin
+      cycles(16);
+    end
+    drain(20000);
+    cycles(QUIET_CYCLES + 8);
+    for (int l = 0; l < LINKS; l++) begin
+      foreach (held[l][k]) begin
+        last[l].push_back(capture_state(l, held[l][k]));
+      end
+    end
+    wait_cfg(2000);
+    for (int l = 0; l < LINKS; l++) begin
+      foreach (held[l][k]) begin
+        exact_end(l, held[l][k], first[l][k], last[l][k]);
+      end
+    end
+  endtask
 
   task automatic run_long_frames();
     int exact_ids [$];
@@ -3935,8 +4042,14 @@ module esch_tb;
         run_short_turns();
       end
       "one_frame": run_one_frame();
-      "one_bank": run_one_bank();
-      "long_frames": run_long_frames();
+      "one_bank": begin
+        run_one_bank();
+        written_neighbours();
+      end
+      "long_frames": begin
+        run_long_frames();
+        paused_held_words();
+      end
       "search_race": run_search_race();
       "pause": run_pause();
       "shaping": begin
