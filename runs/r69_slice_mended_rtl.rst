@@ -4,7 +4,7 @@ Mended slice RTL: bench and placement (r69)
 Run r69 takes the slice RTL that mends four faults seen at the block's ports
 through the bench and through the slice's flow to detailed placement, at 4
 threads (``make slice-gds slice-abstract NUM_CORES=4 SLICE_CORES_droute=12``
-in a clean clone, stopped or still running at its later stages). The faults
+in a clean clone of each commit; the head's went on to GDS and views). The faults
 are a lowered burst that left an E-CID its tokens above it, a cap decided on
 one parameter version and applied from another, decision slots lost with
 short turns, and refills lost by an E-CID that alternates with one other.
@@ -152,9 +152,50 @@ for its tokens was sent its command 8 cycles after the block's ``now`` reached
 the cover in each of 36 link runs (seeds 1 to 6, both periods), and ``now``
 follows the ``ts_clk`` edge by 4 or 5 edges.
 
+Tree, routing and ECO stage
+---------------------------
+
+The head's slice (commit db54a9a) went on through the whole slice flow and
+its views in 2 hours 8 minutes, detailed routing at 12 threads in 31 minutes
+and 24.9 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Other
+   * - after the tree's repair
+     - -17.2 (TNS -667)
+     -
+     -
+   * - hold repair
+     - -16.9
+     - +9.8
+     - 907 hold buffers
+   * - global route
+     - -76.7 (TNS -9,281)
+     - -17.2
+     - overflow 0 on every layer
+   * - detailed route
+     - -104.4 (TNS -19,134)
+     - +9.5
+     - 0 violations, 0 antenna violations
+   * - ECO stage (threshold swaps)
+     - +9.5 (TNS 0)
+     - +9.2
+     - 430 of 67,250 instances touched (0.64%)
+
+Release 1.1's slice read -91.6 ps before its ECO stage and +10.1 ps and
++6.8 ps after it (run r38). The routed slice holds 7,985 um2 of cells with
+taps, 55.0% of the core against the routed window's 54.0% (54.41% in
+release 1.1), and its three Liberty views and LEF were written, each corner
+in a session of its own.
+
 Not done
 --------
 
-The head's tree, routing and ECO stage, its views, the top on them, Rev B's
-rounds and the sign-off runs are not done in this run. The flop count was not
-brought back under 4,800.
+The slice's sign-off run on this database was started but is not part of
+this record. The top on the new views, Rev B's rounds and ``make signoff``
+are not done. The flop count was not brought back under 4,800.

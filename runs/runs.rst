@@ -802,3 +802,14 @@ with taps, without macros.
      -
      - 7,565 (placed)
      - r69_slice_mended_rtl.rst
+   * - r69
+     - slice, the head's RTL through the tree, routing and the ECO stage
+     - commit db54a9a
+     - final database, GDS and views, 4 threads (detailed route and ECO stage 12)
+     - +9.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 7,985
+     - r69_slice_mended_rtl.rst

@@ -87,8 +87,11 @@ on lost decision slots lists the slots that are still lost.
 The head's slice places at WNS -19.3 ps and TNS -1,972 ps at SS (release
 1.1's RTL: -22.3 ps and -2,671 ps) and at 53.5% utilization (53.0%), with
 4,862 scan flops in chains of 607 and 608 against the plan's 600, which
-`scan_chain_length` lists (run r69). Its tree, routing and ECO stage, the
-top built on it, Rev B's rounds and the sign-off of both levels are open.
+`scan_chain_length` lists. Routed with no overflow and no router or antenna
+violation, it reads -104.4 ps at SS before the ECO stage and +9.5 ps at SS
+and +9.2 ps of hold at FF after it, with 430 instances swapped (0.64%), at
+55.0% routed utilization (run r69). Its sign-off run, the top built on its
+views, Rev B's rounds and `make signoff` are open.
 
 ## Targets and measured results
 
@@ -124,7 +127,7 @@ bench of this revision.
 | Pass-through latency | exactly 2 cycles | 2 in every run | bench, `scripts/bench_figures.py` |
 | Coverage, lines and branches | 90% | head: top 99.9% and 99.9%, slice 99.9% and 99.8% | `.ci/run` on commit 4148127 |
 | Mutants caught | at least 26 of 30, and 14 of 20 in control logic | head: 27 and 15 at both levels (release 1.1: top 27 and 15, slice 26 and 16) | `.ci/run` on commit 4148127, r65 |
-| Slice utilization | 52% within 2 points routed, 48.6% to 52.6% placed (less the 1.4 points that the tree and hold buffers add) | release 1.1: 54.4% routed (53.0% placed, r32a); head: 53.5% placed, listed | r38, r69 |
+| Slice utilization | 52% within 2 points routed, 48.6% to 52.6% placed (less the 1.4 points that the tree and hold buffers add) | release 1.1: 54.4% routed (53.0% placed, r32a); head: 55.0% routed and 53.5% placed, listed | r38, r69 |
 | SLVT share, each level | at most 25% (10% at Rev A) | slice 0.85% after the ECO stage, top 1.18% | r65 |
 | Global-route overflow | 0 | 0 in the slice and the top | r38, r50 |
 | Router markers after detailed routing | 0 | 0 in the slice and the top | r38, r50 |
@@ -223,7 +226,8 @@ Closed:
 Open (each with its figure in `signoff/pending` or in the table above):
 - The layout of the head's RTL: the slice's tree, routing and ECO stage,
   its views, the top built on them, Rev B's rounds on both, and `make
-  signoff` from a clean checkout. The slice places at -19.3 ps (run r69).
+  signoff` from a clean checkout. The slice is routed and repaired, +9.5 ps
+  at SS and +9.2 ps at FF, and its views are written (run r69).
   The ECO scripts of release 1.1 stay in `eco/` and `flow/`, and run at
   commit fabecbc; which of them the new layout still needs is known only
   once it is routed.
@@ -249,7 +253,8 @@ Open (each with its figure in `signoff/pending` or in the table above):
   them ahead of the signal nets at global routing. Release 1.1 keeps the
   same slice (run r65). The clock balance stage of run r64 took 177 hold
   buffers off at the tree and global-route stages, about 13 um2. The head's
-  RTL places at 53.5% against the placed window's 52.6% (run r69).
+  RTL places at 53.5% against the placed window's 52.6% and routes at
+  55.0% (run r69).
 - Clock arrival across both levels: 109.2 ps at SS, within 111 ps, and
   122.5 ps at FF at Rev A, and 109.3 and 122.5 ps against Rev B's 106.7 ps
   (run r65; release 1.0: 158.9 and 141.0 ps). The top's ECO stage aligns the
