@@ -196,6 +196,16 @@ in a session of its own.
 Not done
 --------
 
-The slice's sign-off run on this database was started but is not part of
-this record. The top on the new views, Rev B's rounds and ``make signoff``
+``signoff run signoff/esch_slice.toml -j 5`` on this database (bench of
+commit db54a9a) gave::
+
+   FAIL  record       23 of 26 items passed, 0 s
+           fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_alternating_commands_per_cycle, bench_short_turns_commands_per_cycle
+           fail bench_wakeup_delay_cycles: 59, recorded as 0 (within 0)
+           fail synth_cells: 58077, recorded as 56584 (within 1.13e+03)
+   SIGNOFF FAIL esch_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed (setup +9.45 ps, hold +9.19 ps, 137.8 mW). The
+record holds release 1.1's figures until a release run writes the new ones.
+The top on the new views, Rev B's rounds and ``make signoff``
 are not done. The flop count was not brought back under 4,800.

@@ -90,8 +90,11 @@ The head's slice places at WNS -19.3 ps and TNS -1,972 ps at SS (release
 `scan_chain_length` lists. Routed with no overflow and no router or antenna
 violation, it reads -104.4 ps at SS before the ECO stage and +9.5 ps at SS
 and +9.2 ps of hold at FF after it, with 430 instances swapped (0.64%), at
-55.0% routed utilization (run r69). Its sign-off run, the top built on its
-views, Rev B's rounds and `make signoff` are open.
+55.0% routed utilization (run r69). Its sign-off run passes 28 checks
+(setup +9.5 ps, hold +9.2 ps) and fails only `record`, since the new bench
+figures and the new cell count (58,077) are not yet written to
+`runs/signoff.csv`, which the release's `--record` run does. The top built
+on its views, Rev B's rounds and `make signoff` are open.
 
 ## Targets and measured results
 
@@ -126,7 +129,7 @@ bench of this revision.
 | Pause stops dequeues | within 10 cycles | 4 cycles at most | bench run pause, `scripts/bench_figures.py` |
 | Pass-through latency | exactly 2 cycles | 2 in every run | bench, `scripts/bench_figures.py` |
 | Coverage, lines and branches | 90% | head: top 99.9% and 99.9%, slice 99.9% and 99.8% | `.ci/run` on commit 4148127 |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | head: 27 and 15 at both levels (release 1.1: top 27 and 15, slice 26 and 16) | `.ci/run` on commit 4148127, r65 |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | head: top 27 and 15, slice 27 and 17 (release 1.1: top 27 and 15, slice 26 and 16) | `.ci/run` on commit d9a7e83, r65 |
 | Slice utilization | 52% within 2 points routed, 48.6% to 52.6% placed (less the 1.4 points that the tree and hold buffers add) | release 1.1: 54.4% routed (53.0% placed, r32a); head: 55.0% routed and 53.5% placed, listed | r38, r69 |
 | SLVT share, each level | at most 25% (10% at Rev A) | slice 0.85% after the ECO stage, top 1.18% | r65 |
 | Global-route overflow | 0 | 0 in the slice and the top | r38, r50 |
@@ -141,7 +144,7 @@ bench of this revision.
 | Scan chain length, slice | at most 600 flops (plan), 8 chains | release 1.1: 595 and 596; head: 607 and 608 (4,862 flops), listed as `scan_chain_length` | r65, r69 |
 | Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 56,605, top 8,070 | r38, r40 |
 | Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r38 |
-| CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s) on a quiet machine: lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s; a clean clone of commit e0da1c6 passed in 1,904 s beside the top's sign-off run and flat timing sessions, one of commit d1e0924 in 1,658 s beside flat timing and sign-off runs, one of commit 8fd35f0 in 882 s beside a slice's global route (lanes of 883, 847, 769 and 10 s), one of commit dbe4fdc in 1,083 s beside Rev B top rounds and bench runs (lanes of 1,083, 925, 831 and 9 s), and one of commit b352f4f in 826 s on a quiet machine (lanes of 826, 820, 735 and 9 s) , and one of commit 4148127 (the head's RTL) in 985 s beside a slice build and a placement run (lanes of 714, 936, 986 and 10 s) | `.ci/run` on clean clones of commits 285e5ae, e0da1c6, d1e0924, 8fd35f0, dbe4fdc, b352f4f and 4148127 |
+| CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s) on a quiet machine: lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s; a clean clone of commit e0da1c6 passed in 1,904 s beside the top's sign-off run and flat timing sessions, one of commit d1e0924 in 1,658 s beside flat timing and sign-off runs, one of commit 8fd35f0 in 882 s beside a slice's global route (lanes of 883, 847, 769 and 10 s), one of commit dbe4fdc in 1,083 s beside Rev B top rounds and bench runs (lanes of 1,083, 925, 831 and 9 s), and one of commit b352f4f in 826 s on a quiet machine (lanes of 826, 820, 735 and 9 s) , one of commit 4148127 (the head's RTL) in 985 s beside a slice build and a placement run (lanes of 714, 936, 986 and 10 s), and one of commit d9a7e83 in 924 s beside the slice's sign-off run (lanes of 599, 839, 924 and 8 s) | `.ci/run` on clean clones of commits 285e5ae, e0da1c6, d1e0924, 8fd35f0, dbe4fdc, b352f4f, 4148127 and d9a7e83 |
 
 ## Status
 
@@ -159,9 +162,13 @@ Closed:
   four more nested in them, which pass at both levels, the rate checks of
   review cases S1, S3 and S6 against their pending rows, a seed sweep of
   one_busy and one_frame (`make seeds`) and a four-state Icarus run. On the
-  head (`.ci/run` on a clean clone of commit 4148127): lines and branches
-  99.9% at the top and 99.9% and 99.8% at the slice, mutants 27 of 30 and
-  15 of 20 in control logic at both levels.
+  head (`.ci/run` on a clean clone of commit d9a7e83): lines and branches
+  99.9% at the top and 99.9% and 99.8% at the slice (commit 4148127),
+  mutants 27 of 30 at both levels and 15 of 20 in control logic at the top
+  and 17 of 20 at the slice. Survivors not yet answered by a test: top 98
+  (an enqueue in the cycle a turn begins), top 100 (a stalled write-back
+  register), slice 109 and top 104 (the prefetch's dead-owner copies) and
+  ten older ones.
 - Constraints for the functional and scan shift modes at both levels, with
   the scan inputs out of functional timing and a scan hold run as its proof.
 - The ECO stage in the chain from the routed database to the final one at
