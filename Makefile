@@ -125,14 +125,17 @@ ci-flow-steps:
 # The build steps always call their make targets, whose own stamps decide.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_THREADS ?= 7
-SIGNOFF_BUILD_VARS = NUM_CORES=4 SLICE_CORES_droute=12 TOP_THREADS=4 REVB_CORES=4
+SIGNOFF_BUILD_VARS = NUM_CORES=4 SLICE_CORES_droute=12 TOP_THREADS=8 REVB_CORES=4
 SIGNOFF_SLICE_DB = build/esch_slice/6_final.odb
 SIGNOFF_TOP_DB = build/esch/6_final.odb
 SIGNOFF_REVB_SLICE_DB = build/esch_slice_revb/6_final.odb
 SIGNOFF_REVB_TOP_DB = build/esch_revb/6_final.odb
 SIGNOFF_STEPS = build/signoff/steps.txt
 SIGNOFF_STEP_DIR = build/signoff/steps
-SIGNOFF_RUN = flock build/signoff/.lock $(SIGNOFF) run
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, for a
+# run whose design changed the recorded figures.
+SIGNOFF_RECORD ?=
+SIGNOFF_RUN = flock build/signoff/.lock $(SIGNOFF) run $(SIGNOFF_RECORD)
 SIGNOFF_SOURCES = design.json $(shell find rtl tb model designs tests signoff constraints scripts flow eco -type f -not -name '*.pyc' | sort)
 SIGNOFF_SLICE_FILES = $(SIGNOFF_SLICE_DB) build/esch_slice/6_final.gds build/esch_slice/abstract/esch_slice_slow.lib \
   build/esch_slice/abstract/esch_slice_fast.lib build/esch_slice/abstract/esch_slice_typical.lib build/esch_slice/abstract/esch_slice.lef
