@@ -46,7 +46,7 @@ esch_top_clock_swaps 35.0 $build/reports/eco_clock.rpt
 # that they give lies 21 ps early at SS.
 set slice_register_middle {slow 241.1 fast 170.1}
 set slice_slew_factor 0.2
-esch_top_slice_align $slice_register_middle $slice_slew_factor $build/reports/eco_slice_align.rpt
+esch_top_slice_align $slice_register_middle $slice_slew_factor $eco_setup_margin $build/reports/eco_slice_align.rpt
 
 # threshold swaps
 # The repair is told that the design is not routed, so that it estimates the

@@ -243,7 +243,23 @@ proc esch_top_slice_middle {slice corner offset slew_factor} {
 # change must gain that much. A swap moves a branch about three times as far at
 # SS as at FF, while the wires that set the slices apart move it about 1.3
 # times as far, so the sum favours SS.
-proc esch_top_slice_align {offsets slew_factor report} {
+#
+# An earlier slice clock takes setup time from the paths into the slice, and
+# the port paths into it are buffered already (run r70: pb1_enq_valid into
+# slice 1 at -6.7 ps after a 55 ps move). A choice is kept only if the worst
+# setup slack at the slice's inputs stays at the floor, or where it was.
+proc esch_top_input_slack {inputs} {
+  set worst 1e30
+  foreach pin $inputs {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc esch_top_slice_align {offsets slew_factor setup_floor report} {
   set flavours {R L SL}
   set out [open $report w]
   set corners [dict keys $offsets]
@@ -275,6 +291,14 @@ proc esch_top_slice_align {offsets slew_factor report} {
     foreach corner $corners {
       lappend before [expr {[esch_top_slice_middle $name $corner [dict get $offsets $corner] $slew_factor] - [dict get $targets $corner]}]
     }
+    set inputs {}
+    foreach pin [get_pins -quiet $name/* -filter "direction == input"] {
+      if {![regexp {/(core_clk|ts_clk)$} [get_full_name $pin]]} {
+        lappend inputs $pin
+      }
+    }
+    set slack_before [esch_top_input_slack $inputs]
+    set floor [expr {min($setup_floor, $slack_before)}]
 
     # every choice, counted in base 3 over the cells
     set best ""
@@ -306,19 +330,25 @@ proc esch_top_slice_align {offsets slew_factor report} {
           set cost [expr {$cost + 0.5}]
         }
       }
+      set slack [esch_top_input_slack $inputs]
+      if {$slack < $floor} continue
       if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $choice $offsets_now]
+        set best [list $cost $choice $offsets_now $slack]
       }
     }
-    lassign $best cost choice after
+    if {$best eq ""} {
+      set best [list 0.0 $masters $before $slack_before]
+    }
+    lassign $best cost choice after slack_after
     foreach cell $cells old $current new $choice {
       if {$old ne $new} {
         replace_cell $cell [lindex [get_lib_cells */$new] 0]
       }
     }
-    puts $out [format "%s: %s ps from the middle, after the swaps %s ps" $name \
+    puts $out [format "%s: %s ps from the middle, after the swaps %s ps; input setup slack %.1f to %.1f ps" $name \
       [join [lmap corner $corners offset $before {format "%s %+.1f" $corner $offset}] ", "] \
-      [join [lmap corner $corners offset $after {format "%s %+.1f" $corner $offset}] ", "]]
+      [join [lmap corner $corners offset $after {format "%s %+.1f" $corner $offset}] ", "] \
+      $slack_before $slack_after]
     foreach cell $cells old $masters new $choice {
       if {$old ne $new} {
         puts $out "  [get_full_name $cell] $old to $new"
