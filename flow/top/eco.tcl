@@ -38,7 +38,28 @@ set opens [esch_eco_opens]
 # sign-off's 55.6 ps, before the data paths are repaired on the new arrivals.
 esch_top_clock_swaps 35.0 $build/reports/eco_clock.rpt
 
+# threshold swaps
+# The repair is told that the design is not routed, so that it estimates the
+# nets of the cells it changes and never opens the global router, whose
+# callback crashed on the first swap of a routed design. A swap keeps the
+# cell's abstract, so its wires stay as routed.
+proc esch_top_setup_swaps {margin} {
+  rename design_is_routed esch_design_is_routed
+  proc design_is_routed {args} {
+    return 0
+  }
+  repair_timing -setup -setup_margin $margin -repair_tns 100 \
+    -sequence vt_swap -match_cell_footprint \
+    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp \
+    -verbose
+  rename design_is_routed {}
+  rename esch_design_is_routed design_is_routed
+}
+esch_top_setup_swaps $eco_setup_margin
+
 # slice clock alignment
+# It follows the swaps, so that the paths into each slice are as fast as swaps
+# make them before its clock is moved, and the swaps run again after it.
 # A slice's registers arrive, late, at their middle 241.1 ps (SS) and 170.1 ps
 # (FF) after the edge at its clock pin, plus a fifth of the pin's slew (flat
 # timing of run r43, pin slews of 17 to 43 ps). The tree delays of the slice's
@@ -47,22 +68,8 @@ esch_top_clock_swaps 35.0 $build/reports/eco_clock.rpt
 set slice_register_middle {slow 241.1 fast 170.1}
 set slice_slew_factor 0.2
 esch_top_slice_align $slice_register_middle $slice_slew_factor $eco_setup_margin $build/reports/eco_slice_align.rpt
+esch_top_setup_swaps $eco_setup_margin
 
-# threshold swaps
-# The repair is told that the design is not routed, so that it estimates the
-# nets of the cells it changes and never opens the global router, whose
-# callback crashed on the first swap of a routed design. A swap keeps the
-# cell's abstract, so its wires stay as routed.
-rename design_is_routed esch_design_is_routed
-proc design_is_routed {args} {
-  return 0
-}
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
-  -sequence vt_swap -match_cell_footprint \
-  -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp \
-  -verbose
-rename design_is_routed {}
-rename esch_design_is_routed design_is_routed
 esch_eco_slew_swaps
 esch_eco_check_swaps $cells $routes $opens $build/eco_check.def $build/reports/eco_swap_check.rpt
 
