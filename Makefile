@@ -135,7 +135,9 @@ SIGNOFF_STEP_DIR = build/signoff/steps
 # SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv, for a
 # run whose design changed the recorded figures.
 SIGNOFF_RECORD ?=
-SIGNOFF_RUN = flock build/signoff/.lock $(SIGNOFF) run $(SIGNOFF_RECORD)
+# SIGNOFF_LOCK= lets the sign-off runs go side by side, where memory allows.
+SIGNOFF_LOCK ?= flock build/signoff/.lock
+SIGNOFF_RUN = $(SIGNOFF_LOCK) $(SIGNOFF) run $(SIGNOFF_RECORD)
 SIGNOFF_SOURCES = design.json $(shell find rtl tb model designs tests signoff constraints scripts flow eco -type f -not -name '*.pyc' | sort)
 SIGNOFF_SLICE_FILES = $(SIGNOFF_SLICE_DB) build/esch_slice/6_final.gds build/esch_slice/abstract/esch_slice_slow.lib \
   build/esch_slice/abstract/esch_slice_fast.lib build/esch_slice/abstract/esch_slice_typical.lib build/esch_slice/abstract/esch_slice.lef
