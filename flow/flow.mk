@@ -106,7 +106,8 @@ $(eval $(call slice_stage,droute,$(SLICE_BUILD)/groute.odb,$(SLICE_ROUTE_TCL)))
 SLICE_CORES_eco ?= $(SLICE_CORES_droute)
 SLICE_ECO_SESSIONS = eco_extract eco eco_hold eco_report
 SLICE_ECO_TCL = $(foreach session,$(SLICE_ECO_SESSIONS),$(PROJECT_ROOT)/flow/slice/$(session).tcl) \
-                $(PROJECT_ROOT)/flow/common/eco.tcl $(SLICE_REPORT_TCL)
+                $(PROJECT_ROOT)/flow/common/eco.tcl $(SLICE_REPORT_TCL) \
+                $(PROJECT_ROOT)/flow/top/corners.tcl $(PROJECT_ROOT)/flow/top/eco_clock.tcl
 
 # session log, script, environment
 define slice_eco_session

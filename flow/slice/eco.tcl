@@ -2,6 +2,8 @@ source flow/common/stage.tcl
 source flow/slice/route_settings.tcl
 source flow/common/report.tcl
 source flow/common/eco.tcl
+source flow/top/corners.tcl
+source flow/top/eco_clock.tcl
 esch_open droute {slow fast}
 
 # SLVT cells may serve the repair, within the slice's share of 10% at Rev A
@@ -26,6 +28,13 @@ set cells [esch_eco_cells]
 esch_eco_write_cells $build/eco_cells.txt $cells
 set routes [esch_eco_routes $build/eco_check.def]
 set opens [esch_eco_opens]
+
+# port register skew
+# Rev B keeps the slice's clock tree and allows 5% of its shorter period
+# (53.3 ps), where the routed tree of run r69 put the time registers 55.1 ps
+# after the port registers' mean. The top's branch swaps bring them within
+# 40 ps here, before the data paths are repaired on the new arrivals.
+esch_top_clock_swaps 40.0 $build/reports/eco_clock.rpt
 
 # threshold swaps
 # On a routed design repair_timing takes its parasitics from the detailed
