@@ -33,8 +33,10 @@ set opens [esch_eco_opens]
 # Rev B keeps the slice's clock tree and allows 5% of its shorter period
 # (53.3 ps), where the routed tree of run r69 put the time registers 55.1 ps
 # after the port registers' mean. The top's branch swaps bring them within
-# 40 ps here, before the data paths are repaired on the new arrivals.
-esch_top_clock_swaps 40.0 $build/reports/eco_clock.rpt
+# 40 ps here, before the data paths are repaired on the new arrivals. The
+# scan enable and the reset bypass, which functional mode holds low, would
+# take in every register.
+esch_top_clock_swaps 40.0 $build/reports/eco_clock.rpt {scan_en test_mode}
 
 # threshold swaps
 # On a routed design repair_timing takes its parasitics from the detailed

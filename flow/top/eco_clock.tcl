@@ -9,7 +9,7 @@
 
 # registers on paths from or to the top's ports, by instance name, found
 # through the combinational cells between them
-proc esch_top_port_registers {} {
+proc esch_top_port_registers {{held {}}} {
   set block [ord::get_db_block]
   set found [dict create]
   foreach direction {INPUT OUTPUT} {
@@ -17,6 +17,7 @@ proc esch_top_port_registers {} {
     foreach bterm [$block getBTerms] {
       set net [$bterm getNet]
       if {[$bterm getIoType] ne $direction || $net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+      if {[$bterm getName] in $held} continue
       lappend nets $net
     }
     set seen [dict create]
@@ -110,11 +111,11 @@ proc esch_top_branch_offset {registers names mean} {
 # A swap of a delay cell in a chain moves its branch by 10 to 60 ps, so the
 # cells are swapped one at a time, each kept only if it brings the branch
 # nearer the mean, until the branch lies within the tolerance.
-proc esch_top_clock_swaps {tolerance report} {
+proc esch_top_clock_swaps {tolerance report {held {}}} {
   set db [ord::get_db]
   set faster {SRAM R R L L SL}
   set slower {SL L L R R SRAM}
-  set registers [esch_top_port_registers]
+  set registers [esch_top_port_registers $held]
   if {[dict size $registers] == 0} {
     error "eco: no port registers found"
   }
