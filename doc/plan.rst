@@ -116,6 +116,14 @@ model gives, so that the top's registers fall in the middle of the slice's own
 spread. The registers of both levels must arrive within 10% of the period
 (111 ps) of each other at both corners. The clock tree is frozen for Rev B.
 
+After routing, the ECO stages move clock branches by threshold swaps of
+their buffers. In the slice, a leaf that clocks port registers more than 40
+ps from their mean takes a faster or slower flavour, because Rev B keeps the
+tree and allows 5% of its own period (53.3 ps) of port register skew. In
+the top, each slice is aligned to the middle of the top's registers after
+the setup swaps, and a choice of flavours stands only if the paths into the
+slice keep the 10 ps setup margin.
+
 Reset synchronizer
 ~~~~~~~~~~~~~~~~~~
 

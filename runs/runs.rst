@@ -813,3 +813,47 @@ with taps, without macros.
      - 0
      - 7,985
      - r69_slice_mended_rtl.rst
+   * - r70
+     - top on run r69's slice views, first build
+     - commit 8eda161
+     - final database and GDS, 8 threads
+     - -6.7
+     - -6.7
+     - +10.1
+     - 0
+     - 0
+     - 2,570
+     - r70_make_signoff.rst
+   * - r70
+     - top, the slice alignment after the setup swaps with a setup floor; make signoff on both levels and revisions
+     - commit 31ada71
+     - sign-off: esch_slice and esch PASS, Rev B slice fails port register skew
+     - +5.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 2,570
+     - r70_make_signoff.rst
+   * - r71
+     - slice, ECO stage with port register branch swaps
+     - commit 164330a
+     - final database and views, ECO stage at 4 threads
+     - +9.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 7,985
+     - r71_slice_port_skew.rst
+   * - r72
+     - make signoff on both levels and revisions, the slice rebuilt from its ECO stage
+     - commit 164330a
+     - sign-off: all four levels PASS; flat timing -7.6 ps (Rev A) and -10.8 ps (Rev B) at SS
+     - +9.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 7,985
+     - r72_make_signoff.rst

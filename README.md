@@ -11,61 +11,58 @@ two-stage 640-bit pass-through bus. The block is built in ASAP7 for 900 MHz
 stages. Rev B (937.5 MHz) is built by timing ECO rounds on Rev A's routed
 databases.
 
-![Routed block of run r65 (release 1.1): the four slices in the corners, the two tracker memories in the column between the north slices, the spine and the column carrying the top's own cells](runs/r65_top_final.png)
+![Routed block of run r70, which r72 reproduces from the same top build: the four slices in the corners, the two tracker memories in the column between the north slices, the spine and the column carrying the top's own cells](runs/r70_top_final.png)
 
 ## Sign-off status
 
-The head of the repository is not signed off. Its slice RTL mends four
-faults that showed at the block's ports (see RTL at the head below), and its
-slice flow holds the placed utilization and the reset pin to their targets.
-A new layout of both levels, Rev B's rounds on it and a new `make signoff`
-from a clean checkout are open. Release 1.1's databases, and every figure in
-this section and in the table of targets unless a row says otherwise, come
-from the earlier RTL (commit d0aea77), which has those four faults.
-
-Release 1.1 is commit fabecbc. `make signoff` on a clean clone of that
-commit (run r65, `runs/r65_make_signoff.rst`) judged both revisions at both
-levels:
+Run r72 ran `make signoff` on a clean clone of commit 164330a, whose slice
+RTL mends four faults that showed at the block's ports (see RTL at the head
+below), and laid out that RTL at both levels and both revisions:
 
 | Level | Rev A (900 MHz) | Rev B (937.5 MHz) |
 |---|---|---|
-| `esch_slice` | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (30 checks) |
-| `esch` | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (31 checks) |
-| own checks | flat timing, scan and layout of the top pass; clock arrival spread at FF, slice utilization and review cases S3 and S1 fail | flat timing, scan and layout of the top pass; clock arrival spread (109.3 ps at SS) and slice utilization fail |
+| `esch_slice` | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| `esch` | **SIGNOFF PASS** | **SIGNOFF PASS** |
+| own checks | scans and the top's layout pass; clock arrival spread (207.6 ps at SS, 194.8 ps at FF), slice utilization (54.95%) and flat timing (-7.6 ps at SS) fail | scans and the top's layout pass; clock arrival spread, slice utilization and flat timing (-10.8 ps at SS) fail |
 
-Every level of both revisions gives SIGNOFF PASS, but Rev A is not signed
-off, and neither is Rev B, because four of the project's own checks still
-fail. Each stands as a pending row of the sign-off configurations, with its
-best figure, its cause and the attempts that missed it (see Open below):
-`clock_arrival_spread` (122.5 ps at FF against 111 ps), `slice_utilization`
-(54.41% against 52% within 2 points), `frames_per_cycle` (0.520 against
-0.99) and `search_tokens_wakeup` (0.012 against 0.99). Release 1.1 closes
-flat timing, which release 1.0 (commit 5b10951, run r56) missed by 8.4 ps
-at Rev A and 16.2 ps at Rev B: the slice's timing views now carry the
-slice's derates over the input slew (run r58). Unless a row says otherwise,
-the figures below are release 1.1's (run r65).
+Rev A's slice reads setup +9.5 ps at SS and hold +9.2 ps at FF, and Rev A's
+top +5.9 ps and +10.1 ps, with drops of 1.55% (VDD) and 1.88% (VSS) against
+2.0%. Rev B's rounds read +9.8 ps and +7.3 ps in the slice and +10.3 ps and
++6.6 ps in the top. The slice's ECO stage brings the port registers' clock
+branches within 40 ps of their mean by threshold swaps of their leaf
+buffers, and the slice's port register skew reads 49.7 ps at SS, under Rev
+B's 53.3 ps.
 
-Run r65 kept the databases of run r58's trial, whose content stamps matched
-the release's sources: release 1.0's slice (built from an empty folder in
-run r50) and a top and Rev B rounds built from synthesis on the derated
-views. It wrote the slice's views again and ran every sign-off step and own
-check. The commits after the release add run records and the block's
-derated hand-off views (run r68), and change no database.
+The block is not signed off, because three own checks fail. Flat timing of
+the top with the slices' own parasitics reads -7.6 ps at SS in Rev A (-5.1
+ps on the worst path across a slice boundary, `pb0_deq_ready` into slice 0)
+and -10.8 ps in Rev B (-5.9 ps, `pb1_enq_valid` into slice 1), where the
+slices' own runs and the top's run on their views meet timing. The cause is
+not yet analysed. Its row `flat_timing` and the rows below stand in the
+pending list with their figures.
 
-Release 1.1's RTL is commit d0aea77 (review cases B3 and S6 fixed, S3 and S1
-open as listed misses). The slice was routed and repaired by the ECO stage,
-which changes threshold flavours only and keeps every wire: setup +10.1 ps
-at SS and hold +6.8 ps at FF (run r38, rebuilt identically in run r50).
-The release's top: setup +3.0 ps at SS and hold +9.1 ps at FF after its ECO
-stage, port register skew 42.9 ps, drops of 1.53% and 1.87%, DRC, LVS,
-equivalence and `levels` pass (run r65).
+Release 1.1 (commit fabecbc, run r65, RTL d0aea77 with those four faults)
+also gave SIGNOFF PASS at all four levels. Its own checks failed on clock
+arrival spread (122.5 ps at FF against 111 ps), slice utilization (54.41%)
+and review cases S3 and S1. Unless a row says otherwise, the figures below
+are runs r70 and r72 on the mended RTL (r72 rebuilt the slice from its ECO
+stage and everything after it), with release 1.1's in parentheses where they
+differ. Run r72's figure record was not kept, so `runs/signoff.csv` holds
+run r70's.
 
-Rev B is a chain of ECO rounds on Rev A's final databases. Round 1 passes
-at the slice with 847 threshold swaps (1.29%): setup +9.2 ps at SS and hold
-+6.7 ps at FF at 1,066.667 ps. At the top, round 1 also routes the long nets
-of paths still under the setup margin again on M4 to M7 (run r55): 197
-instances touched (1.08%), setup +13.1 ps at SS and hold +10.1 ps at FF,
-and round 2 has nothing left to do (run r65).
+Every level of both revisions needs SIGNOFF PASS and every own check must
+pass before the block is signed off. The open own checks stand as pending
+rows of the sign-off configurations, with their best figures, causes and the
+attempts that missed them: `clock_arrival_spread`, `slice_utilization`,
+`flat_timing`, `scan_chain_length`, `frames_per_cycle` and
+`search_tokens_wakeup`.
+
+Rev B is a chain of ECO rounds on Rev A's final databases. In run r72 the
+slice's round resized 869 instances to other threshold flavours (1.29%). The
+top's round 1 swapped 225 instances, resized 4 and moved 3, and routed 6 long
+nets of paths under the margin again on M4 to M7, and its round 2 swapped 3
+more for hold (228 of 17,936 in all, 1.27%). Every ECO session of release 1.1
+still changes the new layout, so none has been taken out of the build.
 
 ### RTL at the head
 
@@ -89,12 +86,10 @@ The head's slice places at WNS -19.3 ps and TNS -1,972 ps at SS (release
 4,862 scan flops in chains of 607 and 608 against the plan's 600, which
 `scan_chain_length` lists. Routed with no overflow and no router or antenna
 violation, it reads -104.4 ps at SS before the ECO stage and +9.5 ps at SS
-and +9.2 ps of hold at FF after it, with 430 instances swapped (0.64%), at
-55.0% routed utilization (run r69). Its sign-off run passes 28 checks
-(setup +9.5 ps, hold +9.2 ps) and fails only `record`, since the new bench
-figures and the new cell count (58,077) are not yet written to
-`runs/signoff.csv`, which the release's `--record` run does. The top built
-on its views, Rev B's rounds and `make signoff` are open.
+and +9.2 ps of hold at FF after it, with 433 instances swapped (0.64%), at
+55.0% routed utilization (run r69). The top built on its views reads -130.7
+ps at SS when routed and +4.7 ps after its ECO stage, whose slice clock
+alignment now keeps 10 ps of setup at each slice's inputs (run r70).
 
 ## Targets and measured results
 
@@ -108,19 +103,20 @@ bench of this revision.
 | Setup at placement, slice, SS, func | WNS no worse than -55 ps | -19.2 ps | r38 |
 | Setup at placement, top, SS, func | WNS no worse than -55 ps | -9.7 ps | r65 (built in r58) |
 | Setup and hold at global route, top | WNS 0 | setup -35.5 ps at SS, hold -1.2 ps at FF, overflow 0 (release 1.0: -35.0 ps and +29.1 ps) | r65 (built in r58) |
-| Setup after routing, slice, SS, func | WNS 0 | +10.1 ps after the ECO stage (-91.6 ps routed, before it) | r38 |
-| Hold after routing, slice, FF | WNS 0, 5 ps kept for flat timing | +6.8 ps | r38 |
-| Slew, slice | at most 0.32 ns | 0.3195 ns, none over | r38 |
-| Static IR drop, slice | 1.0% (plan's share of 3%) | VDD 0.86%, VSS 0.88% | r38 |
-| Setup after routing, top, SS, func | WNS 0 | +3.0 ps after the top's ECO stage (-160.5 ps routed, before it) | r65 |
-| Hold after routing, top, FF | WNS 0 | +9.1 ps | r65 |
-| Slew, top | at most 0.32 ns | none over, worst 0.312 ns at SS | r65 |
-| Static IR drop, top | 2.0% (plan's share of 3%) | VDD 1.53%, VSS 1.87%, each slice at its own run's power, drawn along its supply straps (13.59% and 16.18% in r33 with the straps written whole) | r65 |
-| Clock pin slew, top, TT | at most 60 ps | 29.4 ps, none over | r65 |
-| Port register skew, top | 55.6 ps (5% of the period) | 42.9 ps at SS, 0 of 1,515 port registers over (32.3 ps in release 1.0) | r65 |
-| Clock arrival spread at the registers, both levels | 111 ps (10% of the period), 106.7 ps in Rev B | 109.2 ps at SS and 122.5 ps at FF at Rev A, 109.3 and 122.5 ps at Rev B; each slice's own registers about 114 ps at FF (release 1.0: 158.9 and 141.0 ps; two variants of a clock balance stage in the slice narrow its registers at global route to 53.9 and 51.4 ps at SS (from 61.1) and 33.5 and 30.9 ps at FF (from 56.2), not routed, r64) | r65, r64 |
-| Flat setup and hold, both levels | WNS 0 | func: setup +1.3 ps at SS, hold +21.2 ps at SS and +2.0 ps at FF; shift: hold +22.4 ps at SS and +3.4 ps at FF (release 1.0: -8.4 ps at SS in func, cause in r58) | r65 |
-| Flat setup and hold at 1,066.667 ps, Rev B | WNS 0 | func: setup +2.8 ps at SS, hold +21.2 ps at SS and +1.2 ps at FF; shift: hold +22.3 ps at SS and +1.1 ps at FF (release 1.0: -16.2 ps at SS in func) | r65 |
+| Setup after routing, slice, SS, func | WNS 0 | +9.5 ps after the ECO stage (-104.4 ps routed, before it); release 1.1: +10.1 ps (-91.6 ps) | r69, r70 |
+| Hold after routing, slice, FF | WNS 0, 5 ps kept for flat timing | +9.2 ps (+6.8 ps) | r70 |
+| Slew, slice | at most 0.32 ns | 0.3143 ns at SS, none over (0.3195 ns) | r70 |
+| Static IR drop, slice | 1.0% (plan's share of 3%) | VDD 0.86%, VSS 0.88% | r70 |
+| Setup after routing, top, SS, func | WNS 0 | +5.9 ps after the top's ECO stage (-130.7 ps routed, before it); release 1.1: +3.0 ps (-160.5 ps) | r70 |
+| Hold after routing, top, FF | WNS 0 | +10.1 ps (+9.1 ps) | r70 |
+| Slew, top | at most 0.32 ns | none over, worst 0.3015 ns at SS (0.312 ns) | r70 |
+| Static IR drop, top | 2.0% (plan's share of 3%) | VDD 1.55%, VSS 1.88%, each slice at its own run's power, drawn along its supply straps (1.53% and 1.87%) | r70 |
+| Clock pin slew, top, TT | at most 60 ps | 24.0 ps, none over (29.4 ps) | r70 |
+| Port register skew, top | 55.6 ps (5% of the period) | 36.3 ps at SS (42.9 ps) | r70 |
+| Port register skew, slice | 55.6 ps, 53.3 ps in Rev B | 49.7 ps at SS from the mean of the port registers, after the ECO stage (55.1 ps in run r70, before the stage's clock swaps) | r72 |
+| Clock arrival spread at the registers, both levels | 111 ps (10% of the period), 106.7 ps in Rev B | 207.6 ps at SS and 194.8 ps at FF at both revisions, listed: each mended slice's own registers spread 160 ps at SS and 168 ps at FF, and slices 1 and 3 stay 38 and 44 ps after the middle of the top's registers where the setup floor stops their alignment (release 1.1: 109.2 ps and 122.5 ps) | r70 |
+| Flat setup and hold, both levels | WNS 0 | func: setup -7.6 ps at SS (TNS -207.4 ps; -5.1 ps across a slice boundary), hold passes at FF; shift passes; listed as `flat_timing` (release 1.1: setup +1.3 ps, hold +2.0 ps at FF) | r72 (r65) |
+| Flat setup and hold at 1,066.667 ps, Rev B | WNS 0 | func: setup -10.8 ps at SS (TNS -257.2 ps; -5.9 ps across a slice boundary), hold passes at FF; shift passes; listed (release 1.1: +2.8 ps and +1.2 ps) | r72 (r65) |
 | Sustained decisions per cycle, lowest slice | at least 1.0 | 1.000 | bench run workload |
 | One busy E-CID, decisions per cycle | 1.0 | 1.000; 200 of 200 seed runs pass | bench run one_busy, `make seeds` (r36) |
 | One 64-byte frame per E-CID, frames per cycle | 0.99 | one E-CID per leaf word: 0.518 to 0.535 with answers 1 cycle after each command, 0.520 to 0.522 with answers after 5 cycles; two per leaf word: 0.951 to 0.972 and 0.954 to 0.972 (seeds 1 to 10, windows of 3,000 cycles, both periods; trials in the Open list) | bench run one_frame, r69 |
@@ -130,17 +126,17 @@ bench of this revision.
 | Pass-through latency | exactly 2 cycles | 2 in every run | bench, `scripts/bench_figures.py` |
 | Coverage, lines and branches | 90% | head: top 99.9% and 99.9%, slice 99.9% and 99.8% | `.ci/run` on commit 4148127 |
 | Mutants caught | at least 26 of 30, and 14 of 20 in control logic | head: top 27 and 15, slice 27 and 17 (release 1.1: top 27 and 15, slice 26 and 16) | `.ci/run` on commit d9a7e83, r65 |
-| Slice utilization | 52% within 2 points routed, 48.6% to 52.6% placed (less the 1.4 points that the tree and hold buffers add) | release 1.1: 54.4% routed (53.0% placed, r32a); head: 55.0% routed and 53.5% placed, listed | r38, r69 |
-| SLVT share, each level | at most 25% (10% at Rev A) | slice 0.85% after the ECO stage, top 1.18% | r65 |
-| Global-route overflow | 0 | 0 in the slice and the top | r38, r50 |
-| Router markers after detailed routing | 0 | 0 in the slice and the top | r38, r50 |
-| Rev B setup, slice, SS, func at 1,066.667 ps | WNS 0 | +9.2 ps after round 1 (-34.2 ps on Rev A's slice) | r41 |
-| Rev B hold, slice, FF | WNS 0 | +6.7 ps | r41 |
-| Rev B setup, top, SS, func at 1,066.667 ps | WNS 0 | +13.1 ps after round 1 with the long nets routed again on M4 to M7 (release 1.0: +10.4 ps) | r65 |
-| Rev B hold, top, FF | WNS 0 | +10.1 ps | r65 |
-| Rev B port register skew, top | 53.3 ps (5% of the period) | 42.9 ps at SS, 0 of 1,515 port registers over | r65 |
-| Rev B touched instances a round | slice 4%, top 6% | slice 847 (1.29%), top 197 (1.08%) in round 1 and 0 in round 2 | r41, r65 |
-| Rev B SLVT share | at most 25% | slice 2.11%, top 2.14% | r65 |
+| Slice utilization | 52% within 2 points routed, 48.6% to 52.6% placed (less the 1.4 points that the tree and hold buffers add) | 55.0% routed (54.95% in sign-off's count) and 53.5% placed, listed (release 1.1: 54.4% routed, 53.0% placed) | r69, r70 |
+| SLVT share, each level | at most 25% (10% at Rev A) | slice 0.64% after the ECO stage, top 0.89% (0.85%, 1.18%) | r70 |
+| Global-route overflow | 0 | 0 in the slice and the top | r69, r70 |
+| Router markers after detailed routing | 0 | 0 in the slice and the top | r69, r70 |
+| Rev B setup, slice, SS, func at 1,066.667 ps | WNS 0 | +9.8 ps after round 1 (release 1.1: +9.2 ps) | r70 |
+| Rev B hold, slice, FF | WNS 0 | +7.3 ps (+6.7 ps) | r70 |
+| Rev B setup, top, SS, func at 1,066.667 ps | WNS 0 | +10.3 ps after two rounds, the long nets routed again on M4 to M7 (release 1.1: +13.1 ps) | r70 |
+| Rev B hold, top, FF | WNS 0 | +6.6 ps (+10.1 ps) | r70 |
+| Rev B port register skew, top | 53.3 ps (5% of the period) | 36.3 ps at SS (42.9 ps) | r70 |
+| Rev B touched instances a round | slice 4%, top 6% | slice 869 (1.29%), top 225 (1.25%) in round 1 and 3 in round 2 (release 1.1: 847, 197 and 0) | r72 |
+| Rev B SLVT share | at most 25% | slice 1.90%, top 1.99% (2.11%, 2.14%) | r70 |
 | Scan chain length, slice | at most 600 flops (plan), 8 chains | release 1.1: 595 and 596; head: 607 and 608 (4,862 flops), listed as `scan_chain_length` | r65, r69 |
 | Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 56,605, top 8,070 | r38, r40 |
 | Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r38 |
@@ -176,9 +172,12 @@ Closed:
   checked by script for every swapped pair of masters and every net (runs
   r30, r31, r38 for the slice, r33 and r40 for the top). At the top it also
   brings the port registers within 35 ps of their mean by single threshold
-  swaps in the clock branches, speeds up the clock of a slice whose outgoing
-  paths still miss, and repairs setup a second time at SS on the sign-off
-  SDC (run r40).
+  swaps in the clock branches, aligns each slice's registers to the middle
+  of its own after the setup swaps while every path into the slice keeps 10
+  ps of setup (run r70), and repairs setup a second time at SS on the
+  sign-off SDC (run r40). In the slice it brings the port registers' clock
+  branches within 40 ps of their mean by the same swaps, for Rev B's port
+  register skew (runs r71 and r72).
 - The slice of the frozen RTL routed and repaired (run r38, see above).
 - The top on the derated views of run r38's slice, built from synthesis in
   run r58 and judged in run r65: setup +3.0 ps at SS, hold +9.1 ps at FF,
@@ -193,7 +192,8 @@ Closed:
   block's own hand-off views carry the same correction since run r68.
 - `make signoff` from a clean checkout, with release 1.0 (run r56) and
   release 1.1 (run r65): SIGNOFF PASS at all four levels, the own checks
-  failing as listed below.
+  failing as listed below. On the mended RTL (run r72, commit 164330a):
+  SIGNOFF PASS at all four levels, the own checks failing as listed below.
 - The slice's supply pins in its LEF abstract as 5.4 um pieces, with which
   the top's static drop, counting each slice at its own power, reads 1.53%
   (VDD) and 1.87% (VSS) against 2.0% (run r40).
@@ -224,26 +224,24 @@ Closed:
 - CI runs in four lanes side by side at pinned thread counts, the slice's
   checks and both early runs side by side once the placed slice exists, and
   `make signoff` runs every step of both revisions, four at a time where
-  their inputs allow and one sign-off run at a time, at the thread counts of
+  their inputs allow and one sign-off run at a time (or side by side), at the thread counts of
   the recorded runs, lists each verdict in `build/signoff/steps.txt` and
   fails unless all pass. A step that passed is not run again while the
   content of its inputs is unchanged, so a second call continues a stopped
   run; a failed step runs again.
 
 Open (each with its figure in `signoff/pending` or in the table above):
-- The layout of the head's RTL: the slice's tree, routing and ECO stage,
-  its views, the top built on them, Rev B's rounds on both, and `make
-  signoff` from a clean checkout. The slice is routed and repaired, +9.5 ps
-  at SS and +9.2 ps at FF, and its views are written (run r69).
-  The ECO scripts of release 1.1 stay in `eco/` and `flow/`, and run at
-  commit fabecbc; which of them the new layout still needs is known only
-  once it is routed.
+- Flat timing on the mended RTL: -7.6 ps at SS in Rev A and -10.8 ps in
+  Rev B (run r72), where the slices' and the top's own runs meet timing;
+  the worst paths across a slice boundary (-5.1 ps and -5.9 ps) enter
+  slices 0 and 1 from the top's port registers. Release 1.1 passed (run
+  r65). The cause is not yet analysed.
 - The slice's scan chains: 607 and 608 flops against the plan's 600 on the
   head's RTL (4,862 flops, run r69), because each write-back entry now keeps
   the 8 quantum bits that let a candidate taken from it skip the parameter
   memory.
-- The slice's utilization: 54.4% against 52% within 2 points (runs r38,
-  r41 and r50), from the background pass's logic and more hold buffers, with
+- The slice's utilization: 54.95% on the head's RTL (run r70; release
+  1.1's slice 54.4%, runs r38, r41 and r50) against 52% within 2 points, from the background pass's logic and more hold buffers, with
   the outline at its area goal. A tree with every memory clock pin at the
   leaf level cut the hold buffers at global route from 1,594 to 980 and the
   worst setup there from -81.4 to -52.2 ps, but left 54.33% (run r39, global
@@ -262,9 +260,14 @@ Open (each with its figure in `signoff/pending` or in the table above):
   buffers off at the tree and global-route stages, about 13 um2. The head's
   RTL places at 53.5% against the placed window's 52.6% and routes at
   55.0% (run r69).
-- Clock arrival across both levels: 109.2 ps at SS, within 111 ps, and
-  122.5 ps at FF at Rev A, and 109.3 and 122.5 ps against Rev B's 106.7 ps
-  (run r65; release 1.0: 158.9 and 141.0 ps). The top's ECO stage aligns the
+- Clock arrival across both levels: 207.6 ps at SS and 194.8 ps at FF on
+  the head's RTL at both revisions (run r70), where each mended slice's own
+  registers spread 160 ps at SS and 168 ps at FF and slices 1 and 3 stay 38
+  and 44 ps after the middle of the top's registers, held there by the
+  setup floor of the alignment; why the mended slice's tree spreads wider
+  than release 1.0's slice was not analysed. Release 1.1 read 109.2 ps at
+  SS, within 111 ps, and 122.5 ps at FF at Rev A, and 109.3 and 122.5 ps
+  against Rev B's 106.7 ps (run r65; release 1.0: 158.9 and 141.0 ps). The top's ECO stage aligns the
   four slices to the middle of its registers by threshold swaps in front of
   their clock pins (run r51), so what is left is each slice's own spread, up
   to 114.6 ps at FF. Run r54 traced it to two tails: about 150 registers
@@ -303,7 +306,10 @@ Open (each with its figure in `signoff/pending` or in the table above):
   databases at 4 threads (8 and 5 of 13 runs; every other step of that stage
   and the next stage gave one). Release 1.1's flow has no such step
   (its top was built once, in run r58); whether the rest of the top's flow repeats exactly (global and
-  detailed routing at 4 threads) has not been tested.
+  detailed routing) has not been tested. `make signoff` now builds the top
+  at 8 threads (run r70). The slice's stages from the floorplan to the hold
+  stage gave byte-identical databases at 4 and 8 threads in one comparison
+  (run r70's clone).
 - The setup swap block is repeated in the ECO scripts of both levels and
   revisions, and the Rev B top's route procs replace those of
   `flow/common/eco.tcl` from `eco/route.tcl`. Merging them would make every
@@ -335,7 +341,11 @@ copy-back checks, and the four-state run. `make signoff`, outside CI, builds bot
 GDS and runs the sign-off command and the own checks on them, each step
 logged to `build/signoff/logs` (`SIGNOFF_JOBS`, 4 steps at a time;
 `SIGNOFF_THREADS`, 7 threads a sign-off run; the builds at `NUM_CORES=4`,
-`SLICE_CORES_droute=12`, `TOP_THREADS=4` and `REVB_CORES=4`).
+`SLICE_CORES_droute=12`, `TOP_THREADS=8` and `REVB_CORES=4`). The sign-off
+runs go one at a time unless `SIGNOFF_LOCK=` is given, and
+`SIGNOFF_RECORD=--record` writes their figures to `runs/signoff.csv`, which
+a design whose figures changed needs once (run r70 used both, with
+`SIGNOFF_JOBS=3`).
 
 | Target | What it builds or checks |
 |---|---|
