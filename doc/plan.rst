@@ -408,11 +408,21 @@ stop a queue manager that keeps the contract.
 Tokens and deficit
 ~~~~~~~~~~~~~~~~~~
 
-A command is sent only when the tokens and the deficit cover its charge, so
-both are at least 0 after every charge. One E-CID has at most 7 commands
-without an answer, because the count saturates at 7 and must exceed them.
-Each answer corrects by at least -16,383, so the lowest value is -7 x 16,383 =
--114,681, inside the 18-bit signed range that reaches -131,072. The upper end
+A command is sent only when the tokens and the deficit, as the decision
+knows them, cover its charge. The decision does not know every correction
+that has arrived. An answer's packet count counts from the second edge after
+its acceptance and its correction from the fourth, so up to two answers, one
+a cycle, have freed a command slot without their corrections in the tested
+values. A correction that the prefetch queue is adding to its head when the
+decision takes that word is one of them. After a charge each value is
+therefore at least the sum of two corrections. One E-CID has at most 7
+commands without an answer, because the count saturates at 7 and must exceed
+them, and each answer corrects by at least -16,383, so the lowest value is
+-9 x 16,383 = -147,447. That is below the 18-bit signed range, which reaches
+-131,072, so in the worst case the value saturates there and up to 16,375
+bytes of charges are lost. The case needs nine answers in a row whose true
+lengths exceed their charges by nearly 16,383 bytes, with the tokens or the
+deficit just covering the charge, and no bench run drives it. The upper end
 (131,071) can be reached only when charges are returned to tokens that a
 refill has brought to the burst (at most 255 x 512 = 130,560 bytes), and the
 saturation covers that case. Returned charges can keep the tokens above the

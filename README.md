@@ -236,6 +236,12 @@ Open (each with its figure in `signoff/pending` or in the table above):
   the worst paths across a slice boundary (-5.1 ps and -5.9 ps) enter
   slices 0 and 1 from the top's port registers. Release 1.1 passed (run
   r65). The cause is not yet analysed.
+- The tokens and the deficit can fall below their 18-bit range, found by
+  reasoning and not driven in a bench run: the decision may not yet know
+  two corrections whose answers freed command slots, so with 7 commands
+  without an answer the lowest value is -9 x 16,383 = -147,447, and a value
+  that saturates at -131,072 loses up to 16,375 bytes of charges (the plan,
+  Tokens and deficit).
 - The slice's scan chains: 607 and 608 flops against the plan's 600 on the
   head's RTL (4,862 flops, run r69), because each write-back entry now keeps
   the 8 quantum bits that let a candidate taken from it skip the parameter
