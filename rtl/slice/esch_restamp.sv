@@ -8,6 +8,8 @@ module esch_restamp
 
   input  logic                   candidate_valid,
   input  logic [ECID_W-1:0]      candidate_ecid,
+  input  logic                   second_valid,
+  input  logic [ECID_W-1:0]      second_ecid,
   input  logic                   prefetch_read,
 
   output logic                   read_request,
@@ -54,32 +56,27 @@ module esch_restamp
   assign read_urgent = visit_urgent;
   assign read_ecid = visit_ecid;
 
-  // The next visit is chosen from registers alone, the candidate at the head
-  // in the cycle before included, so that neither the pop nor the queue's head
-  // reaches the choice. A bank is left out while a visit of it is in flight to
-  // its pointer.
-  logic       head_valid;
-  logic [3:0] head_bank;
-  logic [1:0] head_macro;
+  // The next visit is chosen from registers alone, the entries of the
+  // candidate queue included, so that neither the pop nor the write-back
+  // lookup reaches the choice. The visit leaves free the ports of the entry
+  // behind the head, which is the head in the visit cycle when the prefetch
+  // pops in every cycle and short turns make every slot count, or of the head
+  // when no entry is behind it. A bank is left out while a visit of it is in
+  // flight to its pointer.
+  logic              likely_valid;
+  logic [ECID_W-1:0] likely_ecid;
+  logic [1:0]        likely_macro;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-    end else begin
-      head_valid <= candidate_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    head_bank <= candidate_ecid[3:0];
-    head_macro <= macro_of(candidate_ecid);
-  end
+  assign likely_valid = second_valid || candidate_valid;
+  assign likely_ecid = second_valid ? second_ecid : candidate_ecid;
+  assign likely_macro = macro_of(likely_ecid);
 
   logic                   visited;
   logic                   moved;
   logic [ECID_W-1:0]      moved_ecid;
   logic [NUM_BANKS-1:0]   busy;
   logic [NUM_BANKS-1:0]   overdue;
+  logic [NUM_BANKS-1:0]   spared;
   logic [NUM_BANKS-1:0]   ripe;
   logic [NUM_BANKS-1:0]   rested;
   logic [ECID_W-1:0]      bank_ecid [NUM_BANKS];
@@ -89,8 +86,9 @@ module esch_restamp
 
     assign bank_ecid[bank] = {pointer[bank], 4'(bank)};
     assign visiting = (visit_valid && (visit_ecid[3:0] == 4'(bank))) || (moved && (moved_ecid[3:0] == 4'(bank)));
-    assign busy[bank] = visiting || (head_valid && ((head_bank == 4'(bank)) || (head_macro == macro_of(bank_ecid[bank]))));
+    assign busy[bank] = visiting || (likely_valid && ((likely_ecid[3:0] == 4'(bank)) || (likely_macro == macro_of(bank_ecid[bank]))));
     assign overdue[bank] = !visiting && (age[bank] >= 5'(OVERDUE));
+    assign spared[bank] = overdue[bank] && !busy[bank];
 
     // A bank visited less than 14 cycles ago is left alone, which keeps the
     // pass to about one visit per cycle and leaves a bank's write port to the
@@ -122,6 +120,7 @@ module esch_restamp
     return (|(wanted & above)) ? first_of(wanted & above) : first_of(wanted);
   endfunction
 
+  logic [4:0] spared_choice;
   logic [4:0] overdue_choice;
   logic [4:0] ripe_choice;
   logic [4:0] rested_choice;
@@ -134,7 +133,10 @@ module esch_restamp
   logic       e2_valid;
   logic [2:0] fifo_count;
 
-  assign overdue_choice = first_from(overdue, rotor_above);
+  // an overdue bank whose ports the guessed candidate leaves free goes first,
+  // and any other overdue bank is visited all the same
+  assign spared_choice = first_from(spared, rotor_above);
+  assign overdue_choice = spared_choice[4] ? spared_choice : first_from(overdue, rotor_above);
   assign ripe_choice = first_from(ripe, rotor_above);
   assign rested_choice = first_from(rested, rotor_above);
   assign free_choice = ripe_choice[4] ? ripe_choice : rested_choice;

@@ -18,7 +18,9 @@ module esch_search_queue
 
   output logic                   head_valid,
   output logic [ECID_W-1:0]      head_ecid,
-  input  logic                   head_pop
+  input  logic                   head_pop,
+  output logic                   second_valid,
+  output logic [ECID_W-1:0]      second_ecid
 );
 
   localparam int INDEX_W = $clog2(DEPTH);
@@ -35,6 +37,8 @@ module esch_search_queue
   assign push_ready = (used != (INDEX_W + 1)'(DEPTH));
   assign head_valid = entry_live[head];
   assign head_ecid = entry_ecid[head];
+  assign second_valid = entry_live[head + 1'b1];
+  assign second_ecid = entry_ecid[head + 1'b1];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_drop
     assign entry_dropped[i] = drop_valid && (entry_ecid[i][ECID_W-1:BIT_W] == drop_word) && drop_bits[entry_ecid[i][BIT_W-1:0]];

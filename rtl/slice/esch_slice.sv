@@ -188,6 +188,8 @@ module esch_slice
   logic                   candidate_valid;
   logic [ECID_W-1:0]      candidate_ecid;
   logic                   candidate_pop;
+  logic                   candidate_second_valid;
+  logic [ECID_W-1:0]      candidate_second_ecid;
   logic                   leaf_read;
   logic [LEAF_ADDR_W-1:0] leaf_word;
   logic                   leaf_done;
@@ -210,6 +212,8 @@ module esch_slice
     .cand_valid       (candidate_valid),
     .cand_ecid        (candidate_ecid),
     .cand_pop         (candidate_pop),
+    .cand_second_valid(candidate_second_valid),
+    .cand_second_ecid (candidate_second_ecid),
     .leaf_rd_valid    (leaf_read),
     .leaf_rd_word     (leaf_word),
     .leaf_rd_done     (leaf_done),
@@ -293,6 +297,8 @@ module esch_slice
     .now           (now),
     .candidate_valid(candidate_valid),
     .candidate_ecid(candidate_ecid),
+    .second_valid  (candidate_second_valid),
+    .second_ecid   (candidate_second_ecid),
     .prefetch_read (bank_read),
     .read_request  (restamp_read),
     .read_urgent   (restamp_urgent),

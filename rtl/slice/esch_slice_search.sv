@@ -20,6 +20,8 @@ module esch_slice_search
   output logic                   cand_valid,
   output logic [ECID_W-1:0]      cand_ecid,
   input  logic                   cand_pop,
+  output logic                   cand_second_valid,
+  output logic [ECID_W-1:0]      cand_second_ecid,
 
   input  logic                   leaf_rd_valid,
   input  logic [LEAF_ADDR_W-1:0] leaf_rd_word,
@@ -431,7 +433,9 @@ module esch_slice_search
     .drop_bits (write_drop),
     .head_valid(cand_valid),
     .head_ecid (cand_ecid),
-    .head_pop  (cand_pop)
+    .head_pop  (cand_pop),
+    .second_valid(cand_second_valid),
+    .second_ecid (cand_second_ecid)
   );
 
   // configuration read, which may take the port from a stalled read and
