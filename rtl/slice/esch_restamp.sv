@@ -11,6 +11,8 @@ module esch_restamp
   input  logic                   second_valid,
   input  logic [ECID_W-1:0]      second_ecid,
   input  logic                   prefetch_read,
+  output logic                   guess_valid,
+  output logic [ECID_W-1:0]      guess_ecid,
 
   output logic                   read_request,
   output logic                   read_urgent,
@@ -70,6 +72,8 @@ module esch_restamp
   assign likely_valid = second_valid || candidate_valid;
   assign likely_ecid = second_valid ? second_ecid : candidate_ecid;
   assign likely_macro = macro_of(likely_ecid);
+  assign guess_valid = likely_valid;
+  assign guess_ecid = likely_ecid;
 
   logic                   visited;
   logic                   moved;

@@ -72,20 +72,6 @@ module esch_slice
     pause_clear_ecid_q <= pause_clear_ecid;
   end
 
-  // one cycle in 16 gives the configuration and the background pass first claim on the ports
-  logic [3:0] slot;
-  logic       reserved;
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      slot <= '0;
-    end else begin
-      slot <= slot + 1'b1;
-    end
-  end
-
-  assign reserved = (slot == '0);
-
   // initialization
   logic                   sweep_write;
   logic [BANK_ADDR_W-1:0] sweep_address;
@@ -289,6 +275,8 @@ module esch_slice
   logic              prefetch_needs_bank;
   logic              prefetch_needs_parameters;
   logic              bank_read;
+  logic              guess_valid;
+  logic [ECID_W-1:0] guess_ecid;
 
   esch_restamp u_restamp (
     .clk           (core_clk),
@@ -300,6 +288,8 @@ module esch_slice
     .second_valid  (candidate_second_valid),
     .second_ecid   (candidate_second_ecid),
     .prefetch_read (bank_read),
+    .guess_valid   (guess_valid),
+    .guess_ecid    (guess_ecid),
     .read_request  (restamp_read),
     .read_urgent   (restamp_urgent),
     .read_ecid     (restamp_read_ecid),
@@ -318,6 +308,31 @@ module esch_slice
     .word_write    (writeback_write),
     .word_ecid     (writeback_write_ecid)
   );
+
+  // One cycle in 16 gives the configuration first claim on the ports. The
+  // claim is decided a cycle ahead from registers, and it passes once to the
+  // next such cycle when the candidate that the pass guesses for the head
+  // needs the memory of the waiting access, which then waits at most 32 cycles.
+  logic [3:0]        slot;
+  logic              reserved;
+  logic              deferred;
+  logic              config_clash;
+
+  assign config_clash = config_request && guess_valid && (config_bank ? (guess_ecid[3:0] == config_ecid[3:0]) : ((guess_ecid[1:0] ^ guess_ecid[5:4] ^ guess_ecid[9:8]) == (config_ecid[1:0] ^ config_ecid[5:4] ^ config_ecid[9:8])));
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      slot <= '0;
+      reserved <= 1'b0;
+      deferred <= 1'b0;
+    end else begin
+      slot <= slot + 1'b1;
+      reserved <= (slot == '1) && (deferred || !config_clash);
+      if (slot == '1) begin
+        deferred <= config_clash && !deferred;
+      end
+    end
+  end
 
   // read port arbitration
   // parameter accesses of the configuration go ahead of the background pass
