@@ -368,10 +368,13 @@ The quantum, (field + 1) x 64 bytes, is added at the start of each turn. An
 enqueue sets the deficit to 0. The prefetch has the read port of each bank and
 the write-back queue its write port. The background pass takes a read port
 only where the prefetch leaves it free, except when a bank is overdue
-(`Background pass`_). Configuration reads take the prefetch port in one cycle
-in 16 and hold only a candidate that needs that bank. An enqueue for a word
-that no holder has is a masked write, which goes ahead of the write-back queue
-on its bank.
+(`Background pass`_). Configuration accesses have the first claim on the ports
+in one cycle in 16 and hold only a candidate that needs the same bank or
+parameter memory. The claim is decided a cycle ahead and passes once to the
+next such cycle when the candidate that the pass guesses for the head needs
+that memory, so an access waits at most 32 cycles for it. An enqueue for a
+word that no holder has is a masked write, which goes ahead of the write-back
+queue on its bank.
 
 Queue manager contract
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -459,26 +462,30 @@ The pointer then moves to the next word of the bank.
 
 The pass chooses the bank of each visit in the cycle before the visit and
 registers the choice with the word's E-CID. The choice reads registers alone,
-among them a copy of the candidate at the head of the queue taken one cycle
-earlier, so it adds nothing to the pop of the candidate queue beyond a
-compare with registers. A bank is not chosen while a visit of it is in flight
-to its pointer, and a granted visit moves the pointer one cycle after the
-visit. The choice follows these rules in turn, each by a find-first from a
-rotating start:
+among them the two first entries of the candidate queue, so neither the pop
+nor the write-back lookup reaches it. It guesses the candidate at the head in
+the visit cycle to be the entry behind the head, or the head when no entry is
+behind it. The guess holds whenever the prefetch pops in every cycle, which is
+when a held pop would cost a decision. A bank is not chosen while a visit of
+it is in flight to its pointer, and a granted visit moves the pointer one
+cycle after the visit. The choice follows these rules in turn, each by a
+find-first from a rotating start:
 
 #. A bank whose age has reached 26 cycles is overdue. The first overdue bank
-   is visited whatever the prefetch does. A candidate at the head that reads
-   the same bank or parameter memory waits one cycle. A follower and a
-   candidate that the write-back queue holds read no memory and are popped
-   as usual, so an overdue visit is never refused. The visit also goes ahead
-   of a configuration access.
+   whose read port and parameter memory the guessed candidate leaves free is
+   visited, or else the first overdue bank. The visit goes ahead whatever the
+   prefetch does, and a candidate at the head that reads the same bank or
+   parameter memory waits one cycle. A follower and a candidate that the
+   write-back queue holds read no memory and are popped as usual, so an
+   overdue visit is never refused. The visit also goes ahead of a
+   configuration access.
 #. Otherwise the pass visits a bank whose age is at least 20 cycles, or else
    one whose age is at least 14 cycles, among the banks whose read port and
-   parameter memory that candidate leaves free. The pass thus makes about one
-   visit per cycle and gives each bank 12 cycles in which a free visit can
-   meet it before it is overdue. When the head has moved on and the new
-   candidate needs the same port, the visit is not granted and the choice is
-   made again.
+   parameter memory the guessed candidate leaves free. The pass thus makes
+   about one visit per cycle and gives each bank 12 cycles in which a free
+   visit can meet it before it is overdue. When the guess is wrong and the
+   candidate at the head needs the same port, the visit is not granted and
+   the choice is made again.
 #. A prefetch read of the word at a bank's pointer counts as that word's
    visit and moves the pointer, because the prefetch refills every word that
    it reads and the word returns to its bank with a fresh stamp. The read is
@@ -488,15 +495,17 @@ rotating start:
 
 A pointer moves only past the word that it points at, so a visit of a word
 that a prefetch read has just passed moves nothing. A bank is overdue once
-its age reaches 26, and it is chosen in that cycle, visited in the next and
-its pointer moves at the edge after that. At most 16 banks are overdue
-together and they are chosen one per cycle, so every pointer moves at least
-once in 26 + 15 + 3 = 44 cycles, and every word of a bank is visited at least
-once in 128 x 44 = 5,632 cycles. The pass's write waits for an enqueue's write
-to the same bank and, for up to three cycles, for the write-back queue's write
-to that bank, and its queue of 5 words keeps reading meanwhile. Only a run of
-enqueues for idle words of one bank, at most 128 after a core reset, can stop
-its reads for longer.
+its age reaches 26. An overdue bank is passed over only for another overdue
+bank, one per cycle. A bank that has been visited is not overdue again for 26
+cycles, so while one bank waits each of the other 15 is chosen at most once.
+Every overdue bank is therefore chosen within 15 cycles, visited in the next
+cycle and its pointer moves at the edge after that. Every pointer moves at
+least once in 26 + 15 + 3 = 44 cycles, and every word of a bank is visited at
+least once in 128 x 44 = 5,632 cycles. The pass's write waits for an
+enqueue's write to the same bank and, for up to three cycles, for the
+write-back queue's write to that bank, and its queue of 5 words keeps reading
+meanwhile. Only a run of enqueues for idle words of one bank, at most 128
+after a core reset, can stop its reads for longer.
 
 .. list-table:: Longest visit interval of a word in its bank
    :header-rows: 1
@@ -523,14 +532,14 @@ is newer, and the visit drops its write.
 
 A visit costs a decision slot only when it is overdue and the candidate at the
 head reads the same bank or parameter memory, and then only when the
-prefetch has no prepared word to spare. In a bank that the prefetch reads in
-every cycle, a word that the prefetch does not read in the pointer's order,
-such as an idle E-CID, is visited up to 44 cycles after the word before it, so
-a bank whose words are all read in order loses nothing, and a bank with idle
-words loses up to one slot in 29 cycles while the pointer crosses them. With
-one-frame queues spread over all banks the candidate changes in every cycle,
-the choice's guess of the free ports is often wrong, and some banks become
-overdue.
+prefetch has no prepared word to spare. A bank becomes overdue when the
+guessed candidate has needed its ports for 12 cycles, and the overdue visit
+holds the candidate only when the guess is wrong or every overdue bank meets
+the guessed candidate. In a bank that the prefetch reads in every cycle, a
+word that the prefetch does not read in the pointer's order, such as an idle
+E-CID, is visited up to 44 cycles after the word before it, so a bank whose
+words are all read in order loses nothing, and a bank with idle words loses
+up to one slot in 29 cycles while the pointer crosses them.
 
 Lost decision slots
 ~~~~~~~~~~~~~~~~~~~
@@ -545,12 +554,15 @@ parameter memory that an overdue visit or a configuration access takes. One
 to eight backlogged E-CIDs with turns of one to three 64-byte frames make
 1.000 commands per cycle at answer latencies of 1 and 5 cycles (bench run
 short_turns), and so do two E-CIDs that alternate with turns of 9 and 5
-frames (bench run alternating_turns).
+frames (bench run alternating_turns). With 12 to 256 backlogged E-CIDs and
+one-frame turns the overdue visits hold fewer than two pops in 10,000
+cycles.
 
 Slots are still lost in these cases:
 
-- an overdue visit meets a candidate that reads its memory while the
-  prefetch has no word to spare (`Background pass`_),
+- an overdue visit or a configuration access meets a candidate that reads
+  its memory while the prefetch has no word to spare, which the guess of
+  the head avoids in most cycles (`Background pass`_),
 - a candidate found only in the write register of the write-back queue reads
   the parameter memory and can be held in the same way, which the bench runs
   have not shown,
