@@ -369,12 +369,13 @@ enqueue sets the deficit to 0. The prefetch has the read port of each bank and
 the write-back queue its write port. The background pass takes a read port
 only where the prefetch leaves it free, except when a bank is overdue
 (`Background pass`_). Configuration accesses have the first claim on the ports
-in one cycle in 16 and hold only a candidate that needs the same bank or
-parameter memory. The claim is decided a cycle ahead and passes once to the
-next such cycle when the candidate that the pass guesses for the head needs
-that memory, so an access waits at most 32 cycles for it. An enqueue for a
-word that no holder has is a masked write, which goes ahead of the write-back
-queue on its bank.
+in one cycle in 16. A state read then takes the prefetch read path and holds
+every candidate that reads a bank. A parameter access holds only a candidate
+that reads the same parameter memory, and its claim, decided a cycle ahead,
+passes once to the next such cycle when the candidate that the pass guesses
+for the head reads that memory, so the access waits at most 32 cycles for it.
+An enqueue for a word that no holder has is a masked write, which goes ahead
+of the write-back queue on its bank.
 
 Queue manager contract
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -560,9 +561,11 @@ cycles.
 
 Slots are still lost in these cases:
 
-- an overdue visit or a configuration access meets a candidate that reads
-  its memory while the prefetch has no word to spare, which the guess of
-  the head avoids in most cycles (`Background pass`_),
+- an overdue visit or a configuration parameter access meets a candidate
+  that reads its memory while the prefetch has no word to spare, which the
+  guess of the head avoids in most cycles (`Background pass`_),
+- a configuration state read holds a candidate that reads a bank, at most
+  once in 16 cycles,
 - a candidate found only in the write register of the write-back queue reads
   the parameter memory and can be held in the same way, which the bench runs
   have not shown,

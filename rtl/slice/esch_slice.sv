@@ -312,13 +312,15 @@ module esch_slice
   // One cycle in 16 gives the configuration first claim on the ports. The
   // claim is decided a cycle ahead from registers, and it passes once to the
   // next such cycle when the candidate that the pass guesses for the head
-  // needs the memory of the waiting access, which then waits at most 32 cycles.
+  // reads the parameter memory of a waiting parameter access, which then
+  // waits at most 32 cycles. A state read takes the whole prefetch read path,
+  // so a guess cannot spare a candidate from it.
   logic [3:0]        slot;
   logic              reserved;
   logic              deferred;
   logic              config_clash;
 
-  assign config_clash = config_request && guess_valid && (config_bank ? (guess_ecid[3:0] == config_ecid[3:0]) : ((guess_ecid[1:0] ^ guess_ecid[5:4] ^ guess_ecid[9:8]) == (config_ecid[1:0] ^ config_ecid[5:4] ^ config_ecid[9:8])));
+  assign config_clash = config_parameters && guess_valid && ((guess_ecid[1:0] ^ guess_ecid[5:4] ^ guess_ecid[9:8]) == (config_ecid[1:0] ^ config_ecid[5:4] ^ config_ecid[9:8]));
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
