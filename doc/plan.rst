@@ -551,7 +551,9 @@ entry of the write-back queue holds reads no memory. The head of the prefetch
 queue is offered in the cycle in which a refill is added to it, and the
 decision adds that refill to the head's tokens beside the pending correction.
 A pop is held only when its candidate reads the bank or the
-parameter memory that an overdue visit or a configuration access takes. One
+parameter memory that an overdue visit or a configuration parameter access
+takes, or reads a bank while a configuration state read takes the prefetch
+read path. One
 to eight backlogged E-CIDs with turns of one to three 64-byte frames make
 1.000 commands per cycle at answer latencies of 1 and 5 cycles (bench run
 short_turns), and so do two E-CIDs that alternate with turns of 9 and 5
