@@ -72,20 +72,6 @@ module esch_slice
     pause_clear_ecid_q <= pause_clear_ecid;
   end
 
-  // one cycle in 16 gives the configuration and the background pass first claim on the ports
-  logic [3:0] slot;
-  logic       reserved;
-
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      slot <= '0;
-    end else begin
-      slot <= slot + 1'b1;
-    end
-  end
-
-  assign reserved = (slot == '0);
-
   // initialization
   logic                   sweep_write;
   logic [BANK_ADDR_W-1:0] sweep_address;
@@ -188,6 +174,8 @@ module esch_slice
   logic                   candidate_valid;
   logic [ECID_W-1:0]      candidate_ecid;
   logic                   candidate_pop;
+  logic                   candidate_second_valid;
+  logic [ECID_W-1:0]      candidate_second_ecid;
   logic                   leaf_read;
   logic [LEAF_ADDR_W-1:0] leaf_word;
   logic                   leaf_done;
@@ -210,6 +198,8 @@ module esch_slice
     .cand_valid       (candidate_valid),
     .cand_ecid        (candidate_ecid),
     .cand_pop         (candidate_pop),
+    .cand_second_valid(candidate_second_valid),
+    .cand_second_ecid (candidate_second_ecid),
     .leaf_rd_valid    (leaf_read),
     .leaf_rd_word     (leaf_word),
     .leaf_rd_done     (leaf_done),
@@ -285,6 +275,8 @@ module esch_slice
   logic              prefetch_needs_bank;
   logic              prefetch_needs_parameters;
   logic              bank_read;
+  logic              guess_valid;
+  logic [ECID_W-1:0] guess_ecid;
 
   esch_restamp u_restamp (
     .clk           (core_clk),
@@ -293,7 +285,11 @@ module esch_slice
     .now           (now),
     .candidate_valid(candidate_valid),
     .candidate_ecid(candidate_ecid),
+    .second_valid  (candidate_second_valid),
+    .second_ecid   (candidate_second_ecid),
     .prefetch_read (bank_read),
+    .guess_valid   (guess_valid),
+    .guess_ecid    (guess_ecid),
     .read_request  (restamp_read),
     .read_urgent   (restamp_urgent),
     .read_ecid     (restamp_read_ecid),
@@ -312,6 +308,33 @@ module esch_slice
     .word_write    (writeback_write),
     .word_ecid     (writeback_write_ecid)
   );
+
+  // One cycle in 16 gives the configuration first claim on the ports. The
+  // claim is decided a cycle ahead from registers, and it passes once to the
+  // next such cycle when the candidate that the pass guesses for the head
+  // reads the parameter memory of a waiting parameter access, which then
+  // waits at most 32 cycles. A state read takes the whole prefetch read path,
+  // so a guess cannot spare a candidate from it.
+  logic [3:0]        slot;
+  logic              reserved;
+  logic              deferred;
+  logic              config_clash;
+
+  assign config_clash = config_parameters && guess_valid && ((guess_ecid[1:0] ^ guess_ecid[5:4] ^ guess_ecid[9:8]) == (config_ecid[1:0] ^ config_ecid[5:4] ^ config_ecid[9:8]));
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      slot <= '0;
+      reserved <= 1'b0;
+      deferred <= 1'b0;
+    end else begin
+      slot <= slot + 1'b1;
+      reserved <= (slot == '1) && (deferred || !config_clash);
+      if (slot == '1) begin
+        deferred <= config_clash && !deferred;
+      end
+    end
+  end
 
   // read port arbitration
   // parameter accesses of the configuration go ahead of the background pass
