@@ -3722,13 +3722,47 @@ module esch_tb;
   // other case of 1 to 8 E-CIDs, quantum field 0 to 2 and answer latency 1 or
   // 5, four at a time, with fresh E-CIDs and the links in turn. Every queue is
   // kept 10 frames deep with 64-byte frames.
+  //
+  // The rest hold more one-frame E-CIDs than the write-back queue holds.
+  // Link 0's sixteen listed E-CIDs are written before a core reset
+  // and measured from 3,000 cycles after their traffic starts (answers after
+  // 1 cycle), beside 256 E-CIDs at random on link 1 and 64 on links 2 and 3.
+  // The last windows take 12 to 32 E-CIDs at random at each latency, 64 at
+  // latency 3 and 12 E-CIDs of one leaf word.
   localparam int SHORT_TURNS_WINDOW = 10000;
   localparam int SHORT_CASE_WINDOW = 3000;
   localparam int SHORT_SETTLE = 400;
+  localparam int SHORT_RESET_WINDOW = 12000;
+  localparam int SHORT_RESET_SETTLE = 3000;
+  localparam int SHORT_WORD_COUNT = 12;
+  localparam int SHORT_WORD_LATENCY = 3;
+
+  localparam int SHORT_RANDOM = 0;
+  localparam int SHORT_PAIR = 1;
+  localparam int SHORT_LISTED = 2;
+  localparam int SHORT_WORD = 3;
 
   int short_counts [$] = '{1, 2, 3, 4, 5, 6, 7, 8};
   int short_quanta [$] = '{0, 1, 2};
   int short_latencies [$] = '{1, ANSWER_LATENCY};
+  int short_reset_ecids [$] = '{1877, 1573, 465, 415, 1759, 1610, 859, 784, 1442, 1686, 379, 1821,
+                                2036, 665, 437, 1093};
+  int short_many_counts [$] = '{256, 64, 64, 12, 16, 24, 32, 12, 16, 24, 64, 12, 16, 24};
+  int short_many_latencies [$] = '{3, 1, 5, 1, 1, 1, 5, 3, 3, 3, 3, 5, 5, 5};
+
+  // a leaf word of link l with at least number E-CIDs not yet watched
+  function automatic int short_word(int l, int number);
+    int word;
+    int free;
+    do begin
+      word = random.below(ECIDS / 32);
+      free = 0;
+      for (int b = 0; b < 32; b++) begin
+        free += !watching[l][32 * word + b];
+      end
+    end while (free < number);
+    return word;
+  endfunction
 
   task automatic run_short_turns();
     int pair [2];
@@ -3738,9 +3772,15 @@ module esch_tb;
     int latency [$];
     int link [$];
     int window [$];
+    int form [$];
+    string note [$];
+    int span [$];
     real rate [$];
     bit listed;
     int windows;
+    int first;
+    int reset_window;
+    int word;
     real lowest;
     real rates [LINKS];
 
@@ -3751,6 +3791,7 @@ module esch_tb;
     latency = '{1, 1, 1, ANSWER_LATENCY};
     link = '{0, 1, 2, 3};
     window = '{0, 0, 0, 0};
+    form = '{SHORT_PAIR, SHORT_PAIR, SHORT_RANDOM, SHORT_PAIR};
     foreach (short_counts[i]) begin
       foreach (short_quanta[j]) begin
         foreach (short_latencies[k]) begin
@@ -3763,6 +3804,7 @@ module esch_tb;
             count.push_back(short_counts[i]);
             quantum.push_back(short_quanta[j]);
             latency.push_back(short_latencies[k]);
+            form.push_back(SHORT_RANDOM);
           end
         end
       end
@@ -3773,7 +3815,38 @@ module esch_tb;
     end
     windows = (count.size() + 3) / 4;
 
-    watchdog_cycles = cycle + SHORT_TURNS_WINDOW + windows * (SHORT_CASE_WINDOW + 3000) + 8000;
+    // link 0's listed E-CIDs, then the cases of many E-CIDs, four to a window
+    first = count.size();
+    reset_window = windows;
+    count.push_back(short_reset_ecids.size());
+    latency.push_back(1);
+    form.push_back(SHORT_LISTED);
+    foreach (short_many_counts[i]) begin
+      count.push_back(short_many_counts[i]);
+      latency.push_back(short_many_latencies[i]);
+      form.push_back(SHORT_RANDOM);
+    end
+    count.push_back(SHORT_WORD_COUNT);
+    latency.push_back(SHORT_WORD_LATENCY);
+    form.push_back(SHORT_WORD);
+    for (int c = first; c < count.size(); c++) begin
+      quantum.push_back(0);
+      window.push_back(windows + (c - first) / 4);
+      link.push_back((c - first + (c - first) / 4) % 4);
+    end
+    windows = window[count.size() - 1] + 1;
+    foreach (count[c]) begin
+      note.push_back(form[c] == SHORT_LISTED ? " written before a core reset" : "");
+    end
+    for (int w = 0; w < windows; w++) begin
+      span.push_back(w == 0 ? SHORT_TURNS_WINDOW
+                     : w == reset_window ? SHORT_RESET_WINDOW : SHORT_CASE_WINDOW);
+    end
+
+    watchdog_cycles = cycle + SHORT_RESET_SETTLE + SWEEP_BOUND + 16000;
+    foreach (span[w]) begin
+      watchdog_cycles += span[w] + 3000;
+    end
     if (!clocks_on) begin
       bring_up();
     end
@@ -3786,17 +3859,26 @@ module esch_tb;
       // backlog the window's E-CIDs
       foreach (count[c]) begin
         if (window[c] == w) begin
+          if (form[c] == SHORT_WORD) begin
+            word = short_word(link[c], count[c]);
+            note[c] = $sformatf(" in leaf word %0d", word);
+          end
           for (int k = 0; k < count[c]; k++) begin
-            if (w == 0 && link[c] != 2) begin
-              chosen[link[c]].push_back(pair[k]);
-            end else begin
-              chosen[link[c]].push_back(pick_ecid(link[c], 0, ECIDS - 1));
-            end
+            case (form[c])
+              SHORT_PAIR: chosen[link[c]].push_back(pair[k]);
+              SHORT_LISTED: chosen[link[c]].push_back(short_reset_ecids[k]);
+              SHORT_WORD: chosen[link[c]].push_back(pick_ecid(link[c], 32 * word, 32 * word + 31));
+              default: chosen[link[c]].push_back(pick_ecid(link[c], 0, ECIDS - 1));
+            endcase
             setup_link_params(link[c], chosen[link[c]][k], 16'hFFFF, 255, quantum[c]);
           end
         end
       end
-      wait_cfg(4000);
+      if (w == reset_window) begin
+        clean_reset();
+      end else begin
+        wait_cfg(4000);
+      end
       foreach (count[c]) begin
         if (window[c] == w) begin
           qms[link[c]].latency_low = latency[c];
@@ -3806,8 +3888,8 @@ module esch_tb;
           end
         end
       end
-      cycles(SHORT_SETTLE);
-      measure(w == 0 ? SHORT_TURNS_WINDOW : SHORT_CASE_WINDOW, lowest, rates);
+      cycles(w == reset_window ? SHORT_RESET_SETTLE : SHORT_SETTLE);
+      measure(span[w], lowest, rates);
       foreach (count[c]) begin
         if (window[c] == w) begin
           rate.push_back(rates[link[c]]);
@@ -3819,16 +3901,16 @@ module esch_tb;
     // every case's rate, then the misses
     lowest = 1.0e9;
     foreach (count[c]) begin
-      $display("short turns on link %0d, E-CIDs %0d, quantum field %0d, answer latency %0d: %0.3f commands per cycle",
-               link[c], count[c], quantum[c], latency[c], rate[c]);
+      $display("short turns on link %0d, E-CIDs %0d%s, quantum field %0d, answer latency %0d: %0.3f commands per cycle",
+               link[c], count[c], note[c], quantum[c], latency[c], rate[c]);
       lowest = rate[c] < lowest ? rate[c] : lowest;
     end
     print_figure("short_turns_commands_per_cycle", lowest);
     foreach (count[c]) begin
       if (rate[c] < REQUIRED_RATE) begin
-        fail($sformatf("link %0d: %0d backlogged E-CIDs of quantum field %0d at an answer latency of %0d made %0.3f commands per cycle over %0d cycles, below %0.2f",
-                       link[c], count[c], quantum[c], latency[c], rate[c],
-                       window[c] == 0 ? SHORT_TURNS_WINDOW : SHORT_CASE_WINDOW, REQUIRED_RATE));
+        fail($sformatf("link %0d: %0d backlogged E-CIDs%s of quantum field %0d at an answer latency of %0d made %0.3f commands per cycle over %0d cycles, below %0.2f",
+                       link[c], count[c], note[c], quantum[c], latency[c], rate[c],
+                       span[window[c]], REQUIRED_RATE));
       end
     end
   endtask
