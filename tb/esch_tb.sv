@@ -1769,6 +1769,16 @@ module esch_tb;
   // idle E-CIDs of the same bank carry the full rate. A written word that
   // reached an entry of another E-CID would raise that E-CID's refill, and
   // the token bound of its commands would fail.
+  function automatic int unwatched_in_bank(int l, int bank);
+    int count = 0;
+    for (int e = bank; e < ECIDS; e += 16) begin
+      count += !watching[l][e];
+    end
+    return count;
+  endfunction
+
+  // the bank needs 36 E-CIDs that no earlier run watches, because run
+  // one_bank may have taken every E-CID of one bank
   task automatic written_neighbours();
     int bank [LINKS];
     int shaped [LINKS][$];
@@ -1777,7 +1787,9 @@ module esch_tb;
     int l;
     int start;
     for (int l = 0; l < LINKS; l++) begin
-      bank[l] = random.below(16);
+      do begin
+        bank[l] = random.below(16);
+      end while (unwatched_in_bank(l, bank[l]) < 36);
       for (int k = 0; k < 12; k++) begin
         do begin
           e = 16 * random.below(ECIDS / 16) + bank[l];
