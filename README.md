@@ -15,9 +15,15 @@ databases.
 
 ## Sign-off status
 
-Run r72 ran `make signoff` on a clean clone of commit 164330a, whose slice
-RTL mends four faults that showed at the block's ports (see RTL at the head
-below), and laid out that RTL at both levels and both revisions:
+The head's slice RTL mends five faults that showed at the block's ports (see
+RTL at the head below). The fifth, decision slots lost to overdue visits of
+the background pass with many backlogged one-frame E-CIDs, was mended after
+run r72, so no layout of the head's RTL has been signed off yet. Run r73,
+`make signoff` from a clean clone of commit 18c70e7, lays out the head's RTL
+at both levels and revisions and had not finished when this was written.
+
+Run r72 ran `make signoff` on a clean clone of commit 164330a, with the
+first four mends, and laid out that RTL at both levels and both revisions:
 
 | Level | Rev A (900 MHz) | Rev B (937.5 MHz) |
 |---|---|---|
@@ -66,7 +72,7 @@ still changes the new layout, so none has been taken out of the build.
 
 ### RTL at the head
 
-The slice RTL at the head mends four faults of release 1.1's RTL. Each has a
+The slice RTL at the head mends five faults of release 1.1's RTL. Each has a
 bench run that fails on release 1.1's RTL and passes on the head's. The runs
 are nested in listed runs, because a design takes at most twelve.
 
@@ -76,12 +82,15 @@ are nested in listed runs, because a design takes at most twelve.
 | A burst raised while the E-CID's word was in the prefetch refill gave it tokens that it had not earned | the prefetch's cap and the burst that it applies come from one parameter word | raised_burst (config) |
 | Backlogged E-CIDs with short turns lost decision slots (0.500 commands per cycle with two one-frame E-CIDs, 0.907 with three two-frame ones, 0.937 with eight) | a forwarded word carries its quantum, write-back entries keep the parameters so that their candidates read no memory, a pop is held only when its candidate reads the memory that is taken, and the prefetch head is offered while a refill is added to it | short_turns (one_busy), 48 cases at 1.000 |
 | An E-CID that alternated with one other lost its refills until its tokens ran out (0.757 commands per cycle) | the current register launches a refill whenever its stages are free, and a prefetch queue entry takes a refill while its correction adder serves it | alternating_turns (answers), 1.000 |
+| With more backlogged one-frame E-CIDs than the write-back queue holds, overdue visits of the background pass held the pop of a candidate that read the same memory (0.951 commands per cycle with 16 E-CIDs) | the pass chooses each visit from the candidate that will be at the head in the visit cycle, and an overdue bank that it leaves free goes first; a configuration parameter access passes its one-in-16 claim once on a clash | short_turns (one_busy), 64 cases, 0.992 to 1.000 |
 
-All sixteen runs pass at 1.111 and 1.0667 ns, and 40 of 40 seed runs of
-one_busy and one_frame pass (`make seeds` with 10 seeds). The plan's section
+All sixteen runs pass at 1.111 and 1.0667 ns with seed 0, and one_bank,
+one_busy, one_frame and short_turns pass with seeds 1, 2, 3 and 7 at both
+periods, on commit 18c70e7. The plan's section
 on lost decision slots lists the slots that are still lost.
 
-The head's slice places at WNS -19.3 ps and TNS -1,972 ps at SS (release
+The figures of this paragraph are of commit 164330a's RTL, before the
+fifth mend. That slice places at WNS -19.3 ps and TNS -1,972 ps at SS (release
 1.1's RTL: -22.3 ps and -2,671 ps) and at 53.5% utilization (53.0%), with
 4,862 scan flops in chains of 607 and 608 against the plan's 600, which
 `scan_chain_length` lists. Routed with no overflow and no router or antenna
