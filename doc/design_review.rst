@@ -159,11 +159,11 @@ in the documents.
        0.5 frames per cycle against 0.99.
      - major
      - Open. The search merges pending sets and clears by leaf word in a
-       16-entry buffer. The run gives 0.962 to 0.982 frames per cycle with all 32
-       E-CIDs of one leaf word and 0.951 to 0.972 with two E-CIDs in each
-       of 32 words, but with one E-CID per leaf word nothing merges and it
-       measures 0.518 to 0.535 (answers after 1 cycle) and 0.520 to 0.522
-       (answers after 5 cycles).
+       16-entry buffer. With answers 1 or 5 cycles after each command, over
+       windows of 3,000 cycles, the 32 E-CIDs of one leaf word get at least
+       0.995 frames per cycle and two E-CIDs in each of 32 words at least
+       0.990, but with one E-CID in each of the 64 words nothing merges and
+       they get at least 0.515.
        The trial of run r26, active flags in flops, reached 0.997 to 1.000
        frames per cycle in one_frame and is not taken. Its slice placed at
        61.5% utilization with -1,173 ps of setup slack at the slow corner.

@@ -704,11 +704,12 @@ reference model apply them only to a run given the plusarg
 A queue that holds one frame costs two leaf writes per frame, a set at its
 enqueue and a clear at the answer that empties it, on the one write port of
 the leaf. One-frame traffic is then held to half a frame per cycle. Bench
-run one_frame, over windows of 3,000 cycles, measures 0.518 to 0.535 frames
-per cycle with one E-CID per leaf word and answers 1 cycle after each
-command, and 0.520 to 0.522 with answers after 5 cycles. With two E-CIDs per
-leaf word it measures 0.951 to 0.972 and 0.954 to 0.972 at the same
-latencies. The planned fix is an update buffer that merges sets and clears by
+run one_frame measures the case. With rate 0xFFFF, burst 255, quantum field
+0 and answers 1 or 5 cycles after each command, over windows of 3,000 cycles,
+one E-CID in each of the 64 leaf words gets at least 0.515 frames per cycle
+(0.530 with answers after 1 cycle), two E-CIDs in each of 32 leaf words or in
+each of the 64 at least 0.990, and the 32 E-CIDs of one leaf word at least
+0.995. The planned fix is an update buffer that merges sets and clears by
 leaf word into one masked write.
 Run r26 kept the active flags in 2,048 flops, and bench run one_frame
 reached 0.997 to 1.000 frames per cycle on its RTL. It was not taken, because

@@ -857,3 +857,14 @@ with taps, without macros.
      - 0
      - 7,985
      - r72_make_signoff.rst
+   * - r74
+     - bench probe, one-frame workloads of review case S3, 24 runs
+     - commit 18c70e7
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - r74_one_frame_bounds.rst

@@ -128,7 +128,7 @@ bench of this revision.
 | Flat setup and hold at 1,066.667 ps, Rev B | WNS 0 | func: setup -10.8 ps at SS (TNS -257.2 ps; -5.9 ps across a slice boundary), hold passes at FF; shift passes; listed (release 1.1: +2.8 ps and +1.2 ps) | r72 (r65) |
 | Sustained decisions per cycle, lowest slice | at least 1.0 | 1.000 | bench run workload |
 | One busy E-CID, decisions per cycle | 1.0 | 1.000; 200 of 200 seed runs pass | bench run one_busy, `make seeds` (r36) |
-| One 64-byte frame per E-CID, frames per cycle | 0.99 | one E-CID per leaf word: 0.518 to 0.535 with answers 1 cycle after each command, 0.520 to 0.522 with answers after 5 cycles; two per leaf word: 0.951 to 0.972 and 0.954 to 0.972 (seeds 1 to 10, windows of 3,000 cycles, both periods; trials in the Open list) | bench run one_frame, r69 |
+| One 64-byte frame per E-CID, frames per cycle | 0.99 | with rate 0xFFFF, burst 255, quantum field 0 and answers 1 or 5 cycles after each command, over windows of 3,000 cycles at both periods: at least 0.515 with one E-CID in each of the 64 leaf words (0.530 with answers after 1 cycle), listed; at least 0.990 with two E-CIDs in each of 32 leaf words and with two in each of the 64; at least 0.995 with the 32 E-CIDs of one leaf word (trials in the Open list) | r74 on commit 18c70e7 |
 | Backlog in one state bank, decisions per cycle | 0.99 | 0.994 to 0.999 over seeds 1 to 40 at both periods | bench run one_bank (r36) |
 | E-CIDs without tokens leave the search (review case S1) | 0.99 commands per cycle | 0.008 to 0.012 with 2,047 E-CIDs without tokens and one unshaped E-CID with a 1,536-byte quantum and 64-byte frames, over windows of 6,000 cycles at every index of the unshaped E-CID (trials in the Open list) | bench run token_wakeup, r69 |
 | Pause stops dequeues | within 10 cycles | 4 cycles at most | bench run pause, `scripts/bench_figures.py` |
@@ -299,12 +299,11 @@ Open (each with its figure in `signoff/pending` or in the table above):
   slice, so neither variant is in the main flow; routing, the ECO stage and
   short routes for the memory clock nets are the next steps.
 - Review cases S3 (one frame per E-CID) and S1 (E-CIDs without tokens).
-  On the head's RTL, bench run one_frame reads 0.518 to 0.535 frames per
-  cycle with one E-CID per leaf word and answers 1 cycle after each command,
-  0.520 to 0.522 with answers after 5 cycles, and 0.951 to 0.972 with two
-  E-CIDs per leaf word; token_wakeup reads 0.008 to 0.012 commands per cycle
-  over windows of 6,000 cycles, at every index of the unshaped E-CID (run
-  r69).
+  On the head's RTL, one E-CID in each of the 64 leaf words, with one
+  64-byte frame queued at a time, gives at least 0.515 frames per cycle over
+  windows of 3,000 cycles with answers 1 or 5 cycles after each command (run
+  r74). Bench run token_wakeup reads 0.008 to 0.012 commands per cycle over
+  windows of 6,000 cycles, at every index of the unshaped E-CID (run r69).
   Trials that met the rates in the bench did not land, because they broke
   the slice's outline or placed timing or added area to a slice whose
   utilization is already a listed miss: runs r26 and r32b; S3 alone in run
