@@ -6,13 +6,11 @@ module esch_restamp
   input  logic                   running,
   input  logic [STAMP_W-1:0]     now,
 
-  input  logic                   candidate_valid,
   input  logic [ECID_W-1:0]      candidate_ecid,
-  input  logic                   second_valid,
-  input  logic [ECID_W-1:0]      second_ecid,
+  input  logic                   guess_valid,
+  input  logic [ECID_W-1:0]      guess_ecid,
+  input  logic [1:0]             guess_macro,
   input  logic                   prefetch_read,
-  output logic                   guess_valid,
-  output logic [ECID_W-1:0]      guess_ecid,
 
   output logic                   read_request,
   output logic                   read_urgent,
@@ -58,22 +56,10 @@ module esch_restamp
   assign read_urgent = visit_urgent;
   assign read_ecid = visit_ecid;
 
-  // The next visit is chosen from registers alone, the entries of the
-  // candidate queue included, so that neither the pop nor the write-back
-  // lookup reaches the choice. The visit leaves free the ports of the entry
-  // behind the head, which is the head in the visit cycle when the prefetch
-  // pops in every cycle and short turns make every slot count, or of the head
-  // when no entry is behind it. A bank is left out while a visit of it is in
-  // flight to its pointer.
-  logic              likely_valid;
-  logic [ECID_W-1:0] likely_ecid;
-  logic [1:0]        likely_macro;
-
-  assign likely_valid = second_valid || candidate_valid;
-  assign likely_ecid = second_valid ? second_ecid : candidate_ecid;
-  assign likely_macro = macro_of(likely_ecid);
-  assign guess_valid = likely_valid;
-  assign guess_ecid = likely_ecid;
+  // The next visit is chosen from registers alone, so that neither the pop nor
+  // the write-back lookup reaches the choice. The visit leaves free the ports
+  // of the candidate queue's guess of the head in the visit cycle. A bank is
+  // left out while a visit of it is in flight to its pointer.
 
   logic                   visited;
   logic                   moved;
@@ -90,7 +76,7 @@ module esch_restamp
 
     assign bank_ecid[bank] = {pointer[bank], 4'(bank)};
     assign visiting = (visit_valid && (visit_ecid[3:0] == 4'(bank))) || (moved && (moved_ecid[3:0] == 4'(bank)));
-    assign busy[bank] = visiting || (likely_valid && ((likely_ecid[3:0] == 4'(bank)) || (likely_macro == macro_of(bank_ecid[bank]))));
+    assign busy[bank] = visiting || (guess_valid && ((guess_ecid[3:0] == 4'(bank)) || (guess_macro == macro_of(bank_ecid[bank]))));
     assign overdue[bank] = !visiting && (age[bank] >= 5'(OVERDUE));
     assign spared[bank] = overdue[bank] && !busy[bank];
 

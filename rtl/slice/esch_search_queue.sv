@@ -19,8 +19,9 @@ module esch_search_queue
   output logic                   head_valid,
   output logic [ECID_W-1:0]      head_ecid,
   input  logic                   head_pop,
-  output logic                   second_valid,
-  output logic [ECID_W-1:0]      second_ecid
+  output logic                   guess_valid,
+  output logic [ECID_W-1:0]      guess_ecid,
+  output logic [1:0]             guess_macro
 );
 
   localparam int INDEX_W = $clog2(DEPTH);
@@ -37,8 +38,6 @@ module esch_search_queue
   assign push_ready = (used != (INDEX_W + 1)'(DEPTH));
   assign head_valid = entry_live[head];
   assign head_ecid = entry_ecid[head];
-  assign second_valid = entry_live[head + 1'b1];
-  assign second_ecid = entry_ecid[head + 1'b1];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_drop
     assign entry_dropped[i] = drop_valid && (entry_ecid[i][ECID_W-1:BIT_W] == drop_word) && drop_bits[entry_ecid[i][BIT_W-1:0]];
@@ -72,6 +71,32 @@ module esch_search_queue
         end
       end
     end
+  end
+
+  // The background pass chooses a visit a cycle ahead and guesses the head of
+  // the visit cycle: the entry behind the head after this cycle's pop, or that
+  // head when nothing is behind it. The guess is registered, so that neither
+  // the pointers' mux nor the parameter memory's hash reaches the choice. A
+  // push or a drop in this cycle is missed, which costs at most a held pop.
+  logic [INDEX_W-1:0] ahead;
+  logic [INDEX_W-1:0] behind;
+  logic [ECID_W-1:0]  guess_next;
+
+  assign ahead = pop ? head + 1'b1 : head;
+  assign behind = ahead + 1'b1;
+  assign guess_next = entry_live[behind] ? entry_ecid[behind] : entry_ecid[ahead];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      guess_valid <= 1'b0;
+    end else begin
+      guess_valid <= entry_live[behind] || entry_live[ahead];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    guess_ecid <= guess_next;
+    guess_macro <= guess_next[1:0] ^ guess_next[5:4] ^ guess_next[9:8];
   end
 
   // entry storage

@@ -174,8 +174,9 @@ module esch_slice
   logic                   candidate_valid;
   logic [ECID_W-1:0]      candidate_ecid;
   logic                   candidate_pop;
-  logic                   candidate_second_valid;
-  logic [ECID_W-1:0]      candidate_second_ecid;
+  logic                   guess_valid;
+  logic [ECID_W-1:0]      guess_ecid;
+  logic [1:0]             guess_macro;
   logic                   leaf_read;
   logic [LEAF_ADDR_W-1:0] leaf_word;
   logic                   leaf_done;
@@ -198,8 +199,9 @@ module esch_slice
     .cand_valid       (candidate_valid),
     .cand_ecid        (candidate_ecid),
     .cand_pop         (candidate_pop),
-    .cand_second_valid(candidate_second_valid),
-    .cand_second_ecid (candidate_second_ecid),
+    .cand_guess_valid (guess_valid),
+    .cand_guess_ecid  (guess_ecid),
+    .cand_guess_macro (guess_macro),
     .leaf_rd_valid    (leaf_read),
     .leaf_rd_word     (leaf_word),
     .leaf_rd_done     (leaf_done),
@@ -275,21 +277,17 @@ module esch_slice
   logic              prefetch_needs_bank;
   logic              prefetch_needs_parameters;
   logic              bank_read;
-  logic              guess_valid;
-  logic [ECID_W-1:0] guess_ecid;
 
   esch_restamp u_restamp (
     .clk           (core_clk),
     .rst_n         (rst_n),
     .running       (running),
     .now           (now),
-    .candidate_valid(candidate_valid),
     .candidate_ecid(candidate_ecid),
-    .second_valid  (candidate_second_valid),
-    .second_ecid   (candidate_second_ecid),
-    .prefetch_read (bank_read),
     .guess_valid   (guess_valid),
     .guess_ecid    (guess_ecid),
+    .guess_macro   (guess_macro),
+    .prefetch_read (bank_read),
     .read_request  (restamp_read),
     .read_urgent   (restamp_urgent),
     .read_ecid     (restamp_read_ecid),
@@ -320,7 +318,7 @@ module esch_slice
   logic              deferred;
   logic              config_clash;
 
-  assign config_clash = config_parameters && guess_valid && ((guess_ecid[1:0] ^ guess_ecid[5:4] ^ guess_ecid[9:8]) == (config_ecid[1:0] ^ config_ecid[5:4] ^ config_ecid[9:8]));
+  assign config_clash = config_parameters && guess_valid && (guess_macro == (config_ecid[1:0] ^ config_ecid[5:4] ^ config_ecid[9:8]));
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin

@@ -20,8 +20,9 @@ module esch_slice_search
   output logic                   cand_valid,
   output logic [ECID_W-1:0]      cand_ecid,
   input  logic                   cand_pop,
-  output logic                   cand_second_valid,
-  output logic [ECID_W-1:0]      cand_second_ecid,
+  output logic                   cand_guess_valid,
+  output logic [ECID_W-1:0]      cand_guess_ecid,
+  output logic [1:0]             cand_guess_macro,
 
   input  logic                   leaf_rd_valid,
   input  logic [LEAF_ADDR_W-1:0] leaf_rd_word,
@@ -434,8 +435,9 @@ module esch_slice_search
     .head_valid(cand_valid),
     .head_ecid (cand_ecid),
     .head_pop  (cand_pop),
-    .second_valid(cand_second_valid),
-    .second_ecid (cand_second_ecid)
+    .guess_valid(cand_guess_valid),
+    .guess_ecid (cand_guess_ecid),
+    .guess_macro(cand_guess_macro)
   );
 
   // configuration read, which may take the port from a stalled read and
