@@ -481,11 +481,13 @@ The pointer then moves to the next word of the bank.
 
 The pass chooses the bank of each visit in the cycle before the visit and
 registers the choice with the word's E-CID. The choice reads registers alone,
-among them the two first entries of the candidate queue, so neither the pop
-nor the write-back lookup reaches it. It guesses the candidate at the head in
-the visit cycle to be the entry behind the head, or the head when no entry is
-behind it. The guess holds whenever the prefetch pops in every cycle, which is
-when a held pop would cost a decision. A bank is not chosen while a visit of
+so neither the pop nor the write-back lookup reaches it. Among them is the
+candidate queue's guess of the candidate at the head in the visit cycle,
+registered a cycle ahead with the pop as its select: the entry behind the
+head after that pop, or the head when no entry is behind it, with the
+parameter memory that it reads. The guess holds whenever the prefetch pops in
+every cycle, which is when a held pop would cost a decision, and it misses an
+entry pushed or dropped in the cycle before. A bank is not chosen while a visit of
 it is in flight to its pointer, and a granted visit moves the pointer one
 cycle after the visit. The choice follows these rules in turn, each by a
 find-first from a rotating start:
