@@ -868,3 +868,14 @@ with taps, without macros.
      -
      -
      - r74_one_frame_bounds.rst
+   * - r75
+     - slice trial, clock gates on a buffer of their own, from run r73's placed slice
+     - commit f1b9d88 with a trial change of the tree stage, not kept
+     - global route
+     - -88.9
+     -
+     - +4.4
+     - 0
+     -
+     -
+     - r75_slice_gate_trunk_trial.rst
