@@ -486,8 +486,8 @@ candidate queue's guess of the candidate at the head in the visit cycle,
 registered a cycle ahead with the pop as its select: the entry behind the
 head after that pop, or the head when no entry is behind it, with the
 parameter memory that it reads. The guess holds whenever the prefetch pops in
-every cycle, which is when a held pop would cost a decision, and it misses an
-entry pushed or dropped in the cycle before. A bank is not chosen while a visit of
+every cycle, which is when a held pop would cost a decision. It takes an
+entry pushed in the cycle before, and misses one dropped then. A bank is not chosen while a visit of
 it is in flight to its pointer, and a granted visit moves the pointer one
 cycle after the visit. The choice follows these rules in turn, each by a
 find-first from a rotating start:

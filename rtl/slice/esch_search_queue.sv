@@ -75,22 +75,36 @@ module esch_search_queue
 
   // The background pass chooses a visit a cycle ahead and guesses the head of
   // the visit cycle: the entry behind the head after this cycle's pop, or that
-  // head when nothing is behind it. The guess is registered, so that neither
-  // the pointers' mux nor the parameter memory's hash reaches the choice. A
-  // push or a drop in this cycle is missed, which costs at most a held pop.
+  // head when nothing is behind it, a push of this cycle included. The guess
+  // is registered, so that neither the pointers' mux nor the parameter
+  // memory's hash reaches the choice. A drop in this cycle is missed, which
+  // costs at most a held pop.
   logic [INDEX_W-1:0] ahead;
   logic [INDEX_W-1:0] behind;
+  logic               lands_behind;
+  logic               lands_ahead;
   logic [ECID_W-1:0]  guess_next;
 
   assign ahead = pop ? head + 1'b1 : head;
   assign behind = ahead + 1'b1;
-  assign guess_next = entry_live[behind] ? entry_ecid[behind] : entry_ecid[ahead];
+  assign lands_behind = push && push_live && (tail == behind);
+  assign lands_ahead = push && push_live && (tail == ahead);
+
+  always_comb begin
+    if (entry_live[behind]) begin
+      guess_next = entry_ecid[behind];
+    end else if (lands_behind || (lands_ahead && !entry_live[ahead])) begin
+      guess_next = push_ecid;
+    end else begin
+      guess_next = entry_ecid[ahead];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       guess_valid <= 1'b0;
     end else begin
-      guess_valid <= entry_live[behind] || entry_live[ahead];
+      guess_valid <= entry_live[behind] || entry_live[ahead] || lands_behind || lands_ahead;
     end
   end
 
