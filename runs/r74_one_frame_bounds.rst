@@ -65,4 +65,6 @@ give the bounds 0.515 (one E-CID in each leaf word, 0.530 with answers after
 (the 32 E-CIDs of one word). One E-CID in each leaf word stays a listed miss,
 because each of its frames needs two leaf writes on one write port.
 
-The same workloads were not measured in this way on earlier RTL.
+The same 24 runs on commit 0c93fc3, whose guess of the head is a register,
+gave every window exactly as on commit 18c70e7. The same workloads were not
+measured in this way on earlier RTL.

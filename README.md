@@ -82,11 +82,12 @@ are nested in listed runs, because a design takes at most twelve.
 | A burst raised while the E-CID's word was in the prefetch refill gave it tokens that it had not earned | the prefetch's cap and the burst that it applies come from one parameter word | raised_burst (config) |
 | Backlogged E-CIDs with short turns lost decision slots (0.500 commands per cycle with two one-frame E-CIDs, 0.907 with three two-frame ones, 0.937 with eight) | a forwarded word carries its quantum, write-back entries keep the parameters so that their candidates read no memory, a pop is held only when its candidate reads the memory that is taken, and the prefetch head is offered while a refill is added to it | short_turns (one_busy), 48 cases at 1.000 |
 | An E-CID that alternated with one other lost its refills until its tokens ran out (0.757 commands per cycle) | the current register launches a refill whenever its stages are free, and a prefetch queue entry takes a refill while its correction adder serves it | alternating_turns (answers), 1.000 |
-| With more backlogged one-frame E-CIDs than the write-back queue holds, overdue visits of the background pass held the pop of a candidate that read the same memory (0.951 commands per cycle with 16 E-CIDs) | the pass chooses each visit from the candidate that will be at the head in the visit cycle, and an overdue bank that it leaves free goes first; a configuration parameter access passes its one-in-16 claim once on a clash | short_turns (one_busy), 64 cases, 0.992 to 1.000 |
+| With more backlogged one-frame E-CIDs than the write-back queue holds, overdue visits of the background pass held the pop of a candidate that read the same memory (0.951 commands per cycle with 16 E-CIDs) | the pass chooses each visit from the candidate that will be at the head in the visit cycle, and an overdue bank that it leaves free goes first; a configuration parameter access passes its one-in-16 claim once on a clash | short_turns (one_busy), 64 cases, 0.995 to 1.000 |
 
-All sixteen runs pass at 1.111 and 1.0667 ns with seed 0, and one_bank,
-one_busy, one_frame and short_turns pass with seeds 1, 2, 3 and 7 at both
-periods, on commit 18c70e7. The plan's section
+All sixteen runs pass at 1.111 and 1.0667 ns with seed 0, one_bank,
+one_busy, one_frame and short_turns pass with seeds 1, 2, 3 and 7, and
+workload reads 1.000 decisions per cycle with seeds 0 to 5, at both periods
+on commit 0c93fc3. The plan's section
 on lost decision slots lists the slots that are still lost.
 
 The figures of this paragraph are of commit 164330a's RTL, before the
@@ -128,7 +129,7 @@ bench of this revision.
 | Flat setup and hold at 1,066.667 ps, Rev B | WNS 0 | func: setup -10.8 ps at SS (TNS -257.2 ps; -5.9 ps across a slice boundary), hold passes at FF; shift passes; listed (release 1.1: +2.8 ps and +1.2 ps) | r72 (r65) |
 | Sustained decisions per cycle, lowest slice | at least 1.0 | 1.000 | bench run workload |
 | One busy E-CID, decisions per cycle | 1.0 | 1.000; 200 of 200 seed runs pass | bench run one_busy, `make seeds` (r36) |
-| One 64-byte frame per E-CID, frames per cycle | 0.99 | with rate 0xFFFF, burst 255, quantum field 0 and answers 1 or 5 cycles after each command, over windows of 3,000 cycles at both periods: at least 0.515 with one E-CID in each of the 64 leaf words (0.530 with answers after 1 cycle), listed; at least 0.990 with two E-CIDs in each of 32 leaf words and with two in each of the 64; at least 0.995 with the 32 E-CIDs of one leaf word (trials in the Open list) | r74 on commit 18c70e7 |
+| One 64-byte frame per E-CID, frames per cycle | 0.99 | with rate 0xFFFF, burst 255, quantum field 0 and answers 1 or 5 cycles after each command, over windows of 3,000 cycles at both periods: at least 0.515 with one E-CID in each of the 64 leaf words (0.530 with answers after 1 cycle), listed; at least 0.990 with two E-CIDs in each of 32 leaf words and with two in each of the 64; at least 0.995 with the 32 E-CIDs of one leaf word (trials in the Open list) | r74 on commits 18c70e7 and 0c93fc3 |
 | Backlog in one state bank, decisions per cycle | 0.99 | 0.994 to 0.999 over seeds 1 to 40 at both periods | bench run one_bank (r36) |
 | E-CIDs without tokens leave the search (review case S1) | 0.99 commands per cycle | 0.008 to 0.012 with 2,047 E-CIDs without tokens and one unshaped E-CID with a 1,536-byte quantum and 64-byte frames, over windows of 6,000 cycles at every index of the unshaped E-CID (trials in the Open list) | bench run token_wakeup, r69 |
 | Pause stops dequeues | within 10 cycles | 4 cycles at most | bench run pause, `scripts/bench_figures.py` |
