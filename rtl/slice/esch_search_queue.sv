@@ -77,40 +77,51 @@ module esch_search_queue
   // the visit cycle: the entry behind the head after this cycle's pop, or that
   // head when nothing is behind it, a push of this cycle included. The guess
   // is registered, so that neither the pointers' mux nor the parameter
-  // memory's hash reaches the choice. A drop in this cycle is missed, which
-  // costs at most a held pop.
-  logic [INDEX_W-1:0] ahead;
-  logic [INDEX_W-1:0] behind;
-  logic               lands_behind;
-  logic               lands_ahead;
-  logic [ECID_W-1:0]  guess_next;
+  // memory's hash reaches the choice. Both outcomes of the pop are formed
+  // first and the pop only selects, because it arrives late. A drop in this
+  // cycle is missed, which costs at most a held pop.
+  logic [1:0]              guess_valid_by;
+  logic [1:0][ECID_W-1:0]  guess_ecid_by;
+  logic [1:0][1:0]         guess_macro_by;
 
-  assign ahead = pop ? head + 1'b1 : head;
-  assign behind = ahead + 1'b1;
-  assign lands_behind = push && push_live && (tail == behind);
-  assign lands_ahead = push && push_live && (tail == ahead);
+  for (genvar popped = 0; popped < 2; popped++) begin : g_guess
+    logic [INDEX_W-1:0] ahead;
+    logic [INDEX_W-1:0] behind;
+    logic               lands_behind;
+    logic               lands_ahead;
+    logic [ECID_W-1:0]  chosen;
 
-  always_comb begin
-    if (entry_live[behind]) begin
-      guess_next = entry_ecid[behind];
-    end else if (lands_behind || (lands_ahead && !entry_live[ahead])) begin
-      guess_next = push_ecid;
-    end else begin
-      guess_next = entry_ecid[ahead];
+    assign ahead = head + INDEX_W'(popped);
+    assign behind = ahead + 1'b1;
+    assign lands_behind = push && push_live && (tail == behind);
+    assign lands_ahead = push && push_live && (tail == ahead);
+
+    always_comb begin
+      if (entry_live[behind]) begin
+        chosen = entry_ecid[behind];
+      end else if (lands_behind || (lands_ahead && !entry_live[ahead])) begin
+        chosen = push_ecid;
+      end else begin
+        chosen = entry_ecid[ahead];
+      end
     end
+
+    assign guess_valid_by[popped] = entry_live[behind] || entry_live[ahead] || lands_behind || lands_ahead;
+    assign guess_ecid_by[popped] = chosen;
+    assign guess_macro_by[popped] = chosen[1:0] ^ chosen[5:4] ^ chosen[9:8];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       guess_valid <= 1'b0;
     end else begin
-      guess_valid <= entry_live[behind] || entry_live[ahead] || lands_behind || lands_ahead;
+      guess_valid <= guess_valid_by[pop];
     end
   end
 
   always_ff @(posedge clk) begin
-    guess_ecid <= guess_next;
-    guess_macro <= guess_next[1:0] ^ guess_next[5:4] ^ guess_next[9:8];
+    guess_ecid <= guess_ecid_by[pop];
+    guess_macro <= guess_macro_by[pop];
   end
 
   // entry storage
