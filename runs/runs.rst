@@ -879,3 +879,47 @@ with taps, without macros.
      -
      -
      - r75_slice_gate_trunk_trial.rst
+   * - r73
+     - slice from synthesis, make signoff (stopped after the top build)
+     - commit f1b9d88
+     - slice ECO stage: slice sign-off fails on the workload goal (0.999)
+     - +10.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 7,908
+     - r73_make_signoff.rst
+   * - r73
+     - top on run r73's slice views
+     - commit f1b9d88
+     - top ECO stage
+     - +8.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 
+     - r73_make_signoff.rst
+   * - r76
+     - slice, guess of the head with the push
+     - commit 0c93fc3
+     - placement, stopped
+     - -82.4
+     - -33,479
+     - 
+     - 
+     - 
+     - 
+     - r73_make_signoff.rst
+   * - r77
+     - slice, guess with the pop as the last select, make signoff
+     - commit 7aa2931
+     - placement (run going on)
+     - -28.6
+     - -416
+     - 
+     - 
+     - 
+     - 
+     - r73_make_signoff.rst

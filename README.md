@@ -18,9 +18,22 @@ databases.
 The head's slice RTL mends five faults that showed at the block's ports (see
 RTL at the head below). The fifth, decision slots lost to overdue visits of
 the background pass with many backlogged one-frame E-CIDs, was mended after
-run r72, so no layout of the head's RTL has been signed off yet. Run r73,
-`make signoff` from a clean clone of commit 18c70e7, lays out the head's RTL
-at both levels and revisions and had not finished when this was written.
+run r72, so no layout of the head's RTL has been signed off yet, and the
+block is not signed off.
+
+- Run r73, `make signoff` on a clean clone of commit f1b9d88 (the fifth
+  mend with the pass's guess of the head registered), routed the slice to
+  setup +10.1 ps at SS and hold +7.4 ps at FF after its ECO stage and the
+  top to +8.5 ps and +13.4 ps, with no overflow. The slice's sign-off
+  failed on one goal: bench run workload read 0.999 decisions per cycle at
+  1.111 ns against 1, because the registered guess missed an entry pushed
+  in the cycle before. TOP_SIGNOFF_R73
+- The head (commit 7aa2931) takes the push into the guess, with the pop as
+  the last select; all sixteen bench runs pass and workload reads 1.000.
+  Its slice places at -28.6 ps (TNS -416 ps) at SS (run r77, `make
+  signoff` on a clean clone of the head, still running when this was
+  written). Commit 0c93fc3, with the push but the pop in front of it,
+  placed at -82.4 ps (run r76).
 
 Run r72 ran `make signoff` on a clean clone of commit 164330a, with the
 first four mends, and laid out that RTL at both levels and both revisions:
@@ -241,11 +254,26 @@ Closed:
   run; a failed step runs again.
 
 Open (each with its figure in `signoff/pending` or in the table above):
+- The layout and sign-off of the head's RTL (commit 7aa2931) at both
+  levels and revisions, with the run records that go with it: `make signoff`
+  on a clean clone (run r77) had placed the slice when this was written.
+  Whether the ECO scripts of release 1.1 are all still needed on that layout
+  is to be read from it.
 - Flat timing on the mended RTL: -7.6 ps at SS in Rev A and -10.8 ps in
   Rev B (run r72), where the slices' and the top's own runs meet timing;
   the worst paths across a slice boundary (-5.1 ps and -5.9 ps) enter
   slices 0 and 1 from the top's port registers. Release 1.1 passed (run
-  r65). The cause is not yet analysed.
+  r65). The worst path, `cfg_out_ready` into `u_config.cfg_out_data`, is a
+  top path: the input delay counts from the register nearest the mean clock
+  arrival, which in the flat block the slices' 19,548 registers set (launch
+  723.1 ps at SS), while the capturing register's clock arrives at 610.2
+  ps. The top's own run sees only its 2,174 registers. The slices arrive late
+  because each mended slice's registers spread over 160 ps and slices 1 and
+  3 stay 38 and 44 ps after the middle of the top's registers, where the
+  setup floor at their inputs stops the alignment. The alignment's offsets
+  of the slices' registers from their clock pins (241.1 ps at SS, 170.1 ps at
+  FF) were measured on an earlier slice (run r43) and were not measured again
+  on the mended one.
 - The tokens and the deficit can fall below their 18-bit range, found by
   reasoning and not driven in a bench run: the decision may not yet know
   two corrections whose answers freed command slots, so with 7 commands
