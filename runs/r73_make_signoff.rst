@@ -97,3 +97,14 @@ stopped it (slice 1 from 20.8 to 10.2 ps of input slack).
 
 Rev B's slice round read setup +9.5 ps at SS and hold +6.6 ps at FF with 977
 instances touched (1.46%).
+
+The sign-off runs that had started went to their end::
+
+    SIGNOFF FAIL esch (not signed off): 28 passed; failed: levels, goals
+            fail esch_slice: build/signoff/esch_slice/report.json says FAIL
+            fail bench_decisions_per_cycle: 0.999 (at least 1)
+    SIGNOFF PASS esch_slice_revb: 30 passed
+
+Rev B's top build, its sign-off, flat timing, the clock tree check and the
+top's scans were not run, and neither was ``--record`` of the passing
+figures kept, since the head's RTL is laid out again.

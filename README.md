@@ -27,7 +27,10 @@ block is not signed off.
   top to +8.5 ps and +13.4 ps, with no overflow. The slice's sign-off
   failed on one goal: bench run workload read 0.999 decisions per cycle at
   1.111 ns against 1, because the registered guess missed an entry pushed
-  in the cycle before. TOP_SIGNOFF_R73
+  in the cycle before. The top's sign-off failed on the same goal and on
+  `levels`, which reads the slice's report, with its other 28 checks
+  passing, and Rev B's slice gave SIGNOFF PASS (30 checks), since workload
+  reads 1.000 at 1.0667 ns.
 - The head (commit 7aa2931) takes the push into the guess, with the pop as
   the last select; all sixteen bench runs pass and workload reads 1.000.
   Its slice places at -28.6 ps (TNS -416 ps) at SS (run r77, `make
@@ -147,8 +150,8 @@ bench of this revision.
 | E-CIDs without tokens leave the search (review case S1) | 0.99 commands per cycle | 0.008 to 0.012 with 2,047 E-CIDs without tokens and one unshaped E-CID with a 1,536-byte quantum and 64-byte frames, over windows of 6,000 cycles at every index of the unshaped E-CID (trials in the Open list) | bench run token_wakeup, r69 |
 | Pause stops dequeues | within 10 cycles | 4 cycles at most | bench run pause, `scripts/bench_figures.py` |
 | Pass-through latency | exactly 2 cycles | 2 in every run | bench, `scripts/bench_figures.py` |
-| Coverage, lines and branches | 90% | head: top 99.9% and 99.9%, slice 99.9% and 99.8% | `.ci/run` on commit 4148127 |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | head: top 27 and 15, slice 27 and 17 (release 1.1: top 27 and 15, slice 26 and 16) | `.ci/run` on commit d9a7e83, r65 |
+| Coverage, lines and branches | 90% | head: top 99.9% and 99.9%, slice 99.9% and 99.8% | `.ci/run` on commit 7aa2931 |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | head: top 27 and 15, slice 27 and 18 (release 1.1: top 27 and 15, slice 26 and 16) | `.ci/run` on commit 7aa2931, r65 |
 | Slice utilization | 52% within 2 points routed, 48.6% to 52.6% placed (less the 1.4 points that the tree and hold buffers add) | 55.0% routed (54.95% in sign-off's count) and 53.5% placed, listed (release 1.1: 54.4% routed, 53.0% placed) | r69, r70 |
 | SLVT share, each level | at most 25% (10% at Rev A) | slice 0.64% after the ECO stage, top 0.89% (0.85%, 1.18%) | r70 |
 | Global-route overflow | 0 | 0 in the slice and the top | r69, r70 |
@@ -163,7 +166,7 @@ bench of this revision.
 | Scan chain length, slice | at most 600 flops (plan), 8 chains | release 1.1: 595 and 596; head: 607 and 608 (4,862 flops), listed as `scan_chain_length` | r65, r69 |
 | Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 56,605, top 8,070 | r38, r40 |
 | Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r38 |
-| CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s) on a quiet machine: lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s; a clean clone of commit e0da1c6 passed in 1,904 s beside the top's sign-off run and flat timing sessions, one of commit d1e0924 in 1,658 s beside flat timing and sign-off runs, one of commit 8fd35f0 in 882 s beside a slice's global route (lanes of 883, 847, 769 and 10 s), one of commit dbe4fdc in 1,083 s beside Rev B top rounds and bench runs (lanes of 1,083, 925, 831 and 9 s), and one of commit b352f4f in 826 s on a quiet machine (lanes of 826, 820, 735 and 9 s) , one of commit 4148127 (the head's RTL) in 985 s beside a slice build and a placement run (lanes of 714, 936, 986 and 10 s), and one of commit d9a7e83 in 924 s beside the slice's sign-off run (lanes of 599, 839, 924 and 8 s) | `.ci/run` on clean clones of commits 285e5ae, e0da1c6, d1e0924, 8fd35f0, dbe4fdc, b352f4f, 4148127 and d9a7e83 |
+| CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s) on a quiet machine: lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s; a clean clone of commit e0da1c6 passed in 1,904 s beside the top's sign-off run and flat timing sessions, one of commit d1e0924 in 1,658 s beside flat timing and sign-off runs, one of commit 8fd35f0 in 882 s beside a slice's global route (lanes of 883, 847, 769 and 10 s), one of commit dbe4fdc in 1,083 s beside Rev B top rounds and bench runs (lanes of 1,083, 925, 831 and 9 s), and one of commit b352f4f in 826 s on a quiet machine (lanes of 826, 820, 735 and 9 s) , one of commit 4148127 (the head's RTL) in 985 s beside a slice build and a placement run (lanes of 714, 936, 986 and 10 s), and one of commit d9a7e83 in 924 s beside the slice's sign-off run (lanes of 599, 839, 924 and 8 s), and one of commit 7aa2931 (the head's RTL) in 1,440 s beside two `make signoff` runs (lanes of 817, 1,440, 1,437 and 14 s) | `.ci/run` on clean clones of commits 285e5ae, e0da1c6, d1e0924, 8fd35f0, dbe4fdc, b352f4f, 4148127, d9a7e83 and 7aa2931 |
 
 ## Status
 
@@ -181,13 +184,15 @@ Closed:
   four more nested in them, which pass at both levels, the rate checks of
   review cases S1, S3 and S6 against their pending rows, a seed sweep of
   one_busy and one_frame (`make seeds`) and a four-state Icarus run. On the
-  head (`.ci/run` on a clean clone of commit d9a7e83): lines and branches
-  99.9% at the top and 99.9% and 99.8% at the slice (commit 4148127),
-  mutants 27 of 30 at both levels and 15 of 20 in control logic at the top
-  and 17 of 20 at the slice. Survivors not yet answered by a test: top 98
-  (an enqueue in the cycle a turn begins), top 100 (a stalled write-back
-  register), slice 109 and top 104 (the prefetch's dead-owner copies) and
-  ten older ones.
+  head (`.ci/run` on a clean clone of commit 7aa2931): lines and branches
+  99.9% at the top and 99.9% and 99.8% at the slice, mutants 27 of 30 at
+  both levels and 15 of 20 in control logic at the top and 18 of 20 at the
+  slice. Survivors not yet answered by a test: slice 25 (the guess of the
+  head taking an empty entry as live, which costs only held pops and which
+  no bench figure separates), top 98 (an enqueue in the cycle a turn
+  begins), top 100 (a stalled write-back register), slice 109 and top 104
+  (the prefetch's dead-owner copies), top 108 (the pass's queue of visits)
+  and seven older ones.
 - Constraints for the functional and scan shift modes at both levels, with
   the scan inputs out of functional timing and a scan hold run as its proof.
 - The ECO stage in the chain from the routed database to the final one at
