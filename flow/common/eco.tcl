@@ -472,6 +472,17 @@ proc esch_eco_end {report} {
       lappend locked $inst
     }
   }
+  # New cells keep a site free on each side, since a hold buffer that abutted
+  # a routed cell left a short to that cell's net at its pin (run r78).
+  set new_insts {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $::esch_eco_insts [$inst getName]]} {
+      lappend new_insts [$inst getName]
+    }
+  }
+  if {[llength $new_insts] > 0} {
+    set_placement_padding -instances [get_cells $new_insts] -left 1 -right 1
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -546,7 +557,8 @@ proc esch_eco_end {report} {
   close $out
 }
 
-# Only the nets that lost their wires keep their guides. With a guide on every
+# Only the nets that lost their wires, and the routed nets near a changed
+# cell, keep their guides. With a guide on every
 # net the router's track assignment and first passes took in the whole slice,
 # even with nothing changed, and grew past 26 GB at 4 threads.
 #
@@ -559,19 +571,58 @@ proc esch_eco_end {report} {
 # around markers, with the clips shifted between them.
 proc esch_eco_route {drc_report clip} {
   set block [ord::get_db_block]
+  # Routed nets within 2 um of a changed cell keep their guides as well, so
+  # that the passes can move them off a new pin.
   set open_nets 0
+  set near {}
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  foreach inst $::esch_eco_changed {
+    set box [$inst getBBox]
+    lappend near [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set kept 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     if {[$net getWire] ne "NULL"} {
+      set keep 0
+      if {[llength [$net getGuides]] > 0} {
+        foreach guide [$net getGuides] {
+          set gbox [$guide getBox]
+          foreach area $near {
+            lassign $area x0 y0 x1 y1
+            if {[$gbox xMax] >= $x0 && [$gbox xMin] <= $x1 && [$gbox yMax] >= $y0 && [$gbox yMin] <= $y1} {
+              set keep 1
+              break
+            }
+          }
+          if {$keep} break
+        }
+      }
+      if {$keep} {
+        incr kept
+        continue
+      }
       $net clearGuides
     } elseif {[llength [$net getGuides]] > 0} {
       incr open_nets
     }
   }
-  puts "eco: $open_nets nets to route"
+  puts "eco: $open_nets nets to route, $kept routed nets near the changed cells keep their guides"
   if {$open_nets == 0} {
     return
   }
+
+  # The router's clips judged the routed clock wires by the tree's
+  # non-default rules and marked 48 spacings to the rails that the full route
+  # had left without a marker (run r78), so the rules are taken off.
+  set ndr_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  puts "eco: $ndr_nets nets leave their non-default rule"
 
   set shape_cost 8
   set marker_cost 32
