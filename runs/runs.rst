@@ -915,11 +915,22 @@ with taps, without macros.
    * - r77
      - slice, guess with the pop as the last select, make signoff
      - commit 7aa2931
-     - placement (run going on)
+     - placement, continued in run r78
      - -28.6
      - -416
      - 
      - 
      - 
      - 
-     - r73_make_signoff.rst
+     - r78_slice_eco_route.rst
+   * - r78
+     - slice, make signoff continuing run r77
+     - commit ad960e0 (RTL 7aa2931)
+     - ECO stage, stopped on 49 router markers
+     - +10.0
+     - 0
+     - +4.8
+     - 0
+     - 0 after detailed route
+     - 
+     - r78_slice_eco_route.rst
