@@ -123,6 +123,8 @@ ci-flow-steps:
 # (sources and the databases and views it reads) is unchanged, so that a
 # second call continues a run that was stopped; a failed step runs again.
 # The build steps always call their make targets, whose own stamps decide.
+# A step whose build step failed is not run, since it would read the last
+# build's files, or build them again beside another step.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_THREADS ?= 7
 SIGNOFF_BUILD_VARS = NUM_CORES=4 SLICE_CORES_droute=12 TOP_THREADS=8 REVB_CORES=4
@@ -154,6 +156,8 @@ SIGNOFF_B_OUT = build/signoff/esch_revb/report.json build/signoff/esch_slice_rev
 define signoff_step_rule
 $(SIGNOFF_STEP_DIR)/$(1): build/signoff/stamps/$(1) | $(addprefix $(SIGNOFF_STEP_DIR)/,$(5))
 	@mkdir -p $(SIGNOFF_STEP_DIR) build/signoff/logs; start=$$$$(date +%s); \
+	  blocked=; for step in $(filter %-build,$(2)); do grep -q ' pass ' $(SIGNOFF_STEP_DIR)/$$$$step || blocked="$$$$blocked $$$$step"; done; \
+	  if [ -n "$$$$blocked" ]; then echo "$(1) FAIL: not run, since$$$$blocked did not pass" | tee $$@; exit 0; fi; \
 	  if $(4) > build/signoff/logs/$(1).log 2>&1; then verdict=pass; else verdict=FAIL; tail -5 build/signoff/logs/$(1).log; fi; \
 	  echo "$(1) $$$$verdict $$$$(( $$$$(date +%s) - start )) s" | tee $$@
 build/signoff/stamps/$(1): $(addprefix $(SIGNOFF_STEP_DIR)/,$(2)) FORCE
@@ -164,6 +168,8 @@ endef
 define signoff_build_rule
 $(SIGNOFF_STEP_DIR)/$(1): $(addprefix $(SIGNOFF_STEP_DIR)/,$(2)) FORCE
 	@mkdir -p $(SIGNOFF_STEP_DIR) build/signoff/logs; start=$$$$(date +%s); \
+	  blocked=; for step in $(filter %-build,$(2)); do grep -q ' pass ' $(SIGNOFF_STEP_DIR)/$$$$step || blocked="$$$$blocked $$$$step"; done; \
+	  if [ -n "$$$$blocked" ]; then echo "$(1) FAIL: not run, since$$$$blocked did not pass" | tee $$@; exit 0; fi; \
 	  if $(MAKE) --no-print-directory -j 1 $(3) $(SIGNOFF_BUILD_VARS) > build/signoff/logs/$(1).log 2>&1; then verdict=pass; \
 	  else verdict=FAIL; tail -5 build/signoff/logs/$(1).log; fi; \
 	  echo "$(1) $$$$verdict $$$$(( $$$$(date +%s) - start )) s" | tee $$@
