@@ -1478,6 +1478,10 @@ module esch_tb;
                    l, e, cycle, open, slices[l].count[e], deficit, head, quantum));
   endfunction
 
+  localparam int EMPTYING_ECIDS = 3;
+  localparam int EMPTYING_ROUNDS = 16;
+  localparam int EMPTYING_LATENCY = 24;
+
   task automatic run_one_busy();
     int x [LINKS];
     int gaps [LINKS];
@@ -1486,6 +1490,7 @@ module esch_tb;
     int long_low [LINKS];
     int long_high [LINKS];
     int long_depth [LINKS];
+    int emptying [$];
     real lowest;
     real rates [LINKS];
     watchdog_cycles = 24000;
@@ -1653,6 +1658,44 @@ module esch_tb;
     end
     drain(6000);
     read_quiet_states(16);
+
+    // three E-CIDs of link 2 at quantum field 0 with one frame of 512 to
+    // 1,024 bytes at a time, enqueued again with the answer that empties the
+    // queue. Late answers keep the E-CIDs turning while a command is owed, so
+    // that a turn can begin in the cycle of an enqueue. The last commands are
+    // answered at the least latency, so that few quanta are added after them,
+    // and with exact charges no idle state read may show a negative deficit.
+    emptying.push_back(x[2]);
+    for (int k = 1; k < EMPTYING_ECIDS; k++) begin
+      emptying.push_back(pick_ecid(2, 0, ECIDS - 1));
+      setup_link_params(2, emptying[k], 16'hFFFF, 255, 0);
+    end
+    wait_cfg(4000);
+    foreach (emptying[k]) begin
+      slices[2].deficit_check[emptying[k]] = 1'b1;
+    end
+    watchdog_cycles += EMPTYING_ROUNDS * 600;
+    qms[2].readd_high = 0;
+    for (int round = 0; round < EMPTYING_ROUNDS; round++) begin
+      qms[2].latency_low = ANSWER_LATENCY + 1;
+      qms[2].latency_high = EMPTYING_LATENCY;
+      foreach (emptying[k]) begin
+        traffic(2, emptying[k], PROFILE_ONE, 1, MIX_UNIFORM, 512, 1024);
+      end
+      cycles(random.range(40, 120));
+      qms[2].stop_traffic();
+      qms[2].latency_low = 1;
+      qms[2].latency_high = 1;
+      while (!qms[2].idle() || slices[2].in_flight > 0) begin
+        cycles(1);
+      end
+      cycles(QUIET_CYCLES + 8);
+      foreach (emptying[k]) begin
+        read_state(2, emptying[k]);
+      end
+      wait_cfg(4000);
+    end
+    drain(4000);
   endtask
 
   // state reads of a busy E-CID while it is paused
