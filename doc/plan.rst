@@ -580,7 +580,7 @@ short_turns), and so do two E-CIDs that alternate with turns of 9 and 5
 frames (bench run alternating_turns). With 12 to 256 backlogged E-CIDs and
 one-frame turns the overdue visits hold fewer than two pops in 10,000
 cycles, and bench run short_turns reads 1.000 commands per cycle at answer
-latencies of 1 and 3 and at least 0.995 at 5. Those last losses are not
+latencies of 1 and 3 and at least 0.992 at 5. Those last losses are not
 held pops, and their cause has not been traced.
 
 Slots are still lost in these cases:

@@ -84,5 +84,5 @@ swaps repeat exactly: the database matched byte for byte) at 6 threads.
      - 752 s
 
 Commit 45ba2f1 takes the last trial into ``esch_eco_route`` and
-``esch_eco_end``, which every ECO session that adds cells calls, and
-``make signoff`` no longer starts a step whose build step failed.
+``esch_eco_end``, which every ECO session that adds cells calls, and commit
+628c509 has ``make signoff`` start no step whose build step failed.

@@ -934,3 +934,36 @@ with taps, without macros.
      - 0 after detailed route
      - 
      - r78_slice_eco_route.rst
+   * - r79
+     - slice, make signoff continuing run r78
+     - commit 45ba2f1 (RTL 7aa2931)
+     - SIGNOFF PASS esch_slice and esch_slice_revb
+     - +10.0
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,964
+     - r79_make_signoff.rst
+   * - r79
+     - top on run r79's slice views
+     - commit 45ba2f1
+     - detailed route, ECO stage running
+     - -144.0
+     - 
+     - -30.9
+     - 0
+     - 0
+     - 
+     - r79_make_signoff.rst
+   * - r80
+     - top mutants with the enqueue case
+     - commit 09198da
+     - mutants 28 of 30, 16 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r80_bench_mutants.rst

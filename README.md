@@ -15,31 +15,49 @@ databases.
 
 ## Sign-off status
 
-The head's slice RTL mends five faults that showed at the block's ports (see
-RTL at the head below). The fifth, decision slots lost to overdue visits of
-the background pass with many backlogged one-frame E-CIDs, was mended after
-run r72, so no layout of the head's RTL has been signed off yet, and the
-block is not signed off.
+The head's RTL (commit 7aa2931, unchanged since) mends five faults of the
+slice that showed at the block's ports (see RTL at the head below). Run r79,
+`make signoff SIGNOFF_JOBS=3 SIGNOFF_RECORD=--record SIGNOFF_LOCK=` on a
+clean clone of commit 45ba2f1, lays out that RTL. It continued the build
+folder of runs r77 and r78 on the same RTL, so the slice's stages up to
+detailed routing come from those runs and its ECO stage and everything after
+it from r79. Run r78 had stopped in the slice's ECO stage, whose six hold
+buffers left 49 router markers, and commit 45ba2f1 mends that route. The
+run was still going when this was written (status below, commit 09198da's
+README).
 
-- Run r73, `make signoff` on a clean clone of commit f1b9d88 (the fifth
-  mend with the pass's guess of the head registered), routed the slice to
-  setup +10.1 ps at SS and hold +7.4 ps at FF after its ECO stage and the
-  top to +8.5 ps and +13.4 ps, with no overflow. The slice's sign-off
-  failed on one goal: bench run workload read 0.999 decisions per cycle at
-  1.111 ns against 1, because the registered guess missed an entry pushed
-  in the cycle before. The top's sign-off failed on the same goal and on
-  `levels`, which reads the slice's report, with its other 28 checks
-  passing, and Rev B's slice gave SIGNOFF PASS (30 checks), since workload
-  reads 1.000 at 1.0667 ns.
-- The head (commit 7aa2931) takes the push into the guess, with the pop as
-  the last select; all sixteen bench runs pass and workload reads 1.000.
-  Its slice places at -28.6 ps (TNS -416 ps) at SS (run r77, `make
-  signoff` on a clean clone of the head, still running when this was
-  written). Commit 0c93fc3, with the push but the pop in front of it,
-  placed at -82.4 ps (run r76).
+| Level | Rev A (900 MHz) | Rev B (937.5 MHz) |
+|---|---|---|
+| `esch_slice` | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (30 checks) |
+| `esch` | routed; ECO stage and sign-off still running | not yet built |
+| own checks | scan-slice passes; slice utilization (54.88%) and scan chains (608 and 609 flops) fail as listed; the top's checks, clock arrival and flat timing not yet run | the slice's layout check fails on the listed utilization; the rest not yet run |
 
-Run r72 ran `make signoff` on a clean clone of commit 164330a, with the
-first four mends, and laid out that RTL at both levels and both revisions:
+The slice reads setup +10.0 ps at SS and hold +10.9 ps at FF after its ECO
+stage, which swapped 397 instances to other threshold flavours and added 6
+hold buffers (403 touched, 0.60%), with drops of 0.86% (VDD) and 0.88%
+(VSS) against 1.0%, port register skew 27.7 ps at SS and clock pin slew
+35.0 ps at TT. Rev B's slice round on it swapped 978 instances (973 of
+67,395 differ from Rev A's database, 1.44%) and reads setup +0.5 ps at SS
+and hold +6.2 ps at FF at 1,066.667 ps.
+
+The top on the head slice's views placed at -23.3 ps (TNS -135.9 ps) and
+read -118.0 ps after the tree, -51.2 ps at global route with no overflow and
+-144.0 ps and hold -30.9 ps at FF routed (0 markers after 2,792 s), all
+worse than on run r73's slice (-8.0, -79.3, -28.0 and -154.9 ps). Its ECO
+stage aligned slices 1 and 3 to 12.8 and 8.6 ps after the middle of the
+top's registers at SS (run r73: 68.3 and 26.9 ps), with 10 ps of setup kept
+at their inputs, and its threshold swaps took setup to -34.0 ps; the stage's
+buffer, hold and second setup sessions were still running.
+
+The block is not signed off: the top and Rev B's levels of the head have
+not been through `make signoff` to the end, and own checks fail. The open
+own checks stand as pending rows of the sign-off configurations, with their
+best figures, causes and the attempts that missed them:
+`clock_arrival_spread`, `slice_utilization`, `flat_timing`,
+`scan_chain_length`, `frames_per_cycle` and `search_tokens_wakeup`.
+
+Run r72 ran `make signoff` on a clean clone of commit 164330a, whose RTL
+has the first four mends, and gave SIGNOFF PASS at all four levels:
 
 | Level | Rev A (900 MHz) | Rev B (937.5 MHz) |
 |---|---|---|
@@ -47,44 +65,32 @@ first four mends, and laid out that RTL at both levels and both revisions:
 | `esch` | **SIGNOFF PASS** | **SIGNOFF PASS** |
 | own checks | scans and the top's layout pass; clock arrival spread (207.6 ps at SS, 194.8 ps at FF), slice utilization (54.95%) and flat timing (-7.6 ps at SS) fail | scans and the top's layout pass; clock arrival spread, slice utilization and flat timing (-10.8 ps at SS) fail |
 
-Rev A's slice reads setup +9.5 ps at SS and hold +9.2 ps at FF, and Rev A's
-top +5.9 ps and +10.1 ps, with drops of 1.55% (VDD) and 1.88% (VSS) against
-2.0%. Rev B's rounds read +9.8 ps and +7.3 ps in the slice and +10.3 ps and
-+6.6 ps in the top. The slice's ECO stage brings the port registers' clock
-branches within 40 ps of their mean by threshold swaps of their leaf
-buffers, and the slice's port register skew reads 49.7 ps at SS, under Rev
-B's 53.3 ps.
-
-The block is not signed off, because three own checks fail. Flat timing of
-the top with the slices' own parasitics reads -7.6 ps at SS in Rev A (-5.1
+In run r72 Rev A's top read +5.9 ps and +10.1 ps, with drops of 1.55%
+(VDD) and 1.88% (VSS) against 2.0%, and Rev B's rounds read +9.8 ps and
++7.3 ps in the slice and +10.3 ps and +6.6 ps in the top. Flat timing of
+the top with the slices' own parasitics read -7.6 ps at SS in Rev A (-5.1
 ps on the worst path across a slice boundary, `pb0_deq_ready` into slice 0)
 and -10.8 ps in Rev B (-5.9 ps, `pb1_enq_valid` into slice 1), where the
-slices' own runs and the top's run on their views meet timing. The cause is
-not yet analysed. Its row `flat_timing` and the rows below stand in the
-pending list with their figures.
+slices' own runs and the top's run on their views meet timing (see Open).
 
 Release 1.1 (commit fabecbc, run r65, RTL d0aea77 with those four faults)
 also gave SIGNOFF PASS at all four levels. Its own checks failed on clock
 arrival spread (122.5 ps at FF against 111 ps), slice utilization (54.41%)
-and review cases S3 and S1. Unless a row says otherwise, the figures below
-are runs r70 and r72 on the mended RTL (r72 rebuilt the slice from its ECO
-stage and everything after it), with release 1.1's in parentheses where they
-differ. Run r72's figure record was not kept, so `runs/signoff.csv` holds
-run r70's.
-
-Every level of both revisions needs SIGNOFF PASS and every own check must
-pass before the block is signed off. The open own checks stand as pending
-rows of the sign-off configurations, with their best figures, causes and the
-attempts that missed them: `clock_arrival_spread`, `slice_utilization`,
-`flat_timing`, `scan_chain_length`, `frames_per_cycle` and
-`search_tokens_wakeup`.
+and review cases S3 and S1. Unless a row says otherwise, the top's and Rev
+B's figures below are runs r70 and r72 on the first four mends, with
+release 1.1's in parentheses where they differ; the slice's are run r79's
+on the head. `runs/signoff.csv` holds run r79's figures of the levels that
+its sign-off runs reached and run r70's of the others.
 
 Rev B is a chain of ECO rounds on Rev A's final databases. In run r72 the
 slice's round resized 869 instances to other threshold flavours (1.29%). The
 top's round 1 swapped 225 instances, resized 4 and moved 3, and routed 6 long
 nets of paths under the margin again on M4 to M7, and its round 2 swapped 3
-more for hold (228 of 17,936 in all, 1.27%). Every ECO session of release 1.1
-still changes the new layout, so none has been taken out of the build.
+more for hold (228 of 17,936 in all, 1.27%). On the head's layout (run
+r79) the slice's ECO stage swapped 397 instances and added 6 hold buffers,
+Rev B's slice round swapped 978 and the top's stage swapped 140 in its
+first session, so the ECO sessions in use are all still needed; the
+release's ECO scripts stay in `eco/` as they are.
 
 ### RTL at the head
 
@@ -98,7 +104,7 @@ are nested in listed runs, because a design takes at most twelve.
 | A burst raised while the E-CID's word was in the prefetch refill gave it tokens that it had not earned | the prefetch's cap and the burst that it applies come from one parameter word | raised_burst (config) |
 | Backlogged E-CIDs with short turns lost decision slots (0.500 commands per cycle with two one-frame E-CIDs, 0.907 with three two-frame ones, 0.937 with eight) | a forwarded word carries its quantum, write-back entries keep the parameters so that their candidates read no memory, a pop is held only when its candidate reads the memory that is taken, and the prefetch head is offered while a refill is added to it | short_turns (one_busy), 48 cases at 1.000 |
 | An E-CID that alternated with one other lost its refills until its tokens ran out (0.757 commands per cycle) | the current register launches a refill whenever its stages are free, and a prefetch queue entry takes a refill while its correction adder serves it | alternating_turns (answers), 1.000 |
-| With more backlogged one-frame E-CIDs than the write-back queue holds, overdue visits of the background pass held the pop of a candidate that read the same memory (0.951 commands per cycle with 16 E-CIDs) | the pass chooses each visit from the candidate that will be at the head in the visit cycle, and an overdue bank that it leaves free goes first; a configuration parameter access passes its one-in-16 claim once on a clash | short_turns (one_busy), 64 cases, 0.995 to 1.000 |
+| With more backlogged one-frame E-CIDs than the write-back queue holds, overdue visits of the background pass held the pop of a candidate that read the same memory (0.951 commands per cycle with 16 E-CIDs) | the pass chooses each visit from the candidate that will be at the head in the visit cycle, and an overdue bank that it leaves free goes first; a configuration parameter access passes its one-in-16 claim once on a clash | short_turns (one_busy), 64 cases, 0.992 to 1.000 |
 
 All sixteen runs pass at 1.111 and 1.0667 ns with seed 0, one_bank,
 one_busy, one_frame and short_turns pass with seeds 1, 2, 3 and 7, and
@@ -126,20 +132,20 @@ bench of this revision.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at placement, slice, SS, func | WNS no worse than -55 ps | -19.2 ps | r38 |
+| Setup at placement, slice, SS, func | WNS no worse than -55 ps | head: -28.6 ps, TNS -416 ps (release 1.1: -19.2 ps) | r77 (r38) |
 | Setup at placement, top, SS, func | WNS no worse than -55 ps | -9.7 ps | r65 (built in r58) |
 | Setup and hold at global route, top | WNS 0 | setup -35.5 ps at SS, hold -1.2 ps at FF, overflow 0 (release 1.0: -35.0 ps and +29.1 ps) | r65 (built in r58) |
-| Setup after routing, slice, SS, func | WNS 0 | +9.5 ps after the ECO stage (-104.4 ps routed, before it); release 1.1: +10.1 ps (-91.6 ps) | r69, r70 |
-| Hold after routing, slice, FF | WNS 0, 5 ps kept for flat timing | +9.2 ps (+6.8 ps) | r70 |
-| Slew, slice | at most 0.32 ns | 0.3143 ns at SS, none over (0.3195 ns) | r70 |
-| Static IR drop, slice | 1.0% (plan's share of 3%) | VDD 0.86%, VSS 0.88% | r70 |
+| Setup after routing, slice, SS, func | WNS 0 | head: +10.0 ps after the ECO stage (-103.2 ps routed, before it); release 1.1: +10.1 ps (-91.6 ps) | r78, r79 |
+| Hold after routing, slice, FF | WNS 0, 5 ps kept for flat timing | head: +10.9 ps (+6.8 ps) | r79 |
+| Slew, slice | at most 0.32 ns | head: 0.3047 ns at SS, none over (0.3195 ns) | r79 |
+| Static IR drop, slice | 1.0% (plan's share of 3%) | head: VDD 0.86%, VSS 0.88% | r79 |
 | Setup after routing, top, SS, func | WNS 0 | +5.9 ps after the top's ECO stage (-130.7 ps routed, before it); release 1.1: +3.0 ps (-160.5 ps) | r70 |
 | Hold after routing, top, FF | WNS 0 | +10.1 ps (+9.1 ps) | r70 |
 | Slew, top | at most 0.32 ns | none over, worst 0.3015 ns at SS (0.312 ns) | r70 |
 | Static IR drop, top | 2.0% (plan's share of 3%) | VDD 1.55%, VSS 1.88%, each slice at its own run's power, drawn along its supply straps (1.53% and 1.87%) | r70 |
 | Clock pin slew, top, TT | at most 60 ps | 24.0 ps, none over (29.4 ps) | r70 |
 | Port register skew, top | 55.6 ps (5% of the period) | 36.3 ps at SS (42.9 ps) | r70 |
-| Port register skew, slice | 55.6 ps, 53.3 ps in Rev B | 49.7 ps at SS from the mean of the port registers, after the ECO stage (55.1 ps in run r70, before the stage's clock swaps) | r72 |
+| Port register skew, slice | 55.6 ps, 53.3 ps in Rev B | head: 27.7 ps at SS from the mean of the port registers, the ECO stage's clock swaps not needed; commit 164330a: 49.7 ps after them | r79, r72 |
 | Clock arrival spread at the registers, both levels | 111 ps (10% of the period), 106.7 ps in Rev B | 207.6 ps at SS and 194.8 ps at FF at both revisions, listed: each mended slice's own registers spread 160 ps at SS and 168 ps at FF, and slices 1 and 3 stay 38 and 44 ps after the middle of the top's registers where the setup floor stops their alignment (release 1.1: 109.2 ps and 122.5 ps) | r70 |
 | Flat setup and hold, both levels | WNS 0 | func: setup -7.6 ps at SS (TNS -207.4 ps; -5.1 ps across a slice boundary), hold passes at FF; shift passes; listed as `flat_timing` (release 1.1: setup +1.3 ps, hold +2.0 ps at FF) | r72 (r65) |
 | Flat setup and hold at 1,066.667 ps, Rev B | WNS 0 | func: setup -10.8 ps at SS (TNS -257.2 ps; -5.9 ps across a slice boundary), hold passes at FF; shift passes; listed (release 1.1: +2.8 ps and +1.2 ps) | r72 (r65) |
@@ -151,11 +157,11 @@ bench of this revision.
 | Pause stops dequeues | within 10 cycles | 4 cycles at most | bench run pause, `scripts/bench_figures.py` |
 | Pass-through latency | exactly 2 cycles | 2 in every run | bench, `scripts/bench_figures.py` |
 | Coverage, lines and branches | 90% | head: top 99.9% and 99.9%, slice 99.9% and 99.8% | `.ci/run` on commit 7aa2931 |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | head: top 27 and 15, slice 27 and 18 (release 1.1: top 27 and 15, slice 26 and 16) | `.ci/run` on commit 7aa2931, r65 |
-| Slice utilization | 52% within 2 points routed, 48.6% to 52.6% placed (less the 1.4 points that the tree and hold buffers add) | 55.0% routed (54.95% in sign-off's count) and 53.5% placed, listed (release 1.1: 54.4% routed, 53.0% placed) | r69, r70 |
-| SLVT share, each level | at most 25% (10% at Rev A) | slice 0.64% after the ECO stage, top 0.89% (0.85%, 1.18%) | r70 |
-| Global-route overflow | 0 | 0 in the slice and the top | r69, r70 |
-| Router markers after detailed routing | 0 | 0 in the slice and the top | r69, r70 |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | head: top 28 and 16 with commit 09198da's bench (27 and 15 before it), slice 27 and 18 (release 1.1: top 27 and 15, slice 26 and 16) | r80, `.ci/run` on commit 7aa2931, r79, r65 |
+| Slice utilization | 52% within 2 points routed, 48.6% to 52.6% placed (less the 1.4 points that the tree and hold buffers add) | head: 54.88% routed, listed; commit 164330a: 54.95% routed and 53.5% placed (release 1.1: 54.4% routed, 53.0% placed) | r79, r69, r70 |
+| SLVT share, each level | at most 25% (10% at Rev A) | slice 0.58% after the ECO stage on the head, top 0.89% (0.85%, 1.18%) | r79, r70 |
+| Global-route overflow | 0 | 0 in the head's slice and in the top | r78, r70 |
+| Router markers after detailed routing | 0 | 0 in the head's slice, after detailed routing and after its ECO stage, and in the top | r78, r79, r70 |
 | Rev B setup, slice, SS, func at 1,066.667 ps | WNS 0 | +9.8 ps after round 1 (release 1.1: +9.2 ps) | r70 |
 | Rev B hold, slice, FF | WNS 0 | +7.3 ps (+6.7 ps) | r70 |
 | Rev B setup, top, SS, func at 1,066.667 ps | WNS 0 | +10.3 ps after two rounds, the long nets routed again on M4 to M7 (release 1.1: +13.1 ps) | r70 |
@@ -163,8 +169,8 @@ bench of this revision.
 | Rev B port register skew, top | 53.3 ps (5% of the period) | 36.3 ps at SS (42.9 ps) | r70 |
 | Rev B touched instances a round | slice 4%, top 6% | slice 869 (1.29%), top 225 (1.25%) in round 1 and 3 in round 2 (release 1.1: 847, 197 and 0) | r72 |
 | Rev B SLVT share | at most 25% | slice 1.90%, top 1.99% (2.11%, 2.14%) | r70 |
-| Scan chain length, slice | at most 600 flops (plan), 8 chains | release 1.1: 595 and 596; head: 607 and 608 (4,862 flops), listed as `scan_chain_length` | r65, r69 |
-| Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 56,605, top 8,070 | r38, r40 |
+| Scan chain length, slice | at most 600 flops (plan), 8 chains | release 1.1: 595 and 596; head: 608 and 609 (4,870 flops), listed as `scan_chain_length` | r65, r79 |
+| Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 58,705 on the head (release 1.1: 56,605), top 8,070 | r79 (r38), r40 |
 | Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r38 |
 | CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s) on a quiet machine: lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s; a clean clone of commit e0da1c6 passed in 1,904 s beside the top's sign-off run and flat timing sessions, one of commit d1e0924 in 1,658 s beside flat timing and sign-off runs, one of commit 8fd35f0 in 882 s beside a slice's global route (lanes of 883, 847, 769 and 10 s), one of commit dbe4fdc in 1,083 s beside Rev B top rounds and bench runs (lanes of 1,083, 925, 831 and 9 s), and one of commit b352f4f in 826 s on a quiet machine (lanes of 826, 820, 735 and 9 s) , one of commit 4148127 (the head's RTL) in 985 s beside a slice build and a placement run (lanes of 714, 936, 986 and 10 s), and one of commit d9a7e83 in 924 s beside the slice's sign-off run (lanes of 599, 839, 924 and 8 s), and one of commit 7aa2931 (the head's RTL) in 1,440 s beside two `make signoff` runs (lanes of 817, 1,440, 1,437 and 14 s) | `.ci/run` on clean clones of commits 285e5ae, e0da1c6, d1e0924, 8fd35f0, dbe4fdc, b352f4f, 4148127, d9a7e83 and 7aa2931 |
 
@@ -184,15 +190,23 @@ Closed:
   four more nested in them, which pass at both levels, the rate checks of
   review cases S1, S3 and S6 against their pending rows, a seed sweep of
   one_busy and one_frame (`make seeds`) and a four-state Icarus run. On the
-  head (`.ci/run` on a clean clone of commit 7aa2931): lines and branches
-  99.9% at the top and 99.9% and 99.8% at the slice, mutants 27 of 30 at
-  both levels and 15 of 20 in control logic at the top and 18 of 20 at the
-  slice. Survivors not yet answered by a test: slice 25 (the guess of the
-  head taking an empty entry as live, which costs only held pops and which
-  no bench figure separates), top 98 (an enqueue in the cycle a turn
-  begins), top 100 (a stalled write-back register), slice 109 and top 104
-  (the prefetch's dead-owner copies), top 108 (the pass's queue of visits)
-  and seven older ones.
+  head's RTL (`.ci/run` on a clean clone of commit 7aa2931): lines and
+  branches 99.9% at the top and 99.9% and 99.8% at the slice, mutants 27 of
+  30 at both levels and 15 of 20 in control logic at the top and 18 of 20
+  at the slice (the slice's sign-off in run r79 read the same). One_busy's
+  case of three E-CIDs whose enqueue meets the start of a turn (commit
+  09198da) catches the top's mutants 98 and 6: 28 of 30 and 16 of 20 at the
+  top (run r80). Survivors not yet answered by a test: top 100 (a stalled
+  write-back register, which needs bank write stalls on link 2 and a read
+  of the word), top 104 and slice 109 (the prefetch's dead-owner copies),
+  top 108 (the pass's queue of visits, whose skipped refills one_bank's age
+  check did not see in a trial), slice 9 (two entries taken for one set),
+  slice 25 (the guess of the head taking an empty entry as live) and top
+  96 and slice 98, which by reasoning change only the order or timing of
+  commands and not a figure that a goal bounds; no run measured that.
+  Slice 12, top 12 and top 1 cannot change a port by reasoning: the first
+  two need three withdrawals waiting at once, which the ready signal rules
+  out, and top 1 only reorders updates of different leaf words.
 - Constraints for the functional and scan shift modes at both levels, with
   the scan inputs out of functional timing and a scan hold run as its proof.
 - The ECO stage in the chain from the routed database to the final one at
@@ -206,7 +220,10 @@ Closed:
   sign-off SDC (run r40). In the slice it brings the port registers' clock
   branches within 40 ps of their mean by the same swaps, for Rev B's port
   register skew (runs r71 and r72).
-- The slice of the frozen RTL routed and repaired (run r38, see above).
+- The slice of the frozen RTL routed and repaired (run r38, see above),
+  and the slice of the head's RTL (runs r77 to r79). The ECO stage's route
+  of new cells takes the tree's non-default rules off, pads new cells by a
+  site and lets routed nets near them move (run r78).
 - The top on the derated views of run r38's slice, built from synthesis in
   run r58 and judged in run r65: setup +3.0 ps at SS, hold +9.1 ps at FF,
   port register skew 42.9 ps, clock pin slew 29.4 ps, drops of 1.53% and
@@ -220,8 +237,9 @@ Closed:
   block's own hand-off views carry the same correction since run r68.
 - `make signoff` from a clean checkout, with release 1.0 (run r56) and
   release 1.1 (run r65): SIGNOFF PASS at all four levels, the own checks
-  failing as listed below. On the mended RTL (run r72, commit 164330a):
-  SIGNOFF PASS at all four levels, the own checks failing as listed below.
+  failing as listed below. On the first four mends (run r72, commit
+  164330a): SIGNOFF PASS at all four levels, the own checks failing as
+  listed below. On the head's RTL (run r79): SIGNOFF PASS at the slice.
 - The slice's supply pins in its LEF abstract as 5.4 um pieces, with which
   the top's static drop, counting each slice at its own power, reads 1.53%
   (VDD) and 1.87% (VSS) against 2.0% (run r40).
@@ -259,11 +277,11 @@ Closed:
   run; a failed step runs again.
 
 Open (each with its figure in `signoff/pending` or in the table above):
-- The layout and sign-off of the head's RTL (commit 7aa2931) at both
-  levels and revisions, with the run records that go with it: `make signoff`
-  on a clean clone (run r77) had placed the slice when this was written.
-  Whether the ECO scripts of release 1.1 are all still needed on that layout
-  is to be read from it.
+- The sign-off of the head's RTL (commit 7aa2931) at the top and in Rev B:
+  run r79 (`make signoff` on a clean clone of commit 45ba2f1) gave SIGNOFF
+  PASS at the slice and had not reached the other levels' sign-off runs,
+  the clock arrival and flat timing checks when this was written (see
+  Sign-off status).
 - Flat timing on the mended RTL: -7.6 ps at SS in Rev A and -10.8 ps in
   Rev B (run r72), where the slices' and the top's own runs meet timing;
   the worst paths across a slice boundary (-5.1 ps and -5.9 ps) enter
