@@ -79,8 +79,15 @@ Top
        from the middle of the top's registers at SS (run r73: +68.3 and
        +26.9 ps), input slack 11.6 and 10.0 ps
 
-The stage's buffer, hold and second setup sessions, the top's sign-off and
-every later step were still running when the records were written.
+The stage's later sessions moved 4 cells and resized 5 on long nets, swapped
+17 cells to the SRAM threshold for hold and 181 for setup in a second pass,
+203 instances touched in all (1.13%), and left::
+
+    fast min worst slack -1.8
+    slow max worst slack -2.3
+
+The top's sign-off and every later step were still running when the records
+were written.
 
 Rev B
 -----

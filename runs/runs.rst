@@ -948,10 +948,10 @@ with taps, without macros.
    * - r79
      - top on run r79's slice views
      - commit 45ba2f1
-     - detailed route, ECO stage running
-     - -144.0
+     - ECO stage (routed -144.0 ps, -30.9 ps hold)
+     - -2.3
      - 
-     - -30.9
+     - -1.8
      - 0
      - 0
      - 

@@ -23,13 +23,12 @@ folder of runs r77 and r78 on the same RTL, so the slice's stages up to
 detailed routing come from those runs and its ECO stage and everything after
 it from r79. Run r78 had stopped in the slice's ECO stage, whose six hold
 buffers left 49 router markers, and commit 45ba2f1 mends that route. The
-run was still going when this was written (status below, commit 09198da's
-README).
+run was still going when this was written (status below).
 
 | Level | Rev A (900 MHz) | Rev B (937.5 MHz) |
 |---|---|---|
 | `esch_slice` | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (30 checks) |
-| `esch` | routed; ECO stage and sign-off still running | not yet built |
+| `esch` | routed and repaired to -2.3 ps (setup, SS) and -1.8 ps (hold, FF); sign-off running | not yet built |
 | own checks | scan-slice passes; slice utilization (54.88%) and scan chains (608 and 609 flops) fail as listed; the top's checks, clock arrival and flat timing not yet run | the slice's layout check fails on the listed utilization; the rest not yet run |
 
 The slice reads setup +10.0 ps at SS and hold +10.9 ps at FF after its ECO
@@ -46,8 +45,10 @@ read -118.0 ps after the tree, -51.2 ps at global route with no overflow and
 worse than on run r73's slice (-8.0, -79.3, -28.0 and -154.9 ps). Its ECO
 stage aligned slices 1 and 3 to 12.8 and 8.6 ps after the middle of the
 top's registers at SS (run r73: 68.3 and 26.9 ps), with 10 ps of setup kept
-at their inputs, and its threshold swaps took setup to -34.0 ps; the stage's
-buffer, hold and second setup sessions were still running.
+at their inputs. After the whole stage (203 instances touched, 1.13%) the
+top reads setup -2.3 ps at SS and hold -1.8 ps at FF, so its sign-off, which
+was running, is expected to fail on timing; the top needs another closure
+step before it is signed off.
 
 The block is not signed off: the top and Rev B's levels of the head have
 not been through `make signoff` to the end, and own checks fail. The open
@@ -279,9 +280,10 @@ Closed:
 Open (each with its figure in `signoff/pending` or in the table above):
 - The sign-off of the head's RTL (commit 7aa2931) at the top and in Rev B:
   run r79 (`make signoff` on a clean clone of commit 45ba2f1) gave SIGNOFF
-  PASS at the slice and had not reached the other levels' sign-off runs,
-  the clock arrival and flat timing checks when this was written (see
-  Sign-off status).
+  PASS at the slice at both revisions. The top after its ECO stage misses
+  setup by 2.3 ps at SS and hold by 1.8 ps at FF, and Rev B's top, the
+  clock arrival and flat timing checks had not run when this was written
+  (see Sign-off status).
 - Flat timing on the mended RTL: -7.6 ps at SS in Rev A and -10.8 ps in
   Rev B (run r72), where the slices' and the top's own runs meet timing;
   the worst paths across a slice boundary (-5.1 ps and -5.9 ps) enter
