@@ -577,11 +577,13 @@ read path. One
 to eight backlogged E-CIDs with turns of one to three 64-byte frames make
 1.000 commands per cycle at answer latencies of 1 and 5 cycles (bench run
 short_turns), and so do two E-CIDs that alternate with turns of 9 and 5
-frames (bench run alternating_turns). With 12 to 256 backlogged E-CIDs and
-one-frame turns the overdue visits hold fewer than two pops in 10,000
-cycles, and bench run short_turns reads 1.000 commands per cycle at answer
-latencies of 1 and 3 and at least 0.992 at 5. Those last losses are not
-held pops, and their cause has not been traced.
+frames (bench run alternating_turns). With 12 to 256 backlogged E-CIDs
+spread over the banks and one-frame turns the overdue visits hold fewer than
+two pops in 10,000 cycles, and bench run short_turns reads 1.000 commands per
+cycle at answer latencies of 1 and 3 and at least 0.992 at 5. Those last
+losses are not held pops, and their cause has not been traced. E-CIDs packed
+in one bank among idle words lose up to one slot in 29 cycles while the
+overdue visits cross that bank (`Background pass`_).
 
 Slots are still lost in these cases:
 
@@ -708,9 +710,8 @@ enqueue and a clear at the answer that empties it, on the one write port of
 the leaf. One-frame traffic is then held to half a frame per cycle. Bench
 run one_frame measures the case. With rate 0xFFFF, burst 255, quantum field
 0 and answers 1 or 5 cycles after each command, over windows of 3,000 cycles,
-one E-CID in each of the 64 leaf words gets at least 0.515 frames per cycle
-(0.530 with answers after 1 cycle), two E-CIDs in each of 32 leaf words or in
-each of the 64 at least 0.990, and the 32 E-CIDs of one leaf word at least
+one E-CID in each of the 64 leaf words gets at least 0.515 frames per cycle,
+two E-CIDs in each of 32 leaf words or in each of the 64 at least 0.990, and the 32 E-CIDs of one leaf word at least
 0.995. The planned fix is an update buffer that merges sets and clears by
 leaf word into one masked write.
 Run r26 kept the active flags in 2,048 flops, and bench run one_frame
