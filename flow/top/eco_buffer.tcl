@@ -31,9 +31,76 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "eco: setup %.1f ps at SS after the threshold swaps" $setup]
 
+# stacked repeaters
+# Successive repairs left repeaters side by side on some long nets, such as
+# three BUFx16f within 1.7 um on a slice's scan output in run r79 (about 40 ps
+# more than one). On the paths under the margin, a buffer that a kept buffer
+# within the given distance drives alone is removed before the repair.
+proc esch_top_stacked_buffers {margin distance} {
+  set block [ord::get_db_block]
+  set limit [expr {$distance * [$block getDbUnitsPerMicron]}]
+  set stacked {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -slack_max $margin -sort_by_slack] {
+    set kept NULL
+    set last NULL
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        set kept NULL
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        set kept NULL
+        continue
+      }
+      set net NULL
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          set net [$input getNet]
+        }
+      }
+      set stack 0
+      if {$kept ne "NULL" && $net ne "NULL" && [$net getSigType] ne "CLOCK"
+          && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        lassign [$kept getLocation] kx ky
+        lassign [$inst getLocation] x y
+        if {$driver ne "NULL" && [$driver getInst] eq $last && abs($x - $kx) + abs($y - $ky) <= $limit} {
+          set stack 1
+        }
+      }
+      if {$stack} {
+        lappend stacked [$inst getName]
+      } else {
+        set kept $inst
+      }
+      set last $inst
+    }
+  }
+  set stacked [lsort -unique $stacked]
+  puts "eco: [llength $stacked] stacked buffers on paths under $margin ps: $stacked"
+  if {[llength $stacked] > 0} {
+    # remove_buffers strips every buffer when no name matches, so the count
+    # of instances is checked after it
+    set before [llength [$block getInsts]]
+    remove_buffers {*}$stacked
+    set removed [expr {$before - [llength [$block getInsts]]}]
+    if {$removed > [llength $stacked]} {
+      error "eco: remove_buffers took $removed instances for [llength $stacked] stacked buffers"
+    }
+    puts "eco: $removed stacked buffers removed"
+  }
+}
+
 if {$setup < $eco_setup_margin} {
   set_dont_use $::env(DONT_USE_CELLS)
   esch_eco_begin $::env(FILL_CELLS)
+  esch_top_stacked_buffers $eco_setup_margin 3.0
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -sequence "sizeup,buffer" \
     -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffer_removal -skip_last_gasp -verbose
   esch_eco_end $build/reports/eco_buffer_changes.rpt
