@@ -345,6 +345,9 @@ package esch_model_pkg;
     int length_high[ECIDS];
     int pattern[ECIDS][$];
     int pattern_at[ECIDS];
+
+    // a head length reported in place of the true one, 0 for the true one
+    int reported_head[ECIDS];
     int readd_low;
     int readd_high;
     int delayed_ecid[$];
@@ -387,6 +390,7 @@ package esch_model_pkg;
         length_low[e] = 64;
         length_high[e] = 64;
         pattern_at[e] = 0;
+        reported_head[e] = 0;
       end
       resetting = 1'b0;
       readd_low = 0;
@@ -511,6 +515,9 @@ package esch_model_pkg;
       answer.length = length;
       answer.count = frames[e].size() > COUNT_CAP ? COUNT_CAP : frames[e].size();
       answer.head = frames[e].size() > 0 ? frames[e][0] : random.range(1, LENGTH_MAX);
+      if (reported_head[e] > 0) begin
+        answer.head = reported_head[e];
+      end
       if (e == fixed_latency_ecid) begin
         answer.latency = ANSWER_LATENCY;
       end else if (late_percent > 0 && random.chance(late_percent)) begin
@@ -601,7 +608,9 @@ package esch_model_pkg;
         need_enq[enq_ecid] = 1'b0;
         open[enq_ecid] = 1'b1;
         count = frames[enq_ecid].size() > COUNT_CAP ? COUNT_CAP : frames[enq_ecid].size();
-        offered_word = enq_word(1'b1, with_answer, enq_ecid, frames[enq_ecid][0], count,
+        offered_word = enq_word(1'b1, with_answer, enq_ecid,
+                                reported_head[enq_ecid] > 0 ? reported_head[enq_ecid]
+                                                            : frames[enq_ecid][0], count,
                                 with_answer ? answers[0].length : 0,
                                 with_answer ? answers[0].head : 0,
                                 with_answer ? answers[0].count : 0);

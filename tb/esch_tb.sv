@@ -4171,6 +4171,239 @@ module esch_tb;
              alternating_checked);
   endtask
 
+  // overruns of the true length
+
+  // A decision may not yet have seen the true lengths of an E-CID's
+  // commands without an answer (7 at most) and of two answered ones whose
+  // corrections are still on their way. A correct slice's tokens and deficit
+  // therefore fall at most this many frames below zero.
+  localparam int RUN_AHEAD = 9;
+
+  // E-CID 1996 of link 0 earns 256 bytes a tick and is charged 1 byte for
+  // each frame of 16,383 bytes, answered at the longest latency. Its traffic
+  // starts 2,340 cycles after the ready, with the tokens earned since the
+  // sweep cleared them.
+  localparam int OVERRUN_ECID = 1996;
+  localparam int OVERRUN_RATE = 16'h8000;
+  localparam int OVERRUN_FILL = 2340;
+  localparam int OVERRUN_SETTLE = 20000;
+  localparam int OVERRUN_WINDOW = 150000;
+
+  // what the E-CID sends over the window is at most its tokens at the start
+  // (the burst), its earnings, and the frames that its decisions may have
+  // run ahead of at the end
+  task automatic run_token_overrun();
+    int e;
+    longint sent_from;
+    longint ticks_from;
+    longint sent;
+    longint earned;
+    longint allowed;
+    e = OVERRUN_ECID;
+    watchdog_cycles = cycle + OVERRUN_FILL + OVERRUN_SETTLE + OVERRUN_WINDOW + 40000;
+    if (!clocks_on) begin
+      bring_up();
+    end
+    plain_ports();
+    setup_link_params(0, e, OVERRUN_RATE, 255, 255);
+    clean_reset();
+    cycles(OVERRUN_FILL);
+
+    qms[0].latency_low = ANSWER_LATENCY;
+    qms[0].latency_high = ANSWER_LATENCY;
+    qms[0].reported_head[e] = 1;
+    traffic(0, e, PROFILE_DEEP, 10, MIX_FIXED, LENGTH_MAX, LENGTH_MAX);
+    cycles(OVERRUN_SETTLE);
+    sent_from = slices[0].sent[e];
+    ticks_from = eff_ticks;
+    cycles(OVERRUN_WINDOW);
+
+    sent = (slices[0].sent[e] - sent_from) * LENGTH_MAX;
+    earned = refill_bytes(OVERRUN_RATE, ticks_from, eff_ticks);
+    allowed = refill_bytes(OVERRUN_RATE, ticks_from - SYNC_TICKS - DECISION_TICKS,
+                           eff_ticks + SYNC_TICKS)
+              + BURST_LIMIT + RUN_AHEAD * LENGTH_MAX;
+    $display("token overrun: E-CID %0d sent %0d bytes in %0d cycles (%0d ticks), earned %0d, ratio %0.4f, allowed %0d (%0.4f)",
+             e, sent, OVERRUN_WINDOW, eff_ticks - ticks_from, earned, real'(sent) / real'(earned),
+             allowed, real'(allowed) / real'(earned));
+    print_figure("token_overrun_ratio", real'(sent) / real'(earned));
+    if (sent > allowed) begin
+      fail($sformatf("link 0: E-CID %0d sent %0d bytes of frames charged at 1 byte in %0d ticks, %0.3f times its earnings of %0d, where the burst of %0d bytes and the %0d frames that its decisions may run ahead of allow %0d",
+                     e, sent, eff_ticks - ticks_from, real'(sent) / real'(earned), earned,
+                     BURST_LIMIT, RUN_AHEAD, allowed));
+    end
+    drain(20000);
+    qms[0].reported_head[e] = 0;
+  endtask
+
+  // Two backlogged E-CIDs of link 0 at the full rate, with answers at the
+  // longest latency. A (quantum 1,024 bytes) is charged 1 byte for frames of
+  // 16,383 bytes and B (quantum 2,048 bytes) sends 64-byte frames at their
+  // true length. A turn of A runs ahead of its corrections by up to nine
+  // frames, and A then waits about 144 rounds. A's bytes are counted from
+  // the first command of such a burst to the first command of a later one,
+  // where its deficit lies between 1 byte and one quantum.
+  localparam int SHARE_FIELD_A = 15;
+  localparam int SHARE_FIELD_B = 31;
+  localparam int SHARE_FRAME_B = 64;
+  localparam int SHARE_FILL = BURST_LIMIT / 512 + 64;
+  localparam int SHARE_SETTLE = 4000;
+  localparam int SHARE_WINDOW = 40000;
+  // a burst of A lasts about 10 cycles and the next comes about 144 turns
+  // of B later, so a command after this many quiet cycles starts a burst
+  localparam int SHARE_GAP = 512;
+
+  // true lengths above the charges that the tokens may not have seen
+  function automatic longint unseen_excess(int l, int e);
+    longint sum;
+    sum = slices[l].unseen_losses(e, cycle);
+    foreach (slices[l].commands[k]) begin
+      if (slices[l].commands[k].ecid == e) begin
+        sum += slices[l].commands[k].length - slices[l].commands[k].charge;
+      end
+    end
+    return sum;
+  endfunction
+
+  task automatic run_deficit_overrun();
+    int pair [2];
+    int quantum [2];
+    int length [2];
+    longint token_floor [2];
+    longint floor_tick;
+    longint low_tick;
+    longint cap;
+    longint last_sent [2];
+    longint fewest [2];
+    int last_a;
+    int bursts;
+    int start_cycle;
+    int traffic_cycle;
+    longint a_from;
+    longint b_from;
+    longint a_bytes;
+    longint b_bytes;
+    longint turns;
+    longint allowed;
+    real share;
+    bit counting;
+    bit done;
+    watchdog_cycles = cycle + SHARE_SETTLE + SHARE_WINDOW + 60000;
+    if (!clocks_on) begin
+      bring_up();
+    end
+    plain_ports();
+    quantum = '{(SHARE_FIELD_A + 1) * QUANTUM_UNIT, (SHARE_FIELD_B + 1) * QUANTUM_UNIT};
+    length = '{LENGTH_MAX, SHARE_FRAME_B};
+    pair[0] = pick_ecid(0, 0, ECIDS - 1);
+    setup_link_params(0, pair[0], 16'hFFFF, 255, SHARE_FIELD_A);
+    pair[1] = pick_ecid(0, 0, ECIDS - 1);
+    setup_link_params(0, pair[1], 16'hFFFF, 255, SHARE_FIELD_B);
+    clean_reset();
+
+    // full buckets
+    token_floor = '{0, 0};
+    floor_tick = ticks;
+    while (ticks < floor_tick + SHARE_FILL) begin
+      cycles(16);
+    end
+
+    qms[0].latency_low = ANSWER_LATENCY;
+    qms[0].latency_high = ANSWER_LATENCY;
+    qms[0].reported_head[pair[0]] = 1;
+    foreach (pair[k]) begin
+      traffic(0, pair[k], PROFILE_DEEP, 10, MIX_FIXED, length[k], length[k]);
+      last_sent[k] = slices[0].sent[pair[k]];
+      fewest[k] = BURST_LIMIT;
+    end
+    traffic_cycle = cycle;
+    start_cycle = cycle;
+    last_a = cycle;
+    bursts = 0;
+    counting = 1'b0;
+    done = 1'b0;
+
+    // A lower bound of each true token count, earning from an older time and
+    // paying every frame at its true length when it is sent. A refill is cut
+    // at the burst less the excess that the tokens may not have seen yet.
+    while (!done) begin
+      cycles(1);
+      low_tick = ticks - SYNC_TICKS - DECISION_TICKS;
+      if (low_tick > floor_tick) begin
+        foreach (pair[k]) begin
+          cap = BURST_LIMIT - unseen_excess(0, pair[k]);
+          token_floor[k] += refill_bytes(16'hFFFF, floor_tick, low_tick);
+          token_floor[k] = token_floor[k] < cap ? token_floor[k] : cap;
+        end
+        floor_tick = low_tick;
+      end
+      if (slices[0].sent[pair[1]] > last_sent[1]) begin
+        fewest[1] = token_floor[1] < fewest[1] ? token_floor[1] : fewest[1];
+      end
+
+      // the first command of a burst of A
+      if (slices[0].sent[pair[0]] > last_sent[0]) begin
+        if (cycle - last_a >= SHARE_GAP) begin
+          fewest[0] = token_floor[0] < fewest[0] ? token_floor[0] : fewest[0];
+          if (counting) begin
+            bursts++;
+            if (cycle - start_cycle >= SHARE_WINDOW) begin
+              a_bytes = (last_sent[0] - a_from) * length[0];
+              b_bytes = (slices[0].sent[pair[1]] - b_from) * length[1];
+              done = 1'b1;
+            end
+          end else if (cycle - traffic_cycle >= SHARE_SETTLE) begin
+            counting = 1'b1;
+            start_cycle = cycle;
+            a_from = last_sent[0];
+            b_from = slices[0].sent[pair[1]];
+          end
+        end
+        last_a = cycle;
+      end
+      foreach (pair[k]) begin
+        token_floor[k] -= (slices[0].sent[pair[k]] - last_sent[k]) * length[k];
+        last_sent[k] = slices[0].sent[pair[k]];
+      end
+      if (!done && cycle - traffic_cycle > SHARE_SETTLE + SHARE_WINDOW + 40000) begin
+        fail($sformatf("link 0: E-CID %0d had %0d bursts of commands in %0d cycles, too few to measure its share",
+                       pair[0], bursts, cycle - traffic_cycle));
+        a_bytes = 0;
+        b_bytes = 0;
+        done = 1'b1;
+      end
+    end
+
+    // Between the first commands of two bursts A's deficit goes from at most
+    // one quantum to at least 1 byte, and A gets a quantum for each turn of B
+    // (deficit round robin) and for the turn that starts the later burst.
+    // B's turns are counted from its bytes, with room for its deficit at the
+    // end (below two quanta and a frame) and its two buffered commands.
+    turns = (b_bytes + 2 * quantum[1] + 3 * SHARE_FRAME_B + quantum[1] - 1) / quantum[1];
+    allowed = longint'(quantum[0]) * (turns + 2);
+    share = real'(b_bytes) * real'(quantum[0]) / real'(quantum[1]);
+    $display("deficit overrun: E-CID %0d sent %0d bytes in %0d cycles (%0d bursts), E-CID %0d sent %0d bytes, A's share %0.0f, ratio %0.4f, allowed %0d (%0.4f)",
+             pair[0], a_bytes, cycle - start_cycle, bursts, pair[1], b_bytes, share,
+             real'(a_bytes) / share, allowed, real'(allowed) / share);
+    $display("deficit overrun: fewest tokens %0d at the start of a burst of A, %0d at a command of B",
+             fewest[0], fewest[1]);
+    print_figure("deficit_overrun_ratio", real'(a_bytes) / share);
+
+    // tokens below A's deficit at the start of a burst, or below B's charge
+    // and its two buffered commands, could end a turn before the deficit does
+    if (fewest[0] < 2 * quantum[0] || fewest[1] < 3 * SHARE_FRAME_B) begin
+      fail($sformatf("link 0: tokens of E-CIDs %0d and %0d fell to %0d and %0d, so they may have ended turns and the deficits are not measured",
+                     pair[0], pair[1], fewest[0], fewest[1]));
+    end
+    if (a_bytes > allowed) begin
+      fail($sformatf("link 0: E-CID %0d of quantum %0d sent %0d bytes of frames charged at 1 byte, %0.3f times its share of %0.0f beside the %0d bytes of E-CID %0d of quantum %0d, where the quanta of %0d turns allow %0d",
+                     pair[0], quantum[0], a_bytes, real'(a_bytes) / share, share, b_bytes, pair[1],
+                     quantum[1], turns + 2, allowed));
+    end
+    drain(20000);
+    qms[0].reported_head[pair[0]] = 0;
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -4207,6 +4440,8 @@ module esch_tb;
       "short_turns": run_short_turns();
       "raised_burst": run_raised_burst();
       "alternating_turns": run_alternating_turns();
+      "token_overrun": run_token_overrun();
+      "deficit_overrun": run_deficit_overrun();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
