@@ -44,6 +44,35 @@ if {$hold_slack < $hold_floor} {
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0 -verbose
   rename design_is_routed {}
   rename esch_design_is_routed design_is_routed
+
+  # new buffers off the loads' rows
+  # The repair puts them beside their loads, which at the top sit among the
+  # hold buffers of the routing stages. There, with a site free on each side,
+  # their routes left 3 to 11 shorts in run r81, and none once each buffer
+  # started 8 um east with three sites free on each side.
+  set block [ord::get_db_block]
+  set locked {}
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $::esch_eco_insts [$inst getName]]} {
+      lappend added [$inst getName]
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[llength $added] > 0} {
+    foreach name $added {
+      set inst [$block findInst $name]
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + 8 * [$block getDbUnitsPerMicron]}] $y
+    }
+    set_placement_padding -instances [get_cells $added] -left 3 -right 3
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   esch_eco_end $build/reports/eco_hold_buffer_changes.rpt
 
   esch_eco_refill [lsearch -all -inline $::env(FILL_CELLS) FILLER*]
