@@ -152,4 +152,7 @@ proc revb_hold_swaps {clock_cells corners hold_margin setup_margin} {
 # margins of the top's rounds, as in the slice's ECO stage
 set revb_top_setup_margin 10
 set revb_top_hold_margin 10
-set revb_top_route_clip 21
+# The router's copy takes two clips of the round's nets, because with one
+# the long nets moved up to M4 to M7 left 9 shorts and spacings between them
+# in run r81's round 1, and none with two.
+set revb_top_route_clip 42
