@@ -5,6 +5,21 @@
 # register earlier. A swap stays only if setup through the cell keeps the
 # margin. In run r44's top the 20 other sinks of clknet_leaf_40_core_clk_regs
 # moved u_pause.u_bank1.expiry[17] 0.19 ps earlier at SS.
+proc esch_top_instance_slack {name} {
+  sta::worst_slack_cmd max
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set pin_slack [get_property $pin slack_max]
+    if {[string is double -strict $pin_slack] && ($worst eq "" || $pin_slack < $worst)} {
+      set worst $pin_slack
+    }
+  }
+  if {$worst eq ""} {
+    error "revb: no slack at the pins of $name"
+  }
+  return $worst
+}
+
 proc revb_leaf_load_swaps {tolerance setup_margin report} {
   set registers [esch_top_port_registers]
   if {[dict size $registers] == 0} {
