@@ -424,9 +424,12 @@ commands without an answer, because the count saturates at 7 and must exceed
 them, and each answer corrects by at least -16,383, so the lowest value is
 -9 x 16,383 = -147,447. That is below the 18-bit signed range, which reaches
 -131,072, so in the worst case the value saturates there and up to 16,375
-bytes of charges are lost. The case needs nine answers in a row whose true
-lengths exceed their charges by nearly 16,383 bytes, with the tokens or the
-deficit just covering the charge, and no bench run drives it. The upper end
+bytes of charges are lost each time. The case needs nine answers in a row
+whose true lengths exceed their charges by nearly 16,383 bytes, with the
+tokens or the deficit just covering the charge. Bench runs token_overrun and
+deficit_overrun drive it with answers of 16,383 bytes against a charge of 1,
+and the E-CID then sends 1.128 times its rate or gets 1.108 times its
+quantum share. The present RTL has no mend for this fault. The upper end
 (131,071) can be reached only when charges are returned to tokens that a
 refill has brought to the burst (at most 255 x 512 = 130,560 bytes), and the
 saturation covers that case. Returned charges can keep the tokens above the

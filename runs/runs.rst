@@ -967,3 +967,36 @@ with taps, without macros.
      - 
      - 
      - r80_bench_mutants.rst
+   * - r81
+     - slice from an empty folder, make signoff
+     - commit 8e99e46 (RTL 7aa2931)
+     - SIGNOFF PASS esch_slice and esch_slice_revb
+     - +10.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 7,927
+     - r81_make_signoff.rst
+   * - r81
+     - top on run r81's slice views
+     - commits 8e99e46 and 1e72026
+     - SIGNOFF PASS esch (Rev B top not built)
+     - +4.0
+     - 
+     - +9.6
+     - 0
+     - 0
+     - 
+     - r81_make_signoff.rst
+   * - r82
+     - slice, range check on every decision (trial)
+     - branch from commit d1dbbe7
+     - global route
+     - -133.2
+     - 
+     - +15.3
+     - 0
+     - not run
+     - 
+     - r82_token_floor_trial.rst

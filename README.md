@@ -11,118 +11,106 @@ two-stage 640-bit pass-through bus. The block is built in ASAP7 for 900 MHz
 stages. Rev B (937.5 MHz) is built by timing ECO rounds on Rev A's routed
 databases.
 
-![Routed block of run r70, which r72 reproduces from the same top build: the four slices in the corners, the two tracker memories in the column between the north slices, the spine and the column carrying the top's own cells](runs/r70_top_final.png)
+![Routed block of run r81 after its ECO stage: the four slices in the corners, the two tracker memories in the column between the north slices, the spine and the column carrying the top's own cells](runs/r81_top_final.png)
 
 ## Sign-off status
 
-The head's RTL (commit 7aa2931, unchanged since) mends five faults of the
-slice that showed at the block's ports (see RTL at the head below). Run r79,
-`make signoff SIGNOFF_JOBS=3 SIGNOFF_RECORD=--record SIGNOFF_LOCK=` on a
-clean clone of commit 45ba2f1, lays out that RTL. It continued the build
-folder of runs r77 and r78 on the same RTL, so the slice's stages up to
-detailed routing come from those runs and its ECO stage and everything after
-it from r79. Run r78 had stopped in the slice's ECO stage, whose six hold
-buffers left 49 router markers, and commit 45ba2f1 mends that route. The
-run was still going when this was written (status below).
+Run r81 builds the head's RTL (the slice RTL of commit 7aa2931, unchanged
+since) from an empty build folder: `make signoff SIGNOFF_JOBS=3
+SIGNOFF_RECORD=--record SIGNOFF_LOCK=` on a clean clone of commit 8e99e46,
+continued on commit 1e72026 after the top's ECO stage had stopped. Its
+results:
 
 | Level | Rev A (900 MHz) | Rev B (937.5 MHz) |
 |---|---|---|
 | `esch_slice` | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (30 checks) |
-| `esch` | routed and repaired to -2.3 ps (setup, SS) and -1.8 ps (hold, FF); sign-off running | not yet built |
-| own checks | scan-slice passes; slice utilization (54.88%) and scan chains (608 and 609 flops) fail as listed; the top's checks, clock arrival and flat timing not yet run | the slice's layout check fails on the listed utilization; the rest not yet run |
+| `esch` | **SIGNOFF PASS** (30 checks) | round 1 stopped on 9 router markers; not built |
+| own checks | scan-slice passes; slice utilization (54.75%) and scan chains (608 and 609 flops) fail as listed; check-layout-top, scan-top and scan-hold-top pass; clock arrival and flat timing were still running when this was written | revb-scan-slice passes; the slice's layout check fails on the listed utilization; the top's checks, clock arrival and flat timing not run |
 
-The slice reads setup +10.0 ps at SS and hold +10.9 ps at FF after its ECO
-stage, which swapped 397 instances to other threshold flavours and added 6
-hold buffers (403 touched, 0.60%), with drops of 0.86% (VDD) and 0.88%
-(VSS) against 1.0%, port register skew 27.7 ps at SS and clock pin slew
-35.0 ps at TT. Rev B's slice round on it swapped 978 instances (973 of
-67,395 differ from Rev A's database, 1.44%) and reads setup +0.5 ps at SS
-and hold +6.2 ps at FF at 1,066.667 ps.
+The slice reads setup +10.0 ps at SS and hold +10.5 ps at FF after its ECO
+stage, with drops of 0.88% against 1.0%, port register skew 27.5 ps at SS
+and clock pin slew 33.6 ps at TT. Rev B's slice round on it reads setup
++10.1 ps at SS and hold +6.9 ps at FF at 1,066.667 ps, with 1,036 instances resized (1.55%).
 
-The top on the head slice's views placed at -23.3 ps (TNS -135.9 ps) and
-read -118.0 ps after the tree, -51.2 ps at global route with no overflow and
--144.0 ps and hold -30.9 ps at FF routed (0 markers after 2,792 s), all
-worse than on run r73's slice (-8.0, -79.3, -28.0 and -154.9 ps). Its ECO
-stage aligned slices 1 and 3 to 12.8 and 8.6 ps after the middle of the
-top's registers at SS (run r73: 68.3 and 26.9 ps), with 10 ps of setup kept
-at their inputs. After the whole stage (203 instances touched, 1.13%) the
-top reads setup -2.3 ps at SS and hold -1.8 ps at FF, so its sign-off, which
-was running, is expected to fail on timing; the top needs another closure
-step before it is signed off.
+The top on those views placed at -35.7 ps (TNS -163.5 ps) and read -100.1
+ps after the tree, -21.4 ps at global route with no overflow, and -141.8 ps
+and hold -48.1 ps at FF routed with no router marker (2,296 s, 17.3 GB at 8
+threads). Its ECO stage aligned slices 0, 2 and 3 to -2.2, -1.3 and +23.5 ps
+from the middle of the top's registers at SS, left slice 1 at +40.5 ps
+where its inputs had -17.9 ps, and reached setup +5.1 ps at SS after the
+buffer and second setup sessions. Hold read -25.0 ps at FF after 45 swaps,
+on scan shift inputs in `u_fanout1` and `u_pause` whose capture clocks
+arrive 117 ps after the launch. The 5 hold buffers that mend them stood in a
+cluster of the routing stages' hold buffers, where their routes left 3
+shorts and the stage stopped; commit 1e72026 starts them 8 um east of their
+loads, which routes them without a marker (hold +10.0 ps before extraction,
+on a copy of the database). After the whole stage (240 instances touched,
+1.34%, SLVT 1.01%) the top reads setup +4.0 ps at SS and hold +9.6 ps at
+FF. Its sign-off (3,063 s) gives SIGNOFF PASS esch with the same setup and
+hold, a drop of 1.89% against 2.0%, port register skew 51.7 ps against
+55.6 ps, clock pin slew 26.1 ps at TT and mutants 28 of 30 and 16 of 20.
 
-The block is not signed off: the top and Rev B's levels of the head have
-not been through `make signoff` to the end, and own checks fail. The open
-own checks stand as pending rows of the sign-off configurations, with their
-best figures, causes and the attempts that missed them:
-`clock_arrival_spread`, `slice_utilization`, `flat_timing`,
-`scan_chain_length`, `frames_per_cycle` and `search_tokens_wakeup`.
+The block is not signed off: Rev B's top was not built, the clock arrival
+and flat timing checks of run r81 had not ended when this was written, and
+own checks fail. The open own checks stand as
+pending rows of the sign-off configurations, with their best figures,
+causes and the attempts that missed them: `clock_arrival_spread`,
+`slice_utilization`, `flat_timing`, `scan_chain_length`, `frames_per_cycle`
+and `search_tokens_wakeup`.
 
-Run r72 ran `make signoff` on a clean clone of commit 164330a, whose RTL
-has the first four mends, and gave SIGNOFF PASS at all four levels:
+The last layout that was signed off at all four levels is run r72's
+(`make signoff` on commit 164330a, whose RTL has the first four mends and
+lacks the fifth, see RTL at the head). Release 1.1 (commit fabecbc, run r65)
+was signed off at all four levels on release 1.1's RTL.
 
-| Level | Rev A (900 MHz) | Rev B (937.5 MHz) |
-|---|---|---|
-| `esch_slice` | **SIGNOFF PASS** | **SIGNOFF PASS** |
-| `esch` | **SIGNOFF PASS** | **SIGNOFF PASS** |
-| own checks | scans and the top's layout pass; clock arrival spread (207.6 ps at SS, 194.8 ps at FF), slice utilization (54.95%) and flat timing (-7.6 ps at SS) fail | scans and the top's layout pass; clock arrival spread, slice utilization and flat timing (-10.8 ps at SS) fail |
-
-In run r72 Rev A's top read +5.9 ps and +10.1 ps, with drops of 1.55%
-(VDD) and 1.88% (VSS) against 2.0%, and Rev B's rounds read +9.8 ps and
-+7.3 ps in the slice and +10.3 ps and +6.6 ps in the top. Flat timing of
-the top with the slices' own parasitics read -7.6 ps at SS in Rev A (-5.1
-ps on the worst path across a slice boundary, `pb0_deq_ready` into slice 0)
-and -10.8 ps in Rev B (-5.9 ps, `pb1_enq_valid` into slice 1), where the
-slices' own runs and the top's run on their views meet timing (see Open).
-
-Release 1.1 (commit fabecbc, run r65, RTL d0aea77 with those four faults)
-also gave SIGNOFF PASS at all four levels. Its own checks failed on clock
-arrival spread (122.5 ps at FF against 111 ps), slice utilization (54.41%)
-and review cases S3 and S1. Unless a row says otherwise, the top's and Rev
-B's figures below are runs r70 and r72 on the first four mends, with
-release 1.1's in parentheses where they differ; the slice's are run r79's
-on the head. `runs/signoff.csv` holds run r79's figures of the levels that
-its sign-off runs reached and run r70's of the others.
-
-Rev B is a chain of ECO rounds on Rev A's final databases. In run r72 the
-slice's round resized 869 instances to other threshold flavours (1.29%). The
-top's round 1 swapped 225 instances, resized 4 and moved 3, and routed 6 long
-nets of paths under the margin again on M4 to M7, and its round 2 swapped 3
-more for hold (228 of 17,936 in all, 1.27%). On the head's layout (run
-r79) the slice's ECO stage swapped 397 instances and added 6 hold buffers,
-Rev B's slice round swapped 978 and the top's stage swapped 140 in its
-first session, so the ECO sessions in use are all still needed; the
-release's ECO scripts stay in `eco/` as they are.
+Rev B is a chain of ECO rounds on Rev A's final databases (`eco/`), which
+run at every commit as part of `make signoff`. In run r81 the slice's round
+resized 1,036 instances to other threshold flavours (1.55%). The top's round
+1 started at -31.4 ps at SS at 1,066.667 ps, reached -21.8 ps with 140
+threshold swaps and -12.2 ps after sizing 8 cells, and moved 16 long nets to
+M4 to M7. The route of its 25 changed nets left 9 router markers, shorts and
+spacing on M4 and M5 between those nets, so the round stopped and Rev B's
+top was neither built nor signed off in the run. On copies of the run's
+databases, the route with the router's copy two clips wide (commit 36fb397)
+left no marker, and the round's setup session then stopped on a procedure
+that the leaf load swaps call and that no longer existed (restored in
+commit b54666a); with it round 1 reads setup -2.0 ps at SS and hold +9.7
+ps at FF. Round 2 on it, run the same way, moved 5 more long nets to M4 to
+M7 and reads setup -2.6 ps at SS and hold +10.2 ps at FF after its second
+setup pass, so Rev B's top needs a further closure step before it is
+built and signed off. Every ECO session of both levels
+changed the layout in run r81 except the stacked-buffer step of the top's
+buffer session, added in commit 8e99e46 for run r79's scan output path,
+which found no stacked buffer; it stays in the stage, where it acts only on
+stacked buffers under the setup margin.
 
 ### RTL at the head
 
 The slice RTL at the head mends five faults of release 1.1's RTL. Each has a
-bench run that fails on release 1.1's RTL and passes on the head's. The runs
-are nested in listed runs, because a design takes at most twelve.
+bench run that fails on release 1.1's RTL and passes on the head's, nested
+in a listed run, because a design takes at most twelve.
 
 | Fault at the ports | Mend | Bench run (nested in) |
 |---|---|---|
 | A lowered burst, or burst 0, left an E-CID its tokens above the new burst | every refill leaves the tokens at most at the burst, with a negative amount where they are above it | lowered_burst (shaping) |
 | A burst raised while the E-CID's word was in the prefetch refill gave it tokens that it had not earned | the prefetch's cap and the burst that it applies come from one parameter word | raised_burst (config) |
-| Backlogged E-CIDs with short turns lost decision slots (0.500 commands per cycle with two one-frame E-CIDs, 0.907 with three two-frame ones, 0.937 with eight) | a forwarded word carries its quantum, write-back entries keep the parameters so that their candidates read no memory, a pop is held only when its candidate reads the memory that is taken, and the prefetch head is offered while a refill is added to it | short_turns (one_busy), 48 cases at 1.000 |
+| Backlogged E-CIDs with short turns lost decision slots (0.500 commands per cycle with two one-frame E-CIDs, 0.937 with eight) | a forwarded word carries its quantum, write-back entries keep the parameters, a pop is held only when its candidate reads the memory that is taken, and the prefetch head is offered while a refill is added to it | short_turns (one_busy), 1.000 |
 | An E-CID that alternated with one other lost its refills until its tokens ran out (0.757 commands per cycle) | the current register launches a refill whenever its stages are free, and a prefetch queue entry takes a refill while its correction adder serves it | alternating_turns (answers), 1.000 |
-| With more backlogged one-frame E-CIDs than the write-back queue holds, overdue visits of the background pass held the pop of a candidate that read the same memory (0.951 commands per cycle with 16 E-CIDs) | the pass chooses each visit from the candidate that will be at the head in the visit cycle, and an overdue bank that it leaves free goes first; a configuration parameter access passes its one-in-16 claim once on a clash | short_turns (one_busy), 64 cases, 0.992 to 1.000 |
+| With more backlogged one-frame E-CIDs than the write-back queue holds, overdue background visits held the pop of a candidate that read the same memory (0.951 commands per cycle with 16 E-CIDs) | the pass chooses each visit from the candidate that will be at the head in the visit cycle | short_turns (one_busy), 0.992 to 1.000 |
 
-All sixteen runs pass at 1.111 and 1.0667 ns with seed 0, one_bank,
-one_busy, one_frame and short_turns pass with seeds 1, 2, 3 and 7, and
-workload reads 1.000 decisions per cycle with seeds 0 to 5, at both periods
-on commit 0c93fc3. The plan's section
-on lost decision slots lists the slots that are still lost.
+A sixth fault has no mend: when an E-CID's answers report true lengths far
+above its charges, its tokens and deficit saturate at -131,072 and the rest
+of the charge is lost. Bench runs token_overrun and deficit_overrun show it
+and fail on the head's RTL (1.128 times the E-CID's rate, 1.108 times its
+quantum share). They stand alone and are not nested in a listed run, so
+sign-off does not run them. A trial mend passed both but lowered one_bank
+to 0.986 (run r82).
 
-The figures of this paragraph are of commit 164330a's RTL, before the
-fifth mend. That slice places at WNS -19.3 ps and TNS -1,972 ps at SS (release
-1.1's RTL: -22.3 ps and -2,671 ps) and at 53.5% utilization (53.0%), with
-4,862 scan flops in chains of 607 and 608 against the plan's 600, which
-`scan_chain_length` lists. Routed with no overflow and no router or antenna
-violation, it reads -104.4 ps at SS before the ECO stage and +9.5 ps at SS
-and +9.2 ps of hold at FF after it, with 433 instances swapped (0.64%), at
-55.0% routed utilization (run r69). The top built on its views reads -130.7
-ps at SS when routed and +4.7 ps after its ECO stage, whose slice clock
-alignment now keeps 10 ps of setup at each slice's inputs (run r70).
+The listed runs and the nested ones pass at 1.111 and 1.0667 ns with seed 0
+(`signoff run --only bench` at both levels in run r81), and workload reads
+1.000 decisions per cycle with seeds 0 to 5 at both periods (commit
+0c93fc3). The plan's section on lost decision slots lists the slots that
+are still lost.
 
 ## Targets and measured results
 
@@ -133,20 +121,20 @@ bench of this revision.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at placement, slice, SS, func | WNS no worse than -55 ps | head: -28.6 ps, TNS -416 ps (release 1.1: -19.2 ps) | r77 (r38) |
-| Setup at placement, top, SS, func | WNS no worse than -55 ps | -9.7 ps | r65 (built in r58) |
-| Setup and hold at global route, top | WNS 0 | setup -35.5 ps at SS, hold -1.2 ps at FF, overflow 0 (release 1.0: -35.0 ps and +29.1 ps) | r65 (built in r58) |
-| Setup after routing, slice, SS, func | WNS 0 | head: +10.0 ps after the ECO stage (-103.2 ps routed, before it); release 1.1: +10.1 ps (-91.6 ps) | r78, r79 |
-| Hold after routing, slice, FF | WNS 0, 5 ps kept for flat timing | head: +10.9 ps (+6.8 ps) | r79 |
+| Setup at placement, slice, SS, func | WNS no worse than -55 ps | head: -28.6 ps, TNS -416 ps (release 1.1: -19.2 ps) | r81, r77 (r38) |
+| Setup at placement, top, SS, func | WNS no worse than -55 ps | head: -35.7 ps, TNS -163.5 ps (release 1.1: -9.7 ps) | r81 (r65) |
+| Setup and hold at global route, top | WNS 0 | head: setup -21.4 ps at SS, hold -13.3 ps at FF, overflow 0 (release 1.1: -35.5 ps and -1.2 ps) | r81 (r65) |
+| Setup after routing, slice, SS, func | WNS 0 | head: +10.0 ps after the ECO stage; release 1.1: +10.1 ps | r81 |
+| Hold after routing, slice, FF | WNS 0, 5 ps kept for flat timing | head: +10.5 ps (+6.8 ps) | r81 |
 | Slew, slice | at most 0.32 ns | head: 0.3047 ns at SS, none over (0.3195 ns) | r79 |
-| Static IR drop, slice | 1.0% (plan's share of 3%) | head: VDD 0.86%, VSS 0.88% | r79 |
-| Setup after routing, top, SS, func | WNS 0 | +5.9 ps after the top's ECO stage (-130.7 ps routed, before it); release 1.1: +3.0 ps (-160.5 ps) | r70 |
-| Hold after routing, top, FF | WNS 0 | +10.1 ps (+9.1 ps) | r70 |
+| Static IR drop, slice | 1.0% (plan's share of 3%) | head: 0.88% | r81 |
+| Setup after routing, top, SS, func | WNS 0 | head: +4.0 ps after the top's ECO stage (-141.8 ps routed, before it); release 1.1: +3.0 ps | r81 |
+| Hold after routing, top, FF | WNS 0 | head: +9.6 ps (+9.1 ps) | r81 |
 | Slew, top | at most 0.32 ns | none over, worst 0.3015 ns at SS (0.312 ns) | r70 |
-| Static IR drop, top | 2.0% (plan's share of 3%) | VDD 1.55%, VSS 1.88%, each slice at its own run's power, drawn along its supply straps (1.53% and 1.87%) | r70 |
-| Clock pin slew, top, TT | at most 60 ps | 24.0 ps, none over (29.4 ps) | r70 |
-| Port register skew, top | 55.6 ps (5% of the period) | 36.3 ps at SS (42.9 ps) | r70 |
-| Port register skew, slice | 55.6 ps, 53.3 ps in Rev B | head: 27.7 ps at SS from the mean of the port registers, the ECO stage's clock swaps not needed; commit 164330a: 49.7 ps after them | r79, r72 |
+| Static IR drop, top | 2.0% (plan's share of 3%) | head: 1.89%, each slice at its own run's power, drawn along its supply straps (release 1.1: 1.53% and 1.87%) | r81 |
+| Clock pin slew, top, TT | at most 60 ps | head: 26.1 ps (29.4 ps) | r81 |
+| Port register skew, top | 55.6 ps (5% of the period) | head: 51.7 ps at SS (42.9 ps) | r81 |
+| Port register skew, slice | 55.6 ps, 53.3 ps in Rev B | head: 27.5 ps at SS (27.5 ps in Rev B) | r81 |
 | Clock arrival spread at the registers, both levels | 111 ps (10% of the period), 106.7 ps in Rev B | 207.6 ps at SS and 194.8 ps at FF at both revisions, listed: each mended slice's own registers spread 160 ps at SS and 168 ps at FF, and slices 1 and 3 stay 38 and 44 ps after the middle of the top's registers where the setup floor stops their alignment (release 1.1: 109.2 ps and 122.5 ps) | r70 |
 | Flat setup and hold, both levels | WNS 0 | func: setup -7.6 ps at SS (TNS -207.4 ps; -5.1 ps across a slice boundary), hold passes at FF; shift passes; listed as `flat_timing` (release 1.1: setup +1.3 ps, hold +2.0 ps at FF) | r72 (r65) |
 | Flat setup and hold at 1,066.667 ps, Rev B | WNS 0 | func: setup -10.8 ps at SS (TNS -257.2 ps; -5.9 ps across a slice boundary), hold passes at FF; shift passes; listed (release 1.1: +2.8 ps and +1.2 ps) | r72 (r65) |
@@ -158,20 +146,20 @@ bench of this revision.
 | Pause stops dequeues | within 10 cycles | 4 cycles at most | bench run pause, `scripts/bench_figures.py` |
 | Pass-through latency | exactly 2 cycles | 2 in every run | bench, `scripts/bench_figures.py` |
 | Coverage, lines and branches | 90% | head: top 99.9% and 99.9%, slice 99.9% and 99.8% | `.ci/run` on commit 7aa2931 |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | head: top 28 and 16 with commit 09198da's bench (27 and 15 before it), slice 27 and 18 (release 1.1: top 27 and 15, slice 26 and 16) | r80, `.ci/run` on commit 7aa2931, r79, r65 |
-| Slice utilization | 52% within 2 points routed, 48.6% to 52.6% placed (less the 1.4 points that the tree and hold buffers add) | head: 54.88% routed, listed; commit 164330a: 54.95% routed and 53.5% placed (release 1.1: 54.4% routed, 53.0% placed) | r79, r69, r70 |
-| SLVT share, each level | at most 25% (10% at Rev A) | slice 0.58% after the ECO stage on the head, top 0.89% (0.85%, 1.18%) | r79, r70 |
-| Global-route overflow | 0 | 0 in the head's slice and in the top | r78, r70 |
-| Router markers after detailed routing | 0 | 0 in the head's slice, after detailed routing and after its ECO stage, and in the top | r78, r79, r70 |
-| Rev B setup, slice, SS, func at 1,066.667 ps | WNS 0 | +9.8 ps after round 1 (release 1.1: +9.2 ps) | r70 |
-| Rev B hold, slice, FF | WNS 0 | +7.3 ps (+6.7 ps) | r70 |
-| Rev B setup, top, SS, func at 1,066.667 ps | WNS 0 | +10.3 ps after two rounds, the long nets routed again on M4 to M7 (release 1.1: +13.1 ps) | r70 |
-| Rev B hold, top, FF | WNS 0 | +6.6 ps (+10.1 ps) | r70 |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | head: top 28 and 16 with commit 09198da's bench (27 and 15 before it), slice 26 and 18 (27 and 18 in run r79, not traced) (release 1.1: top 27 and 15, slice 26 and 16) | r80, r81, r79, r65 |
+| Slice utilization | 52% within 2 points routed, 48.6% to 52.6% placed (less the 1.4 points that the tree and hold buffers add) | head: 54.75% routed, listed (release 1.1: 54.4% routed, 53.0% placed) | r81 |
+| SLVT share, each level | at most 25% (10% at Rev A) | head: slice 0.79% after the ECO stage, top 1.01% after its second setup session (release 1.1: 0.85%, 1.18%) | r81 |
+| Global-route overflow | 0 | 0 in the head's slice and top | r81 |
+| Router markers after detailed routing | 0 | 0 in the head's slice and top after detailed routing, and in the slice after its ECO stage | r81 |
+| Rev B setup, slice, SS, func at 1,066.667 ps | WNS 0 | head: +10.1 ps after round 1 (release 1.1: +9.2 ps) | r81 |
+| Rev B hold, slice, FF | WNS 0 | head: +6.9 ps (+6.7 ps) | r81 |
+| Rev B setup, top, SS, func at 1,066.667 ps | WNS 0 | head: not built (run r81); on the first four mends +10.3 ps after two rounds (release 1.1: +13.1 ps) | r81, r70 |
+| Rev B hold, top, FF | WNS 0 | head: not built; on the first four mends +6.6 ps (+10.1 ps) | r81, r70 |
 | Rev B port register skew, top | 53.3 ps (5% of the period) | 36.3 ps at SS (42.9 ps) | r70 |
-| Rev B touched instances a round | slice 4%, top 6% | slice 869 (1.29%), top 225 (1.25%) in round 1 and 3 in round 2 (release 1.1: 847, 197 and 0) | r72 |
+| Rev B touched instances a round | slice 4%, top 6% | head: slice 1,036 (1.55%); the top's round 1 stopped on router markers; on the first four mends: slice 869 (1.29%), top 225 (1.25%) in round 1 and 3 in round 2 (release 1.1: 847, 197 and 0) | r81, r72 |
 | Rev B SLVT share | at most 25% | slice 1.90%, top 1.99% (2.11%, 2.14%) | r70 |
-| Scan chain length, slice | at most 600 flops (plan), 8 chains | release 1.1: 595 and 596; head: 608 and 609 (4,870 flops), listed as `scan_chain_length` | r65, r79 |
-| Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 58,705 on the head (release 1.1: 56,605), top 8,070 | r79 (r38), r40 |
+| Scan chain length, slice | at most 600 flops (plan), 8 chains | release 1.1: 595 and 596; head: 608 and 609, listed as `scan_chain_length` | r65, r81 |
+| Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 58,705 on the head (release 1.1: 56,605), top 8,070 | r81 (r38), r40 |
 | Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r38 |
 | CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s) on a quiet machine: lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s; a clean clone of commit e0da1c6 passed in 1,904 s beside the top's sign-off run and flat timing sessions, one of commit d1e0924 in 1,658 s beside flat timing and sign-off runs, one of commit 8fd35f0 in 882 s beside a slice's global route (lanes of 883, 847, 769 and 10 s), one of commit dbe4fdc in 1,083 s beside Rev B top rounds and bench runs (lanes of 1,083, 925, 831 and 9 s), and one of commit b352f4f in 826 s on a quiet machine (lanes of 826, 820, 735 and 9 s) , one of commit 4148127 (the head's RTL) in 985 s beside a slice build and a placement run (lanes of 714, 936, 986 and 10 s), and one of commit d9a7e83 in 924 s beside the slice's sign-off run (lanes of 599, 839, 924 and 8 s), and one of commit 7aa2931 (the head's RTL) in 1,440 s beside two `make signoff` runs (lanes of 817, 1,440, 1,437 and 14 s) | `.ci/run` on clean clones of commits 285e5ae, e0da1c6, d1e0924, 8fd35f0, dbe4fdc, b352f4f, 4148127, d9a7e83 and 7aa2931 |
 
@@ -240,7 +228,7 @@ Closed:
   release 1.1 (run r65): SIGNOFF PASS at all four levels, the own checks
   failing as listed below. On the first four mends (run r72, commit
   164330a): SIGNOFF PASS at all four levels, the own checks failing as
-  listed below. On the head's RTL (run r79): SIGNOFF PASS at the slice.
+  listed below. On the head's RTL (run r81): SIGNOFF PASS at the slice at both revisions.
 - The slice's supply pins in its LEF abstract as 5.4 um pieces, with which
   the top's static drop, counting each slice at its own power, reads 1.53%
   (VDD) and 1.87% (VSS) against 2.0% (run r40).
@@ -278,12 +266,18 @@ Closed:
   run; a failed step runs again.
 
 Open (each with its figure in `signoff/pending` or in the table above):
-- The sign-off of the head's RTL (commit 7aa2931) at the top and in Rev B:
-  run r79 (`make signoff` on a clean clone of commit 45ba2f1) gave SIGNOFF
-  PASS at the slice at both revisions. The top after its ECO stage misses
-  setup by 2.3 ps at SS and hold by 1.8 ps at FF, and Rev B's top, the
-  clock arrival and flat timing checks had not run when this was written
-  (see Sign-off status).
+- Rev B's top on the head's RTL: round 1 of run r81 stopped on router
+  markers; with commits 36fb397 and b54666a, rounds 1 and 2 run by hand on
+  copies of its databases end at setup -2.6 ps at SS, so the top needs a
+  further closure step before it is built and signed off. Run r81's clock
+  arrival and flat timing checks had not ended when this was written.
+- A sixth fault of the slice: an E-CID whose answers report true lengths far
+  above its charges sends 1.128 times its rate and gets 1.108 times its
+  quantum share, because its tokens and deficit saturate at -131,072 (bench
+  runs token_overrun and deficit_overrun, which fail on the head's RTL and
+  are not among the listed runs). A range check on every decision mended
+  both runs but lowered one_bank to 0.986 and left the slice 36 ps worse
+  at global route, so it did not land (run r82).
 - Flat timing on the mended RTL: -7.6 ps at SS in Rev A and -10.8 ps in
   Rev B (run r72), where the slices' and the top's own runs meet timing;
   the worst paths across a slice boundary (-5.1 ps and -5.9 ps) enter
@@ -299,12 +293,6 @@ Open (each with its figure in `signoff/pending` or in the table above):
   of the slices' registers from their clock pins (241.1 ps at SS, 170.1 ps at
   FF) were measured on an earlier slice (run r43) and were not measured again
   on the mended one.
-- The tokens and the deficit can fall below their 18-bit range, found by
-  reasoning and not driven in a bench run: the decision may not yet know
-  two corrections whose answers freed command slots, so with 7 commands
-  without an answer the lowest value is -9 x 16,383 = -147,447, and a value
-  that saturates at -131,072 loses up to 16,375 bytes of charges (the plan,
-  Tokens and deficit).
 - The slice's scan chains: 607 and 608 flops against the plan's 600 on the
   head's RTL (4,862 flops, run r69), because each write-back entry now keeps
   the 8 quantum bits that let a candidate taken from it skip the parameter
@@ -369,15 +357,11 @@ Open (each with its figure in `signoff/pending` or in the table above):
   registered a cycle ahead, at -17.2 ps and 564 um2 above the frozen RTL (run
   r67). Those trials' branches were not kept; their records in `runs/` give
   the changes.
-- A second build of the top from synthesis may not reproduce the release's
-  top: `optimize_mirroring` after the tree's repair gives one of two
-  databases at 4 threads (8 and 5 of 13 runs; every other step of that stage
-  and the next stage gave one). Release 1.1's flow has no such step
-  (its top was built once, in run r58); whether the rest of the top's flow repeats exactly (global and
-  detailed routing) has not been tested. `make signoff` now builds the top
-  at 8 threads (run r70). The slice's stages from the floorplan to the hold
-  stage gave byte-identical databases at 4 and 8 threads in one comparison
-  (run r70's clone).
+- A second build from synthesis does not repeat the first exactly. Run r81
+  on a new machine repeated run r77's slice placement and tree exactly
+  (-28.6 ps and -45.6 ps), but read -97.3 ps at global route where run r78
+  read -87.5 ps, and its ECO stage added 9 hold buffers where run r79's
+  added 6. Where the two machines or runs part was not traced.
 - The setup swap block is repeated in the ECO scripts of both levels and
   revisions, and the Rev B top's route procs replace those of
   `flow/common/eco.tcl` from `eco/route.tcl`. Merging them would make every
