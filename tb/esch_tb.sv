@@ -2397,6 +2397,39 @@ module esch_tb;
     drain(20000);
   endtask
 
+  // one-frame queues are refilled 1 to 8 cycles after each command, so the
+  // enqueue lands a few cycles after the answer that empties the queue, while
+  // the slice may still be fetching the E-CID's word. Lengths are drawn from
+  // 64 to 1,518 bytes, so a stale head length shows in the next charge.
+  task automatic run_enqueue_race();
+    int e;
+    int chosen [LINKS][$];
+    watchdog_cycles = cycle + 16000;
+    if (!clocks_on) begin
+      bring_up();
+    end
+    plain_ports();
+    for (int l = 0; l < LINKS; l++) begin
+      for (int k = 0; k < 8; k++) begin
+        e = pick_ecid(l, 0, ECIDS - 1);
+        chosen[l].push_back(e);
+        setup_link_params(l, e, 16'hFFFF, 255, 23);
+      end
+    end
+    wait_cfg(6000);
+    for (int l = 0; l < LINKS; l++) begin
+      qms[l].readd_low = 1;
+      qms[l].readd_high = 8;
+      qms[l].enq_delay_high = 3;
+      foreach (chosen[l][k]) begin
+        traffic(l, chosen[l][k], PROFILE_ONE, 1, MIX_UNIFORM, 64, 1518);
+      end
+      starve_bound[l] = 2500;
+    end
+    cycles(4000);
+    drain(8000);
+  endtask
+
   // pauses
 
   task automatic pause_round(int l, int e, int resume_bound);
@@ -4420,7 +4453,11 @@ module esch_tb;
         run_long_frames();
         paused_held_words();
       end
-      "search_race": run_search_race();
+      "search_race": begin
+        run_search_race();
+        run_enqueue_race();
+      end
+      "enqueue_race": run_enqueue_race();
       "pause": run_pause();
       "shaping": begin
         run_shaping();
