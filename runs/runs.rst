@@ -1000,3 +1000,14 @@ with taps, without macros.
      - not run
      - 
      - r82_token_floor_trial.rst
+   * - r83
+     - bench, enqueue_race nested in search_race
+     - commit cecd9f1
+     - CI pass; the run fails a prefetch that keeps the old head length
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r83_enqueue_race.rst

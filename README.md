@@ -27,6 +27,11 @@ results:
 | `esch` | **SIGNOFF PASS** (30 checks) | round 1 stopped on 9 router markers; not built |
 | own checks | scan-slice passes; slice utilization (54.75%) and scan chains (608 and 609 flops) fail as listed; check-layout-top, scan-top and scan-hold-top pass; clock arrival and flat timing were still running when this was written | revb-scan-slice passes; the slice's layout check fails on the listed utilization; the top's checks, clock arrival and flat timing not run |
 
+The bench gained run enqueue_race, nested in search_race, after run r81
+(commit cecd9f1, RTL unchanged). Of the sign-off checks only design, bench,
+coverage and mutants have run on that bench, in `.ci/run` of run r83, and
+they pass at both levels.
+
 The slice reads setup +10.0 ps at SS and hold +10.5 ps at FF after its ECO
 stage, with drops of 0.88% against 1.0%, port register skew 27.5 ps at SS
 and clock pin slew 33.6 ps at TT. Rev B's slice round on it reads setup
@@ -109,12 +114,15 @@ to 0.986 (run r82).
 Bench run enqueue_race (nested in search_race) refills one-frame queues 1 to
 8 cycles after each command with lengths of 64 to 1,518 bytes, so that an
 enqueue often lands while the slice is fetching the word of its E-CID, and
-the charge of the next command must be the enqueue's head length.
+the charge of the next command must be the enqueue's head length. A copy
+of the RTL whose prefetch keeps the bank's old head length in that case
+fails it at both periods (run r83).
 
 The listed runs and the nested ones pass at 1.111 and 1.0667 ns with seed 0
-(`signoff run --only bench` at both levels in run r81; enqueue_race came
-later and passes with the twelve listed runs at seeds 0 to 2 at both
-periods in a Verilator build of the bench), and workload reads
+(`signoff run --only bench` at both levels in run r81, and with
+enqueue_race at 1.111 ns in `.ci/run` of run r83; enqueue_race and the
+twelve listed runs also pass at seeds 0 to 2 at both periods in run r83),
+and workload reads
 1.000 decisions per cycle with seeds 0 to 5 at both periods (commit
 0c93fc3). The plan's section on lost decision slots lists the slots that
 are still lost.
