@@ -16,8 +16,11 @@ set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# sizing and buffers only where the swaps left setup under 0 or hold under 0,
-# and long nets moved up where setup stays under its margin
+# sizing and buffers only where the swaps left setup under its margin or hold
+# under 0, and long nets moved up where setup stays under its margin
+# Sizing aims at the setup margin, not at 0, because the round's estimate of
+# the new wires reads a few ps better than their extraction (run r81's round 2:
+# +1.7 ps after sizing to 0, -2.6 ps once extracted).
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "revb: setup %.1f ps, hold %.1f ps after the swaps" $setup $hold]
@@ -29,8 +32,8 @@ if {$setup < $revb_top_setup_margin || $hold < 0} {
   proc design_is_routed {args} {
     return 0
   }
-  if {$setup < 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "sizeup,buffer" \
+  if {$setup < $revb_top_setup_margin} {
+    repair_timing -setup -setup_margin $revb_top_setup_margin -repair_tns 100 -sequence "sizeup,buffer" \
       -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffer_removal -skip_last_gasp -verbose
   }
   if {$hold < 0} {
