@@ -1011,3 +1011,36 @@ with taps, without macros.
      - 
      - 
      - r83_enqueue_race.rst
+   * - r84
+     - slice from an empty folder, make signoff
+     - commits e0e4656 and 9bedb2f (RTL 7aa2931)
+     - SIGNOFF PASS esch_slice and esch_slice_revb
+     - +10.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 7,927
+     - r84_make_signoff.rst
+   * - r84
+     - top on run r84's slice views, Rev B in two rounds
+     - commits e0e4656 and 9bedb2f
+     - SIGNOFF PASS esch and esch_revb
+     - +4.0 (Rev B +2.7)
+     - 
+     - +9.6 (Rev B +10.2)
+     - 0
+     - 0
+     - 
+     - r84_make_signoff.rst
+   * - r85
+     - slice, tokens and deficit floor mend (branch tokens-floor)
+     - commit bca0934
+     - detailed placement; bench passes
+     - -12.2
+     - -451.5
+     - 
+     - 
+     - not run
+     - 
+     - r85_token_floor_mend.rst

@@ -29,28 +29,28 @@ esch_revb,bench_alternating_commands_per_cycle,1
 esch_revb,bench_cycles,13001
 esch_revb,bench_decisions_per_cycle,1
 esch_revb,bench_frames_per_cycle,0.52
-esch_revb,bench_one_bank_decisions_per_cycle,0.997
+esch_revb,bench_one_bank_decisions_per_cycle,1
 esch_revb,bench_one_busy_decisions_per_cycle,1
-esch_revb,bench_one_frame_pairs_frames_per_cycle,0.957
-esch_revb,bench_one_frame_word_frames_per_cycle,0.968
+esch_revb,bench_one_frame_pairs_frames_per_cycle,0.999
+esch_revb,bench_one_frame_word_frames_per_cycle,1
 esch_revb,bench_pass_through_cycles,2
 esch_revb,bench_pause_bound_cycles,4
-esch_revb,bench_short_turns_commands_per_cycle,0.999
+esch_revb,bench_short_turns_commands_per_cycle,0.995
 esch_revb,bench_token_wakeup_commands_per_cycle,0.012
-esch_revb,bench_wakeup_delay_cycles,63
-esch_revb,cell_area_um2,2570.35
+esch_revb,bench_wakeup_delay_cycles,61
+esch_revb,cell_area_um2,2580.85
 esch_revb,core_area_um2,179796
 esch_revb,die_area_um2,179796
 esch_revb,excepted_endpoints,284
 esch_revb,exceptions,11
-esch_revb,hold_slack_ns,0.006557
+esch_revb,hold_slack_ns,0.010189
 esch_revb,max_delays_ns,6.06667
 esch_revb,period_ns,1.06667
-esch_revb,power_mw,598.449
-esch_revb,setup_slack_ns,0.01028
+esch_revb,power_mw,598.487
+esch_revb,setup_slack_ns,0.002709
 esch_revb,synth_cells,8070
 esch_revb,timed_endpoints,11846
-esch_revb,wire_length_um,677109
+esch_revb,wire_length_um,675725
 esch_slice,bench_alternating_commands_per_cycle,1
 esch_slice,bench_cycles,13000
 esch_slice,bench_decisions_per_cycle,1

@@ -11,83 +11,67 @@ two-stage 640-bit pass-through bus. The block is built in ASAP7 for 900 MHz
 stages. Rev B (937.5 MHz) is built by timing ECO rounds on Rev A's routed
 databases.
 
-![Routed block of run r81 after its ECO stage: the four slices in the corners, the two tracker memories in the column between the north slices, the spine and the column carrying the top's own cells](runs/r81_top_final.png)
+![Routed block of run r84 after its ECO stage (the picture of run r81, which it repeats byte for byte): the four slices in the corners, the two tracker memories in the column between the north slices, the spine and the column carrying the top's own cells](runs/r81_top_final.png)
 
 ## Sign-off status
 
-Run r81 builds the head's RTL (the slice RTL of commit 7aa2931, unchanged
-since) from an empty build folder: `make signoff SIGNOFF_JOBS=3
-SIGNOFF_RECORD=--record SIGNOFF_LOCK=` on a clean clone of commit 8e99e46,
-continued on commit 1e72026 after the top's ECO stage had stopped. Its
-results:
+Run r84 builds the head's RTL (the slice RTL of commit 7aa2931, unchanged
+since) and bench from an empty build folder and signs off every level of
+both revisions: `make signoff SIGNOFF_JOBS=3 SIGNOFF_RECORD=--record
+SIGNOFF_LOCK=` in one call of 322 minutes on a clean clone of commit
+e0e4656, brought to commit 9bedb2f (the Rev B top's sizing margin) before
+its Rev B steps began.
 
 | Level | Rev A (900 MHz) | Rev B (937.5 MHz) |
 |---|---|---|
 | `esch_slice` | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (30 checks) |
-| `esch` | **SIGNOFF PASS** (30 checks) | round 1 stopped on 9 router markers; not built |
-| own checks | scan-slice passes; slice utilization (54.75%) and scan chains (608 and 609 flops) fail as listed; check-layout-top, scan-top and scan-hold-top pass; clock arrival and flat timing were still running when this was written | revb-scan-slice passes; the slice's layout check fails on the listed utilization; the top's checks, clock arrival and flat timing not run |
-
-The bench gained run enqueue_race, nested in search_race, after run r81
-(commit cecd9f1, RTL unchanged). Of the sign-off checks only design, bench,
-coverage and mutants have run on that bench, in `.ci/run` of run r83, and
-they pass at both levels.
+| `esch` | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (31 checks) |
+| own checks | scan-slice, check-layout-top, scan-top and scan-hold-top pass; slice utilization (54.75%), scan chains (608 and 609 flops), clock arrival (138.6 ps at SS) and flat timing (-4.0 ps at SS) fail as listed | revb-scan-slice, revb-scan-top and the top's layout check pass; the slice's utilization, clock arrival (138.6 ps) and flat timing (-6.5 ps at SS) fail as listed |
 
 The slice reads setup +10.0 ps at SS and hold +10.5 ps at FF after its ECO
 stage, with drops of 0.88% against 1.0%, port register skew 27.5 ps at SS
 and clock pin slew 33.6 ps at TT. Rev B's slice round on it reads setup
-+10.1 ps at SS and hold +6.9 ps at FF at 1,066.667 ps, with 1,036 instances resized (1.55%).
++10.1 ps at SS and hold +6.9 ps at FF at 1,066.667 ps, with 1,036
+instances resized (1.55%).
 
 The top on those views placed at -35.7 ps (TNS -163.5 ps) and read -100.1
 ps after the tree, -21.4 ps at global route with no overflow, and -141.8 ps
-and hold -48.1 ps at FF routed with no router marker (2,296 s, 17.3 GB at 8
-threads). Its ECO stage aligned slices 0, 2 and 3 to -2.2, -1.3 and +23.5 ps
-from the middle of the top's registers at SS, left slice 1 at +40.5 ps
-where its inputs had -17.9 ps, and reached setup +5.1 ps at SS after the
-buffer and second setup sessions. Hold read -25.0 ps at FF after 45 swaps,
-on scan shift inputs in `u_fanout1` and `u_pause` whose capture clocks
-arrive 117 ps after the launch. The 5 hold buffers that mend them stood in a
-cluster of the routing stages' hold buffers, where their routes left 3
-shorts and the stage stopped; commit 1e72026 starts them 8 um east of their
-loads, which routes them without a marker (hold +10.0 ps before extraction,
-on a copy of the database). After the whole stage (240 instances touched,
-1.34%, SLVT 1.01%) the top reads setup +4.0 ps at SS and hold +9.6 ps at
-FF. Its sign-off (3,063 s) gives SIGNOFF PASS esch with the same setup and
-hold, a drop of 1.89% against 2.0%, port register skew 51.7 ps against
-55.6 ps, clock pin slew 26.1 ps at TT and mutants 28 of 30 and 16 of 20.
+and hold -48.1 ps at FF routed with no router marker (2,317 s, 17.5 GB at 8
+threads). Its ECO stage aligns slices 0, 2 and 3 to -2.2, -1.3 and +23.5
+ps from the middle of the top's registers at SS, leaves slice 1 at +40.5 ps
+where its inputs have -17.9 ps, repairs setup again on the sign-off SDC and
+mends the hold of two scan shift inputs with 5 buffers, started 8 um east
+of their loads so that they route without a marker. After the stage (240
+instances touched, 1.34%, SLVT 1.01%) the top reads setup +4.0 ps at SS and hold +9.6 ps at FF, and
+its sign-off gives the same, a drop of 1.89% against 2.0%, port register
+skew 51.7 ps against 55.6 ps, clock pin slew 26.1 ps at TT and mutants 28
+of 30 and 16 of 20.
 
-The block is not signed off: Rev B's top was not built, the clock arrival
-and flat timing checks of run r81 had not ended when this was written, and
-own checks fail. The open own checks stand as
+Rev B's top takes two rounds at 1,066.667 ps. Round 1 goes from -31.4 ps
+at SS to -21.8 ps with 140 threshold swaps, sizes 10 cells toward the 10 ps
+margin, moves 13 long nets to M4 to M7, routes its 25 nets without a
+marker and, once extracted, reads +6.3 ps after its second setup pass (94
+leaf load swaps). Round 2 moves 5 of those nets again and ends at +2.7 ps
+at SS and hold +10.2 ps at FF. The two rounds touch 270 instances of the
+frozen top (1.50%, SLVT 1.91%), and its sign-off gives SIGNOFF PASS
+esch_revb with setup +2.7 ps, hold +10.2 ps, a drop of 1.97%, port register
+skew 51.5 ps against 53.3 ps and mutants 27 of 30 and 16 of 20. Run r81's
+copies had ended at -2.6 ps with sizing aimed at 0. Every ECO script in the
+tree runs in the build, and none was taken out for this layout. Three
+steps changed nothing in it and stay in their stages, where each acts only
+on paths under its margin: the stacked-buffer step of the top's buffer
+session, and round 2's sizing and leaf load swaps.
+
+Every level is signed off. The project's own checks that fail stand as
 pending rows of the sign-off configurations, with their best figures,
 causes and the attempts that missed them: `clock_arrival_spread`,
-`slice_utilization`, `flat_timing`, `scan_chain_length`, `frames_per_cycle`
-and `search_tokens_wakeup`.
+`slice_utilization`, `flat_timing` and `scan_chain_length`, with the rate
+goals `frames_per_cycle` and `search_tokens_wakeup`. The sixth fault of the
+slice (see RTL at the head) has no mend in this layout.
 
-The last layout that was signed off at all four levels is run r72's
-(`make signoff` on commit 164330a, whose RTL has the first four mends and
-lacks the fifth, see RTL at the head). Release 1.1 (commit fabecbc, run r65)
-was signed off at all four levels on release 1.1's RTL.
-
-Rev B is a chain of ECO rounds on Rev A's final databases (`eco/`), which
-run at every commit as part of `make signoff`. In run r81 the slice's round
-resized 1,036 instances to other threshold flavours (1.55%). The top's round
-1 started at -31.4 ps at SS at 1,066.667 ps, reached -21.8 ps with 140
-threshold swaps and -12.2 ps after sizing 8 cells, and moved 16 long nets to
-M4 to M7. The route of its 25 changed nets left 9 router markers, shorts and
-spacing on M4 and M5 between those nets, so the round stopped and Rev B's
-top was neither built nor signed off in the run. On copies of the run's
-databases, the route with the router's copy two clips wide (commit 36fb397)
-left no marker, and the round's setup session then stopped on a procedure
-that the leaf load swaps call and that no longer existed (restored in
-commit b54666a); with it round 1 reads setup -2.0 ps at SS and hold +9.7
-ps at FF. Round 2 on it, run the same way, moved 5 more long nets to M4 to
-M7 and reads setup -2.6 ps at SS and hold +10.2 ps at FF after its second
-setup pass, so Rev B's top needs a further closure step before it is
-built and signed off. Every ECO session of both levels
-changed the layout in run r81 except the stacked-buffer step of the top's
-buffer session, added in commit 8e99e46 for run r79's scan output path,
-which found no stacked buffer; it stays in the stage, where it acts only on
-stacked buffers under the setup margin.
+Release 1.1 (commit fabecbc, run r65) was signed off at all four levels on
+release 1.1's RTL, and run r72 (commit 164330a) on the RTL with the first
+four mends.
 
 ### RTL at the head
 
@@ -103,13 +87,15 @@ in a listed run, because a design takes at most twelve.
 | An E-CID that alternated with one other lost its refills until its tokens ran out (0.757 commands per cycle) | the current register launches a refill whenever its stages are free, and a prefetch queue entry takes a refill while its correction adder serves it | alternating_turns (answers), 1.000 |
 | With more backlogged one-frame E-CIDs than the write-back queue holds, overdue background visits held the pop of a candidate that read the same memory (0.951 commands per cycle with 16 E-CIDs) | the pass chooses each visit from the candidate that will be at the head in the visit cycle | short_turns (one_busy), 0.992 to 1.000 |
 
-A sixth fault has no mend: when an E-CID's answers report true lengths far
-above its charges, its tokens and deficit saturate at -131,072 and the rest
-of the charge is lost. Bench runs token_overrun and deficit_overrun show it
-and fail on the head's RTL (1.128 times the E-CID's rate, 1.108 times its
-quantum share). They stand alone and are not nested in a listed run, so
-sign-off does not run them. A trial mend passed both but lowered one_bank
-to 0.986 (run r82).
+A sixth fault has no mend in the head's RTL: when an E-CID's answers report
+true lengths far above its charges, its tokens and deficit saturate at
+-131,072 and the rest of the charge is lost. Bench runs token_overrun and
+deficit_overrun show it and fail on the head's RTL (1.128 times the
+E-CID's rate, 1.108 times its quantum share). They stand alone here, so
+sign-off does not run them. A mend on branch `tokens-floor` holds a
+command while the answers still owed could carry either value below the
+range, passes both runs nested in listed runs and every listed run, and
+has not been laid out (run r85).
 
 Bench run enqueue_race (nested in search_race) refills one-frame queues 1 to
 8 cycles after each command with lengths of 64 to 1,518 bytes, so that an
@@ -118,13 +104,10 @@ the charge of the next command must be the enqueue's head length. A copy
 of the RTL whose prefetch keeps the bank's old head length in that case
 fails it at both periods (run r83).
 
-The listed runs and the nested ones pass at 1.111 and 1.0667 ns with seed 0
-(`signoff run --only bench` at both levels in run r81, and with
-enqueue_race at 1.111 ns in `.ci/run` of run r83; enqueue_race and the
-twelve listed runs also pass at seeds 0 to 2 at both periods in run r83),
-and workload reads
-1.000 decisions per cycle with seeds 0 to 5 at both periods (commit
-0c93fc3). The plan's section on lost decision slots lists the slots that
+The listed runs and the nested ones pass with seed 0 in the bench checks
+of run r84's four sign-off runs, at 1.111 ns at Rev A and 1.0667 ns at Rev
+B, and at seeds 0 to 2 at both periods in run r83. Workload reads 1.000
+decisions per cycle with seeds 0 to 5 at both periods (commit 0c93fc3). The plan's section on lost decision slots lists the slots that
 are still lost.
 
 ## Targets and measured results
@@ -136,23 +119,23 @@ bench of this revision.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at placement, slice, SS, func | WNS no worse than -55 ps | head: -28.6 ps, TNS -416 ps (release 1.1: -19.2 ps) | r81, r77 (r38) |
-| Setup at placement, top, SS, func | WNS no worse than -55 ps | head: -35.7 ps, TNS -163.5 ps (release 1.1: -9.7 ps) | r81 (r65) |
-| Setup and hold at global route, top | WNS 0 | head: setup -21.4 ps at SS, hold -13.3 ps at FF, overflow 0 (release 1.1: -35.5 ps and -1.2 ps) | r81 (r65) |
-| Setup after routing, slice, SS, func | WNS 0 | head: +10.0 ps after the ECO stage; release 1.1: +10.1 ps | r81 |
-| Hold after routing, slice, FF | WNS 0, 5 ps kept for flat timing | head: +10.5 ps (+6.8 ps) | r81 |
+| Setup at placement, slice, SS, func | WNS no worse than -55 ps | head: -28.6 ps, TNS -416 ps (release 1.1: -19.2 ps) | r84, r81 (r38) |
+| Setup at placement, top, SS, func | WNS no worse than -55 ps | head: -35.7 ps, TNS -163.5 ps (release 1.1: -9.7 ps) | r84 (r65) |
+| Setup and hold at global route, top | WNS 0 | head: setup -21.4 ps at SS, hold -13.3 ps at FF, overflow 0 (release 1.1: -35.5 ps and -1.2 ps) | r84 (r65) |
+| Setup after routing, slice, SS, func | WNS 0 | head: +10.0 ps after the ECO stage; release 1.1: +10.1 ps | r84 |
+| Hold after routing, slice, FF | WNS 0, 5 ps kept for flat timing | head: +10.5 ps (+6.8 ps) | r84 |
 | Slew, slice | at most 0.32 ns | head: 0.3047 ns at SS, none over (0.3195 ns) | r79 |
-| Static IR drop, slice | 1.0% (plan's share of 3%) | head: 0.88% | r81 |
-| Setup after routing, top, SS, func | WNS 0 | head: +4.0 ps after the top's ECO stage (-141.8 ps routed, before it); release 1.1: +3.0 ps | r81 |
-| Hold after routing, top, FF | WNS 0 | head: +9.6 ps (+9.1 ps) | r81 |
+| Static IR drop, slice | 1.0% (plan's share of 3%) | head: 0.88% | r84 |
+| Setup after routing, top, SS, func | WNS 0 | head: +4.0 ps after the top's ECO stage (-141.8 ps routed, before it); release 1.1: +3.0 ps | r84 |
+| Hold after routing, top, FF | WNS 0 | head: +9.6 ps (+9.1 ps) | r84 |
 | Slew, top | at most 0.32 ns | none over, worst 0.3015 ns at SS (0.312 ns) | r70 |
-| Static IR drop, top | 2.0% (plan's share of 3%) | head: 1.89%, each slice at its own run's power, drawn along its supply straps (release 1.1: 1.53% and 1.87%) | r81 |
-| Clock pin slew, top, TT | at most 60 ps | head: 26.1 ps (29.4 ps) | r81 |
-| Port register skew, top | 55.6 ps (5% of the period) | head: 51.7 ps at SS (42.9 ps) | r81 |
-| Port register skew, slice | 55.6 ps, 53.3 ps in Rev B | head: 27.5 ps at SS (27.5 ps in Rev B) | r81 |
-| Clock arrival spread at the registers, both levels | 111 ps (10% of the period), 106.7 ps in Rev B | 207.6 ps at SS and 194.8 ps at FF at both revisions, listed: each mended slice's own registers spread 160 ps at SS and 168 ps at FF, and slices 1 and 3 stay 38 and 44 ps after the middle of the top's registers where the setup floor stops their alignment (release 1.1: 109.2 ps and 122.5 ps) | r70 |
-| Flat setup and hold, both levels | WNS 0 | func: setup -7.6 ps at SS (TNS -207.4 ps; -5.1 ps across a slice boundary), hold passes at FF; shift passes; listed as `flat_timing` (release 1.1: setup +1.3 ps, hold +2.0 ps at FF) | r72 (r65) |
-| Flat setup and hold at 1,066.667 ps, Rev B | WNS 0 | func: setup -10.8 ps at SS (TNS -257.2 ps; -5.9 ps across a slice boundary), hold passes at FF; shift passes; listed (release 1.1: +2.8 ps and +1.2 ps) | r72 (r65) |
+| Static IR drop, top | 2.0% (plan's share of 3%) | head: 1.89%, each slice at its own run's power, drawn along its supply straps (release 1.1: 1.53% and 1.87%) | r84 |
+| Clock pin slew, top, TT | at most 60 ps | head: 26.1 ps (29.4 ps) | r84 |
+| Port register skew, top | 55.6 ps (5% of the period) | head: 51.7 ps at SS (42.9 ps) | r84 |
+| Port register skew, slice | 55.6 ps, 53.3 ps in Rev B | head: 27.5 ps at SS (27.5 ps in Rev B) | r84 |
+| Clock arrival spread at the registers, both levels | 111 ps (10% of the period), 106.7 ps in Rev B | 138.6 ps at SS and 129.2 ps at FF at both revisions, listed: each slice's own registers spread 95.5 ps at SS and up to 105.5 ps at FF, and slices 1 and 3 end 38.5 and 21.7 ps after slice 0 at SS, where the setup floor at their inputs stops their alignment (release 1.1: 109.2 ps and 122.5 ps) | r84 (r65) |
+| Flat setup and hold, both levels | WNS 0 | func: setup -4.0 ps at SS (TNS -36.8 ps; +1.7 ps across a slice boundary), hold +9.6 ps at FF; shift passes; listed as `flat_timing` (release 1.1: setup +1.3 ps, hold +2.0 ps at FF) | r84 (r65) |
+| Flat setup and hold at 1,066.667 ps, Rev B | WNS 0 | func: setup -6.5 ps at SS (TNS -27.3 ps; -6.5 ps across a slice boundary, `pb1_enq_valid` into slice 1), hold +6.9 ps at FF; shift passes; listed (release 1.1: +2.8 ps and +1.2 ps) | r84 (r65) |
 | Sustained decisions per cycle, lowest slice | at least 1.0 | 1.000 | bench run workload |
 | One busy E-CID, decisions per cycle | 1.0 | 1.000; 200 of 200 seed runs pass | bench run one_busy, `make seeds` (r36) |
 | One 64-byte frame per E-CID, frames per cycle | 0.99 | with rate 0xFFFF, burst 255, quantum field 0 and answers 1 or 5 cycles after each command, over windows of 3,000 cycles at both periods: at least 0.515 with one E-CID in each of the 64 leaf words, listed; at least 0.990 with two E-CIDs in each of 32 leaf words and with two in each of the 64; at least 0.995 with the 32 E-CIDs of one leaf word (trials in the Open list) | r74 on commits 18c70e7 and 0c93fc3 |
@@ -160,23 +143,23 @@ bench of this revision.
 | E-CIDs without tokens leave the search (review case S1) | 0.99 commands per cycle | 0.008 to 0.012 with 2,047 E-CIDs without tokens and one unshaped E-CID with a 1,536-byte quantum and 64-byte frames, over windows of 6,000 cycles at every index of the unshaped E-CID (trials in the Open list) | bench run token_wakeup, r69 |
 | Pause stops dequeues | within 10 cycles | 4 cycles at most | bench run pause, `scripts/bench_figures.py` |
 | Pass-through latency | exactly 2 cycles | 2 in every run | bench, `scripts/bench_figures.py` |
-| Coverage, lines and branches | 90% | head: top 99.9% and 99.9%, slice 99.9% and 99.8% | `.ci/run` on commit 7aa2931 |
-| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | head: top 28 and 16 with commit 09198da's bench (27 and 15 before it), slice 26 and 18 (27 and 18 in run r79, not traced) (release 1.1: top 27 and 15, slice 26 and 16) | r80, r81, r79, r65 |
-| Slice utilization | 52% within 2 points routed, 48.6% to 52.6% placed (less the 1.4 points that the tree and hold buffers add) | head: 54.75% routed, listed (release 1.1: 54.4% routed, 53.0% placed) | r81 |
-| SLVT share, each level | at most 25% (10% at Rev A) | head: slice 0.79% after the ECO stage, top 1.01% after its second setup session (release 1.1: 0.85%, 1.18%) | r81 |
-| Global-route overflow | 0 | 0 in the head's slice and top | r81 |
-| Router markers after detailed routing | 0 | 0 in the head's slice and top after detailed routing, and in the slice after its ECO stage | r81 |
-| Rev B setup, slice, SS, func at 1,066.667 ps | WNS 0 | head: +10.1 ps after round 1 (release 1.1: +9.2 ps) | r81 |
-| Rev B hold, slice, FF | WNS 0 | head: +6.9 ps (+6.7 ps) | r81 |
-| Rev B setup, top, SS, func at 1,066.667 ps | WNS 0 | head: not built (run r81); on the first four mends +10.3 ps after two rounds (release 1.1: +13.1 ps) | r81, r70 |
-| Rev B hold, top, FF | WNS 0 | head: not built; on the first four mends +6.6 ps (+10.1 ps) | r81, r70 |
-| Rev B port register skew, top | 53.3 ps (5% of the period) | 36.3 ps at SS (42.9 ps) | r70 |
-| Rev B touched instances a round | slice 4%, top 6% | head: slice 1,036 (1.55%); the top's round 1 stopped on router markers; on the first four mends: slice 869 (1.29%), top 225 (1.25%) in round 1 and 3 in round 2 (release 1.1: 847, 197 and 0) | r81, r72 |
-| Rev B SLVT share | at most 25% | slice 1.90%, top 1.99% (2.11%, 2.14%) | r70 |
-| Scan chain length, slice | at most 600 flops (plan), 8 chains | release 1.1: 595 and 596; head: 608 and 609, listed as `scan_chain_length` | r65, r81 |
-| Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 58,705 on the head (release 1.1: 56,605), top 8,070 | r81 (r38), r40 |
+| Coverage, lines and branches | 90% | head: top 99.9% and 99.9%, slice 99.9% and 99.8% | r84 |
+| Mutants caught | at least 26 of 30, and 14 of 20 in control logic | head: top 28 and 16 (Rev B's top 27 and 16), slice 26 and 18 at both revisions (release 1.1: top 27 and 15, slice 26 and 16) | r84 (r65) |
+| Slice utilization | 52% within 2 points routed, 48.6% to 52.6% placed (less the 1.4 points that the tree and hold buffers add) | head: 54.75% routed, listed (release 1.1: 54.4% routed, 53.0% placed) | r84 |
+| SLVT share, each level | at most 25% (10% at Rev A) | head: slice 0.79% after the ECO stage, top 1.01% after its second setup session (release 1.1: 0.85%, 1.18%) | r84 |
+| Global-route overflow | 0 | 0 in the head's slice and top | r84 |
+| Router markers after detailed routing | 0 | 0 in the head's slice and top after detailed routing, after their ECO stages and after each Rev B round | r84 |
+| Rev B setup, slice, SS, func at 1,066.667 ps | WNS 0 | head: +10.1 ps after round 1 (release 1.1: +9.2 ps) | r84 |
+| Rev B hold, slice, FF | WNS 0 | head: +6.9 ps (+6.7 ps) | r84 |
+| Rev B setup, top, SS, func at 1,066.667 ps | WNS 0 | head: +2.7 ps after two rounds (release 1.1: +13.1 ps) | r84 (r70) |
+| Rev B hold, top, FF | WNS 0 | head: +10.2 ps (+10.1 ps) | r84 (r70) |
+| Rev B port register skew, top | 53.3 ps (5% of the period) | head: 51.5 ps at SS (42.9 ps) | r84 (r70) |
+| Rev B touched instances a round | slice 4%, top 6% | head: slice 1,036 (1.55%), top 268 (1.49%) in round 1 and 2 in round 2 (release 1.1: 847, 197 and 0) | r84 (r65) |
+| Rev B SLVT share | at most 25% | head: slice 2.30%, top 1.91% (2.11%, 2.14%) | r84 (r70) |
+| Scan chain length, slice | at most 600 flops (plan), 8 chains | release 1.1: 595 and 596; head: 608 and 609, listed as `scan_chain_length` | r65, r84 |
+| Cells at synthesis | slice 100,000 (planned) and top 15,000 (estimate) | slice 58,705 on the head (release 1.1: 56,605), top 8,070 | r84 (r38) |
 | Outline | block 2:1, at most 179,800 um2; slice at most 29,870 um2 | block 596.16 x 301.59 um; slice 267.84 x 111.51 um (29,867 um2) | r15, r38 |
-| CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s) on a quiet machine: lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s; a clean clone of commit e0da1c6 passed in 1,904 s beside the top's sign-off run and flat timing sessions, one of commit d1e0924 in 1,658 s beside flat timing and sign-off runs, one of commit 8fd35f0 in 882 s beside a slice's global route (lanes of 883, 847, 769 and 10 s), one of commit dbe4fdc in 1,083 s beside Rev B top rounds and bench runs (lanes of 1,083, 925, 831 and 9 s), and one of commit b352f4f in 826 s on a quiet machine (lanes of 826, 820, 735 and 9 s) , one of commit 4148127 (the head's RTL) in 985 s beside a slice build and a placement run (lanes of 714, 936, 986 and 10 s), and one of commit d9a7e83 in 924 s beside the slice's sign-off run (lanes of 599, 839, 924 and 8 s), and one of commit 7aa2931 (the head's RTL) in 1,440 s beside two `make signoff` runs (lanes of 817, 1,440, 1,437 and 14 s) | `.ci/run` on clean clones of commits 285e5ae, e0da1c6, d1e0924, 8fd35f0, dbe4fdc, b352f4f, 4148127, d9a7e83 and 7aa2931 |
+| CI time | about 20 minutes (25 at most) | 1,135 s (18 min 55 s) on a quiet machine: lanes of 1,132 s (flow), 997 s (top's bench at 6 threads), 890 s (slice's bench) and 15 s; a clean clone of commit e0da1c6 passed in 1,904 s beside the top's sign-off run and flat timing sessions, one of commit d1e0924 in 1,658 s beside flat timing and sign-off runs, one of commit 8fd35f0 in 882 s beside a slice's global route (lanes of 883, 847, 769 and 10 s), one of commit dbe4fdc in 1,083 s beside Rev B top rounds and bench runs (lanes of 1,083, 925, 831 and 9 s), and one of commit b352f4f in 826 s on a quiet machine (lanes of 826, 820, 735 and 9 s) , one of commit 4148127 (the head's RTL) in 985 s beside a slice build and a placement run (lanes of 714, 936, 986 and 10 s), and one of commit d9a7e83 in 924 s beside the slice's sign-off run (lanes of 599, 839, 924 and 8 s), and one of commit 7aa2931 (the head's RTL) in 1,440 s beside two `make signoff` runs (lanes of 817, 1,440, 1,437 and 14 s), and one of commit 9bedb2f in 1,360 s beside flat timing sessions and bench runs (lanes of 680, 1,273, 1,360 and 12 s) | `.ci/run` on clean clones of commits 285e5ae, e0da1c6, d1e0924, 8fd35f0, dbe4fdc, b352f4f, 4148127, d9a7e83, 7aa2931 and 9bedb2f |
 
 ## Status
 
@@ -243,7 +226,8 @@ Closed:
   release 1.1 (run r65): SIGNOFF PASS at all four levels, the own checks
   failing as listed below. On the first four mends (run r72, commit
   164330a): SIGNOFF PASS at all four levels, the own checks failing as
-  listed below. On the head's RTL (run r81): SIGNOFF PASS at the slice at both revisions.
+  listed below. On the head's RTL (run r84, commit 9bedb2f): SIGNOFF PASS
+  at all four levels, the own checks failing as listed below.
 - The slice's supply pins in its LEF abstract as 5.4 um pieces, with which
   the top's static drop, counting each slice at its own power, reads 1.53%
   (VDD) and 1.87% (VSS) against 2.0% (run r40).
@@ -281,38 +265,34 @@ Closed:
   run; a failed step runs again.
 
 Open (each with its figure in `signoff/pending` or in the table above):
-- Rev B's top on the head's RTL: round 1 of run r81 stopped on router
-  markers; with commits 36fb397 and b54666a, rounds 1 and 2 run by hand on
-  copies of its databases end at setup -2.6 ps at SS, so the top needs a
-  further closure step before it is built and signed off. Run r81's clock
-  arrival and flat timing checks had not ended when this was written.
 - A sixth fault of the slice: an E-CID whose answers report true lengths far
   above its charges sends 1.128 times its rate and gets 1.108 times its
   quantum share, because its tokens and deficit saturate at -131,072 (bench
   runs token_overrun and deficit_overrun, which fail on the head's RTL and
-  are not among the listed runs). A range check on every decision mended
-  both runs but lowered one_bank to 0.986 and left the slice 36 ps worse
-  at global route, so it did not land (run r82).
-- Flat timing on the mended RTL: -7.6 ps at SS in Rev A and -10.8 ps in
-  Rev B (run r72), where the slices' and the top's own runs meet timing;
-  the worst paths across a slice boundary (-5.1 ps and -5.9 ps) enter
-  slices 0 and 1 from the top's port registers. Release 1.1 passed (run
-  r65). The worst path, `cfg_out_ready` into `u_config.cfg_out_data`, is a
-  top path: the input delay counts from the register nearest the mean clock
-  arrival, which in the flat block the slices' 19,548 registers set (launch
-  723.1 ps at SS), while the capturing register's clock arrives at 610.2
-  ps. The top's own run sees only its 2,174 registers. The slices arrive late
-  because each mended slice's registers spread over 160 ps and slices 1 and
-  3 stay 38 and 44 ps after the middle of the top's registers, where the
-  setup floor at their inputs stops the alignment. The alignment's offsets
-  of the slices' registers from their clock pins (241.1 ps at SS, 170.1 ps at
-  FF) were measured on an earlier slice (run r43) and were not measured again
-  on the mended one.
-- The slice's scan chains: 607 and 608 flops against the plan's 600 on the
-  head's RTL (4,862 flops, run r69), because each write-back entry now keeps
+  are not among the listed runs). The mend on branch `tokens-floor` (run
+  r85) places at -12.2 ps and passes the bench; its slice and top at both
+  revisions still need their layout and sign-off before it enters the
+  head. Its refill hold costs a lone E-CID at burst field 1 up to 0.012
+  commands per cycle and any E-CID whose burst is lowered below field 128
+  one run of 6 cycles.
+- Flat timing on the head's RTL (run r84): func setup -4.0 ps at SS in
+  Rev A (TNS -36.8 ps) and -6.5 ps in Rev B (TNS -27.3 ps), where the slices' and the
+  top's own runs meet timing. Across the slice boundaries setup holds +1.7
+  ps in Rev A, and in Rev B the worst path, `pb1_enq_valid` into slice 1,
+  is one of them. Hold and the shift mode pass. Release 1.1 passed (run r65).
+  The worst path, `pause2_data[5]` into `u_pause.u_bank1.message_quanta[5]`,
+  is a top path: its input delay counts from the register nearest the mean
+  clock arrival, which in the flat block the slices' 19,580 registers set
+  (676.1 ps at SS), while the capturing register's clock arrives at 602.7
+  ps. The top's own run sees only its 2,174 registers. The slices arrive
+  late because slices 1 and 3 stay 40.5 and 23.5 ps after the middle of the
+  top's registers, where the setup floor at their inputs stops the
+  alignment.
+- The slice's scan chains: 608 and 609 flops against the plan's 600 on the
+  head's RTL (4,870 flops, run r84), because each write-back entry now keeps
   the 8 quantum bits that let a candidate taken from it skip the parameter
   memory.
-- The slice's utilization: 54.95% on the head's RTL (run r70; release
+- The slice's utilization: 54.75% on the head's RTL (run r84; release
   1.1's slice 54.4%, runs r38, r41 and r50) against 52% within 2 points, from the background pass's logic and more hold buffers, with
   the outline at its area goal. A tree with every memory clock pin at the
   leaf level cut the hold buffers at global route from 1,594 to 980 and the
@@ -332,12 +312,11 @@ Open (each with its figure in `signoff/pending` or in the table above):
   buffers off at the tree and global-route stages, about 13 um2. The head's
   RTL places at 53.5% against the placed window's 52.6% and routes at
   55.0% (run r69).
-- Clock arrival across both levels: 207.6 ps at SS and 194.8 ps at FF on
-  the head's RTL at both revisions (run r70), where each mended slice's own
-  registers spread 160 ps at SS and 168 ps at FF and slices 1 and 3 stay 38
-  and 44 ps after the middle of the top's registers, held there by the
-  setup floor of the alignment; why the mended slice's tree spreads wider
-  than release 1.0's slice was not analysed. Release 1.1 read 109.2 ps at
+- Clock arrival across both levels: 138.6 ps at SS and 129.2 ps at FF on
+  the head's RTL at both revisions (run r84), where each slice's own
+  registers spread 95.5 ps at SS and up to 105.5 ps at FF, and slices 1 and
+  3 end 38.5 and 21.7 ps after slice 0 at SS, because the alignment leaves
+  them where their inputs would fall under the setup floor. Release 1.1 read 109.2 ps at
   SS, within 111 ps, and 122.5 ps at FF at Rev A, and 109.3 and 122.5 ps
   against Rev B's 106.7 ps (run r65; release 1.0: 158.9 and 141.0 ps). The top's ECO stage aligns the
   four slices to the middle of its registers by threshold swaps in front of
@@ -372,11 +351,12 @@ Open (each with its figure in `signoff/pending` or in the table above):
   registered a cycle ahead, at -17.2 ps and 564 um2 above the frozen RTL (run
   r67). Those trials' branches were not kept; their records in `runs/` give
   the changes.
-- A second build from synthesis does not repeat the first exactly. Run r81
+- A second build from synthesis does not always repeat the first. Run r81
   on a new machine repeated run r77's slice placement and tree exactly
   (-28.6 ps and -45.6 ps), but read -97.3 ps at global route where run r78
   read -87.5 ps, and its ECO stage added 9 hold buffers where run r79's
-  added 6. Where the two machines or runs part was not traced.
+  added 6. Where the two parted was not traced. Run r84 repeated run r81's
+  Rev A figures at every stage of both levels.
 - The setup swap block is repeated in the ECO scripts of both levels and
   revisions, and the Rev B top's route procs replace those of
   `flow/common/eco.tcl` from `eco/route.tcl`. Merging them would make every
